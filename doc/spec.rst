@@ -1,0 +1,819 @@
+============================
+Kantele-VCache specification
+============================
+
+Kantele-VCache is the vertex position cache of one geometry pipe's binning
+pass. It takes one triangle a cycle from the primitive assembler, finds the
+clip-space position and parameter-buffer reference of each vertex in one of
+eight cache banks, has missing vertices shaded, writes each new position once
+to the parameter buffer over AXI4, and hands complete triangles to the binner
+in the order in which they arrived. It is built in ASAP7 for a core clock of
+1.1 GHz.
+
+The block has two levels. The top (``vcache``) holds the input stage, the two
+crossbars, the triangle window, the miss arbiter, the writer and the control
+block, together with eight instances (``u_bank0`` to ``u_bank7``) of one
+hardened bank partition (``vcache_bank``). Each bank owns one slice of the
+cache, with a tag SRAM, a data SRAM and, in flops, the in-flight counts, the
+pending-miss table and the result queue. You will find what is seen at the
+ports and the registers in *Kantele-VCache interface*.
+
+Design overview
+===============
+
+An accepted triangle has each of its distinct indices hashed to a bank and a
+set, and one lookup per distinct index is queued for its bank. Every bank
+answers its lookups in request order with a position and a reference. A hit
+answers from the cache. A miss reserves a way and a pending-miss entry and is
+sent to the top, which dispatches the vertex to the position shader. When the
+shaded position returns, the writer gives it the next reference, writes it to
+the parameter buffer, sends the position to the bank, and releases the
+reference to the bank after the write response. The bank then answers the miss
+and every later lookup that merged into it. The top gathers the answers of each
+triangle and sends the triangle on. Peak throughput is one triangle a cycle,
+and the sustained target is 0.85 triangles a cycle on a grid mesh against a
+40-cycle shader.
+
+Vertex key and hash
+===================
+
+A vertex is cached under its 32-bit index together with a 15-bit draw sequence
+number (``seq``). The 8-bit draw ID is not enough on its own, because it comes
+back after 256 draws and can also repeat between two successive draws. The draw
+ID travels with the lookup and the miss so that dispatch can present it.
+
+The input stage advances ``seq`` for an accepted triangle when ``tri_in_first``
+is 1 or when ``tri_in_draw`` differs from that of the previous accepted
+triangle. After a core reset ``seq`` is 0, and the first accepted triangle
+always counts as the start of a draw, so it takes ``seq`` 1. When ``seq`` would
+wrap from 0x7FFF to 0, the input stage holds that triangle with
+``tri_in_ready`` low, lets the block drain, clears every tag with the
+invalidate sequence and then accepts the triangle with ``seq`` 0. A vertex
+cached before the wrap cannot match one after it.
+
+The bank, set and tag come from a fold of the index and the low bits of
+``seq`` (``hash_fold`` and ``rebuild_index`` in ``vcache_pkg``)::
+
+   fold[8:0] = index[8:0] ^ index[17:9] ^ index[26:18] ^ {4'b0, index[31:27]} ^ seq[8:0]
+   bank      = fold[2:0]
+   set       = fold[8:3]
+   tag       = index[31:9]
+
+The fold is reversible, so the tag SRAM does not store the low nine index bits.
+The top rebuilds the index of a miss from its bank, set, tag and ``seq``::
+
+   index[31:9] = tag
+   index[8:0]  = {set, bank} ^ index[17:9] ^ index[26:18] ^ {4'b0, index[31:27]} ^ seq[8:0]
+
+Because ``seq`` is folded in, small draws that all index from 0 start in
+different sets. For example, index 0x1234 with ``seq`` 5 gives fold 0x038, so
+bank 0, set 7 and tag 0x9. The same index with ``seq`` 6 goes to bank 3, set 7.
+
+Top level
+=========
+
+.. table:: Top units
+
+   ================  ========================  =========================================
+   Unit              Module                    Function
+   ================  ========================  =========================================
+   Input stage       ``vcache_input``          skid register, equal-index merge, draw
+                                               sequence, hash, acceptance
+   Request crossbar  ``vcache_request_xbar``   3-to-8 crossbar, per-bank request queues,
+                                               request credits
+   Triangle window   ``vcache_window``         FIFO of 128 triangles holding the bank
+                                               and rank of each vertex
+   Return buffers    ``vcache_return_buffer``  one a bank, four entries, first three
+                                               visible, result credits
+   Assembler         ``vcache_assembler``      8-to-3 return crossbar and output
+                                               register
+   Miss arbiter      ``vcache_miss_arbiter``   per-bank miss queues of two, round-robin
+                                               choice, dispatch port
+   Writer            ``vcache_writer``         shaded results, references, AXI4 writes,
+                                               positions and releases
+   Spine stages      ``vcache_spine_stage``    transport registers along the spine
+   Sequencer         ``vcache_sequencer``      drain and tag clear after invalidate,
+                                               sequence wrap and BIST, ``tri_in_ready``
+                                               gating
+   Control           ``vcache_control``        AHB-Lite registers, clock-domain
+                                               transfers, event counters, TAP and MBIST
+                                               controller
+   ================  ========================  =========================================
+
+Kit cells and macros are used only through wrappers: ``vcache_clock_gate``,
+``vcache_sync``, ``vcache_reset_sync``, ``vcache_tap_flop``,
+``vcache_tag_ram`` and ``vcache_data_ram``.
+
+Acceptance
+----------
+
+The input stage accepts a triangle only when all of these hold:
+
+* the configuration has landed since the last core reset (``cfg_valid``), and
+  ``CTRL.enable`` is 1
+* every bank reports ``bank_ready``
+* no drain, tag clear or BIST run is under way
+* the triangle window has a free slot
+* the per-bank request queues have room for all of the triangle's lookups
+
+Because ``tri_in_ready`` is driven from a flop, a skid register takes the
+triangle that may be offered in the cycle after the conditions fail.
+
+Equal indices within a triangle make one lookup. The window marks which slots
+share it, and the assembler copies its result into each of them.
+
+Request path and window
+-----------------------
+
+The request crossbar writes up to three lookups a cycle into per-bank request
+queues at the top. Three different indices in one bank go into that bank's
+queue in the same cycle. For each vertex the window records its bank and its
+rank (0 to 2) among the triangle's lookups in that bank. Each bank receives at
+most one lookup a cycle over the spine, under credit flow control (see `Flow
+control between the top and the banks`_).
+
+Return path
+-----------
+
+Each bank returns its results in request order, one a cycle, into its return
+buffer at the top. A buffer holds four entries and shows its first three. The
+assembler looks at the window's head triangle, takes from each bank's buffer
+the one to three entries that the head names once they are all present, and
+loads the registered output through the 8-to-3 return crossbar. It returns one
+result credit for each entry taken.
+
+Misses and the writer
+---------------------
+
+A bank sends each miss to its miss queue at the top. The arbiter takes one miss
+a cycle from the eight queues in round-robin order, rebuilds the index, and
+issues it on the dispatch port with the tag {bank, pending entry}.
+
+The writer accepts shaded results in any order. For each one it allocates the
+next reference from a wrapping 24-bit counter, writes the 16-byte position to
+``PB_BASE + 16 * ref`` as a single-beat AXI4 write with ID 0, sends the
+position to its bank in the next cycle, and keeps {tag, ref} in a FIFO until
+the write response. Responses come back in order because all writes use one ID.
+On each response the writer sends a release {entry, ref} to the bank. A
+reference reaches the binner only after its release, so the binner never reads
+a parameter-buffer entry that has not been written. An error response is
+recorded in ``AXI_ERR`` and the reference is still released, because the block
+does not retry a write.
+
+All-hit pipeline
+----------------
+
+The table gives the edge after acceptance at which each stage is loaded, for a
+triangle whose vertices all hit in three different banks, with no other
+triangle in flight. Edge E0 accepts the triangle.
+
+.. table:: All-hit pipeline
+
+   ====  =====  ================================================================
+   Edge  Level  Stage
+   ====  =====  ================================================================
+   E1    top    input register and hash
+   E2    top    request crossbar into the per-bank request queue
+   E3    bank   bank input register (the lookup crosses the spine in this cycle)
+   E4    bank   tag SRAM read
+   E5    bank   tag SRAM output register
+   E6    bank   compare, in-flight increment, result queue write
+   E7    bank   data SRAM read at the result queue head
+   E8    bank   data SRAM output into the bank's output register
+   E9    top    return buffer (the result crosses the spine in this cycle)
+   E10   top    return crossbar into the output register
+   ====  =====  ================================================================
+
+A triangle's latency L is counted so that ``tri_out_valid`` rises right after
+edge E(L). In the table L is 10, and two lookups in one bank give 11. The worst
+case is three different indices in one bank. The bank takes them on E4, E5 and
+E6, and the triangle leaves with L = 12, one cycle inside the bound of 13
+cycles. The testbench measures the worst L over all bank patterns, equal
+indices included.
+
+The bank's port registers are the spine's transport registers, so each crossing
+of the spine takes one cycle. The spare cycle is kept as margin. If placement
+shows that a far bank needs another stage, that stage must be paid for
+elsewhere on the same path, and the worst L must stay at 12.
+
+Bank partition
+==============
+
+Each bank is a single-issue tag pipeline that owns its tag SRAM, a data SRAM
+port shared by position writes and result reads, and tables in flops. Its
+inputs are registered at the port and its outputs are driven from flops.
+
+Tag pipeline
+------------
+
+Every operation reads the whole set, computes the new set, and writes all four
+ways back if anything changed, because the macro has no write mask. The stages
+follow the all-hit pipeline, with issue and SRAM read on E4, the output
+register on E5, compare and decision on E6, and the SRAM write on E7. Only a
+miss that allocates a way and a release write the SRAM. A hit or a merge
+changes only flops.
+
+At issue the bank chooses, in this order:
+
+#. a release from a pending-miss entry that is waiting to release
+#. the lookup in the replay register
+#. the next lookup from the request FIFO
+
+Nothing issues in a cycle in which a write-back holds the SRAM port. While the
+replay register is full, no lookup from the FIFO issues, so that results stay
+in request order.
+
+At compare a lookup matches a way whose state is valid or pending and whose
+``seq`` and tag are equal to its own. A match on a valid way is a hit, which
+returns the way's reference. A match on a pending way merges into that way's
+pending-miss entry. Without a match the lookup is a miss, which takes a free
+pending-miss entry and a victim way, writes the way as pending with its
+``seq``, tag and entry number, and queues the miss for the top.
+
+A victim is a way that is not pending and whose in-flight count is zero.
+Invalid ways are taken first. Among several valid ways the bank chooses by a
+rotating pointer (planned), and the testbench must not depend on the choice.
+
+Set bypass
+----------
+
+An operation issued one or two cycles after an older operation on the same set
+reads the SRAM before the older write-back. At compare it takes the set
+computed by the older operation instead of the SRAM data. An operation issued
+three or more cycles later reads the written set. Operations on one set
+therefore take effect in issue order.
+
+Replay register
+---------------
+
+The replay register is a queue of four lookups. A lookup that cannot go on at
+compare enters it. That happens when the lookup needs a victim and all four
+ways are pending or in use, when it needs a pending-miss entry and none is
+free, or when the result queue is full. The younger lookups already in the
+pipeline (at most two) follow it into the queue without acting on their
+compare, so that results keep request order. Releases in the pipeline go on.
+
+While the queue holds a lookup, no new lookup issues from the request FIFO.
+After a failure the queue waits until a release has been written or a result
+has left the bank, because only those events can free a way, an entry or a
+queue slot. It then reissues its lookups in order, each reading its set again,
+whenever no release is waiting. A replayed lookup that fails again takes the
+younger replays in flight back into the queue with it. Because releases keep
+priority at issue, a stalled lookup cannot hold back the release that it is
+waiting for.
+
+Pending-miss table
+------------------
+
+``PENDING_ENTRIES`` is the sizing parameter of the bank. It is planned at 16,
+and you can set it anywhere from 8 to 24. Entry numbers stay 5 bits wide.
+
+.. table:: Pending-miss entry (planned fields)
+
+   ============================  ============  =========================================
+   Field                         Bits          Meaning
+   ============================  ============  =========================================
+   busy                          1             entry in use
+   set, way                      6, 2          the pending way
+   miss waiting, seq, tag, draw  1, 15, 23, 8  the miss is not yet taken by the top, and
+                                               what it carries
+   written                       1             the position is in the data SRAM
+   release waiting               1             a release has arrived and its tag write
+                                               has not issued
+   released                      1             the tag write of the release is done
+   ref                           24            the reference from the release
+   waiting results               7             results in the result queue that wait on
+                                               this entry
+   ============================  ============  =========================================
+
+An entry is freed when it is released and its last waiting result has left. A
+bank sends its waiting misses in an order that it chooses, one a cycle while it
+holds a miss credit.
+
+In-flight counts
+----------------
+
+Each of the 256 ways of a bank has a 7-bit in-flight count in flops. Every
+lookup (hit, merge or new miss) increments its way's count at compare, and the
+count is decremented when the result leaves the bank. A result leaving in the
+same cycle as a compare on the same way is applied in the same cycle. Whether
+that compare sees the count before or after the decrement affects only when a
+replay succeeds, not any result.
+
+Result queue
+------------
+
+The result queue holds 64 entries in request order. Each entry is {set, way,
+kind, ref or entry}, where kind says whether it is a hit carrying its reference
+or a pending result carrying its entry number. The head is sent when the bank
+holds a result credit and the head is a hit, or its entry is both written and
+released. Sending reads the data SRAM at {set, way} on E7, loads {position,
+ref} into the output register on E8, and decrements the way's in-flight count
+and the entry's waiting count.
+
+Release handling
+----------------
+
+Write responses can arrive one a cycle, while a release needs both a read and a
+write of the tag SRAM. A release is therefore not executed as it arrives. On
+``rel_valid`` the bank stores the reference and sets the release-waiting bit in
+the entry. The port does not need to stall, because each entry receives one
+release only. The tag pipeline issues releases from waiting entries ahead of
+lookups, for entries whose written bit is already set, and writes the way valid
+with its reference. The entry's released bit is set when that tag write is
+done.
+
+Data SRAM port
+--------------
+
+A position from the writer (``pos_valid``) is written at the entry's {set, way}
+and sets the entry's written bit. It cannot be stalled, so a position write has
+priority over a result read in the same cycle, and the read follows one cycle
+later.
+
+Clear, ready and idle
+---------------------
+
+After every core reset, and on ``clear_req``, the bank writes all 64 sets
+invalid, one a cycle, with ``bank_ready`` low until it finishes. This is needed
+because the tag SRAM keeps its contents through a reset and powers up at
+random. The top sends ``clear_req`` only after draining the block.
+``bank_idle`` is high when no request waits, no operation is in the pipeline,
+the result queue is empty and no entry is in use.
+
+Memories
+========
+
+.. table:: SRAM macros
+
+   ===================  ========  =============  =====================================
+   Macro                Per bank  Size (um)      Contents
+   ===================  ========  =============  =====================================
+   ``fakeram7_64x256``  1         33.25 x 46.80  64 sets of four 64-bit ways
+   ``fakeram_256x128``  1         16.72 x 84.00  256 positions addressed by {set, way}
+   ===================  ========  =============  =====================================
+
+Both macros have the ports ``clk``, ``ce_in``, ``we_in``, ``addr_in``,
+``wd_in`` and ``rd_out``. Read data appears after the clock edge that takes the
+address. Both have typical-only Liberty (218 ps clock to output, 50 ps setup
+and hold), timed with a 10% derate, so each timing figure that involves them is
+an estimate. The kit ships no model for the 64x256 macro, so the project
+provides a behavioral model with plain writes and a one-cycle read. Each macro
+sits behind its own wrapper with a BIST port.
+
+.. table:: Tag SRAM word (way w in bits [64w+63:64w], address = set)
+
+   =======  =====  =====================================================================
+   Bits     Field  Meaning
+   =======  =====  =====================================================================
+   [63:62]  state  00 invalid, 01 pending, 10 valid, 11 never written by the design and
+                   treated as invalid
+   [61:47]  seq    draw sequence number
+   [46:24]  tag    ``index[31:9]``
+   [23:0]   ref    reference of a valid way, or the pending-miss entry number in the low
+                   bits of a pending way
+   =======  =====  =====================================================================
+
+The data SRAM word at address {set, way} is the position, four FP32 values with
+x in bits [31:0], y in [63:32], z in [95:64] and w in [127:96]. The block does
+not interpret them.
+
+Flow control between the top and the banks
+==========================================
+
+Every buffer between the top and a bank that can fill is under credit flow
+control. Both ends reset with the core reset, so the credit counters start
+full.
+
+.. table:: Credit loops
+
+   ========  ==============================  ===========  ==================================
+   Loop      Buffer                          Credits      Returned
+   ========  ==============================  ===========  ==================================
+   Requests  bank request FIFO, 4 entries    4, at top    ``req_credit``, one a cycle, when a
+                                                          lookup leaves the FIFO
+   Results   top return buffer, 4 entries    4, at bank   ``res_credit``, 0 to 3 a cycle,
+                                                          when the assembler takes entries
+   Misses    top miss queue, 2 entries       2, at bank   ``miss_credit``, one a cycle, when
+                                                          the arbiter takes a miss
+   ========  ==============================  ===========  ==================================
+
+Positions and releases use no credits. A position is written in the cycle after
+it arrives, and a release lands in the pending-miss entry that it names. The
+writer sends each position before the write that carries it can be answered, so
+a bank always sees a position before the release of its entry.
+
+Configuration and status
+========================
+
+The configuration and status registers sit on 32-bit AHB-Lite in the ``hclk``
+domain. The register map is in *Kantele-VCache interface*, section *Register
+map*. The core uses a copy of the configuration (enable, parameter-buffer base,
+``awcache`` and ``awprot``) together with two one-shot commands (a ``NEXT_REF``
+load and an invalidate). Status goes the other way (idle, invalidate and BIST
+state, configuration landed, the writer's next reference, the event counters
+and AXI errors).
+
+Both directions use four-phase request and acknowledge handshakes with held
+data, and both repeat their transfers continuously. These rules keep a reset of
+either side from corrupting a transfer:
+
+* The sending side's holding registers are not cleared by its reset. Only the
+  request is.
+* The holding registers reload only while the request and the synchronized
+  acknowledge are low, and only after the request has been low for a quiet
+  time (four ``hclk`` cycles for configuration, eight ``clk`` cycles for
+  status). The count restarts at every request and at the
+  sending side's reset. It outlasts the time that the receiving side needs to
+  see the request fall, so the receiver never samples the holding registers
+  while they change, whichever side was reset. A plain acknowledge handshake is
+  not enough, because a reset of the receiving side clears the acknowledge in
+  the middle of a handshake.
+* A one-shot command is carried by one transfer only.
+
+After every core reset the core keeps ``cfg_valid`` low, and with it
+``tri_in_ready``, until a configuration transfer has landed. A register write
+lands in the core within 32 ``hclk`` cycles, and a core event shows in a status
+read within 32 ``hclk`` cycles (both planned, from a handshake of about 12
+``hclk`` cycles a round).
+
+Clocks, resets and crossings
+============================
+
+.. table:: Clocks
+
+   ========  =========  ========  ======================================================
+   Port      Frequency  Period    Domain
+   ========  =========  ========  ======================================================
+   ``clk``   1.1 GHz    0.909 ns  all datapath units, banks, MBIST controller, event
+                                  counters
+   ``hclk``  533 MHz    1.876 ns  AHB-Lite registers and the fabric side of the
+                                  transfers
+   ``tck``   50 MHz     20 ns     TAP controller and its registers
+   ========  =========  ========  ======================================================
+
+The three clocks are mutually asynchronous. Uncertainty is 27 ps for setup and
+8 ps for hold. The bank partition receives only ``clk``.
+
+Clock distribution
+------------------
+
+``clk`` enters on the south edge under the hub. A trunk runs along the spine
+and feeds each partition's ``clk`` pin and the top's registers on the way. The
+top's registers at the bank ports are balanced against the partition's clock
+latency from its timing view. ``hclk`` and ``tck`` stay inside the hub. Clock
+gates are ``ICGx1_ASAP7_75t_R`` cells behind ``vcache_clock_gate``, whose test
+enable is ``test_mode``.
+
+Resets
+------
+
+``rst_n`` (core), ``hresetn`` (fabric) and ``trst_n`` (TAP) are active low,
+asserted asynchronously, and released through a two-stage reset synchronizer in
+their own domain. Every flop uses a synchronous reset from its domain's
+synchronized reset, because no ASAP7 scan flop has an asynchronous reset. The
+exceptions are the holding registers, which have no reset, the reset
+synchronizers themselves, and the TAP controller and its registers.
+
+The TAP's flops are ``DFFASRHQNx1_ASAP7_75t_R`` cells, instantiated through the
+wrapper ``vcache_tap_flop`` and cleared or preset asynchronously by ``trst_n``,
+because IEEE 1149.1 requires the reset to act with ``tck`` stopped. They are
+not scanned, so the TAP keeps control during test.
+
+The bank's ``rst_n`` is the top's synchronized core reset, which the bank uses
+directly as a synchronous reset. The top may register it along the spine. Since
+``tri_in_ready`` waits for every ``bank_ready``, banks that leave reset a cycle
+apart are not seen at the ports.
+
+``rst_n`` is also the reset of each partner on a core-clock interface (the
+assembler, the binner, shader dispatch and the AXI slave port, as AMBA requires
+of ARESETn), so no request outlives a core reset on either side.
+
+A reset of one domain leaves the other domains running:
+
+* A core reset alone resets the core units and all eight banks. The banks
+  clear their tags, the configuration is transferred again, and
+  ``tri_in_ready`` rises only after both. The registers keep their values,
+  and ``AXI_ERR`` keeps what it has recorded.
+* A fabric reset alone returns the registers to their defaults and clears
+  ``AXI_ERR``. The core keeps the configuration that it last took until the
+  next transfer lands, which then carries the defaults. With
+  ``CTRL.enable`` at 0 the core stops accepting triangles and finishes those
+  already accepted.
+* A TAP reset alone puts the TAP in Test-Logic-Reset. No BIST run starts,
+  and a run already started goes on to its end in the core.
+
+No port accepts a transfer while the logic behind it is in reset. The outcome
+at each port, including an access in the first cycle after each reset ends, is
+given in *Kantele-VCache interface*, section *Reset of one domain*.
+
+Crossings
+---------
+
+.. table:: Clock-domain crossings
+
+   ===================  ============================================  ======================
+   Direction            Signals                                       Scheme
+   ===================  ============================================  ======================
+   ``hclk`` to ``clk``  configuration and one-shot commands           four-phase handshake
+   ``clk`` to ``hclk``  status, next reference, counters, AXI error   four-phase handshake
+   ``tck`` to ``clk``   BIST start and clear                          two-flop synchronizer
+   ``clk`` to ``tck``   BIST done and fail bits                       held data, synchronized
+                                                                      done
+   outside to domain    ``rst_n``, ``hresetn``                        reset synchronizer
+   ===================  ============================================  ======================
+
+Every signal that crosses goes through ``vcache_sync`` or is held data
+qualified by a synchronized request.
+
+Modes and test
+==============
+
+.. table:: Modes
+
+   =======  =======  ========  =============  ===========  ===========================
+   Mode     ``clk``  ``hclk``  ``test_mode``  ``scan_en``  Use
+   =======  =======  ========  =============  ===========  ===========================
+   func     1.1 GHz  533 MHz   0              0            normal operation
+   shift    100 MHz  100 MHz   1              1            loading and unloading the
+                                                           scan chains
+   capture  1.1 GHz  533 MHz   1              0            at-speed capture
+   bist     1.1 GHz  533 MHz   0 or 1         0            memory BIST through the TAP
+   =======  =======  ========  =============  ===========  ===========================
+
+In shift ``clk`` and ``hclk`` are driven in phase. ``tck`` runs at 50 MHz in
+every mode. ``test_mode`` opens every clock gate and makes the reset
+synchronizers pass ``rst_n`` and ``hresetn`` straight through, so that the
+tester controls the resets.
+
+Scan
+----
+
+Full scan uses 40 chains, the tester's channel count. Each partition has five
+balanced chains (``scan_in[4:0]``, ``scan_out[4:0]``). Top chain ``i`` runs
+from ``scan_in[i]`` through one fortieth of the top's flops, then through chain
+``i % 5`` of partition ``i / 5``, to ``scan_out[i]``. All partitions are
+identical, so the chains differ only by the top's share, which is balanced to
+within one flop. Every chain must be within 5% of the mean length. With about
+7,000 flops a bank and 12,500 in the top, a chain holds about 1,700 flops
+(estimate).
+
+Chains are stitched in placement order after global placement. A lockup latch
+(``DLLx1_ASAP7_75t_R``) is placed wherever a chain passes from one clock tree
+to another, which is at the entry and exit of every partition and between
+``clk`` and ``hclk`` flops. No chain ends on the first stage of a synchronizer.
+The RTL declares the scan ports, ties ``scan_out`` low and leaves ``scan_in``
+unread until scan insertion.
+
+Memory BIST
+-----------
+
+One controller at the top, on ``clk``, runs March C- with a solid and a
+checkerboard background on all 16 macros at once. Its commands reach the
+wrappers as a registered broadcast along the spine, so that no path crosses
+more than a quarter of the die in a cycle. ``bist_en`` hands the SRAM ports to
+BIST and stops functional operations. Each operation carries ``bist_write`` and
+``bist_addr[7:0]``, and the tag SRAM takes only operations whose
+``bist_addr[7:6]`` is zero.
+
+With background 0 the data is all zeros. With background 1, bit ``i`` of the
+word at address ``a`` is ``(i + a) mod 2``. The data is then inverted when
+``bist_invert`` is 1. Each wrapper compares its read data with the expected
+word one cycle after the read, pipelined as needed, and keeps a sticky fail
+bit. A run takes 10 operations on each of 256 addresses for each background,
+5,120 cycles or about 4.7 us (estimate).
+
+The TAP starts a run and reads the 16 fail bits and a done bit, under the start
+rule given in *Kantele-VCache interface*, section *JTAG TAP*. ``tri_in_ready``
+stays low during the run, and the sequencer clears every tag after it.
+
+Floorplan
+=========
+
+The outline is a W x H rectangle whose northeast quarter belongs to the binner,
+so the block is an L. A horizontal spine runs through the middle over the full
+width. One row of banks lies south of it over the full width (the long arm),
+and a second row lies north of it over the west half. The hub holds the top's
+logic. It sits in the south row just east of the notch corner, and touches both
+the spine and the south edge.
+
+::
+
+      y
+    280  +----+----+----+
+         | B5 | B6 | B7 |   binner
+    168  +----+----+----+   (not part of the block)
+         |              |
+    140  |  spine 56 um +--------------+  notch edges
+         |                spine 28 um  |
+    112  +----+----+----+----+----+----+
+         | B0 | B1 | B2 |hub | B3 | B4 |
+      0  +----+----+----+----+----+----+
+         0              420           840   x (um)
+
+.. table:: Planned regions (estimate, from a bank of 130 x 112 um)
+
+   ==========================  ==========  ==========
+   Region                      x (um)      y (um)
+   ==========================  ==========  ==========
+   B0, B1, B2                  0 to 420    0 to 112
+   Hub                         420 to 550  0 to 112
+   B3, B4                      550 to 840  0 to 112
+   West spine                  0 to 420    112 to 168
+   East spine                  420 to 840  112 to 140
+   B5, B6, B7                  0 to 420    168 to 280
+   Binner (outside the block)  420 to 840  140 to 280
+   ==========================  ==========  ==========
+
+Channels between banks are 12 um or less. The spine carries all wires between a
+bank and the hub on M2, M4 and M6, because the top has only vertical M7 over a
+partition. The index pins are on the west edge at spine height, with the input
+register next to them. The output pins are on the notch's horizontal edge above
+the hub, and on its vertical edge next to the corner. The outputs leave the hub
+northward across the east spine on vertical layers. All other pins, 578 of
+them, lie on the hub's part of the south edge, about one every 0.22 um.
+
+Every bank's pin edge faces the spine. The north row's instances are mirrored
+(MX) for that reason. Inside the partition both macros are placed R0 or MY
+only, with their pin edge (west, M4) facing the logic and a halo for the escape
+of the tag SRAM's 520 pins.
+
+Partitions route M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7, using M7 only over the partitions, and carries its grid on
+M8 and M9. The grid is fed from VDD and VSS bumps on a 50 um pitch over the
+whole L, about 70 bumps of each rail on the first outline (estimate).
+
+Sizes and margins
+=================
+
+Window of 128 triangles
+-----------------------
+
+At 0.85 triangles a cycle each bank sees 0.32 lookups and 0.05 misses a cycle.
+A miss holds its triangle for about 90 cycles, made up of the pipeline (10),
+arbitration (3), the shader (40), the AXI write (20 to 30), and the release and
+return (10). Since output is in order, about 0.85 x 90 = 77 triangles arrive
+behind it while it waits. The window of 128 covers that with 51 slots to spare,
+and its pointers are 7 bits. The 90-cycle figure rests on the shader and AXI
+models, so it is an estimate. If the round trip grows, the window and the entry
+count must grow in proportion.
+
+Pending-miss entries
+--------------------
+
+By Little's law a bank has on average 0.05 x 90 = 4.8 entries in use on the
+sustained run (estimate). The planned 16 leave a factor of 3.3 for bursts, such
+as the start of a new row of the mesh, and the accepted minimum of 8 leaves
+1.7. A stream without vertex reuse misses on all 0.32 lookups a cycle, which
+would need 0.32 x 90 = 29 entries a bank. With 16 entries such a stream runs at
+about 16 / 90 x 8 / 3 = 0.47 triangles a cycle. No target covers it.
+
+In-flight counts and result queue
+---------------------------------
+
+Every in-flight result of a way sits in the bank's result queue, so a count
+cannot exceed the queue's 64 entries and needs 7 bits (0 to 64). The 256 counts
+of a bank take 1,792 flops. The 64 entries hold about twice the 29 lookups that
+reach a bank during one miss round trip, and about 1.5 times a full window's
+share (128 x 3 / 8 = 48). A full queue stalls the bank through the replay
+register, which is safe but slow.
+
+Request queues and request credits
+----------------------------------
+
+A request credit is out from the edge that loads the bank input register until
+the top can use it again. The bank returns the credit when the lookup leaves
+its FIFO at issue, one cycle later at the earliest, and the credit takes one
+more cycle to reach the top, so the loop is 3 to 4 cycles (planned). Four
+credits therefore let one bank take a lookup every cycle, against an average of
+0.32 and a burst of three. Lookups that fail later wait in the replay queue and
+need no FIFO entry. The bank's FIFO has 4 entries to match the credits and
+cannot overflow. The top's per-bank request queue needs at least three entries,
+since a triangle can put three lookups into one queue in one cycle, and is
+planned at four.
+
+Return buffers and result credits
+---------------------------------
+
+A return buffer must show three entries, so that the assembler can take a
+triangle whose three vertices are in one bank, and a fourth entry lets the
+bank's next result land in the cycle in which three are taken. The result
+credit loop, from the bank's decision to read the data SRAM to the credit
+arriving back, is about 5 cycles (planned). Four credits give one bank 0.8
+results a cycle, above its 0.32 average.
+
+Miss queues and the writer
+--------------------------
+
+Two miss credits on a loop of about 4 cycles let a bank send 0.5 misses a
+cycle, ten times its average of 0.05. The arbiter issues one miss a cycle,
+against 0.4 for the whole block. The writer's {tag, ref} FIFO holds the writes
+whose response is outstanding. On the sustained run that is 0.4 a cycle for up
+to 30 cycles, or 12 writes. It is planned at 32, which also carries a stream
+without reuse at one write a cycle.
+
+Spine widths
+------------
+
+Each bank has 465 signal wires besides ``clk``. Of these, 181 can be shared by
+all banks along the spine, because the writer sends at most one position and
+one release a cycle, and the BIST broadcast and static controls are common. The
+remaining 284 are each bank's own.
+
+.. table:: Wires of one bank
+
+   =======================================================  ===  ======
+   Group                                                    Own  Shared
+   =======================================================  ===  ======
+   Lookup (valid, set, seq, tag, draw) and its credit       54
+   Result (valid, position, ref) and its credit             155
+   Miss (valid, entry, set, seq, tag, draw) and its credit  59
+   ``pos_valid``, ``rel_valid``                             2
+   ``bank_ready``, ``bank_idle``, ``bist_fail``             4
+   Scan in and out                                          10
+   Position bus (entry, position)                                133
+   Release bus (entry, ref)                                      29
+   BIST broadcast                                                15
+   ``clear_req``, ``rst_n``, ``test_mode``, ``scan_en``          4
+   Total                                                    284  181
+   =======================================================  ===  ======
+
+The cross-section just west of the hub carries the six western banks, the
+shared buses and the registered triangle from the input stage (107 wires), so 6
+x 284 + 181 + 107 = 1,992 wires. The cross-section just east of the hub carries
+two banks and the shared buses, 2 x 284 + 181 = 749 wires. M2, M4 and M6 give
+62.4 horizontal tracks per um (7 tracks per 0.27 um row on M2, 0.048 um pitch
+on M4, 0.064 um on M6). The plan counts 70% of them as usable, about 44 per um,
+for the vias of the grid and the pins of the repeaters and registers.
+
+.. table:: Spine cross-sections (estimate)
+
+   ==================  =====  ============  =============  =============
+   Cross-section       Wires  Width needed  Width planned  Use of tracks
+   ==================  =====  ============  =============  =============
+   West, shared buses  1,992  45 um         56 um          81%
+   East, shared buses  749    17 um         28 um          61%
+   West, unshared      2,897  66 um         56 um          118%
+   ==================  =====  ============  =============  =============
+
+The western spine fits only if the position, release and BIST buses are shared,
+so the top must drive them as one bus for all banks. Global routing of the top
+confirms both cross-sections.
+
+Partition size
+--------------
+
+The partition's rectangle follows from 54% utilization, counting cells, taps
+and macros over the core area::
+
+   A_core = (A_cells + A_taps + A_macros) / 0.54
+
+The macros take 1,556 + 1,404 = 2,961 um2. Of the planned 24,000 cells of a
+bank, about 7,000 are flops (1,792 in the in-flight counts, 2,112 in the result
+queue, about 1,440 in the pending-miss table, and the rest in the FIFO, port
+registers, tag pipeline and BIST wrappers). As scan flops of 0.3645 um2 these
+take about 2,550 um2. The other 17,000 cells, at about 0.09 um2 each, take
+about 1,530 um2, and taps about 70 um2. Then A_core is about (4,080 + 70 +
+2,961) / 0.54 = 13,200 um2, or 118 x 112 um. All these figures are estimates.
+
+The first estimate of 130 x 112 um (14,560 um2) is about 10% larger, which is
+close to the growth in cell area that timing repair and hold buffers usually
+add after scan insertion. It stands until trial synthesis. At RTL freeze the
+rectangle is computed again from the synthesized netlist with scan flops,
+keeping the height of 112 um, and then fixed. The height must exceed the data
+SRAM's 84 um with its halo.
+
+The top's storage alone is about 12,500 flops, mostly in the return buffers
+(4,864), the window (about 2,300) and the request queues (1,664), so its cell
+count may exceed the plan of 18,000 (estimate). The hub has the area of one
+bank slot, which leaves room for that.
+
+IR drop budget
+--------------
+
+The static drop limit is 3% per rail at 1.25 times sustained-run power, and the
+drops of the two levels add. The split is 0.6% in the bank and 1.8% in the top
+at sustained-run power, 2.4% in all, which becomes 3.0% at 1.25 times that
+power because a static drop scales with current. The sign-off command checks
+each level against its share at the workload's power. The macros are counted at
+2.5 mW a tag SRAM and 2.0 mW a data SRAM, both estimates.
+
+Capture is the harder case. With all clock gates open and half of the flops
+toggling at 1.1 GHz, storage that the sustained run barely touches switches
+every cycle, so capture power is expected to exceed 1.25 times sustained power.
+The grid and bumps are therefore sized for capture, where both levels together
+must stay within 3%. Capture power is estimated at the first placement, and a
+project script checks the capture case.
+
+Protocol models
+===============
+
+Two small Murphi models check the protocol between the top and the banks. One
+covers the messages (lookup, miss, dispatch, shaded result, position, release,
+result and credit). The other follows the bank's tag pipeline cycle by cycle
+with its tables, with only the stalls and bypasses given in `Bank partition`_.
+They check that no way with an in-flight result is overwritten, that each
+result carries its vertex's position and reference, that results keep request
+order, and that nothing deadlocks. They run at the smallest size at which
+requests collide, and ``make model`` runs them. Neither model has been run yet.
+What they find, and what they leave out, will be recorded in this section.
