@@ -1,0 +1,104 @@
+# Kantele-VCache build
+
+SHELL := /bin/bash
+BUILD := build
+PYTHON ?= python3
+
+BANK := $(BUILD)/vcache_bank
+TOP := $(BUILD)/vcache
+
+.PHONY: all bank top bank-floorplan bank-place top-floorplan top-place FORCE
+all: bank top
+
+include tools/tools.mk
+
+bank: bank-place
+top: top-place
+
+# A stage restarts only when the content of its inputs changes. Each stage
+# depends on a sum file that is rewritten only when the sum of its inputs
+# differs, so dates alone never start a run.
+define content_sum
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sum: $(notdir $@) changed"; fi
+endef
+
+FLOW_COMMON := flow/util.tcl flow/platform.tcl
+
+# Bank partition
+BANK_NETLIST ?= $(BANK)/1_synth.v
+BANK_SDC ?= constraints/vcache_bank.sdc
+BANK_SETTINGS := flow/vcache_bank.tcl
+
+$(BANK)/sums/2_floorplan.sum: $(BANK_NETLIST) $(BANK_SETTINGS) $(FLOW_COMMON) flow/floorplan_bank.tcl \
+    flow/floorplan_bank.py flow/scan_swap.tcl flow/pdn_bank.tcl FORCE
+	$(content_sum)
+
+$(BANK)/2_floorplan.odb: $(BANK)/sums/2_floorplan.sum
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	OUT_DIR=$(BANK) NETLIST=$(BANK_NETLIST) SETTINGS=$(BANK_SETTINGS) PYTHON=$(PYTHON) \
+	  $(PNR_RUN) flow/floorplan_bank.tcl 2>&1 | tee $(BANK)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BANK)/sums/3_place.sum: $(BANK)/2_floorplan.odb $(BANK_SDC) $(BANK_SETTINGS) $(FLOW_COMMON) \
+    flow/place.tcl flow/scan_stitch.tcl flow/scan_util.tcl FORCE
+	$(content_sum)
+
+$(BANK)/3_place.odb: $(BANK)/sums/3_place.sum
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	OUT_DIR=$(BANK) SDC=$(BANK_SDC) SETTINGS=$(BANK_SETTINGS) \
+	  $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BANK)/logs/3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BANK)/reports/3_place.png: $(BANK)/3_place.odb flow/image.tcl
+	IMAGE_DEF=$(BANK)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 IMAGE_LEFS= QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(BANK)/logs/3_place_image.log 2>&1
+
+bank-floorplan: $(BANK)/2_floorplan.odb
+bank-place: $(BANK)/3_place.odb $(BANK)/reports/3_place.png
+
+
+# Bank views for the top: the layout view and one timing view per corner, each written
+# in a session that holds its corner alone
+BANK_VIEW_SOURCE ?= 3_place
+BANK_CORNERS := SS FF TT
+BANK_VIEWS := $(BANK)/views/vcache_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK)/views/vcache_bank_$(corner).lib)
+
+$(BANK)/views/vcache_bank_%.lib: $(BANK)/$(BANK_VIEW_SOURCE).odb $(BANK_SDC) flow/abstract.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+	@mkdir -p $(BANK)/logs
+	LIB_CORNER=$* OUT_DIR=$(BANK) SDC=$(BANK_SDC) SETTINGS=$(BANK_SETTINGS) ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) \
+	  $(PNR_RUN) flow/abstract.tcl > $(BANK)/logs/views_$*.log 2>&1
+
+$(BANK)/views/vcache_bank.lef: $(BANK)/views/vcache_bank_SS.lib
+
+.PHONY: bank-views
+bank-views: $(BANK_VIEWS)
+
+# Top
+TOP_NETLIST ?= $(TOP)/1_synth.v
+TOP_SDC ?= constraints/vcache.sdc
+TOP_SETTINGS := flow/vcache.tcl
+
+$(TOP)/sums/2_floorplan.sum: $(TOP_NETLIST) $(BANK_VIEWS) $(TOP_SETTINGS) $(FLOW_COMMON) flow/floorplan_top.tcl \
+    flow/floorplan_top.py flow/scan_swap.tcl flow/pdn_top.tcl FORCE
+	$(content_sum)
+
+$(TOP)/2_floorplan.odb: $(TOP)/sums/2_floorplan.sum
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	BANK_DIR=$(BANK) OUT_DIR=$(TOP) NETLIST=$(TOP_NETLIST) SETTINGS=$(TOP_SETTINGS) PYTHON=$(PYTHON) \
+	  $(PNR_RUN) flow/floorplan_top.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP)/sums/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) \
+    flow/place.tcl flow/scan_stitch_top.tcl flow/scan_util.tcl FORCE
+	$(content_sum)
+
+$(TOP)/3_place.odb: $(TOP)/sums/3_place.sum
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	BANK_DIR=$(BANK) OUT_DIR=$(TOP) SDC=$(TOP_SDC) SETTINGS=$(TOP_SETTINGS) \
+	  $(PNR_RUN) flow/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/image.tcl
+	IMAGE_DEF=$(TOP)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_LEFS=$(BANK)/views/vcache_bank.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/3_place_image.log 2>&1
+
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb $(TOP)/reports/3_place.png

@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+"""Top floorplan"""
+
+import argparse
+import json
+import math
+import re
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid, offset=0.0):
+    return offset + math.floor((value - offset) / grid + 1e-9) * grid
+
+
+def bus_of(port):
+    match = re.match(r"^(.*?)(\[(\d+)\])?$", port)
+    return match.group(1), int(match.group(3)) if match.group(3) else 0
+
+
+def group_of(port, groups):
+    bus, _ = bus_of(port)
+    for index, (_, pattern) in enumerate(groups):
+        if re.match(pattern, bus):
+            return index
+    return None
+
+
+def spread(ports, groups, low, high, gap, track, least_tracks, edge):
+    """Places ports in group order, bits ascending, evenly from low to high on the tracks."""
+    ports = sorted(ports, key=lambda p: (group_of(p, groups), bus_of(p)))
+    group_count = len({group_of(p, groups) for p in ports})
+    slots = len(ports) + gap * (group_count - 1)
+    pitch = (high - low) / max(slots - 1, 1)
+    if pitch / track["pitch"] < least_tracks:
+        raise SystemExit(f"floorplan: {len(ports)} pins on the {edge} edge need {least_tracks} tracks each; "
+                         f"{high - low:.1f} um gives {pitch / track['pitch']:.1f}")
+    print(f"floorplan: {len(ports)} pins on the {edge} edge, {pitch:.3f} um apart "
+          f"({pitch / track['pitch']:.1f} tracks)")
+    places = []
+    slot = 0
+    previous = None
+    for port in ports:
+        group = group_of(port, groups)
+        if previous is not None and group != previous:
+            slot += gap
+        previous = group
+        places.append((port, snap_down(low + slot * pitch, track["pitch"], track["offset"])))
+        slot += 1
+    return places
+
+
+def free_boxes(die_outline, kept, x_cuts, y_cuts):
+    """Boxes of the outline that no kept box covers, merged along x."""
+    def inside(x, y):
+        return any(lx <= x <= ux and ly <= y <= uy for lx, ly, ux, uy in die_outline)
+
+    def covered(x, y):
+        return any(lx <= x <= ux and ly <= y <= uy for lx, ly, ux, uy in kept)
+
+    xs = sorted(set(round(v, 3) for v in x_cuts))
+    ys = sorted(set(round(v, 3) for v in y_cuts))
+    boxes = []
+    for ly, uy in zip(ys, ys[1:]):
+        run = None
+        for lx, ux in zip(xs, xs[1:]):
+            cx, cy = (lx + ux) / 2, (ly + uy) / 2
+            free = inside(cx, cy) and not covered(cx, cy)
+            if free and run is None:
+                run = [lx, ly, ux, uy]
+            elif free:
+                run[2] = ux
+            elif run is not None:
+                boxes.append(tuple(run))
+                run = None
+        if run is not None:
+            boxes.append(tuple(run))
+    return boxes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design")
+    parser.add_argument("plan")
+    args = parser.parse_args()
+    with open(args.design) as handle:
+        design = json.load(handle)
+    settings = design["settings"]
+
+    bank_w = design["bank"]["width"]
+    bank_h = design["bank"]["height"]
+    channel = settings["channel"]
+    edge = settings["edge_margin"]
+    x_grid, y_grid = settings["block_grid"]
+    hub_w = snap_up(settings["hub_width"] or bank_w, x_grid)
+
+    # Lay out the south row west to east: B0 B1 B2 hub B3 B4
+    columns = {}
+    x = edge
+    for name in ["0", "1", "2", "hub", "3", "4"]:
+        x = snap_up(x, x_grid)
+        columns[name] = x
+        x += (hub_w if name == "hub" else bank_w) + channel
+    width = snap_up(x - channel + edge, x_grid)
+
+    # Stack the spine and the north row over the west half
+    south_y = snap_up(edge, y_grid)
+    spine_y = south_y + bank_h
+    north_y = snap_up(spine_y + settings["spine_west"], y_grid)
+    height = snap_up(north_y + bank_h + edge, y_grid)
+    notch_x = columns["hub"]
+    notch_y = snap_up(spine_y + settings["spine_east"], y_grid)
+    outline = [(0, 0), (width, 0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0, height)]
+    inset = settings["core_margin"]
+    core = [(inset, inset), (width - inset, inset), (width - inset, notch_y - inset),
+            (notch_x - inset, notch_y - inset), (notch_x - inset, height - inset), (inset, height - inset)]
+    print(f"floorplan: outline {width:.3f} x {height:.3f} um, notch corner at ({notch_x:.3f}, {notch_y:.3f})")
+    print(f"floorplan: spine {north_y - spine_y:.2f} um west of the corner, {notch_y - spine_y:.2f} um east; "
+          f"channels {channel:.2f} um or less")
+
+    # Place the banks: north row mirrored so that every pin edge faces the spine
+    places = []
+    for inst in design["banks"]:
+        number = int(re.search(r"\d+", inst).group(0))
+        if number <= 4:
+            column = ["0", "1", "2", "3", "4"][number]
+            places.append((inst, columns[column], south_y, "R0"))
+        else:
+            column = ["0", "1", "2"][number - 5]
+            places.append((inst, columns[column], north_y, "MX"))
+    for inst, x, y, orient in sorted(places, key=lambda p: p[0]):
+        print(f"floorplan: {inst} at ({x:.3f}, {y:.3f}) {orient}")
+
+    # Keep the top's cells to the hub and the spine
+    hub = (notch_x, 0.0, notch_x + hub_w, spine_y)
+    spine = [(0.0, spine_y, notch_x, north_y), (notch_x, spine_y, width, notch_y)]
+    banks = [(x, y, x + bank_w, y + bank_h) for _, x, y, _ in places]
+    outline_boxes = [(0, 0, width, notch_y), (0, 0, notch_x, height)]
+    x_cuts = [0, width, notch_x] + [v for b in banks + [hub] for v in (b[0], b[2])]
+    y_cuts = [0, height, notch_y, spine_y, north_y] + [v for b in banks for v in (b[1], b[3])]
+    blockages = free_boxes(outline_boxes, banks + [hub] + spine, x_cuts, y_cuts)
+
+    # Put the pins on their edges
+    groups = settings["pin_groups"]
+    ports = design["ports"]
+    tracks = design["tracks"]
+    gap = settings["pin_group_gap"]
+    least = settings["pin_min_tracks"]
+    clearance = settings["pin_corner_clearance"]
+    west = [p for p in ports if re.match(settings["west_pins"], p)]
+    notch_top = [p for p in ports if re.match(settings["notch_horizontal_pins"], p)]
+    notch_side = [p for p in ports if re.match(settings["notch_vertical_pins"], p) and p not in notch_top]
+    south = [p for p in ports if p not in west + notch_top + notch_side]
+    pins = []
+    layer = settings["pin_layers"]
+    for port, y in spread(west, groups, spine_y + clearance, north_y - clearance, gap,
+                          tracks[layer["horizontal"]], least, "west"):
+        pins.append((port, layer["horizontal"], 0.0, y))
+    for port, x in spread(notch_top, groups, notch_x + clearance, notch_x + hub_w - clearance, gap,
+                          tracks[layer["vertical"]], least, "notch's horizontal"):
+        pins.append((port, layer["vertical"], x, notch_y))
+    side_high = notch_y + min(height - notch_y, settings["notch_vertical_span"])
+    for port, y in spread(notch_side, groups, notch_y + clearance, side_high - clearance, gap,
+                          tracks[layer["horizontal"]], least, "notch's vertical"):
+        pins.append((port, layer["horizontal"], notch_x, y))
+    for port, x in spread(south, groups, hub[0] + clearance, hub[2] - clearance, gap,
+                          tracks[layer["vertical"]], least, "hub's south"):
+        pins.append((port, layer["vertical"], x, 0.0))
+
+    with open(args.plan, "w") as out:
+        out.write("# Generated by flow/floorplan_top.py from the linked netlist\n")
+        out.write(f"set die_outline {{{' '.join(f'{x:.3f} {y:.3f}' for x, y in outline)}}}\n")
+        out.write(f"set core_outline {{{' '.join(f'{x:.3f} {y:.3f}' for x, y in core)}}}\n")
+        out.write(f"set notch_box {{{notch_x:.3f} {notch_y:.3f} {width:.3f} {height:.3f}}}\n")
+        out.write(f"set hub_box {{{' '.join(f'{v:.3f}' for v in hub)}}}\n")
+        out.write("set spine_boxes {\n")
+        for box in spine:
+            out.write(f"  {{{' '.join(f'{v:.3f}' for v in box)}}}\n")
+        out.write("}\n")
+        out.write("set bank_places {\n")
+        for inst, x, y, orient in places:
+            out.write(f"  {{{inst}}} {x:.3f} {y:.3f} {orient}\n")
+        out.write("}\n")
+        out.write("set free_boxes {\n")
+        for box in blockages:
+            out.write(f"  {{{' '.join(f'{v:.3f}' for v in box)}}}\n")
+        out.write("}\n")
+        out.write("set pin_places {\n")
+        for port, pin_layer, x, y in pins:
+            out.write(f"  {{{port}}} {pin_layer} {x:.3f} {y:.3f}\n")
+        out.write("}\n")
+
+
+if __name__ == "__main__":
+    main()

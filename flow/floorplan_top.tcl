@@ -1,0 +1,104 @@
+# Top floorplan
+
+source flow/util.tcl
+source flow/vcache.tcl
+source flow/platform.tcl
+set out_dir $::env(OUT_DIR)
+
+# Read the netlist
+read_verilog $::env(NETLIST)
+link_design $design
+set block [ord::get_db_block]
+puts "floorplan: [llength [$block getInsts]] instances linked"
+
+# Find the banks
+set banks [macro_insts]
+set bank_master [[lindex $banks 0] getMaster]
+puts "floorplan: [llength $banks] [$bank_master getName] instances"
+
+# Write the measurements and the floorplan settings
+set ports [lmap bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  json_string [$bterm getName]
+}]
+set groups [lmap {name pattern} $pin_groups {format {[%s, %s]} [json_string $name] [json_string $pattern]}]
+set design_json $out_dir/floorplan_design.json
+set handle [open $design_json w]
+puts $handle "{"
+puts $handle [format {"bank": {"width": %.3f, "height": %.3f},} \
+  [expr {[$bank_master getWidth] / 1000.0}] [expr {[$bank_master getHeight] / 1000.0}]]
+puts $handle "\"banks\": \[[join [lmap inst $banks {json_string [$inst getName]}] {, }]\],"
+set tracks {}
+foreach {layer offset pitch} {M3 0.009 0.036 M4 0.012 0.048 M5 0.012 0.048 M6 0.016 0.064} {
+  lappend tracks [format {%s: {"offset": %s, "pitch": %s}} [json_string $layer] $offset $pitch]
+}
+puts $handle "\"tracks\": {[join $tracks {, }]},"
+puts $handle "\"ports\": \[[join $ports {, }]\],"
+puts $handle "\"settings\": {"
+puts $handle [format {"channel": %s, "edge_margin": %s, "core_margin": %s, "block_grid": [%s], "hub_width": %s,} \
+  $channel $edge_margin $core_margin [join $block_grid {, }] $hub_width]
+puts $handle [format {"spine_west": %s, "spine_east": %s,} $spine_west $spine_east]
+puts $handle [format {"pin_layers": {"horizontal": %s, "vertical": %s},} \
+  [json_string [dict get $pin_layers horizontal]] [json_string [dict get $pin_layers vertical]]]
+puts $handle [format {"west_pins": %s, "notch_horizontal_pins": %s, "notch_vertical_pins": %s,} \
+  [json_string $west_pins] [json_string $notch_horizontal_pins] [json_string $notch_vertical_pins]]
+puts $handle [format {"notch_vertical_span": %s, "pin_groups": [%s], "pin_group_gap": %s,} \
+  $notch_vertical_span [join $groups {, }] $pin_group_gap]
+puts $handle [format {"pin_corner_clearance": %s, "pin_min_tracks": %s} \
+  $pin_corner_clearance $pin_min_tracks]
+puts $handle "}}"
+close $handle
+
+# Plan outline, banks and pins
+set plan $out_dir/floorplan_plan.tcl
+puts [exec $::env(PYTHON) flow/floorplan_top.py $design_json $plan]
+source $plan
+
+# Make the L-shaped die and rows
+initialize_floorplan -die_area $die_outline -core_area $core_outline -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Swap in scan flops
+source flow/scan_swap.tcl
+
+# Place the banks
+foreach {name x y orient} $bank_places {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Keep every layer out of the notch, which belongs to the binner
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $notch_box {expr {round($value * $dbu)}}] notch_lx notch_ly notch_ux notch_uy
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $notch_lx $notch_ly $notch_ux $notch_uy
+  }
+}
+
+# Keep rows only in the hub and the spine, where the top's cells go
+puts "floorplan: [cut_rows_in_boxes $free_boxes] rows cut outside the hub and the spine"
+
+# Leave most of the spine to its wires
+foreach box $spine_boxes {
+  create_blockage -region $box -max_density $spine_density
+}
+
+# Insert taps and end caps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x [lindex $bank_row_halo 0] -halo_width_y [lindex $bank_row_halo 1] -row_min_width $row_min_width
+
+# Build the power grid
+source $pdn_script
+
+# Place the pins on their tracks at the die edge
+suppress_message PPL 70
+foreach {name layer x y} $pin_places {
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+# Report and save
+report_design_area
+write_db $out_dir/2_floorplan.odb
+write_def $out_dir/2_floorplan.def
+puts "floorplan: saved [file tail $out_dir]/2_floorplan.odb"

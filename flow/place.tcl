@@ -1,0 +1,82 @@
+# Placement
+
+source flow/util.tcl
+source $::env(SETTINGS)
+source flow/platform.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Read the floorplan and constraints
+read_db $out_dir/2_floorplan.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# Place for timing against the tree still to come
+global_placement -timing_driven -virtual_cts -density $place_density
+puts "place: global placement done"
+
+# Drop the partial blockages that steered global placement, which the checks take for hard ones
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Stitch the chains along the placement
+source $scan_stitch_script
+
+# Buffer long and heavy nets, scan enable among them
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+puts "place: detailed placement done"
+
+# Report timing, area and density
+estimate_parasitics -placement
+report_worst_slack -max > $report_dir/3_place_wns.rpt
+report_tns > $report_dir/3_place_tns.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+  > $report_dir/3_place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $report_dir/3_place_endpoints.rpt
+report_failing_paths -format tsv -max_count 200 -file $report_dir/3_place_failing.tsv
+report_design_area > $report_dir/3_place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
+
+# Split the late paths by kind
+group_path -name inputs -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+group_path -name registers -from [all_registers] -to [all_registers]
+report_checks -path_delay max -group_path_count 1 -format end > $report_dir/3_place_groups.rpt
+
+# Route a copy to see congestion
+set routable [check_routability -report_file $report_dir/3_place_congestion.rpt]
+puts "place: routability check [expr {$routable ? {passed} : {found crowded places}}]"
+foreach report {wns tns area groups} {
+  puts "place: [string trim [read [set handle [open $report_dir/3_place_$report.rpt]]]]"
+  close $handle
+}
+
+# Save the placement
+write_db $out_dir/3_place.odb
+write_def $out_dir/3_place.def
+puts "place: saved [file tail $out_dir]/3_place.odb"
+
+# Time the functional mode, in which scan and test inputs are held low
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_worst_slack -max > $report_dir/3_place_func_wns.rpt
+report_tns > $report_dir/3_place_func_tns.rpt
+report_checks -path_delay max -group_path_count 1 -format end > $report_dir/3_place_func_groups.rpt
+foreach report {wns tns groups} {
+  puts "place: func: [string trim [read [set handle [open $report_dir/3_place_func_$report.rpt]]]]"
+  close $handle
+}

@@ -1,0 +1,123 @@
+# Top scan chains
+
+# Top chain i runs from scan_in[i] through a share of the top's flops, then
+# through chain i % 5 of bank i / 5, to scan_out[i]. The top's flops are cut
+# into eight parts by x, one for each bank in the order of their columns, and
+# each part into the bank's five segments. A lockup latch, clocked by the
+# launching side, sits wherever a chain passes from one clock tree to another.
+source flow/scan_util.tcl
+set block [ord::get_db_block]
+set lockup_master [[ord::get_db] findMaster $lockup_cell]
+
+# Number the banks
+set banks {}
+foreach inst [macro_insts] {
+  regexp {\d+} [$inst getName] number
+  dict set banks $number $inst
+}
+set bank_count [dict size $banks]
+if {$bank_count * $bank_scan_chains != $scan_chains} {
+  error "scan: $bank_count banks of $bank_scan_chains chains for $scan_chains chains"
+}
+
+# Find the clock of each scan flop
+set flop_clock {}
+foreach clock $scan_clocks {
+  foreach cell [all_registers -cells -clock [get_clocks $clock]] {
+    dict set flop_clock [sta::sta_to_db_inst $cell] $clock
+  }
+}
+set flops [placed_scan_flops]
+foreach flop $flops {
+  if {![dict exists $flop_clock [lindex $flop 0]]} {
+    error "scan: [[lindex $flop 0] getName] has no scanned clock"
+  }
+}
+set seconds [synchronizer_pairs [lmap flop $flops {lindex $flop 0}] $sync_first_stage]
+puts "scan: [llength $flops] top flops, [dict size $seconds] synchronizer stages kept behind their first stage"
+
+# Give each bank the top flops of its column, one clock after the other
+set columns [lsort -real -index 1 [lmap {number inst} $banks {
+  list $number [lindex [$inst getLocation] 0]
+}]]
+set parts [equal_parts [lsort -integer -index 1 $flops] $bank_count]
+set segments {}
+foreach column $columns part $parts {
+  set order {}
+  foreach clock $scan_clocks {
+    set clocked {}
+    foreach flop $part {
+      if {[dict get $flop_clock [lindex $flop 0]] eq $clock} {
+        lappend clocked $flop
+      }
+    }
+    set order [concat $order [keep_pairs [u_turn $clocked] $seconds]]
+  }
+  dict set segments [lindex $column 0] [equal_parts $order $bank_scan_chains]
+}
+
+# Add a lockup latch after a net, clocked by the launching side
+set lockups 0
+proc lockup {data_net clock_net location name} {
+  global block lockup_master lockups
+  set latch [odb::dbInst_create $block $lockup_master $name]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm CLK] connect $clock_net
+  set out_net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out_net
+  $latch setLocation {*}$location
+  $latch setPlacementStatus PLACED
+  incr lockups
+  return $out_net
+}
+
+# Wire each chain
+dict for {number bank} $banks {
+  set bank_clock_net [[$bank findITerm clk] getNet]
+  for {set local 0} {$local < $bank_scan_chains} {incr local} {
+    set chain [expr {$number * $bank_scan_chains + $local}]
+    set previous [port_net "scan_in\[$chain\]"]
+    set launch ""
+    foreach inst [lindex [dict get $segments $number] $local] {
+      set clock [dict get $flop_clock $inst]
+      if {$launch ne "" && $clock ne [dict get $flop_clock $launch]} {
+        set previous [lockup $previous [[$launch findITerm CLK] getNet] [$launch getLocation] \
+          "scan_lockup_${chain}_[$inst getName]"]
+      }
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
+      set launch $inst
+    }
+
+    # Enter the bank through a lockup latch
+    set bank_in [$bank findITerm "scan_in\[$local\]"]
+    set pin_box [$bank_in getBBox]
+    set pin_place [list [$pin_box xMin] [$pin_box yMin]]
+    if {$launch ne ""} {
+      set previous [lockup $previous [[$launch findITerm CLK] getNet] [$launch getLocation] \
+        "scan_lockup_${chain}_in"]
+    }
+    set old_net [$bank_in getNet]
+    $bank_in connect $previous
+    if {$old_net ne "NULL"} {
+      remove_dead_net $old_net
+    }
+
+    # Leave the bank through a lockup latch on the bank's clock
+    set bank_out [$bank findITerm "scan_out\[$local\]"]
+    set out_net [$bank_out getNet]
+    if {$out_net eq "NULL"} {
+      set out_net [odb::dbNet_create $block "scan_bank${number}_out_$local"]
+      $bank_out connect $out_net
+    }
+    set previous [lockup $out_net $bank_clock_net $pin_place "scan_lockup_${chain}_out"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$out_port getNet]
+    $out_port connect $previous
+    if {$old_net ne "NULL"} {
+      remove_dead_net $old_net
+    }
+    puts "scan: chain $chain has [llength [lindex [dict get $segments $number] $local]] top flops, then bank $number chain $local"
+  }
+}
+puts "scan: $lockups lockup latches"

@@ -1,0 +1,76 @@
+# Top settings
+
+set design vcache
+set bank_dir $::env(BANK_DIR)
+set block_lefs [list $bank_dir/views/vcache_bank.lef]
+set block_libs [list $bank_dir/views/vcache_bank_CORNER.lib]
+
+# Floorplan
+set channel 5.184
+set edge_margin 5.184
+set core_margin 0.54
+set bank_row_halo {0.54 0.54}
+set block_grid {1.728 0.54}
+set spine_west 56.0
+set spine_east 28.0
+# A hub width of 0 takes the width of a bank
+set hub_width 0
+set spine_density 30
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+
+# Pins by edge, groups west to east or south to north
+set pin_layers {horizontal M4 vertical M5}
+set west_pins {^tri_in_}
+set notch_horizontal_pins {^tri_out_position}
+set notch_vertical_pins {^tri_out_}
+set notch_vertical_span 40.0
+set pin_groups {
+  triangle_in {^tri_in_}
+  position {^tri_out_position}
+  triangle_out {^tri_out_}
+  dispatch {^dispatch_}
+  shaded {^shaded_}
+  axi_address {^m_axi_aw}
+  axi_data {^m_axi_w}
+  axi_response {^m_axi_b}
+  ahb {^ahb_}
+  clocks {^(clk|hclk|rst_n|hresetn)$}
+  tap {^(tck|trst_n|tms|tdi|tdo)$}
+  scan {^(scan_|test_mode)}
+}
+set pin_group_gap 4
+set pin_corner_clearance 5.0
+set pin_min_tracks 3
+
+# Power grid
+set pdn_script flow/pdn_top.tcl
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
+set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+
+# Each net's M8 and M9 straps cross under its bumps on a 50 um pitch:
+# VDD at (25 + 50i, 25 + 50j) and VSS at (50 + 50i, 50 + 50j).
+set strap_m8 {width 2.0 spacing 23.0 pitch 50.0 offset 24.0 starts_with POWER}
+set strap_m9 {width 1.6 spacing 23.4 pitch 50.0 offset 24.2 starts_with POWER}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_chains 40
+set bank_scan_chains 5
+set scan_clocks {clk hclk tck}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_stitch_script flow/scan_stitch_top.tcl
+set sync_first_stage {*stage1*}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set place_density 0.55
