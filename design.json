@@ -1,0 +1,125 @@
+{
+ "top": "vcache",
+ "files": [
+  "rtl/vcache_pkg.sv",
+  "rtl/vcache_sync.sv",
+  "rtl/vcache_reset_sync.sv",
+  "rtl/vcache_clock_gate.sv",
+  "rtl/vcache_tap_flop.sv",
+  "rtl/vcache_tag_ram.sv",
+  "rtl/vcache_data_ram.sv",
+  "rtl/vcache_bank_clear.sv",
+  "rtl/vcache_bank_data_path.sv",
+  "rtl/vcache_bank_inflight_counts.sv",
+  "rtl/vcache_bank_miss_queue.sv",
+  "rtl/vcache_bank_pending_table.sv",
+  "rtl/vcache_bank_replay_queue.sv",
+  "rtl/vcache_bank_request_fifo.sv",
+  "rtl/vcache_bank_result_queue.sv",
+  "rtl/vcache_bank_tag_pipeline.sv",
+  "rtl/vcache_bank.sv",
+  "rtl/vcache_ahb_regs.sv",
+  "rtl/vcache_cfg_sync.sv",
+  "rtl/vcache_status_sync.sv",
+  "rtl/vcache_event_counters.sv",
+  "rtl/vcache_tap.sv",
+  "rtl/vcache_mbist.sv",
+  "rtl/vcache_bist_sync.sv",
+  "rtl/vcache_control.sv",
+  "rtl/vcache_input.sv",
+  "rtl/vcache_request_xbar.sv",
+  "rtl/vcache_window.sv",
+  "rtl/vcache_return_buffer.sv",
+  "rtl/vcache_assembler.sv",
+  "rtl/vcache_miss_arbiter.sv",
+  "rtl/vcache_writer.sv",
+  "rtl/vcache_spine_stage.sv",
+  "rtl/vcache_sequencer.sv",
+  "rtl/vcache.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  },
+  {
+   "port": "hclk",
+   "period_ns": 1.876,
+   "target_ns": 1.876
+  },
+  {
+   "port": "tck",
+   "period_ns": 20.0,
+   "target_ns": 20.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "trst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "vcache_tb",
+  "files": [
+   "tb/vcache_tb_faults.sv",
+   "tb/vcache_tb_pkg.sv",
+   "tb/vcache_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/workload_triangles.hex",
+   "tests/cases/workload_expect.hex"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=eviction",
+   "+test=exhaustion",
+   "+test=conflicts",
+   "+test=backpressure",
+   "+test=axi_error",
+   "+test=registers",
+   "+test=invalidate",
+   "+test=draws",
+   "+test=resets",
+   "+test=bist"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/vcache_model.py",
+ "macros": [
+  "fakeram7_64x256",
+  "fakeram_256x128",
+  "vcache_bank"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/vcache.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_triangles_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,49 @@
+# Top-level sign-off
+
+include = "signoff/vcache.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vcache/1_synth.v"
+def = "build/vcache/6_final.def"
+gds = "build/vcache/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vcache.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vcache.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vcache.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vcache.sdc"]
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Bank partition, hardened
+[[macro]]
+name = "vcache_bank"
+lef = "build/vcache_bank/views/vcache_bank.lef"
+gds = "build/vcache_bank/6_final.gds"
+lib = { slow = "build/vcache_bank/views/vcache_bank_SS.lib", typical = "build/vcache_bank/views/vcache_bank_TT.lib", fast = "build/vcache_bank/views/vcache_bank_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by placement after the floorplan"
