@@ -26,7 +26,7 @@ package vcache_pkg;
 
   // Flow control between the top and each bank
   localparam int BANK_REQUEST_DEPTH = 4;
-  localparam int RETURN_BUFFER_DEPTH = 4;
+  localparam int RETURN_BUFFER_DEPTH = 8;
   localparam int MISS_QUEUE_DEPTH = 2;
 
   // Bank address from an index and the draw sequence

@@ -1,0 +1,119 @@
+// Data SRAM wrapper
+module vcache_data_ram (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // Functional port
+  input  logic         func_ce,
+  input  logic         func_we,
+  input  logic [7:0]   func_addr,
+  input  logic [127:0] func_wdata,
+  output logic [127:0] read_data,
+
+  // BIST port
+  input  logic         bist_en,
+  input  logic         bist_valid,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_background,
+  input  logic         bist_invert,
+  input  logic         bist_clear,
+  output logic         bist_fail
+);
+
+  localparam int WIDTH = 128;
+
+  logic             ram_ce;
+  logic             ram_we;
+  logic [7:0]       ram_addr;
+  logic [WIDTH-1:0] ram_wdata;
+  logic [WIDTH-1:0] ram_rdata;
+  logic             bist_select;
+  logic [WIDTH-1:0] bist_pattern;
+  logic             read_issued;
+  logic             read_clk;
+  logic             bist_read;
+  logic             bist_check;
+  logic             read_odd;
+  logic             read_background;
+  logic             read_invert;
+  logic             check_odd;
+  logic             check_background;
+  logic             check_invert;
+  logic [WIDTH-1:0] expected;
+
+  // Build the March background
+  assign bist_select = bist_valid;
+
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      bist_pattern[i] = (bist_background & (i[0] ^ bist_addr[0])) ^ bist_invert;
+    end
+  end
+
+  // Select functional or BIST operations
+  assign ram_ce    = bist_en ? bist_select : func_ce;
+  assign ram_we    = bist_en ? bist_write : func_we;
+  assign ram_addr  = bist_en ? bist_addr : func_addr;
+  assign ram_wdata = bist_en ? bist_pattern : func_wdata;
+
+  fakeram_256x128 u_ram (
+    .rd_out(ram_rdata),
+    .addr_in(ram_addr),
+    .we_in(ram_we),
+    .wd_in(ram_wdata),
+    .clk(clk),
+    .ce_in(ram_ce)
+  );
+
+  // Capture read data straight from the macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) read_issued <= 1'b0;
+    else read_issued <= ram_ce & ~ram_we;
+  end
+
+  vcache_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_issued),
+    .test_mode(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= ram_rdata;
+  end
+
+  // Track BIST reads to the compare stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_read  <= 1'b0;
+      bist_check <= 1'b0;
+    end else begin
+      bist_read  <= bist_en & bist_select & ~bist_write;
+      bist_check <= bist_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_odd         <= bist_addr[0];
+    read_background  <= bist_background;
+    read_invert      <= bist_invert;
+    check_odd        <= read_odd;
+    check_background <= read_background;
+    check_invert     <= read_invert;
+  end
+
+  // Compare against the expected background
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      expected[i] = (check_background & (i[0] ^ check_odd)) ^ check_invert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) bist_fail <= 1'b0;
+    else if (bist_check && (read_data != expected)) bist_fail <= 1'b1;
+  end
+
+endmodule

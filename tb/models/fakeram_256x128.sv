@@ -1,0 +1,21 @@
+// Data SRAM behavioral model with plain writes
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [256];
+
+  // Write the whole word, or read it onto rd_out after the edge
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) mem[addr_in] <= wd_in;
+      else rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
