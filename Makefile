@@ -11,6 +11,7 @@ TOP := $(BUILD)/vcache
 all: bank top
 
 include tools/tools.mk
+include model/model.mk
 
 bank: bank-place
 top: top-place

@@ -808,12 +808,173 @@ project script checks the capture case.
 Protocol models
 ===============
 
-Two small Murphi models check the protocol between the top and the banks. One
-covers the messages (lookup, miss, dispatch, shaded result, position, release,
-result and credit). The other follows the bank's tag pipeline cycle by cycle
-with its tables, with only the stalls and bypasses given in `Bank partition`_.
-They check that no way with an in-flight result is overwritten, that each
-result carries its vertex's position and reference, that results keep request
-order, and that nothing deadlocks. They run at the smallest size at which
-requests collide, and ``make model`` runs them. Neither model has been run yet.
-What they find, and what they leave out, will be recorded in this section.
+Two Murphi models check the protocol between the top and the banks. You run
+both with ``make model``, which is not part of CI. The target needs the rumur
+model checker (Debian package ``rumur``) and a C compiler. It generates each
+verifier into ``build/model/``, compiles it with ``-O2 -mcx16``, runs it with
+two threads, and fails if a model reports an error, runs past five minutes or
+ends without its closing status. It then runs two weakened variants of the tag
+pipeline model and fails unless each still finds its recorded counterexample.
+
+Message model
+-------------
+
+``model/vcache_messages.m`` has the top and two banks as message-level state
+machines. It covers lookup, miss, dispatch, shaded result, position, release,
+result and the three credit loops (request, result and miss). Every bank
+operation is atomic. A message that its receiver's state does not expect is an
+error, and so is a transfer into a full queue or a credit beyond a queue's
+depth. The checks are:
+
+* ownership: no way with an in-flight result is evicted, and no position
+  overwrites a way that another vertex's result still reads,
+* data: each result leaves the bank with its vertex's position and reference,
+* order: the assembler finds each vertex's result at the bank and rank that
+  the window recorded,
+* credits: each credit loop keeps its total,
+* deadlock: a state with no enabled transition is an error.
+
+.. table:: Message model sizes
+
+   =====================  ==================================================
+   Item                   Size in the model
+   =====================  ==================================================
+   Banks                  2 (vertices 0 and 1 in bank 0, vertex 2 in bank 1)
+   Triangle               2 vertices, equal indices make one lookup
+   Triangle window        2
+   Ways, entries          1 set of 1 way, 1 pending-miss entry per bank
+   Result queue           2
+   Request FIFO           2 credits
+   Return buffer          2 entries (result credits)
+   Miss queue             1 per bank
+   =====================  ==================================================
+
+A lookup that cannot go on waits at the head of the request FIFO. This stands
+for the replay queue, which the tag pipeline model covers. The miss arbiter
+may pick any bank with a queued miss, which includes round robin. Shaded
+results return in any order. AXI write responses return in order, because the
+writer uses one ID. Positions and releases travel to a bank in one ordered
+channel, because they share the spine and a release always follows its
+position.
+
+Tag pipeline model
+------------------
+
+``model/vcache_tag_pipeline.m`` has one bank's tag pipeline cycle by cycle. It
+covers the tag SRAM and its set bypass, in-flight counts, pending-miss entries
+with their written, released and release-waiting bits and waiting counts, the
+in-order result queue, the replay queue and the request FIFO. Each cycle the
+top may send a request, a position, a release, a result credit and a miss
+credit. In addition to the message model's ownership, data and order checks,
+it asserts the following:
+
+* the compare stage always sees the newest set,
+* an in-flight count never passes the result queue depth (R14), and each
+  count equals the results that are queued on its way,
+* a pending way always belongs to a live entry,
+* a result of a pending entry leaves only after its position was written and
+  its release done (R6),
+* every release that reaches the bank is waiting, in the pipeline or done, so
+  a release storm loses none,
+* no deadlock (R1).
+
+The deadlock check is rumur's stuttering check. A replay issues again only
+after a release or a result that leaves, and both happen finitely often unless
+the bank makes progress. A hang therefore always reaches a state that no input
+can change, and the check reports it.
+
+.. table:: Tag pipeline model sizes
+
+   =====================  ==========================================
+   Item                   Size in the model
+   =====================  ==========================================
+   Sets, ways             1 set of 2 ways
+   Vertices               3
+   Pending-miss entries   2
+   Result queue           2
+   Request FIFO           2
+   Result credits         1
+   Miss credits           1
+   =====================  ==========================================
+
+The plan leaves the following open. The model decides it as stated here.
+
+* The tag SRAM is read in the issue cycle, registered, and compared one cycle
+  later. A tag write is made from a write register in the cycle after the
+  compare, and nothing issues in that cycle, because the SRAM has one port.
+* The set bypass takes the older operation's compare result or the write
+  register when either addresses the same set. Only misses and releases write
+  the tag SRAM.
+* A lookup that fails moves to the replay queue and cancels the younger
+  lookups already issued, so that results keep request order. While the
+  replay queue holds a lookup, no lookup issues from the FIFO.
+* Issue priority is a waiting release, then the replay, then the FIFO.
+* The replay issues again after a release's tag write and after a result
+  leaves the result queue.
+* The victim is an invalid way, else a valid way whose count is zero. Pending
+  ways are never victims.
+* Misses leave from the entries whenever a miss credit is free, so the
+  pipeline never waits for a miss credit.
+* The release-waiting bit clears when the release issues. The released bit is
+  set when its tag write is done.
+* The result queue head is not read in a cycle with a position write.
+* A release may reach the bank before its position, which the top never does,
+  so that the written bit is tested on its own.
+
+The model is smaller than the RTL in two ways that you should know. It holds a
+single replay register where the RTL has a queue of four, and it picks the
+lowest invalid way where the RTL rotates a pointer among candidates. Neither
+changes the rules above.
+
+What the models leave out
+-------------------------
+
+Neither model has the hash or the draw sequence, because vertices map straight
+to a bank and set. Both leave out the tag clear, invalidate and sequence wrap,
+resets, BIST, AXI error responses, the port input registers, ``bank_ready``
+and ``bank_idle``. The data SRAM read and the result output are one step. A
+reference is the lowest value that no live vertex holds, and a position stands
+for its vertex's key. The tag pipeline model has one set, so the set
+comparison in the bypass is not checked there and is left to the testbench.
+Sizes are far below the plan (64-entry result queue, 16 entries, 8 result
+credits, 4 request credits, 2 miss credits).
+
+Results
+-------
+
+.. table:: Model runs (``make model``, two threads)
+
+   =============================  =========  ============  ======
+   Run                            States     Rules fired   Time
+   =============================  =========  ============  ======
+   Message model                  3,318,795  17,748,600    65 s
+   Tag pipeline model             3,114,988  29,178,259    166 s
+   =============================  =========  ============  ======
+
+Both models report no error.
+
+Counterexample: replay after releases only
+------------------------------------------
+
+If a replayed lookup reads its set again only after a release, as the first
+plan said, the bank hangs. In the shortest trace (14 cycles) two lookups of
+vertex A miss and merge, which fills the result queue. A's position and
+release arrive. The first result leaves and the next lookup of A hits, which
+fills the queue again. One more lookup of A fails on the full queue and moves
+to the replay queue. The results then leave, but no release is left to come,
+so the replay never issues and the requests behind it wait for ever. The same
+hang follows when every pending-miss entry is released while a miss waits for
+a free entry, because entries become free only as their results leave.
+
+The fix is to issue the replay again after a release's tag write and after a
+result leaves the result queue, which the RTL does. ``make model`` runs the
+model with this fix, and also runs the variant without it, which must still
+find the hang. Two testbench cases in ``+test=exhaustion`` cover it: a full
+result queue with hits only, released while no miss is outstanding in that
+bank, and a 17th miss to one bank while every release of its 16 entries is
+done.
+
+Without the written bit, a result leaves without its position as soon as a
+release reaches the bank before that position (11 cycles). The top always
+sends the position first, so the bank carries an assertion that a result of a
+pending entry never leaves before its written bit is set.
