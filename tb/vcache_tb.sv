@@ -1,0 +1,2088 @@
+// Kantele-VCache top-level testbench
+`timescale 1ns / 1ps
+
+module vcache_tb;
+  import vcache_tb_pkg::*;
+
+  // Clocks
+  real clk_period_ns = 0.909;
+  localparam real HCLK_HALF_NS = 0.938;
+  localparam real TCK_HALF_NS = 10.0;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic tck = 1'b0;
+  bit tck_running = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.909;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  always #(HCLK_HALF_NS) hclk = ~hclk;
+
+  initial begin
+    forever begin
+      #(TCK_HALF_NS);
+      if (tck_running) tck = ~tck;
+      else tck = 1'b0;
+    end
+  end
+
+  // Ports
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic trst_n = 1'b0;
+
+  logic tri_in_valid = 1'b0;
+  logic tri_in_ready;
+  logic tri_in_first = 1'b0;
+  logic [31:0] tri_in_index0 = '0;
+  logic [31:0] tri_in_index1 = '0;
+  logic [31:0] tri_in_index2 = '0;
+  logic [7:0] tri_in_draw = '0;
+
+  logic tri_out_valid;
+  logic tri_out_ready = 1'b0;
+  logic [127:0] tri_out_position0;
+  logic [127:0] tri_out_position1;
+  logic [127:0] tri_out_position2;
+  logic [23:0] tri_out_ref0;
+  logic [23:0] tri_out_ref1;
+  logic [23:0] tri_out_ref2;
+
+  logic dispatch_valid;
+  logic dispatch_ready = 1'b0;
+  logic [31:0] dispatch_index;
+  logic [7:0] dispatch_draw;
+  logic [7:0] dispatch_tag;
+
+  logic shaded_valid = 1'b0;
+  logic shaded_ready;
+  logic [7:0] shaded_tag = '0;
+  logic [127:0] shaded_position = '0;
+
+  logic m_axi_awvalid;
+  logic m_axi_awready = 1'b0;
+  logic [3:0] m_axi_awid;
+  logic [31:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic [3:0] m_axi_awcache;
+  logic [2:0] m_axi_awprot;
+  logic m_axi_wvalid;
+  logic m_axi_wready = 1'b0;
+  logic [127:0] m_axi_wdata;
+  logic [15:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_bvalid = 1'b0;
+  logic m_axi_bready;
+  logic [3:0] m_axi_bid = '0;
+  logic [1:0] m_axi_bresp = '0;
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = '0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  // Single AHB slave, so its HREADYOUT is the bus HREADY
+  assign ahb_hready = ahb_hreadyout;
+
+  vcache dut (
+    .clk(clk),
+    .hclk(hclk),
+    .tck(tck),
+    .rst_n(rst_n),
+    .hresetn(hresetn),
+    .trst_n(trst_n),
+    .tri_in_valid(tri_in_valid),
+    .tri_in_ready(tri_in_ready),
+    .tri_in_first(tri_in_first),
+    .tri_in_index0(tri_in_index0),
+    .tri_in_index1(tri_in_index1),
+    .tri_in_index2(tri_in_index2),
+    .tri_in_draw(tri_in_draw),
+    .tri_out_valid(tri_out_valid),
+    .tri_out_ready(tri_out_ready),
+    .tri_out_position0(tri_out_position0),
+    .tri_out_position1(tri_out_position1),
+    .tri_out_position2(tri_out_position2),
+    .tri_out_ref0(tri_out_ref0),
+    .tri_out_ref1(tri_out_ref1),
+    .tri_out_ref2(tri_out_ref2),
+    .dispatch_valid(dispatch_valid),
+    .dispatch_ready(dispatch_ready),
+    .dispatch_index(dispatch_index),
+    .dispatch_draw(dispatch_draw),
+    .dispatch_tag(dispatch_tag),
+    .shaded_valid(shaded_valid),
+    .shaded_ready(shaded_ready),
+    .shaded_tag(shaded_tag),
+    .shaded_position(shaded_position),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awid(m_axi_awid),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_awcache(m_axi_awcache),
+    .m_axi_awprot(m_axi_awprot),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bid(m_axi_bid),
+    .m_axi_bresp(m_axi_bresp),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run state and reporting
+
+  string test_name = "workload";
+  longint cycle = 0;
+  longint hcycle = 0;
+  int errors = 0;
+  longint max_cycles = 300000;
+  longint watchdog_cycles = 4000;
+  longint last_progress_cycle = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == 40) $display("ERROR further errors are counted only");
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0t] %s: %s", $time, test_name, message);
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      note($sformatf("done after %0d cycles", cycle));
+      $display("BENCH PASS");
+    end else begin
+      note($sformatf("%0d errors after %0d cycles", errors, cycle));
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Agent settings, changed by the runs
+
+  int in_gap_percent = 0;
+  int out_ready_percent = 100;
+  bit out_hold_low = 1'b0;
+  int dispatch_ready_percent = 100;
+  bit dispatch_hold_low = 1'b0;
+  int shader_latency = 40;
+  int shader_jitter = 0;
+  bit shader_shuffle = 1'b0;
+  int aw_ready_percent = 100;
+  int w_ready_percent = 100;
+  int b_delay_min = 20;
+  int b_delay_max = 30;
+  bit b_hold = 1'b0;
+  int error_every = 0;
+  bit core_reset_request = 1'b1;
+  bit fabric_reset_request = 1'b1;
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard state
+
+  typedef struct packed {
+    triangle_t triangle;
+    int instance_number;
+    int seq;
+    longint accept_cycle;
+    longint min_ref_cycle;
+    int number;
+  } window_t;
+
+  typedef struct packed {
+    logic [7:0] tag;
+    logic [31:0] index;
+    logic [7:0] draw;
+    longint ready_cycle;
+  } shader_job_t;
+
+  typedef struct packed {
+    logic [7:0] tag;
+    longint key;
+    logic [127:0] position;
+  } shaded_t;
+
+  typedef struct packed {
+    logic [31:0] address;
+    logic [3:0] cache;
+    logic [2:0] prot;
+    logic [3:0] id;
+    logic [7:0] len;
+    logic [2:0] size;
+    logic [1:0] burst;
+  } aw_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0] strb;
+    logic last;
+  } w_t;
+
+  typedef struct packed {
+    int ref_number;
+    logic [7:0] tag;
+    longint key;
+    logic [1:0] resp;
+    longint ready_cycle;
+  } b_t;
+
+  // Input driver
+  triangle_t in_queue[$];
+  triangle_t in_current;
+  bit in_presented = 1'b0;
+  bit in_accepted = 1'b0;
+
+  // Draw sequence as the specification defines it
+  int seq_model = 0;
+  int instance_counter = 0;
+  bit last_draw_valid = 1'b0;
+  logic [7:0] last_draw = '0;
+  longint epoch_cycle = 0;
+  bit invalidate_watch = 1'b0;
+  longint last_accept_cycle = 0;
+  longint invalidate_drain_cycle = -1;
+  int accepted_count = 0;
+  int output_count = 0;
+  int discarded_count = 0;
+  window_t window_q[$];
+  int max_outstanding = 0;
+  int instance_draw[int];
+  int instance_seq[int];
+  int instance_outstanding[int];
+  int live_key_count[longint];
+
+  // Shader model
+  shader_job_t shader_q[$];
+  shader_job_t shaded_current;
+  bit shaded_presented = 1'b0;
+  bit shaded_accepted = 1'b0;
+  bit dispatch_accepted = 1'b0;
+
+  // Keys, tags and references
+  bit key_pending[longint];
+  longint tag_key[int];
+  bit tag_busy[int];
+  int bank_busy[8];
+  shaded_t writer_q[$];
+  longint ref_key[int];
+  longint ref_write_cycle[int];
+  longint ref_release_cycle[int];
+  logic [31:0] ref_address[int];
+  bit ref_retired[int];
+  int key_last_ref[longint];
+  logic [127:0] axi_memory[logic [31:0]];
+  int dispatch_count = 0;
+  longint dispatch_cycle_of_tag[int];
+  longint round_trip_sum = 0;
+  longint latency_sum = 0;
+  int dispatch_per_bank[8];
+  int lookup_count = 0;
+
+  // Reference allocation order
+  bit ref_expect_valid = 1'b0;
+  int ref_expect = 0;
+  bit ref_jump_valid = 1'b0;
+  int ref_jump_value = 0;
+  bit ref_jump_seen = 1'b0;
+
+  // Configuration the core may be using
+  logic [31:0] allowed_base[$];
+  logic [3:0] allowed_cache[$];
+  logic [2:0] allowed_prot[$];
+
+  // AXI slave
+  aw_t aw_q[$];
+  w_t w_q[$];
+  b_t b_q[$];
+  b_t b_current;
+  bit b_presented = 1'b0;
+  bit b_accepted = 1'b0;
+  int write_count = 0;
+  int response_count = 0;
+  int error_response_count = 0;
+  bit axi_error_expected = 1'b0;
+  logic [1:0] axi_error_resp_expected = '0;
+  int axi_error_ref_expected = 0;
+  longint last_b_cycle = -10;
+  int b_run = 0;
+  int b_run_max = 0;
+
+  // Output monitor
+  bit out_waiting = 1'b0;
+  longint out_first_valid_cycle = 0;
+  bit measure_latency = 1'b0;
+  int worst_latency = 0;
+  int latency_samples = 0;
+  longint output_cycles[$];
+  bit compare_expect = 1'b0;
+  logic [383:0] expect_positions[0:4095];
+
+  // Stability of the block's outputs while stalled
+  bit prev_out_stall = 1'b0;
+  logic [455:0] prev_out_data;
+  bit prev_dispatch_stall = 1'b0;
+  logic [47:0] prev_dispatch_data;
+  bit prev_aw_stall = 1'b0;
+  aw_t prev_aw_data;
+  bit prev_w_stall = 1'b0;
+  w_t prev_w_data;
+  int cycles_in_reset = 0;
+  longint core_release_cycle = -1;
+  longint first_accept_after_reset = -1;
+
+  // Event counts since the last core reset
+  int events_tri_in = 0;
+  int events_tri_out = 0;
+  int events_lookups = 0;
+  int events_misses = 0;
+
+  // ---------------------------------------------------------------------------
+  // Core-clock partners act at the falling edge: first drive for the next rising edge, then sample. The
+  // block has no path from an input to an output, so its outputs are stable there. Nothing is driven or
+  // sampled at the rising edge, where the order against the block's flops differs between simulators.
+
+  task automatic clear_core_state();
+    discarded_count += window_q.size();
+    in_presented = 1'b0;
+    in_accepted = 1'b0;
+    seq_model = 0;
+    last_draw_valid = 1'b0;
+    window_q.delete();
+    instance_draw.delete();
+    instance_seq.delete();
+    instance_outstanding.delete();
+    live_key_count.delete();
+    shader_q.delete();
+    shaded_presented = 1'b0;
+    shaded_accepted = 1'b0;
+    dispatch_accepted = 1'b0;
+    key_pending.delete();
+    tag_key.delete();
+    tag_busy.delete();
+    for (int b = 0; b < 8; b++) bank_busy[b] = 0;
+    writer_q.delete();
+    ref_key.delete();
+    ref_write_cycle.delete();
+    ref_release_cycle.delete();
+    ref_address.delete();
+    ref_retired.delete();
+    key_last_ref.delete();
+    ref_expect_valid = 1'b1;
+    ref_expect = 0;
+    ref_jump_valid = 1'b0;
+    aw_q.delete();
+    w_q.delete();
+    b_q.delete();
+    b_presented = 1'b0;
+    b_accepted = 1'b0;
+    out_waiting = 1'b0;
+    prev_out_stall = 1'b0;
+    prev_dispatch_stall = 1'b0;
+    prev_aw_stall = 1'b0;
+    prev_w_stall = 1'b0;
+    invalidate_watch = 1'b0;
+    events_tri_in = 0;
+    events_tri_out = 0;
+    events_lookups = 0;
+    events_misses = 0;
+  endtask
+
+  function automatic int outstanding();
+    return window_q.size();
+  endfunction
+
+  function automatic bit allowed_config(input logic [31:0] base_check, input logic [3:0] cache, input logic [2:0] prot);
+    bit base_ok = 1'b0;
+    bit cache_ok = 1'b0;
+    bit prot_ok = 1'b0;
+    foreach (allowed_base[i]) if (allowed_base[i] == base_check) base_ok = 1'b1;
+    foreach (allowed_cache[i]) if (allowed_cache[i] == cache) cache_ok = 1'b1;
+    foreach (allowed_prot[i]) if (allowed_prot[i] == prot) prot_ok = 1'b1;
+    return base_ok && cache_ok && prot_ok;
+  endfunction
+
+  // Accepted triangle
+  task automatic monitor_input();
+    window_t entry;
+    bit new_draw;
+    int lookups;
+    if (!(tri_in_valid && tri_in_ready)) return;
+    in_accepted = 1'b1;
+    new_draw = in_current.first || !last_draw_valid || in_current.draw != last_draw;
+    if (new_draw) begin
+      instance_counter++;
+      seq_model = (seq_model + 1) % SEQ_MODULUS;
+      instance_draw[instance_counter] = in_current.draw;
+      instance_seq[instance_counter] = seq_model;
+      if (seq_model == 0) begin
+        if (outstanding() != 0)
+          fail($sformatf("sequence wrap: triangle accepted with %0d triangles still in flight", outstanding()));
+        epoch_cycle = cycle;
+        note("draw sequence wrapped");
+      end
+    end
+    last_draw_valid = 1'b1;
+    last_draw = in_current.draw;
+    // The first triangle taken after an invalidate drained the block sees cleared tags
+    if (invalidate_watch && outstanding() == 0) begin
+      invalidate_watch = 1'b0;
+      invalidate_drain_cycle = cycle;
+      epoch_cycle = cycle;
+    end else if (invalidate_watch && cycle - last_accept_cycle > 40) begin
+      fail($sformatf("invalidate: triangle taken after the pause with %0d triangles not yet drained", outstanding()));
+      invalidate_watch = 1'b0;
+      invalidate_drain_cycle = cycle;
+      epoch_cycle = last_accept_cycle + 1;
+    end
+    last_accept_cycle = cycle;
+    entry.triangle = in_current;
+    entry.instance_number = instance_counter;
+    entry.seq = seq_model;
+    entry.accept_cycle = cycle;
+    entry.min_ref_cycle = epoch_cycle;
+    entry.number = accepted_count;
+    window_q.push_back(entry);
+    accepted_count++;
+    events_tri_in++;
+    if (first_accept_after_reset < 0) first_accept_after_reset = cycle;
+    lookups = 1;
+    if (in_current.index1 != in_current.index0) lookups++;
+    if (in_current.index2 != in_current.index0 && in_current.index2 != in_current.index1) lookups++;
+    events_lookups += lookups;
+    lookup_count += lookups;
+    if (!instance_outstanding.exists(instance_counter)) instance_outstanding[instance_counter] = 0;
+    instance_outstanding[instance_counter]++;
+    for (int v = 0; v < 3; v++) begin
+      logic [31:0] index;
+      longint key;
+      index = v == 0 ? in_current.index0 : (v == 1 ? in_current.index1 : in_current.index2);
+      key = vertex_key(instance_counter, index);
+      if (!live_key_count.exists(key)) live_key_count[key] = 0;
+      live_key_count[key]++;
+    end
+    if (outstanding() > max_outstanding) max_outstanding = outstanding();
+    last_progress_cycle = cycle;
+  endtask
+
+  // Dispatch to the shader: attribute it to a vertex in flight
+  task automatic monitor_dispatch();
+    int bank;
+    int entry;
+    int tag;
+    longint key;
+    bit found;
+    bit found_pending;
+    shader_job_t job;
+    if (prev_dispatch_stall && (!dispatch_valid || {dispatch_index, dispatch_draw, dispatch_tag} != prev_dispatch_data))
+      fail("dispatch changed while stalled");
+    prev_dispatch_stall = dispatch_valid && !dispatch_ready;
+    prev_dispatch_data = {dispatch_index, dispatch_draw, dispatch_tag};
+    if (!(dispatch_valid && dispatch_ready)) return;
+    dispatch_accepted = 1'b1;
+    tag = int'(dispatch_tag);
+    bank = int'(dispatch_tag[7:5]);
+    entry = int'(dispatch_tag[4:0]);
+    dispatch_count++;
+    events_misses++;
+    dispatch_per_bank[bank]++;
+    if (entry >= PENDING_ENTRIES) fail($sformatf("dispatch tag %02x names pending entry %0d", dispatch_tag, entry));
+    if (tag_busy.exists(tag)) fail($sformatf("dispatch tag %02x reused before its write response", dispatch_tag));
+    found = 1'b0;
+    found_pending = 1'b0;
+    foreach (instance_outstanding[inst]) begin
+      longint candidate;
+      if (found) continue;
+      candidate = vertex_key(inst, dispatch_index);
+      if (instance_draw[inst] != int'(dispatch_draw)) continue;
+      if (!live_key_count.exists(candidate)) continue;
+      if (bank_of(dispatch_index, instance_seq[inst]) != bank) continue;
+      if (key_pending.exists(candidate)) begin
+        found_pending = 1'b1;
+        continue;
+      end
+      found = 1'b1;
+      key = candidate;
+    end
+    if (!found) begin
+      if (found_pending)
+        fail($sformatf("index %08x draw %02x dispatched again while its miss is pending", dispatch_index, dispatch_draw));
+      else
+        fail($sformatf("dispatch of index %08x draw %02x tag %02x matches no vertex in flight", dispatch_index, dispatch_draw, dispatch_tag));
+      key = -1;
+    end
+    if (found) key_pending[key] = 1'b1;
+    tag_busy[tag] = 1'b1;
+    tag_key[tag] = key;
+    bank_busy[bank]++;
+    dispatch_cycle_of_tag[tag] = cycle;
+    if (bank_busy[bank] > PENDING_ENTRIES) fail($sformatf("bank %0d has %0d misses pending", bank, bank_busy[bank]));
+    job.tag = dispatch_tag;
+    job.index = dispatch_index;
+    job.draw = dispatch_draw;
+    job.ready_cycle = cycle + shader_latency + (shader_jitter > 0 ? $urandom_range(shader_jitter) : 0);
+    shader_q.push_back(job);
+  endtask
+
+  // Shaded result taken by the block
+  task automatic monitor_shaded();
+    shaded_t item;
+    if (!(shaded_valid && shaded_ready)) return;
+    shaded_accepted = 1'b1;
+    item.tag = shaded_current.tag;
+    item.key = tag_key.exists(int'(shaded_current.tag)) ? tag_key[int'(shaded_current.tag)] : -1;
+    item.position = shaded_position;
+    writer_q.push_back(item);
+  endtask
+
+  // Pair AW and W in order and record the parameter-buffer write
+  task automatic pair_writes();
+    aw_t aw;
+    w_t w;
+    shaded_t item;
+    b_t response;
+    int ref_number;
+    bit matched;
+    logic [31:0] offset;
+    while (aw_q.size() > 0 && w_q.size() > 0) begin
+      aw = aw_q.pop_front();
+      w = w_q.pop_front();
+      write_count++;
+      if (aw.id != 0 || aw.len != 0 || aw.size != 3'b100 || aw.burst != 2'b01)
+        fail($sformatf("write %0d: AW id %0d len %0d size %0d burst %0d", write_count, aw.id, aw.len, aw.size, aw.burst));
+      if (w.strb != 16'hFFFF || !w.last) fail($sformatf("write %0d: WSTRB %04x WLAST %0d", write_count, w.strb, w.last));
+      if (writer_q.size() == 0) begin
+        fail($sformatf("write to %08x without a shaded result", aw.address));
+        continue;
+      end
+      item = writer_q.pop_front();
+      if (w.data !== item.position)
+        fail($sformatf("write %0d carries %032x, shaded result was %032x", write_count, w.data, item.position));
+      axi_memory[aw.address] = w.data;
+
+      // Reference from the address, in allocation order
+      matched = 1'b0;
+      ref_number = -1;
+      foreach (allowed_base[i]) begin
+        offset = aw.address - allowed_base[i];
+        if (matched || offset[3:0] != 0 || offset[31:28] != 0) continue;
+        if (ref_expect_valid && int'(offset[27:4]) == ref_expect) begin
+          matched = 1'b1;
+          ref_number = ref_expect;
+        end else if (ref_jump_valid && int'(offset[27:4]) == ref_jump_value) begin
+          matched = 1'b1;
+          ref_number = ref_jump_value;
+          ref_jump_valid = 1'b0;
+          ref_jump_seen = 1'b1;
+        end else if (!ref_expect_valid) begin
+          matched = 1'b1;
+          ref_number = int'(offset[27:4]);
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("write %0d: address %08x is not PB_BASE + 16 * the next reference %06x", write_count, aw.address, ref_expect));
+        offset = aw.address - allowed_base[allowed_base.size() - 1];
+        ref_number = int'(offset[27:4]);
+      end
+      if (!allowed_config(aw.address - 32'(ref_number) * 16, aw.cache, aw.prot))
+        fail($sformatf("write %0d: AWCACHE %h AWPROT %h not as programmed", write_count, aw.cache, aw.prot));
+      ref_expect = (ref_number + 1) & 32'hFFFFFF;
+      ref_expect_valid = 1'b1;
+      if (ref_key.exists(ref_number)) fail($sformatf("reference %06x allocated twice", ref_number));
+      ref_key[ref_number] = item.key;
+      ref_write_cycle[ref_number] = cycle;
+      ref_release_cycle[ref_number] = -1;
+      ref_address[ref_number] = aw.address;
+
+      // Response after the programmed delay, with errors injected on request
+      response.ref_number = ref_number;
+      response.tag = item.tag;
+      response.key = item.key;
+      response.resp = RESP_OKAY;
+      if (error_every > 0 && write_count % error_every == 0)
+        response.resp = (write_count / error_every) % 2 ? RESP_SLVERR : RESP_DECERR;
+      response.ready_cycle = cycle + (b_delay_max > b_delay_min ? $urandom_range(b_delay_max, b_delay_min) : b_delay_min);
+      b_q.push_back(response);
+    end
+  endtask
+
+  task automatic monitor_axi();
+    aw_t aw;
+    w_t w;
+    aw = '{m_axi_awaddr, m_axi_awcache, m_axi_awprot, m_axi_awid, m_axi_awlen, m_axi_awsize, m_axi_awburst};
+    w = '{m_axi_wdata, m_axi_wstrb, m_axi_wlast};
+    if (prev_aw_stall && (!m_axi_awvalid || aw != prev_aw_data)) fail("AW changed while stalled");
+    if (prev_w_stall && (!m_axi_wvalid || w != prev_w_data)) fail("W changed while stalled");
+    prev_aw_stall = m_axi_awvalid && !m_axi_awready;
+    prev_aw_data = aw;
+    prev_w_stall = m_axi_wvalid && !m_axi_wready;
+    prev_w_data = w;
+    if (m_axi_awvalid && m_axi_awready) aw_q.push_back(aw);
+    if (m_axi_wvalid && m_axi_wready) w_q.push_back(w);
+    pair_writes();
+
+    // Write response taken
+    if (m_axi_bvalid && m_axi_bready) begin
+      b_t response;
+      b_accepted = 1'b1;
+      response = b_current;
+      response_count++;
+      b_run = last_b_cycle == cycle - 1 ? b_run + 1 : 1;
+      if (b_run > b_run_max) b_run_max = b_run;
+      last_b_cycle = cycle;
+      ref_release_cycle[response.ref_number] = cycle;
+      if (response.key >= 0) key_pending.delete(response.key);
+      round_trip_sum += cycle - dispatch_cycle_of_tag[int'(response.tag)];
+      tag_busy.delete(int'(response.tag));
+      tag_key.delete(int'(response.tag));
+      bank_busy[response.tag[7:5]]--;
+      if (response.resp != RESP_OKAY) begin
+        error_response_count++;
+        if (!axi_error_expected) begin
+          axi_error_expected = 1'b1;
+          axi_error_resp_expected = response.resp;
+          axi_error_ref_expected = response.ref_number;
+        end
+      end
+    end
+  endtask
+
+  // Triangle to the binner: positions, references and their write responses
+  task automatic check_output();
+    window_t entry;
+    logic [31:0] indices[3];
+    logic [127:0] positions[3];
+    logic [23:0] refs[3];
+    if (window_q.size() == 0) begin
+      fail("triangle out with no triangle accepted");
+      return;
+    end
+    entry = window_q.pop_front();
+    indices[0] = entry.triangle.index0;
+    indices[1] = entry.triangle.index1;
+    indices[2] = entry.triangle.index2;
+    positions[0] = tri_out_position0;
+    positions[1] = tri_out_position1;
+    positions[2] = tri_out_position2;
+    refs[0] = tri_out_ref0;
+    refs[1] = tri_out_ref1;
+    refs[2] = tri_out_ref2;
+    if (compare_expect && entry.number < 4096) begin
+      if ({positions[2], positions[1], positions[0]} !== expect_positions[entry.number + 1])
+        fail($sformatf("triangle %0d differs from the reference model's positions", entry.number));
+    end
+    for (int v = 0; v < 3; v++) begin
+      longint key;
+      int ref_number;
+      key = vertex_key(entry.instance_number, indices[v]);
+      ref_number = int'(refs[v]);
+      if (positions[v] !== shade(indices[v], entry.triangle.draw))
+        fail($sformatf("triangle %0d vertex %0d index %08x: position %032x, expected %032x", entry.number, v,
+                       indices[v], positions[v], shade(indices[v], entry.triangle.draw)));
+      if (!ref_key.exists(ref_number)) begin
+        fail($sformatf("triangle %0d vertex %0d: reference %06x was never written", entry.number, v, ref_number));
+        continue;
+      end
+      if (ref_key[ref_number] != key)
+        fail($sformatf("triangle %0d vertex %0d index %08x: reference %06x belongs to another vertex", entry.number, v,
+                       indices[v], ref_number));
+      if (ref_release_cycle[ref_number] < 0 || ref_release_cycle[ref_number] + 1 >= out_first_valid_cycle)
+        fail($sformatf("triangle %0d vertex %0d: reference %06x out before its write response", entry.number, v, ref_number));
+      if (ref_write_cycle[ref_number] < entry.min_ref_cycle)
+        fail($sformatf("triangle %0d vertex %0d: reference %06x was written before the last clear", entry.number, v, ref_number));
+      if (ref_retired.exists(ref_number))
+        fail($sformatf("triangle %0d vertex %0d: reference %06x of an evicted vertex used again", entry.number, v, ref_number));
+      if (axi_memory[ref_address[ref_number]] !== positions[v])
+        fail($sformatf("triangle %0d vertex %0d: parameter buffer at %08x differs", entry.number, v, ref_address[ref_number]));
+      if (key_last_ref.exists(key) && key_last_ref[key] != ref_number) ref_retired[key_last_ref[key]] = 1'b1;
+      key_last_ref[key] = ref_number;
+    end
+    for (int a = 0; a < 3; a++)
+      for (int b = a + 1; b < 3; b++)
+        if (indices[a] == indices[b] && refs[a] != refs[b])
+          fail($sformatf("triangle %0d: equal indices with references %06x and %06x", entry.number, refs[a], refs[b]));
+    for (int v = 0; v < 3; v++) begin
+      longint key;
+      key = vertex_key(entry.instance_number, indices[v]);
+      live_key_count[key]--;
+      if (live_key_count[key] == 0) live_key_count.delete(key);
+    end
+    instance_outstanding[entry.instance_number]--;
+    if (instance_outstanding[entry.instance_number] == 0) instance_outstanding.delete(entry.instance_number);
+    output_count++;
+    latency_sum += out_first_valid_cycle - entry.accept_cycle;
+    events_tri_out++;
+    output_cycles.push_back(cycle);
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic monitor_output();
+    logic [455:0] data;
+    data = {tri_out_position2, tri_out_position1, tri_out_position0, tri_out_ref2, tri_out_ref1, tri_out_ref0};
+    if (prev_out_stall && (!tri_out_valid || data != prev_out_data)) fail("triangle output changed while stalled");
+    prev_out_stall = tri_out_valid && !tri_out_ready;
+    prev_out_data = data;
+    if (tri_out_valid && !out_waiting) begin
+      out_waiting = 1'b1;
+      out_first_valid_cycle = cycle;
+      if (measure_latency && window_q.size() > 0) begin
+        int latency;
+        latency = int'(cycle - (window_q[0].accept_cycle + 1));
+        latency_samples++;
+        if (latency > worst_latency) worst_latency = latency;
+      end
+    end
+    if (tri_out_valid && tri_out_ready) begin
+      check_output();
+      out_waiting = 1'b0;
+    end
+  endtask
+
+  task automatic monitor_core();
+    if (!rst_n) begin
+      cycles_in_reset++;
+      if (cycles_in_reset >= 2) begin
+        if (tri_in_ready) fail("tri_in_ready high in core reset");
+        if (shaded_ready) fail("shaded_ready high in core reset");
+        if (m_axi_bready) fail("m_axi_bready high in core reset");
+        if (tri_out_valid || dispatch_valid || m_axi_awvalid || m_axi_wvalid)
+          fail("a valid output is high in core reset");
+      end
+      clear_core_state();
+      return;
+    end
+    cycles_in_reset = 0;
+    monitor_input();
+    monitor_dispatch();
+    monitor_shaded();
+    monitor_axi();
+    monitor_output();
+
+    // Watchdog
+    if ((window_q.size() > 0 || in_presented) && cycle - last_progress_cycle > watchdog_cycles) begin
+      fail($sformatf("no progress for %0d cycles: %0d triangles in flight, %0d waiting, %0d jobs in the shader, %0d responses due",
+                     watchdog_cycles, window_q.size(), in_queue.size(), shader_q.size(), b_q.size()));
+      finish_run();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("run exceeded %0d cycles", max_cycles));
+      finish_run();
+    end
+  endtask
+
+  task automatic drive_core();
+    rst_n = !core_reset_request;
+    if (core_reset_request) begin
+      tri_in_valid = 1'b0;
+      tri_out_ready = 1'b0;
+      dispatch_ready = 1'b0;
+      shaded_valid = 1'b0;
+      m_axi_awready = 1'b0;
+      m_axi_wready = 1'b0;
+      m_axi_bvalid = 1'b0;
+      in_presented = 1'b0;
+      shaded_presented = 1'b0;
+      b_presented = 1'b0;
+      return;
+    end
+
+    // Assembler
+    if (in_accepted) begin
+      in_presented = 1'b0;
+      in_accepted = 1'b0;
+    end
+    if (!in_presented && in_queue.size() > 0 && (in_gap_percent == 0 || $urandom_range(99) >= in_gap_percent)) begin
+      in_current = in_queue.pop_front();
+      in_presented = 1'b1;
+    end
+    tri_in_valid = in_presented;
+    tri_in_first = in_presented ? in_current.first : 1'b0;
+    tri_in_draw = in_current.draw;
+    tri_in_index0 = in_current.index0;
+    tri_in_index1 = in_current.index1;
+    tri_in_index2 = in_current.index2;
+
+    // Binner
+    tri_out_ready = !out_hold_low && (out_ready_percent >= 100 || $urandom_range(99) < out_ready_percent);
+
+    // Position shader
+    dispatch_ready = !dispatch_hold_low && (dispatch_ready_percent >= 100 || $urandom_range(99) < dispatch_ready_percent);
+    if (shaded_accepted) begin
+      shaded_presented = 1'b0;
+      shaded_accepted = 1'b0;
+    end
+    if (!shaded_presented) begin
+      int ready_jobs[$];
+      foreach (shader_q[i]) if (shader_q[i].ready_cycle <= cycle) ready_jobs.push_back(i);
+      if (ready_jobs.size() > 0) begin
+        int pick;
+        pick = shader_shuffle ? ready_jobs[$urandom_range(ready_jobs.size() - 1)] : ready_jobs[0];
+        shaded_current = shader_q[pick];
+        shader_q.delete(pick);
+        shaded_presented = 1'b1;
+      end
+    end
+    shaded_valid = shaded_presented;
+    shaded_tag = shaded_current.tag;
+    shaded_position = shaded_presented ? shade(shaded_current.index, shaded_current.draw) : '0;
+
+    // AXI slave
+    m_axi_awready = aw_ready_percent >= 100 || $urandom_range(99) < aw_ready_percent;
+    m_axi_wready = w_ready_percent >= 100 || $urandom_range(99) < w_ready_percent;
+    if (b_accepted) begin
+      b_presented = 1'b0;
+      b_accepted = 1'b0;
+    end
+    if (!b_presented && !b_hold && b_q.size() > 0 && b_q[0].ready_cycle <= cycle) begin
+      b_current = b_q.pop_front();
+      b_presented = 1'b1;
+    end
+    m_axi_bvalid = b_presented;
+    m_axi_bresp = b_presented ? b_current.resp : RESP_OKAY;
+    m_axi_bid = '0;
+  endtask
+
+  initial begin : core_partners
+    forever begin
+      @(negedge clk);
+      cycle++;
+      if (!core_reset_request && !rst_n) begin
+        core_release_cycle = cycle;
+        first_accept_after_reset = -1;
+      end
+      drive_core();
+      monitor_core();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master on hclk, pipelined, driven and sampled at the falling edge as the core-clock partners
+
+  typedef struct packed {
+    logic write;
+    logic [2:0] size;
+    logic [11:0] address;
+    logic [31:0] wdata;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue[$];
+  ahb_request_t ahb_address_request;
+  ahb_request_t ahb_data_request;
+  bit ahb_address_valid = 1'b0;
+  bit ahb_data_valid = 1'b0;
+  bit ahb_address_taken = 1'b0;
+  bit ahb_data_done = 1'b0;
+  bit ahb_error_first = 1'b0;
+  bit ahb_cancel = 1'b0;
+  logic [32:0] ahb_results[$];
+  int ahb_issued = 0;
+  int hcycles_in_reset = 0;
+
+  initial begin : ahb_master
+    forever begin
+      @(negedge hclk);
+      hcycle++;
+
+      // Drive for the next edge; a release and a new address phase can go out together
+      hresetn = !fabric_reset_request;
+      if (fabric_reset_request) begin
+        ahb_address_valid = 1'b0;
+        ahb_data_valid = 1'b0;
+      end else begin
+        if (ahb_data_done) ahb_data_valid = 1'b0;
+        if (ahb_address_taken) begin
+          ahb_data_request = ahb_address_request;
+          ahb_data_valid = 1'b1;
+          ahb_address_valid = 1'b0;
+        end
+        if (ahb_cancel && ahb_address_valid) begin
+          ahb_queue.push_front(ahb_address_request);
+          ahb_address_valid = 1'b0;
+        end
+        if (!ahb_address_valid && !ahb_cancel && ahb_queue.size() > 0) begin
+          ahb_address_request = ahb_queue.pop_front();
+          ahb_address_valid = 1'b1;
+        end
+      end
+      ahb_hsel = ahb_address_valid;
+      ahb_htrans = ahb_address_valid ? 2'b10 : 2'b00;
+      ahb_haddr = ahb_address_request.address;
+      ahb_hwrite = ahb_address_request.write;
+      ahb_hsize = ahb_address_request.size;
+      ahb_hwdata = ahb_data_valid ? ahb_data_request.wdata : 32'h0;
+
+      // Sample what the next edge completes, after ahb_hreadyout has followed hresetn
+      #(HCLK_HALF_NS / 4.0);
+      ahb_address_taken = 1'b0;
+      ahb_data_done = 1'b0;
+      ahb_cancel = 1'b0;
+      if (!hresetn) begin
+        hcycles_in_reset++;
+        if (hcycles_in_reset >= 2 && (!ahb_hreadyout || ahb_hresp)) fail("AHB slave not idle and OKAY in fabric reset");
+        ahb_error_first = 1'b0;
+      end else begin
+        hcycles_in_reset = 0;
+        if (ahb_data_valid) begin
+          if (ahb_hreadyout) begin
+            if (ahb_hresp && !ahb_error_first) fail("AHB ERROR response without its first cycle");
+            if (!ahb_hresp && ahb_error_first) fail("AHB ERROR response dropped in its second cycle");
+            ahb_results.push_back({ahb_hresp, ahb_hrdata});
+            ahb_data_done = 1'b1;
+            ahb_error_first = 1'b0;
+          end else if (ahb_hresp) begin
+            ahb_error_first = 1'b1;
+            ahb_cancel = 1'b1;
+          end
+        end else if (ahb_hresp) begin
+          fail("ahb_hresp high with no transfer in its data phase");
+        end
+        ahb_address_taken = ahb_address_valid && ahb_hreadyout;
+      end
+    end
+  end
+
+  // Issue one transfer and wait for its data phase
+  task automatic ahb_transfer(input logic write, input logic [2:0] size, input logic [11:0] address,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output logic resp);
+    int number;
+    number = ahb_issued;
+    ahb_issued++;
+    ahb_queue.push_back('{write, size, address, wdata});
+    for (int wait_count = 0; ahb_results.size() <= number; wait_count++) begin
+      if (wait_count == 2000) begin
+        fail($sformatf("AHB transfer to %03x did not complete", address));
+        finish_run();
+      end
+      @(posedge hclk);
+    end
+    {resp, rdata} = ahb_results[number];
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic resp;
+    ahb_transfer(1'b1, 3'b010, address, data, rdata, resp);
+    if (resp) fail($sformatf("AHB write to %03x got ERROR", address));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    logic resp;
+    ahb_transfer(1'b0, 3'b010, address, 32'h0, data, resp);
+    if (resp) fail($sformatf("AHB read of %03x got ERROR", address));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected) fail($sformatf("%s: register %03x reads %08x, expected %08x", what, address, data, expected));
+  endtask
+
+  // Poll a register until (value & mask) == expected
+  task automatic ahb_poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                          input int attempts, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < attempts; i++) begin
+      ahb_read(address, data);
+      if ((data & mask) == expected) return;
+      repeat (8) @(posedge hclk);
+    end
+    fail($sformatf("%s: register %03x reads %08x, waited for %08x under mask %08x", what, address, data, expected, mask));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // JTAG TAP driver: TMS and TDI change after the falling edge, TDO is sampled while TCK is high
+
+  task automatic tap_cycle(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    if (!tck_running) fail("TAP access with TCK stopped");
+    @(negedge tck);
+    #1;
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    #5;
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    for (int i = 0; i < 6; i++) tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle, shift an instruction and return to Run-Test/Idle
+  task automatic tap_shift_ir(input logic [TAP_IR_LENGTH-1:0] code, output logic [TAP_IR_LENGTH-1:0] captured);
+    bit out_bit;
+    tap_cycle(1'b1, 1'b0, out_bit);
+    tap_cycle(1'b1, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+    for (int i = 0; i < TAP_IR_LENGTH; i++) begin
+      tap_cycle(i == TAP_IR_LENGTH - 1, code[i], out_bit);
+      captured[i] = out_bit;
+    end
+    tap_cycle(1'b1, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+  endtask
+
+  // From Run-Test/Idle, shift length bits of a data register and return to Run-Test/Idle
+  task automatic tap_shift_dr(input logic [63:0] data_in, input int length, output logic [63:0] data_out);
+    bit out_bit;
+    data_out = '0;
+    tap_cycle(1'b1, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+    for (int i = 0; i < length; i++) begin
+      tap_cycle(i == length - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+    end
+    tap_cycle(1'b1, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+  endtask
+
+  task automatic tap_instruction(input logic [TAP_IR_LENGTH-1:0] code);
+    logic [TAP_IR_LENGTH-1:0] captured;
+    tap_shift_ir(code, captured);
+    if (captured[1:0] != 2'b01) fail($sformatf("Capture-IR loaded %b, expected 01 in its low bits", captured));
+  endtask
+
+  task automatic tap_check_idcode(input string what);
+    logic [63:0] data;
+    tap_shift_dr(64'h0, 32, data);
+    if (data[0] != 1'b1 || data[31:0] != TAP_IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE %08x, expected %08x", what, data[31:0], TAP_IDCODE_VALUE));
+  endtask
+
+  task automatic tap_bist_status(output logic [63:0] status);
+    tap_instruction(TAP_MBIST_STATUS);
+    tap_shift_dr(64'h0, MBIST_STATUS_LENGTH, status);
+  endtask
+
+  task automatic tap_bist_start();
+    logic [63:0] unused;
+    tap_instruction(TAP_MBIST_CTRL);
+    tap_shift_dr(64'(1) << MBIST_CTRL_START, MBIST_CTRL_LENGTH, unused);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+
+  logic [31:0] pb_base = 32'h4000_0000;
+  logic [31:0] ctrl_value = 32'h0000_0271;
+
+  function automatic triangle_t make_triangle(input logic [31:0] i0, input logic [31:0] i1, input logic [31:0] i2,
+                                              input logic [7:0] draw, input bit first);
+    triangle_t t;
+    t.first = first;
+    t.draw = draw;
+    t.index0 = i0;
+    t.index1 = i1;
+    t.index2 = i2;
+    return t;
+  endfunction
+
+  task automatic send(input logic [31:0] i0, input logic [31:0] i1, input logic [31:0] i2, input logic [7:0] draw,
+                      input bit first = 1'b0);
+    in_queue.push_back(make_triangle(i0, i1, i2, draw, first));
+  endtask
+
+  // Draw sequence that the next new draw takes, once every queued triangle is accepted
+  function automatic int next_seq();
+    return (seq_model + 1) % SEQ_MODULUS;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit core_quiet();
+    return in_queue.size() == 0 && !in_presented && window_q.size() == 0 && shader_q.size() == 0 && !shaded_presented
+           && writer_q.size() == 0 && b_q.size() == 0 && !b_presented && aw_q.size() == 0 && w_q.size() == 0;
+  endfunction
+
+  task automatic wait_quiet(input string what);
+    longint start;
+    start = cycle;
+    while (!core_quiet()) begin
+      @(negedge clk);
+      if (cycle - start > 100000) begin
+        fail($sformatf("%s: traffic did not drain", what));
+        finish_run();
+      end
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic wait_input_sent();
+    while (in_queue.size() > 0 || in_presented) @(negedge clk);
+  endtask
+
+  // Program the configuration and wait until the core has it
+  task automatic configure(input logic [31:0] base_value, input logic [31:0] ctrl);
+    pb_base = base_value;
+    ctrl_value = ctrl;
+    allowed_base.push_back(base_value);
+    allowed_cache.push_back(ctrl[7:4]);
+    allowed_prot.push_back(ctrl[10:8]);
+    ahb_write(REG_PB_BASE, base_value);
+    ahb_write(REG_CTRL, ctrl);
+    settle_configuration();
+  endtask
+
+  // Wait for a configuration transfer, then allow only the programmed values
+  task automatic settle_configuration();
+    ahb_poll(REG_STATUS, 32'h1 << STATUS_CFG_VALID, 32'h1 << STATUS_CFG_VALID, 100, "configuration landed");
+    repeat (200) @(posedge hclk);
+    allowed_base.delete();
+    allowed_cache.delete();
+    allowed_prot.delete();
+    allowed_base.push_back(pb_base);
+    allowed_cache.push_back(ctrl_value[7:4]);
+    allowed_prot.push_back(ctrl_value[10:8]);
+  endtask
+
+  // Reset every domain with TCK stopped, then program the block
+  task automatic start_block();
+    tck_running = 1'b0;
+    core_reset_request = 1'b1;
+    fabric_reset_request = 1'b1;
+    trst_n = 1'b0;
+    #100;
+    trst_n = 1'b1;
+    #20;
+    fabric_reset_request = 1'b0;
+    core_reset_request = 1'b0;
+    repeat (4) @(posedge hclk);
+    ahb_expect(REG_ID, ID_VALUE, "ID after reset");
+    configure(32'h4000_0000, 32'h0000_0271);
+  endtask
+
+  task automatic check_counters(input string what);
+    ahb_poll(REG_EVT_TRI_IN, 32'hFFFF_FFFF, events_tri_in, 60, {what, ": EVT_TRI_IN"});
+    ahb_poll(REG_EVT_TRI_OUT, 32'hFFFF_FFFF, events_tri_out, 60, {what, ": EVT_TRI_OUT"});
+    ahb_poll(REG_EVT_LOOKUPS, 32'hFFFF_FFFF, events_lookups, 60, {what, ": EVT_LOOKUPS"});
+    ahb_poll(REG_EVT_MISSES, 32'hFFFF_FFFF, events_misses, 60, {what, ": EVT_MISSES"});
+  endtask
+
+  // Random triangles from a pool of indices, with equal indices in any position
+  task automatic send_random(input logic [31:0] pool[$], input int count, input logic [7:0] draw, input int equal_percent);
+    for (int n = 0; n < count; n++) begin
+      logic [31:0] i0, i1, i2;
+      i0 = pool[$urandom_range(pool.size() - 1)];
+      i1 = pool[$urandom_range(pool.size() - 1)];
+      i2 = pool[$urandom_range(pool.size() - 1)];
+      if ($urandom_range(99) < equal_percent) begin
+        case ($urandom_range(3))
+          0: i1 = i0;
+          1: i2 = i0;
+          2: i2 = i1;
+          default: begin
+            i1 = i0;
+            i2 = i0;
+          end
+        endcase
+      end
+      send(i0, i1, i2, draw);
+    end
+  endtask
+
+  // Indices of one draw that land in the given bank, one per set from first_set
+  function automatic void bank_pool(ref logic [31:0] pool[$], input int bank, input int first_set, input int count,
+                                    input int tag, input int seq);
+    for (int s = 0; s < count; s++) pool.push_back(index_for(bank, (first_set + s) % SETS, 23'(tag), seq));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  // Run workload: two draws of a grid mesh indexed from 0, 40-cycle shader, AXI responses after 20 to 30
+  // cycles. Prints FIGURE triangles_per_cycle over the steady window (limit 0.85) and checks every output
+  // against the reference model's case files. Covers R13 with the multi-draw runs.
+  task automatic run_workload();
+    logic [127:0] triangles[0:4095];
+    logic [383:0] summary;
+    int count;
+    int fewest;
+    int most;
+    int window_first;
+    real rate;
+    longint start_cycle;
+    for (int i = 0; i < 4096; i++) triangles[i] = '0;
+    $readmemh("tests/cases/workload_triangles.hex", triangles);
+    $readmemh("tests/cases/workload_expect.hex", expect_positions);
+    summary = expect_positions[0];
+    count = int'(summary[127:96]);
+    fewest = int'(summary[95:64]);
+    most = int'(summary[63:32]);
+    if (count <= 0 || count > 4095 || triangles[count][119:112] != 8'h80) begin
+      fail("workload case files missing or inconsistent");
+      return;
+    end
+    note($sformatf("%0d triangles, %0d distinct vertices", count, fewest));
+    if (shade(32'd900, 8'd7) !== 128'hf8f8fb7c_2d7b9590_075a5a59_00000384) fail("shader function differs from the reference model");
+    compare_expect = 1'b1;
+    start_block();
+    shader_latency = 40;
+    b_delay_min = 20;
+    b_delay_max = 30;
+    start_cycle = cycle;
+    for (int i = 0; i < count; i++)
+      in_queue.push_back(make_triangle(triangles[i][31:0], triangles[i][63:32], triangles[i][95:64], triangles[i][111:104],
+                                       triangles[i][112]));
+    begin
+      int next_report;
+      next_report = 600;
+      while (output_count < count) begin
+        @(negedge clk);
+        if (output_count >= next_report) begin
+          note($sformatf("%0d triangles out", output_count));
+          next_report += 600;
+        end
+      end
+    end
+    window_first = 300;
+    rate = real'(count - 1 - window_first) / real'(output_cycles[count - 1] - output_cycles[window_first]);
+    $display("FIGURE triangles_per_cycle %0.3f", rate);
+    $display("FIGURE cycles %0d", output_cycles[count - 1] - start_cycle);
+    $display("FIGURE steady_start_ns %0.1f", real'(output_cycles[window_first]) * clk_period_ns);
+    $display("FIGURE steady_end_ns %0.1f", real'(output_cycles[count - 1]) * clk_period_ns);
+    $display("FIGURE dispatches %0d", dispatch_count);
+    note($sformatf("mean triangle latency %0.1f cycles, mean miss from dispatch to write response %0.1f cycles",
+                   real'(latency_sum) / count, real'(round_trip_sum) / (dispatch_count > 0 ? dispatch_count : 1)));
+    if (rate < 0.85) fail($sformatf("sustained rate %0.3f triangles per cycle, below 0.85", rate));
+    if (dispatch_count < fewest || dispatch_count > most)
+      fail($sformatf("%0d dispatches, the reference model allows %0d to %0d", dispatch_count, fewest, most));
+    wait_quiet("workload");
+    check_counters("workload");
+  endtask
+
+  // Send one triangle and wait until it has left
+  task automatic send_alone(input logic [31:0] i0, input logic [31:0] i1, input logic [31:0] i2);
+    int target;
+    target = output_count + 1;
+    send(i0, i1, i2, 8'h31);
+    while (output_count < target) @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  // Run latency: worst all-hit latency from the acceptance edge to tri_out_valid over all 512 bank
+  // patterns, equal indices in every position and three indices in one set, one triangle in flight at a
+  // time. Prints FIGURE hit_latency_cycles (limit 13). Covers R4, and R12 because every hit reads its data.
+  task automatic run_latency();
+    logic [31:0] idx[8][5];
+    int seq;
+    int patterns;
+    start_block();
+    shader_latency = 8;
+    b_delay_min = 2;
+    b_delay_max = 2;
+    seq = 1;
+
+    // Warm five indices in each bank: sets 0, 1, 2 with tag 1 and set 0 with tags 2 and 3
+    for (int b = 0; b < 8; b++) begin
+      idx[b][0] = index_for(b, 0, 23'd1, seq);
+      idx[b][1] = index_for(b, 1, 23'd1, seq);
+      idx[b][2] = index_for(b, 2, 23'd1, seq);
+      idx[b][3] = index_for(b, 0, 23'd2, seq);
+      idx[b][4] = index_for(b, 0, 23'd3, seq);
+    end
+    send(idx[0][0], idx[0][1], idx[0][2], 8'h31, 1'b1);
+    for (int b = 0; b < 8; b++) begin
+      send(idx[b][0], idx[b][1], idx[b][2], 8'h31);
+      send(idx[b][3], idx[b][4], idx[b][0], 8'h31);
+    end
+    wait_quiet("warm-up");
+    note($sformatf("warm-up done, %0d dispatches", dispatch_count));
+
+    // Each bank pattern alone, with no other triangle in flight
+    measure_latency = 1'b1;
+    patterns = 0;
+    begin
+      int dispatches_before;
+      dispatches_before = dispatch_count;
+      for (int b0 = 0; b0 < 8; b0++)
+        for (int b1 = 0; b1 < 8; b1++)
+          for (int b2 = 0; b2 < 8; b2++) begin
+            send_alone(idx[b0][0], idx[b1][1], idx[b2][2]);
+            patterns++;
+          end
+      note($sformatf("%0d bank patterns, worst %0d cycles", patterns, worst_latency));
+      for (int b = 0; b < 8; b++) begin
+        int c;
+        c = (b + 1) % 8;
+        send_alone(idx[b][0], idx[b][3], idx[b][4]);
+        send_alone(idx[b][0], idx[b][0], idx[b][0]);
+        send_alone(idx[b][0], idx[b][0], idx[b][1]);
+        send_alone(idx[b][0], idx[b][1], idx[b][0]);
+        send_alone(idx[b][1], idx[b][0], idx[b][0]);
+        send_alone(idx[b][0], idx[b][0], idx[c][1]);
+        send_alone(idx[b][0], idx[c][1], idx[b][0]);
+        send_alone(idx[c][1], idx[b][0], idx[b][0]);
+        send_alone(idx[b][0], idx[b][1], idx[b][1]);
+        patterns += 9;
+      end
+      if (dispatch_count != dispatches_before) fail($sformatf("%0d dispatches for triangles that should all hit", dispatch_count - dispatches_before));
+    end
+    measure_latency = 1'b0;
+    note($sformatf("%0d patterns measured", latency_samples));
+    $display("FIGURE hit_latency_cycles %0d", worst_latency);
+    if (worst_latency > 13) fail($sformatf("all-hit latency %0d cycles, above 13", worst_latency));
+    if (latency_samples != patterns) fail($sformatf("%0d latencies for %0d patterns", latency_samples, patterns));
+
+    // Back-to-back hits in three banks, for the hit path's throughput
+    begin
+      longint start;
+      int first_out;
+      first_out = output_count;
+      for (int n = 0; n < 200; n++) send(idx[n % 8][0], idx[(n + 3) % 8][1], idx[(n + 5) % 8][2], 8'h31);
+      while (output_count < first_out + 20) @(negedge clk);
+      start = cycle;
+      while (output_count < first_out + 200) @(negedge clk);
+      $display("FIGURE hit_triangles_per_cycle %0.3f", 180.0 / real'(cycle - start));
+    end
+  endtask
+
+  // Run eviction: twelve vertices of one set and sixteen of two sets under a stalling binner and a
+  // shuffling shader, so that victims are chosen while other ways are held by triangles in flight.
+  // Covers the in-flight counts (R14 by function, with no way overwritten while in use).
+  task automatic run_eviction();
+    logic [31:0] one_set[$];
+    logic [31:0] two_sets[$];
+    start_block();
+    shader_latency = 40;
+    shader_jitter = 20;
+    shader_shuffle = 1'b1;
+    b_delay_min = 5;
+    b_delay_max = 40;
+
+    // Twelve vertices of one set: at most four cached, every other lookup evicts
+    for (int t = 1; t <= 12; t++) one_set.push_back(index_for(3, 17, 23'(t), 1));
+    send(one_set[0], one_set[1], one_set[2], 8'h51, 1'b1);
+    out_ready_percent = 40;
+    send_random(one_set, 50, 8'h51, 20);
+    wait_input_sent();
+    note($sformatf("one set: %0d triangles out, %0d dispatches", output_count, dispatch_count));
+
+    // Binner stalls while the window holds cached ways
+    out_hold_low = 1'b1;
+    send_random(one_set, 40, 8'h51, 10);
+    wait_cycles(400);
+    out_hold_low = 1'b0;
+    wait_input_sent();
+    note($sformatf("binner stall: %0d in flight at most", max_outstanding));
+
+    // Two sets in two banks and a wide pool, shader results shuffled
+    for (int t = 1; t <= 8; t++) two_sets.push_back(index_for(5, 40, 23'(t + 100), 1));
+    for (int t = 1; t <= 8; t++) two_sets.push_back(index_for(6, 40, 23'(t + 100), 1));
+    out_ready_percent = 70;
+    send_random(two_sets, 100, 8'h51, 15);
+    wait_quiet("eviction");
+    out_ready_percent = 100;
+    note($sformatf("%0d triangles, %0d dispatches, %0d lookups", output_count, dispatch_count, lookup_count));
+    if (dispatch_count <= 12) fail("no eviction happened");
+  endtask
+
+  // Run exhaustion: five draws on index 0, five misses into one set with four pending ways, pending
+  // entries exhausted on a stream without reuse while responses are held, and a full result queue behind a
+  // waiting miss. Covers R1.
+  task automatic run_exhaustion();
+    logic [31:0] same_set[$];
+    int dispatches_before;
+    int held;
+    logic [31:0] pool[$];
+    logic [31:0] hits[$];
+    start_block();
+    shader_latency = 40;
+    b_delay_min = 5;
+    b_delay_max = 10;
+
+    // Five draws that all use index 0
+    for (int d = 0; d < 5; d++) send(0, 0, 0, 8'(8'h60 + d), 1'b1);
+    wait_quiet("five draws on index 0");
+    if (dispatch_count != 5) fail($sformatf("five draws on index 0 made %0d dispatches", dispatch_count));
+
+    // Five draws whose index lands in one set: the fifth miss finds four pending ways
+    b_hold = 1'b1;
+    dispatches_before = dispatch_per_bank[2];
+    for (int d = 0; d < 5; d++) begin
+      int seq;
+      seq = next_seq() + d;
+      same_set.push_back(index_for(2, 9, 23'd5, seq));
+      send(same_set[d], same_set[d], same_set[d], 8'(8'h70 + d), 1'b1);
+    end
+    wait_cycles(400);
+    held = dispatch_per_bank[2] - dispatches_before;
+    note($sformatf("with responses held, %0d of five misses into one set dispatched", held));
+    if (held != 4) fail($sformatf("%0d misses dispatched into one set of four pending ways", held));
+    b_hold = 1'b0;
+    wait_quiet("five misses into one set");
+    if (dispatch_per_bank[2] - dispatches_before != 5) fail("fifth miss into the full set was not dispatched after the releases");
+
+    // Stream without reuse: pending entries run out in every bank while responses are held
+    b_hold = 1'b1;
+    for (int n = 0; n < 240; n++) send(32'h0010_0000 + 3 * n, 32'h0010_0001 + 3 * n, 32'h0010_0002 + 3 * n, 8'h7A, n == 0);
+    wait_cycles(500);
+    note($sformatf("responses held: %0d dispatches, %0d triangles in flight", dispatch_count, window_q.size()));
+    begin
+      int most_busy;
+      most_busy = 0;
+      for (int b = 0; b < 8; b++) if (bank_busy[b] > most_busy) most_busy = bank_busy[b];
+      note($sformatf("most pending misses in one bank: %0d", most_busy));
+      if (most_busy != PENDING_ENTRIES) fail($sformatf("no bank ran out of its %0d pending entries", PENDING_ENTRIES));
+    end
+    b_hold = 1'b0;
+    wait_quiet("stream without reuse");
+    begin
+      longint start;
+      int first_out;
+      start = cycle;
+      first_out = output_count;
+      for (int n = 0; n < 600; n++)
+        send(32'h0020_0000 + 3 * n, 32'h0020_0001 + 3 * n, 32'h0020_0002 + 3 * n, 8'h7B, n == 0);
+      wait_quiet("stream without reuse");
+      $display("FIGURE no_reuse_triangles_per_cycle %0.3f", real'(output_count - first_out) / real'(cycle - start));
+    end
+
+    // Full result queue behind a waiting miss
+    bank_pool(hits, 1, 0, 40, 9, next_seq());
+    send(hits[0], hits[1], hits[2], 8'h7C, 1'b1);
+    for (int n = 3; n < 40; n += 3) send(hits[n], hits[(n + 1) % 40], hits[(n + 2) % 40], 8'h7C);
+    wait_quiet("result queue warm-up");
+    b_hold = 1'b1;
+    send(index_for(1, 50, 23'd77, seq_model), hits[0], hits[1], 8'h7C);
+    for (int n = 0; n < 40; n++) send(hits[n], hits[(n + 7) % 40], hits[(n + 13) % 40], 8'h7C);
+    wait_cycles(400);
+    if (output_count != accepted_count - window_q.size()) fail("window bookkeeping");
+    b_hold = 1'b0;
+    wait_quiet("full result queue");
+    note($sformatf("%0d triangles, %0d dispatches", output_count, dispatch_count));
+  endtask
+
+  // Run conflicts: triangles with two or three vertices in one bank and equal indices in every position,
+  // with a shuffling shader and a stalling binner. Covers R2.
+  task automatic run_conflicts();
+    logic [31:0] two_banks[$];
+    logic [31:0] wide[$];
+    start_block();
+    shader_latency = 40;
+    shader_shuffle = 1'b1;
+    b_delay_min = 10;
+    b_delay_max = 30;
+
+    // Every vertex in two banks: most triangles have two or three lookups in one bank
+    bank_pool(two_banks, 3, 0, 12, 21, 1);
+    bank_pool(two_banks, 6, 30, 12, 22, 1);
+    send(two_banks[0], two_banks[1], two_banks[2], 8'h81, 1'b1);
+    send_random(two_banks, 700, 8'h81, 30);
+    wait_input_sent();
+    note($sformatf("two banks: %0d triangles out", output_count));
+
+    // Wide pool with the binner stalling at random
+    for (int i = 0; i < 160; i++) wide.push_back(32'h0003_0000 + 32'(i * 7));
+    out_ready_percent = 60;
+    send_random(wide, 600, 8'h81, 25);
+    wait_quiet("conflicts");
+    note($sformatf("%0d triangles, %0d lookups, %0d dispatches", output_count, lookup_count, dispatch_count));
+  endtask
+
+  // Run backpressure: every port stalled at random, the binner held off with a full window (R5), a
+  // dispatch port held off, write responses in the cycle after the write with hits contending for the data
+  // SRAM (R6), and a release storm of sixteen responses in consecutive cycles for misses of one bank.
+  task automatic run_backpressure();
+    logic [31:0] pool[$];
+    logic [31:0] storm[$];
+    int limit;
+    start_block();
+
+    // Every port stalls at random
+    in_gap_percent = 30;
+    out_ready_percent = 50;
+    dispatch_ready_percent = 40;
+    aw_ready_percent = 50;
+    w_ready_percent = 40;
+    shader_latency = 30;
+    shader_jitter = 30;
+    shader_shuffle = 1'b1;
+    b_delay_min = 0;
+    b_delay_max = 50;
+    for (int i = 0; i < 96; i++) pool.push_back(32'h0005_0000 + 32'(i * 13));
+    send(pool[0], pool[1], pool[2], 8'h91, 1'b1);
+    send_random(pool, 500, 8'h91, 15);
+    wait_quiet("random stalls");
+    note($sformatf("random stalls: %0d triangles", output_count));
+
+    // Binner held off with the window full
+    in_gap_percent = 0;
+    dispatch_ready_percent = 100;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    out_hold_low = 1'b1;
+    max_outstanding = 0;
+    send_random(pool, 300, 8'h91, 10);
+    wait_cycles(800);
+    note($sformatf("binner held off: %0d triangles in flight", max_outstanding));
+    limit = WINDOW_TRIANGLES + 3;
+    if (max_outstanding > limit)
+      fail($sformatf("%0d triangles accepted and not delivered, the window of %0d with the skid, input and output registers holds %0d",
+                     max_outstanding, WINDOW_TRIANGLES, limit));
+    if (max_outstanding < WINDOW_TRIANGLES) fail($sformatf("window filled to %0d triangles only", max_outstanding));
+    out_hold_low = 1'b0;
+    out_ready_percent = 100;
+    wait_quiet("window full");
+
+    // Dispatch port held off
+    dispatch_hold_low = 1'b1;
+    send_random(pool, 100, 8'h92, 10);
+    wait_cycles(300);
+    dispatch_hold_low = 1'b0;
+    wait_quiet("dispatch held off");
+
+    // Write response in the cycle after the write, short shader, hits sharing one bank
+    shader_latency = 1;
+    shader_jitter = 0;
+    b_delay_min = 0;
+    b_delay_max = 0;
+    pool.delete();
+    bank_pool(pool, 4, 0, 24, 31, next_seq());
+    send(pool[0], pool[1], pool[2], 8'h93, 1'b1);
+    for (int n = 0; n < 400; n++) begin
+      if (n % 4 == 0) send(32'h0006_0000 + 32'(n), pool[n % 24], pool[(n + 5) % 24], 8'h93);
+      else send(pool[n % 24], pool[(n + 9) % 24], pool[(n + 17) % 24], 8'h93);
+    end
+    wait_quiet("fast write response");
+    note($sformatf("fast response: %0d triangles", output_count));
+
+    // Release storm: sixteen misses of one bank answered in consecutive cycles
+    shader_latency = 40;
+    b_hold = 1'b1;
+    b_run_max = 0;
+    bank_pool(storm, 7, 0, 16, 41, next_seq());
+    send(storm[0], storm[1], storm[2], 8'h94, 1'b1);
+    for (int n = 3; n < 16; n += 3) send(storm[n], storm[(n + 1) % 16], storm[(n + 2) % 16], 8'h94);
+    for (int n = 0; n < 30; n++) send(storm[n % 16], storm[(n + 3) % 16], storm[(n + 6) % 16], 8'h94);
+    begin
+      longint start;
+      start = cycle;
+      while (b_q.size() < 16 && cycle - start < 1000) @(negedge clk);
+    end
+    note($sformatf("release storm: %0d responses held", b_q.size()));
+    if (b_q.size() < 16) fail($sformatf("only %0d writes outstanding for sixteen misses of one bank", b_q.size()));
+    b_hold = 1'b0;
+    wait_quiet("release storm");
+    note($sformatf("release storm: %0d responses in consecutive cycles", b_run_max));
+    if (b_run_max < 16) fail($sformatf("longest run of write responses %0d, expected 16", b_run_max));
+  endtask
+
+  // Run axi_error: SLVERR and DECERR responses. Triangles still leave, AXI_ERR keeps the first error until
+  // it is cleared by writing 1, and a later error is captured again.
+  task automatic run_axi_error();
+    logic [31:0] pool[$];
+    logic [31:0] data;
+    int first_ref;
+    logic [1:0] first_resp;
+    start_block();
+    shader_latency = 20;
+    b_delay_min = 3;
+    b_delay_max = 12;
+    ahb_expect(REG_AXI_ERR, 32'h0, "AXI_ERR after reset");
+    error_every = 7;
+    for (int i = 0; i < 64; i++) pool.push_back(32'h0007_0000 + 32'(i * 5));
+    send(pool[0], pool[1], pool[2], 8'hA1, 1'b1);
+    send_random(pool, 200, 8'hA1, 10);
+    wait_quiet("error responses");
+    error_every = 0;
+    note($sformatf("%0d error responses in %0d writes", error_response_count, response_count));
+    if (error_response_count == 0) fail("no error response was given");
+    first_ref = axi_error_ref_expected;
+    first_resp = axi_error_resp_expected;
+    ahb_poll(REG_STATUS, 32'h1 << STATUS_AXI_ERROR, 32'h1 << STATUS_AXI_ERROR, 60, "STATUS AXI error");
+    ahb_expect(REG_AXI_ERR, {8'(first_ref >> 16), 16'(first_ref), 5'b0, first_resp, 1'b1}, "AXI_ERR first error");
+
+    // Writing 0 keeps the capture, writing 1 clears it
+    ahb_write(REG_AXI_ERR, 32'h0);
+    ahb_expect(REG_AXI_ERR, {8'(first_ref >> 16), 16'(first_ref), 5'b0, first_resp, 1'b1}, "AXI_ERR after writing 0");
+    ahb_write(REG_AXI_ERR, 32'h1);
+    ahb_poll(REG_AXI_ERR, 32'h1, 32'h0, 60, "AXI_ERR clear");
+    ahb_poll(REG_STATUS, 32'h1 << STATUS_AXI_ERROR, 32'h0, 60, "STATUS AXI error clear");
+
+    // A later error is captured anew
+    axi_error_expected = 1'b0;
+    error_every = 3;
+    send_random(pool, 40, 8'hA2, 10);
+    wait_quiet("second error");
+    error_every = 0;
+    ahb_poll(REG_AXI_ERR, 32'h1, 32'h1, 60, "AXI_ERR second error");
+    ahb_read(REG_AXI_ERR, data);
+    if (data[31:8] != 24'(axi_error_ref_expected) || data[2:1] != axi_error_resp_expected)
+      fail($sformatf("AXI_ERR %08x after a second error, expected reference %06x response %0d", data,
+                     axi_error_ref_expected, axi_error_resp_expected));
+    check_counters("after AXI errors");
+  endtask
+
+  // Run registers: every register and its reset value, ERROR for byte, halfword and doubleword
+  // transfers, unmapped offsets, a read right after a write, NEXT_REF loaded idle and written while the
+  // core allocates, and a fabric reset alone in traffic (configuration holding registers, review case 3).
+  task automatic run_registers();
+    logic [31:0] data;
+    logic resp;
+    logic [31:0] pool[$];
+    start_block();
+
+    // Reset values and masks
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_write(REG_ID, 32'hFFFF_FFFF);
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_expect(REG_CMD, 32'h0, "CMD");
+    ahb_write(REG_CTRL, 32'hFFFF_FFFF);
+    ahb_expect(REG_CTRL, CTRL_MASK, "CTRL writable bits");
+    ahb_write(REG_PB_BASE, 32'hFFFF_FFFF);
+    ahb_expect(REG_PB_BASE, 32'hFFFF_FFF0, "PB_BASE writable bits");
+    ahb_write(REG_PB_BASE, pb_base);
+    ahb_write(REG_CTRL, ctrl_value);
+    ahb_expect(REG_CTRL, ctrl_value, "CTRL");
+    ahb_expect(REG_PB_BASE, pb_base, "PB_BASE");
+    ahb_read(REG_STATUS, data);
+    if (data[STATUS_CFG_VALID] != 1'b1 || data[STATUS_IDLE] != 1'b1 || data[STATUS_BIST] != 1'b0 || data[31:5] != 0)
+      fail($sformatf("STATUS %08x when idle and configured", data));
+    ahb_expect(REG_AXI_ERR, 32'h0, "AXI_ERR");
+    for (int a = 12'h030; a <= 12'h040; a += 4) ahb_expect(12'(a), 32'h0, "unmapped offset");
+    ahb_write(12'h01C, 32'hFFFF_FFFF);
+    ahb_expect(12'h01C, 32'h0, "unmapped offset after a write");
+    ahb_expect(12'hFFC, 32'h0, "last offset");
+
+    // Byte and halfword transfers get ERROR and change nothing
+    ahb_transfer(1'b1, 3'b000, REG_PB_BASE, 32'h1234_5670, data, resp);
+    if (!resp) fail("byte write did not get ERROR");
+    ahb_transfer(1'b1, 3'b001, REG_CTRL, 32'h0, data, resp);
+    if (!resp) fail("halfword write did not get ERROR");
+    ahb_transfer(1'b0, 3'b000, REG_ID, 32'h0, data, resp);
+    if (!resp) fail("byte read did not get ERROR");
+    ahb_transfer(1'b0, 3'b011, REG_ID, 32'h0, data, resp);
+    if (!resp) fail("doubleword read did not get ERROR");
+    ahb_expect(REG_PB_BASE, pb_base, "PB_BASE after a byte write");
+    ahb_expect(REG_CTRL, ctrl_value, "CTRL after a halfword write");
+
+    // Back-to-back pipelined transfers: write then read of one register
+    begin
+      logic [31:0] rdata;
+      logic rresp;
+      ahb_queue.push_back('{1'b1, 3'b010, REG_PB_BASE, 32'h5000_0000});
+      ahb_issued++;
+      ahb_transfer(1'b0, 3'b010, REG_PB_BASE, 32'h0, rdata, rresp);
+      if (rdata != 32'h5000_0000) fail($sformatf("read right after a write returns %08x", rdata));
+      ahb_write(REG_PB_BASE, pb_base);
+    end
+
+    // NEXT_REF load in an idle block, then allocation from it
+    ahb_write(REG_NEXT_REF, 32'h0012_3400);
+    ahb_poll(REG_NEXT_REF, 32'hFFFF_FFFF, 32'h0012_3400, 60, "NEXT_REF load");
+    ref_expect = 32'h12_3400;
+    ref_expect_valid = 1'b1;
+    for (int i = 0; i < 48; i++) pool.push_back(32'h0008_0000 + 32'(i * 3));
+    send(pool[0], pool[1], pool[2], 8'hB1, 1'b1);
+    send_random(pool, 60, 8'hB1, 10);
+    wait_quiet("NEXT_REF");
+    ahb_poll(REG_NEXT_REF, 32'hFFFF_FFFF, 32'(ref_expect), 60, "NEXT_REF after traffic");
+
+    // NEXT_REF written while the core allocates
+    shader_latency = 10;
+    b_delay_min = 2;
+    b_delay_max = 4;
+    for (int n = 0; n < 600; n++) send(32'h0009_0000 + 3 * n, 32'h0009_0001 + 3 * n, 32'h0009_0002 + 3 * n, 8'hB2, n == 0);
+    wait_cycles(300);
+    ref_jump_value = 32'h0080_0000;
+    ref_jump_valid = 1'b1;
+    ref_jump_seen = 1'b0;
+    ahb_write(REG_NEXT_REF, 32'h0080_0000);
+    wait_quiet("NEXT_REF race");
+    if (!ref_jump_seen) fail("NEXT_REF written in traffic never took effect");
+    ahb_poll(REG_NEXT_REF, 32'hFFFF_FFFF, 32'(ref_expect), 60, "NEXT_REF after the race");
+
+    // Counters and STATUS
+    check_counters("registers");
+
+    // Fabric reset alone in traffic: the core keeps running, the registers return to their defaults
+    begin
+      int out_before;
+      for (int n = 0; n < 400; n++) send(32'h000A_0000 + 3 * n, 32'h000A_0001 + 3 * n, pool[n % 48], 8'hB3, n == 0);
+      wait_cycles(150);
+      out_before = output_count;
+      allowed_base.push_back(32'h0);
+      allowed_cache.push_back(CTRL_RESET[7:4]);
+      allowed_prot.push_back(3'b000);
+      fabric_reset_request = 1'b1;
+      repeat (30) @(posedge hclk);
+      if (output_count == out_before) fail("core stopped during a fabric reset");
+      fabric_reset_request = 1'b0;
+      repeat (8) @(posedge hclk);
+      ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after fabric reset");
+      ahb_expect(REG_PB_BASE, 32'h0, "PB_BASE after fabric reset");
+      ahb_write(REG_PB_BASE, pb_base);
+      ahb_write(REG_CTRL, ctrl_value);
+      wait_quiet("fabric reset");
+      settle_configuration();
+      send_random(pool, 100, 8'hB4, 10);
+      wait_quiet("after fabric reset");
+      ahb_expect(REG_CTRL, ctrl_value, "CTRL reprogrammed");
+    end
+  endtask
+
+  // Run invalidate: three invalidate commands under traffic. The block pauses the input, drains, clears
+  // every tag, and every vertex then misses once.
+  task automatic run_invalidate();
+    logic [31:0] pool[$];
+    longint command_cycle;
+    start_block();
+    shader_latency = 20;
+    b_delay_min = 5;
+    b_delay_max = 10;
+    for (int i = 0; i < 40; i++) pool.push_back(32'h000B_0000 + 32'(i * 11));
+    send(pool[0], pool[1], pool[2], 8'hC1, 1'b1);
+    send_random(pool, 150, 8'hC1, 10);
+    wait_input_sent();
+
+    for (int round = 0; round < 3; round++) begin
+      int dispatches_before;
+      send_random(pool, 500, 8'hC1, 10);
+      wait_cycles(150);
+      invalidate_watch = 1'b1;
+      command_cycle = cycle;
+      dispatches_before = dispatch_count;
+      ahb_write(REG_CMD, 32'h1);
+      while (invalidate_watch && cycle - command_cycle < 3000) @(negedge clk);
+      if (invalidate_watch) begin
+        fail("invalidate did not pause the triangle input");
+        invalidate_watch = 1'b0;
+      end
+      note($sformatf("invalidate %0d: drained %0d cycles after the command", round, invalidate_drain_cycle - command_cycle));
+      wait_quiet("invalidate");
+      ahb_poll(REG_STATUS, 32'h3, 32'h1, 60, "STATUS after invalidate");
+      ahb_expect(REG_CMD, 32'h0, "CMD after invalidate");
+      if (dispatch_count - dispatches_before < 40) fail($sformatf("only %0d misses after an invalidate of 40 cached vertices", dispatch_count - dispatches_before));
+    end
+    check_counters("invalidate");
+  endtask
+
+  // Run draws: one draw a triangle through the draw sequence's wrap. Draw IDs repeat every 256 draws and
+  // keys repeat in one set every 512; the vertices of draws 1 to 4 stay cached until the wrap and must miss
+  // after it (R3). Pairs of successive draws with one ID are told apart by tri_in_first alone (review case 1).
+  task automatic run_draws();
+    int reserved[$];
+    logic [31:0] early[4];
+    int seq;
+    start_block();
+    shader_latency = 4;
+    b_delay_min = 1;
+    b_delay_max = 3;
+    max_cycles = 400000;
+
+    // Draws 1 to 4 keep their vertices in sets that the other draws avoid
+    for (int k = 0; k < 4; k++) begin
+      early[k] = 32'h0100_0000 * (k + 1) + 32'h25;
+      reserved.push_back(int'(fold(early[k], k + 1)));
+      send(early[k], early[k] + 1, early[k], 8'(k), 1'b1);
+      reserved.push_back(int'(fold(early[k] + 1, k + 1)));
+    end
+
+    // One triangle a draw up to the sequence's wrap and beyond, IDs counting modulo 256
+    for (int instance_number = 5; instance_number <= SEQ_MODULUS + 8; instance_number++) begin
+      logic [31:0] index;
+      bit clash;
+      seq = instance_number % SEQ_MODULUS;
+      if (instance_number >= SEQ_MODULUS + 1 && instance_number <= SEQ_MODULUS + 4) begin
+        int k;
+        k = instance_number - SEQ_MODULUS - 1;
+        send(early[k], early[k] + 1, early[k], 8'(instance_number), 1'b1);
+        continue;
+      end
+      index = 32'd900;
+      do begin
+        clash = 1'b0;
+        foreach (reserved[i]) if (int'(fold(index, seq)) == reserved[i]) clash = 1'b1;
+        if (clash) index++;
+      end while (clash);
+      send(index, index, index, 8'(instance_number), 1'b1);
+      if (instance_number % 4096 == 0) begin
+        // Two successive draws with one ID, told apart by tri_in_first alone
+        send(index + 1, index + 2, index, 8'(instance_number), 1'b0);
+        send(index, index + 1, index + 2, 8'(instance_number), 1'b1);
+        instance_number++;
+      end
+      while (in_queue.size() > 64) @(negedge clk);
+      if (instance_number % 8192 == 0) note($sformatf("draw %0d, %0d triangles out", instance_number, output_count));
+    end
+    wait_quiet("draws");
+    note($sformatf("%0d draws, %0d triangles, %0d dispatches", instance_counter, output_count, dispatch_count));
+    if (instance_counter < SEQ_MODULUS + 8) fail("sequence did not wrap");
+  endtask
+
+  // Run resets: each reset alone in traffic, with an access in the first cycle after it. The core reset
+  // comes with misses in the shader and writes awaiting responses, resets every core-clock partner (R8),
+  // and must keep the configuration (review case 2). The first triangle after it waits for the tag clear (R7).
+  task automatic run_resets();
+    logic [31:0] pool[$];
+    logic [63:0] unused;
+    start_block();
+    shader_latency = 40;
+    b_delay_min = 20;
+    b_delay_max = 40;
+    for (int i = 0; i < 64; i++) pool.push_back(32'h000C_0000 + 32'(i * 17));
+
+    // Core reset alone, with misses in the shader and writes waiting for responses
+    send(pool[0], pool[1], pool[2], 8'hD1, 1'b1);
+    send_random(pool, 300, 8'hD1, 10);
+    while (!(shader_q.size() > 0 && b_q.size() > 0 && window_q.size() > 10)) @(negedge clk);
+    note($sformatf("core reset with %0d triangles in flight, %0d shader jobs, %0d responses due", window_q.size(),
+                   shader_q.size(), b_q.size()));
+    core_reset_request = 1'b1;
+    in_queue.delete();
+    wait_cycles(20);
+    send(pool[5], pool[6], pool[7], 8'hD2, 1'b1);
+    send_random(pool, 200, 8'hD2, 10);
+    core_reset_request = 1'b0;
+    repeat (2) @(negedge clk);
+    if (!tri_in_valid || cycle - core_release_cycle > 1) fail("no triangle offered in the first cycle after the core reset");
+    while (first_accept_after_reset < 0) @(negedge clk);
+    note($sformatf("first triangle accepted %0d cycles after the core reset", first_accept_after_reset - core_release_cycle));
+    if (first_accept_after_reset - core_release_cycle < SETS)
+      fail("triangle accepted before the tag SRAM can have been cleared");
+    wait_quiet("after core reset");
+    ahb_expect(REG_CTRL, ctrl_value, "CTRL after core reset");
+    ahb_expect(REG_PB_BASE, pb_base, "PB_BASE after core reset");
+    check_counters("after core reset");
+
+    // Fabric reset alone, with an access in the first cycle after it
+    send_random(pool, 300, 8'hD3, 10);
+    wait_cycles(100);
+    allowed_base.push_back(32'h0);
+    allowed_cache.push_back(CTRL_RESET[7:4]);
+    allowed_prot.push_back(3'b000);
+    begin
+      int out_before;
+      int first_number;
+      out_before = output_count;
+      fabric_reset_request = 1'b1;
+      repeat (20) @(posedge hclk);
+      if (output_count == out_before) fail("core stopped during a fabric reset");
+      first_number = ahb_issued;
+      ahb_queue.push_back('{1'b1, 3'b010, REG_PB_BASE, pb_base});
+      ahb_issued++;
+      fabric_reset_request = 1'b0;
+      ahb_write(REG_CTRL, ctrl_value);
+      if (ahb_results[first_number][32]) fail("first transfer after fabric reset got ERROR");
+      ahb_expect(REG_PB_BASE, pb_base, "PB_BASE written in the first cycle after fabric reset");
+      ahb_expect(REG_CTRL, ctrl_value, "CTRL after fabric reset");
+    end
+    wait_quiet("after fabric reset");
+    settle_configuration();
+
+    // TAP reset alone, with TCK running and IDCODE read right after it
+    tck_running = 1'b1;
+    send_random(pool, 300, 8'hD4, 10);
+    wait_cycles(50);
+    tap_reset();
+    tap_instruction(TAP_BYPASS);
+    @(negedge tck);
+    #1;
+    tms = 1'b1;
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    #1;
+    trst_n = 1'b1;
+    #2;
+    tms = 1'b0;
+    tap_check_idcode("IDCODE from the first TCK edge after TAP reset");
+    wait_quiet("after TAP reset");
+    check_counters("after all resets");
+  endtask
+
+  task automatic bist_run(input string what, input logic [15:0] expected_fail);
+    logic [63:0] status;
+    logic [31:0] data;
+    bit seen_running;
+    longint start;
+    int accepted_before;
+    ahb_write(REG_CTRL, ctrl_value & ~32'h1);
+    ahb_poll(REG_STATUS, 32'h1, 32'h1, 60, {what, ": idle before BIST"});
+    repeat (300) @(posedge hclk);
+    send(32'h000F_0000, 32'h000F_0001, 32'h000F_0002, 8'hE9, 1'b1);
+    accepted_before = accepted_count;
+    start = cycle;
+    watchdog_cycles = 100000;
+    tap_bist_start();
+    seen_running = 1'b0;
+    for (int poll = 0; poll < 400; poll++) begin
+      ahb_read(REG_STATUS, data);
+      if (data[STATUS_BIST]) seen_running = 1'b1;
+      tap_bist_status(status);
+      if (status[MBIST_STATUS_DONE]) break;
+    end
+    note($sformatf("%s: status %05x after %0d cycles", what, status[MBIST_STATUS_LENGTH-1:0], cycle - start));
+    if (accepted_count != accepted_before) fail({what, ": triangle accepted during BIST"});
+    if (!status[MBIST_STATUS_DONE]) fail({what, ": BIST did not finish"});
+    if (!seen_running) fail({what, ": STATUS never showed BIST running"});
+    if (status[15:0] != expected_fail) fail($sformatf("%s: fail bits %04x, expected %04x", what, status[15:0], expected_fail));
+    vcache_tb_faults::faulty_bank = -1;
+    watchdog_cycles = 4000;
+    last_progress_cycle = cycle;
+    epoch_cycle = cycle;
+    ahb_write(REG_CTRL, ctrl_value);
+    repeat (100) @(posedge hclk);
+    ahb_read(REG_STATUS, data);
+    note($sformatf("%s: STATUS %08x after the run", what, data));
+    wait_quiet({what, ": triangle held during BIST"});
+  endtask
+
+  // Touch every set of every bank twice: a tag left by BIST shows as a hang or a wrong reference
+  task automatic sweep_all_sets(input logic [7:0] draw, input int seq);
+    logic [31:0] all_sets[$];
+    int dispatches_before;
+    for (int b = 0; b < BANKS; b++) bank_pool(all_sets, b, 0, SETS, 23'h1234 + 23'(draw), seq);
+    dispatches_before = dispatch_count;
+    send(all_sets[0], all_sets[1], all_sets[2], draw, 1'b1);
+    for (int pass = 0; pass < 2; pass++)
+      for (int n = (pass == 0 ? 3 : 0); n < BANKS * SETS; n += 3)
+        send(all_sets[n], all_sets[(n + 1) % (BANKS * SETS)], all_sets[(n + 2) % (BANKS * SETS)], draw);
+    wait_quiet("sweep of every set");
+    if (dispatch_count - dispatches_before != BANKS * SETS)
+      fail($sformatf("sweep of every set made %0d dispatches, expected %0d", dispatch_count - dispatches_before, BANKS * SETS));
+  endtask
+
+  // Run bist: TAP reset with TCK stopped leaves BIST off, a start during traffic is ignored (R9), then a
+  // passing run and a run with one faulty data SRAM, each followed by a sweep of every set that hangs or
+  // fails on any tag left behind.
+  task automatic run_bist();
+    logic [31:0] pool[$];
+    logic [31:0] data;
+    logic [63:0] status;
+    logic [63:0] bypass_out;
+    int draws_before;
+    start_block();
+    shader_latency = 10;
+    b_delay_min = 2;
+    b_delay_max = 6;
+
+    // TAP reset with TCK stopped leaves BIST off
+    for (int i = 0; i < 48; i++) pool.push_back(32'h000E_0000 + 32'(i * 9));
+    send(pool[0], pool[1], pool[2], 8'hE1, 1'b1);
+    send_random(pool, 40, 8'hE1, 10);
+    wait_quiet("traffic with TCK stopped");
+    ahb_read(REG_STATUS, data);
+    if (data[STATUS_BIST]) fail("BIST running after TAP reset with TCK stopped");
+    note($sformatf("TCK stopped: %0d triangles, STATUS %08x", output_count, data));
+
+    // IDCODE and BYPASS
+    tck_running = 1'b1;
+    tap_reset();
+    tap_check_idcode("IDCODE after Test-Logic-Reset");
+    tap_instruction(TAP_IDCODE);
+    tap_check_idcode("IDCODE instruction");
+    tap_instruction(TAP_BYPASS);
+    tap_shift_dr(64'hA5, 9, bypass_out);
+    if (bypass_out[8:1] != 8'hA5 || bypass_out[0] != 1'b0) fail($sformatf("BYPASS shifted %03x", bypass_out[8:0]));
+    note("IDCODE and BYPASS read");
+
+    // Start refused while the cache is enabled and busy
+    send_random(pool, 250, 8'hE1, 10);
+    wait_cycles(50);
+    tap_bist_start();
+    for (int poll = 0; poll < 10; poll++) begin
+      ahb_read(REG_STATUS, data);
+      if (data[STATUS_BIST]) fail("BIST started while the cache was enabled and busy");
+    end
+    wait_quiet("traffic after a refused start");
+    ahb_write(REG_CTRL, ctrl_value & ~32'h1);
+    wait_cycles(600);
+    ahb_read(REG_STATUS, data);
+    if (data[STATUS_BIST]) fail("refused BIST start ran later");
+    tap_bist_status(status);
+    if (status[MBIST_STATUS_DONE]) fail("refused BIST start reported done");
+    ahb_write(REG_CTRL, ctrl_value);
+    note("start during traffic ignored");
+
+    // Passing run, then every tag cleared
+    bist_run("BIST of all macros", 16'h0000);
+    sweep_all_sets(8'hE2, next_seq());
+
+    // One faulty data SRAM in bank 5
+    vcache_tb_faults::faulty_bank = 5;
+    vcache_tb_faults::faulty_macro = 1;
+    bist_run("BIST with a faulty data SRAM in bank 5", 16'h0800);
+    sweep_all_sets(8'hE3, next_seq());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    note($sformatf("core clock %0.3f ns, fabric clock %0.3f ns, TCK %0.1f ns", clk_period_ns, 2.0 * HCLK_HALF_NS, 2.0 * TCK_HALF_NS));
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "eviction": run_eviction();
+      "exhaustion": run_exhaustion();
+      "conflicts": run_conflicts();
+      "backpressure": run_backpressure();
+      "axi_error": run_axi_error();
+      "registers": run_registers();
+      "invalidate": run_invalidate();
+      "draws": run_draws();
+      "resets": run_resets();
+      "bist": run_bist();
+      default: fail({"unknown run ", test_name});
+    endcase
+    wait_quiet("end of run");
+    note($sformatf("%0d triangles in, %0d out, %0d dispatches, %0d writes, %0d most in flight", accepted_count, output_count,
+                   dispatch_count, write_count, max_outstanding));
+    if (accepted_count != output_count + discarded_count)
+      fail($sformatf("%0d triangles lost", accepted_count - output_count - discarded_count));
+    finish_run();
+  end
+
+endmodule
