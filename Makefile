@@ -25,7 +25,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "sum: $(notdir $@) changed"; fi
 endef
 
-FLOW_COMMON := flow/util.tcl flow/platform.tcl
+FLOW_COMMON := flow/util.tcl flow/platform.tcl flow/checks.tcl
 
 # Bank partition
 BANK_NETLIST ?= $(BANK)/1_synth.v
@@ -42,7 +42,7 @@ $(BANK)/2_floorplan.odb: $(BANK)/sums/2_floorplan.sum
 	  $(PNR_RUN) flow/floorplan_bank.tcl 2>&1 | tee $(BANK)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BANK)/sums/3_place.sum: $(BANK)/2_floorplan.odb $(BANK_SDC) $(BANK_SETTINGS) $(FLOW_COMMON) \
-    flow/place.tcl flow/scan_stitch.tcl flow/scan_util.tcl FORCE
+    flow/place.tcl flow/scan_stitch.tcl flow/scan_util.tcl $(PNR_REPORT_HOOK) FORCE
 	$(content_sum)
 
 $(BANK)/3_place.odb: $(BANK)/sums/3_place.sum
@@ -89,7 +89,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/sums/2_floorplan.sum
 	  $(PNR_RUN) flow/floorplan_top.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TOP)/sums/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_COMMON) \
-    flow/place.tcl flow/scan_stitch_top.tcl flow/scan_util.tcl FORCE
+    flow/place.tcl flow/scan_stitch_top.tcl flow/scan_util.tcl $(PNR_REPORT_HOOK) FORCE
 	$(content_sum)
 
 $(TOP)/3_place.odb: $(TOP)/sums/3_place.sum

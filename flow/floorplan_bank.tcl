@@ -102,6 +102,11 @@ foreach {name x y} $pin_places {
   place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -force_to_die_boundary
 }
 
+# Check supplies and macros
+source flow/checks.tcl
+require_supplies
+require_legal_macros {R0 MY}
+
 # Report and save
 report_design_area
 write_db $out_dir/2_floorplan.odb

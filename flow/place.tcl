@@ -3,13 +3,14 @@
 source flow/util.tcl
 source $::env(SETTINGS)
 source flow/platform.tcl
+source flow/checks.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
 # Read the floorplan and constraints
 read_db $out_dir/2_floorplan.odb
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -46,7 +47,6 @@ report_tns > $report_dir/3_place_tns.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
   > $report_dir/3_place_setup.rpt
 report_checks -path_delay max -group_path_count 200 -format end > $report_dir/3_place_endpoints.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/3_place_failing.tsv
 report_design_area > $report_dir/3_place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
 
@@ -56,9 +56,10 @@ group_path -name outputs -to [all_outputs]
 group_path -name registers -from [all_registers] -to [all_registers]
 report_checks -path_delay max -group_path_count 1 -format end > $report_dir/3_place_groups.rpt
 
-# Route a copy to see congestion
-set routable [check_routability -report_file $report_dir/3_place_congestion.rpt]
-puts "place: routability check [expr {$routable ? {passed} : {found crowded places}}]"
+# Run the router's own reports, where the make include names them
+if {[info exists ::env(PNR_REPORT_HOOK)]} {
+  source $::env(PNR_REPORT_HOOK)
+}
 foreach report {wns tns area groups} {
   puts "place: [string trim [read [set handle [open $report_dir/3_place_$report.rpt]]]]"
   close $handle
@@ -71,7 +72,8 @@ puts "place: saved [file tail $out_dir]/3_place.odb"
 
 # Time the functional mode, in which scan and test inputs are held low
 set ::env(SIGNOFF_MODE) func
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
+require_constrained $report_dir/3_place_func_check_setup.rpt
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/3_place_func_wns.rpt
 report_tns > $report_dir/3_place_func_tns.rpt
