@@ -67,3 +67,7 @@ equiv-bank: $(BANK_EQUIV_NETLIST)
 # The layout stages in the root Makefile call $(PNR_RUN) SCRIPT; the scripts keep to OpenROAD's commands.
 PNR_THREADS ?= 4
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# Reports of the router's own, sourced by the placement stage
+PNR_REPORT_HOOK ?= tools/pnr_reports.tcl
+export PNR_REPORT_HOOK
