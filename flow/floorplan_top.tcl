@@ -37,15 +37,16 @@ puts $handle "\"ports\": \[[join $ports {, }]\],"
 puts $handle "\"settings\": {"
 puts $handle [format {"channel": %s, "edge_margin": %s, "core_margin": %s, "block_grid": [%s], "hub_width": %s,} \
   $channel $edge_margin $core_margin [join $block_grid {, }] $hub_width]
-puts $handle [format {"spine_west": %s, "spine_east": %s,} $spine_west $spine_east]
+puts $handle [format {"spine_west": %s, "spine_east": %s, "port_region_width": %s, "corner_relief_reach": %s,} \
+  $spine_west $spine_east $port_region_width $corner_relief_reach]
 puts $handle [format {"pin_layers": {"horizontal": %s, "vertical": %s},} \
   [json_string [dict get $pin_layers horizontal]] [json_string [dict get $pin_layers vertical]]]
 puts $handle [format {"west_pins": %s, "notch_horizontal_pins": %s, "notch_vertical_pins": %s,} \
   [json_string $west_pins] [json_string $notch_horizontal_pins] [json_string $notch_vertical_pins]]
 puts $handle [format {"notch_vertical_span": %s, "pin_groups": [%s], "pin_group_gap": %s,} \
   $notch_vertical_span [join $groups {, }] $pin_group_gap]
-puts $handle [format {"pin_corner_clearance": %s, "pin_min_tracks": %s} \
-  $pin_corner_clearance $pin_min_tracks]
+puts $handle [format {"pin_corner_clearance": %s, "pin_min_tracks": %s, "notch_pin_tracks": %s, "pin_depth": %s} \
+  $pin_corner_clearance $pin_min_tracks $notch_pin_tracks $pin_depth]
 puts $handle "}}"
 close $handle
 
@@ -84,6 +85,27 @@ foreach box $spine_boxes {
   create_blockage -region $box -max_density $spine_density
 }
 
+# Thin the cells where the west spine's wires turn into the hub
+create_blockage -region $relief_box -max_density $corner_relief_density
+
+# Keep units to their places once the netlist has what they need there
+foreach {pattern box_name needs} $unit_regions {
+  set members [get_cells -quiet $pattern]
+  if {[llength $members] == 0 || [llength [get_cells -quiet $needs]] == 0} {
+    puts "floorplan: no region for $pattern"
+    continue
+  }
+  set region [odb::dbRegion_create $block $box_name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value [set ${box_name}_box] {expr {round($value * $dbu)}}] region_lx region_ly region_ux region_uy
+  odb::dbBox_create $region $region_lx $region_ly $region_ux $region_uy
+  set group [odb::dbGroup_create $region $box_name]
+  foreach member $members {
+    $group addInst [sta::sta_to_db_inst $member]
+  }
+  puts "floorplan: [llength $members] cells of $pattern kept to the $box_name region"
+}
+
 # Insert taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [lindex $bank_row_halo 0] -halo_width_y [lindex $bank_row_halo 1] -row_min_width $row_min_width
@@ -92,10 +114,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source $pdn_script
 
 # Place the pins on their tracks at the die edge
+# The pin placer takes the die's bounding box for its edges, so a pin on a notch edge is given
+# its exact centre and size, half a pin length inside the die, and is not moved to an edge.
 suppress_message PPL 70
-foreach {name layer x y} $pin_places {
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+set notch_pin_size [dict create \
+  [dict get $pin_layers horizontal] [list $pin_depth $pin_width] \
+  [dict get $pin_layers vertical] [list $pin_width $pin_depth]]
+foreach {name layer x y edge} $pin_places {
+  if {$edge eq "notch"} {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [dict get $notch_pin_size $layer]
+  } else {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
 }
+
+# Check supplies and macros
+source flow/checks.tcl
+require_supplies
+require_legal_macros {R0 MX}
 
 # Report and save
 report_design_area

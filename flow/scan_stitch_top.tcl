@@ -1,10 +1,12 @@
 # Top scan chains
 
 # Top chain i runs from scan_in[i] through a share of the top's flops, then
-# through chain i % 5 of bank i / 5, to scan_out[i]. The top's flops are cut
-# into eight parts by x, one for each bank in the order of their columns, and
-# each part into the bank's five segments. A lockup latch, clocked by the
-# launching side, sits wherever a chain passes from one clock tree to another.
+# through chain i % 5 of bank i / 5, and ends on one clk flop near scan_out[i].
+# The top's flops are cut into eight parts by x, one for each bank in the
+# order of their columns, and each clock's flops of a part into the bank's five
+# segments. A segment holds half of its clk flops, then the other clocks, then
+# the rest of its clk flops. A lockup latch, clocked by the launching side,
+# sits wherever a chain passes from one clock tree to another.
 source flow/scan_util.tcl
 set block [ord::get_db_block]
 set lockup_master [[ord::get_db] findMaster $lockup_cell]
@@ -36,14 +38,45 @@ foreach flop $flops {
 set seconds [synchronizer_pairs [lmap flop $flops {lindex $flop 0}] $sync_first_stage]
 puts "scan: [llength $flops] top flops, [dict size $seconds] synchronizer stages kept behind their first stage"
 
-# Give each bank the top flops of its column, one clock after the other
+# Keep one clk flop near each scan output to end its chain
+set first_clock [lindex $scan_clocks 0]
+set paired [concat [dict keys $seconds] [dict values $seconds]]
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set best ""
+  foreach flop $flops {
+    lassign $flop inst x y
+    if {[dict get $flop_clock $inst] ne $first_clock || $inst in $paired || [dict exists $tails $inst]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set tails $best $chain
+  dict set tail_of $chain $best
+}
+set kept {}
+foreach flop $flops {
+  if {![dict exists $tails [lindex $flop 0]]} {
+    lappend kept $flop
+  }
+}
+set flops $kept
+
+# Give each bank the top flops of its column, clk flops at both ends
 set columns [lsort -real -index 1 [lmap {number inst} $banks {
   list $number [lindex [$inst getLocation] 0]
 }]]
 set parts [equal_parts [lsort -integer -index 1 $flops] $bank_count]
 set segments {}
 foreach column $columns part $parts {
-  set order {}
+  set pieces [lrepeat $bank_scan_chains {}]
   foreach clock $scan_clocks {
     set clocked {}
     foreach flop $part {
@@ -51,9 +84,25 @@ foreach column $columns part $parts {
         lappend clocked $flop
       }
     }
-    set order [concat $order [keep_pairs [u_turn $clocked] $seconds]]
+    set runs [equal_runs [keep_pairs [u_turn $clocked] $seconds] $seconds $bank_scan_chains]
+    if {$clock eq $first_clock} {
+      set closing [lmap run $runs {lindex [equal_runs $run $seconds 2] 1}]
+      set runs [lmap run $runs {lindex [equal_runs $run $seconds 2] 0}]
+    }
+    set pieces [lmap piece $pieces run $runs {concat $piece $run}]
   }
-  dict set segments [lindex $column 0] [equal_parts $order $bank_scan_chains]
+  set pieces [lmap piece $pieces run $closing {concat $piece $run}]
+  dict set segments [lindex $column 0] $pieces
+}
+
+# Start and end every segment on clk flops, so that scan_in and the bank's scan_in are timed against clk
+dict for {number pieces} $segments {
+  foreach piece $pieces {
+    if {[llength $piece] == 0 || [dict get $flop_clock [lindex $piece 0]] ne $first_clock
+        || [dict get $flop_clock [lindex $piece end]] ne $first_clock} {
+      error "scan: a segment for bank $number does not start and end on $first_clock flops"
+    }
+  }
 }
 
 # Add a lockup latch after a net, clocked by the launching side
@@ -73,7 +122,6 @@ proc lockup {data_net clock_net location name} {
 
 # Wire each chain
 dict for {number bank} $banks {
-  set bank_clock_net [[$bank findITerm clk] getNet]
   for {set local 0} {$local < $bank_scan_chains} {incr local} {
     set chain [expr {$number * $bank_scan_chains + $local}]
     set previous [port_net "scan_in\[$chain\]"]
@@ -91,8 +139,6 @@ dict for {number bank} $banks {
 
     # Enter the bank through a lockup latch
     set bank_in [$bank findITerm "scan_in\[$local\]"]
-    set pin_box [$bank_in getBBox]
-    set pin_place [list [$pin_box xMin] [$pin_box yMin]]
     if {$launch ne ""} {
       set previous [lockup $previous [[$launch findITerm CLK] getNet] [$launch getLocation] \
         "scan_lockup_${chain}_in"]
@@ -103,21 +149,25 @@ dict for {number bank} $banks {
       remove_dead_net $old_net
     }
 
-    # Leave the bank through a lockup latch on the bank's clock
+    # Leave the bank through a lockup latch on the bank's clock, then end on the chain's own clk flop
     set bank_out [$bank findITerm "scan_out\[$local\]"]
     set out_net [$bank_out getNet]
     if {$out_net eq "NULL"} {
       set out_net [odb::dbNet_create $block "scan_bank${number}_out_$local"]
       $bank_out connect $out_net
     }
-    set previous [lockup $out_net $bank_clock_net $pin_place "scan_lockup_${chain}_out"]
+    set pin_box [$bank_out getBBox]
+    set previous [lockup $out_net [[$bank findITerm clk] getNet] [list [$pin_box xMin] [$pin_box yMin]] \
+      "scan_lockup_${chain}_out"]
+    set tail [dict get $tail_of $chain]
+    [$tail findITerm SI] connect $previous
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_port getNet]
-    $out_port connect $previous
+    $out_port connect [output_net $tail]
     if {$old_net ne "NULL"} {
       remove_dead_net $old_net
     }
-    puts "scan: chain $chain has [llength [lindex [dict get $segments $number] $local]] top flops, then bank $number chain $local"
+    puts "scan: chain $chain has [llength [lindex [dict get $segments $number] $local]] top flops, then bank $number chain $local, then [$tail getName]"
   }
 }
 puts "scan: $lockups lockup latches"

@@ -157,3 +157,40 @@ proc equal_parts {items count} {
   }
   return $parts
 }
+
+# Cut an ordered list into runs of nearly equal length, never between a
+# synchronizer's two stages
+proc equal_runs {order seconds count} {
+  set units {}
+  set skip ""
+  foreach inst $order {
+    if {$inst eq $skip} {
+      continue
+    }
+    if {[dict exists $seconds $inst] && [dict get $seconds $inst] in $order} {
+      set skip [dict get $seconds $inst]
+      lappend units [list $inst $skip]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  set total [llength $order]
+  set runs {}
+  set run {}
+  set taken 0
+  set part 1
+  foreach unit $units {
+    if {$part < $count && [llength $run] > 0 && $taken + [llength $unit] / 2.0 > $total * $part / double($count)} {
+      lappend runs $run
+      set run {}
+      incr part
+    }
+    lappend run {*}$unit
+    incr taken [llength $unit]
+  }
+  lappend runs $run
+  while {[llength $runs] < $count} {
+    lappend runs {}
+  }
+  return $runs
+}

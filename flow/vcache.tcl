@@ -17,6 +17,16 @@ set spine_east 28.0
 set hub_width 0
 set spine_density 30
 
+# Thin the cells within this reach of the notch corner, where the west spine's wires turn into the hub
+set corner_relief_reach 24.0
+set corner_relief_density 10
+
+# Keep the input port unit by the index pins once a transport register leads to the hub
+set port_region_width 48.0
+set unit_regions {
+  {u_input.*} port {u_spine_input.*}
+}
+
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -28,6 +38,7 @@ set west_pins {^tri_in_}
 set notch_horizontal_pins {^tri_out_position}
 set notch_vertical_pins {^tri_out_}
 set notch_vertical_span 40.0
+set notch_pin_tracks 4
 set pin_groups {
   triangle_in {^tri_in_}
   position {^tri_out_position}
@@ -45,6 +56,8 @@ set pin_groups {
 set pin_group_gap 4
 set pin_corner_clearance 5.0
 set pin_min_tracks 3
+set pin_width 0.024
+set pin_depth 0.084
 
 # Power grid
 set pdn_script flow/pdn_top.tcl
