@@ -103,3 +103,39 @@ $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/image.tcl
 
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
+
+# Project checks on the placed designs
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan: $(BANK)/3_place.odb
+	$(PYTHON) checks/floorplan_check.py bank --placed $(BANK)/3_place.def --floorplan $(BANK)/2_floorplan.def \
+	  --settings $(BANK_SETTINGS)
+	if [ -f $(TOP)/3_place.def ]; then \
+	  $(PYTHON) checks/floorplan_check.py top --placed $(TOP)/3_place.def --settings $(TOP_SETTINGS) \
+	    --lef $(BANK)/views/vcache_bank.lef --bank-placed $(BANK)/3_place.def; fi
+
+check-floorplan-faults: $(BANK)/3_place.odb
+	$(PYTHON) checks/floorplan_check_faults.py --work $(BUILD)/checks/faults --bank-floorplan $(BANK)/2_floorplan.def \
+	  --bank-placed $(BANK)/3_place.def
+
+# Continuous integration: function, the bank through placement, equivalence, early sign-off
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-bank ci-equiv ci-early
+ci: ci-function ci-bank ci-equiv ci-early
+	@echo "ci: all steps passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/vcache.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_function
+	$(SIGNOFF) run signoff/vcache_bank.toml --only lock,design -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_bank_function
+
+ci-bank: $(BANK)/3_place.odb
+	$(MAKE) check-floorplan check-floorplan-faults TOP=$(CI_DIR)/no_top
+
+ci-equiv: $(BANK)/3_place.odb
+	$(MAKE) equiv-bank BANK_EQUIV_NETLIST=$(BANK)/3_place.v BANK_EQUIV_DIR=$(BANK)/equiv_place
+
+ci-early: $(BANK)/3_place.odb $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/vcache_bank.toml --early $(BANK)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_bank_early
+	$(SIGNOFF) run signoff/vcache.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_early

@@ -60,6 +60,7 @@ def read_def(path):
     outline = re.search(r"^DIEAREA (.*?);", text, re.M).group(1)
     points = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", outline)]
     die = [min(x for x, _ in points), min(y for _, y in points), max(x for x, _ in points), max(y for _, y in points)]
+    inner = [(x, y) for x, y in points if die[0] < x < die[2] and die[1] < y < die[3]]
     rows = [(int(x) / units, int(y) / units, int(count), int(step) / units)
             for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
     components = {}
@@ -90,7 +91,7 @@ def read_def(path):
         name = entry.split()[1].replace("\\", "")
         nets[name] = [(inst.replace("\\", ""), pin.replace("\\", ""))
                       for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])]
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+    return {"die": die, "notch": inner[0] if len(inner) == 1 else None, "rows": rows, "components": components, "pins": pins, "nets": nets}
 
 
 def core_area(design):
@@ -329,7 +330,8 @@ def top_checks(failures, args, sizes):
     widest = max(gaps) if gaps else (0.0, "none")
     failures.check(widest[0] <= MAX_CHANNEL_UM, f"plain channels between banks at most {widest[0]:.2f} um ({widest[1]})")
     die = placed["die"]
-    notch_x, notch_y = args.notch
+    failures.check(placed["notch"] is not None, f"the outline is an L with one notch corner at {placed['notch']}")
+    notch_x, notch_y = placed["notch"] or (0.0, 0.0)
     misplaced = []
     for name, pin in placed["pins"].items():
         if pin["use"] != "SIGNAL" or pin["x"] is None:
@@ -361,7 +363,6 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--bank-placed")
     parser.add_argument("--halo", type=float, default=1.0)
-    parser.add_argument("--notch", type=float, nargs=2, default=(0.0, 0.0))
     args = parser.parse_args()
 
     lefs = sorted(glob.glob(f"{PLATFORM}/lef/asap7sc7p5t_28_*_1x_*.lef")) + [

@@ -64,7 +64,6 @@ def main():
     parser.add_argument("--bank-placed", required=True)
     parser.add_argument("--top-placed")
     parser.add_argument("--bank-lef")
-    parser.add_argument("--notch", nargs=2, default=("0", "0"))
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     check = [sys.executable, os.path.join(os.path.dirname(__file__), "floorplan_check.py")]
@@ -89,8 +88,8 @@ def main():
             bad = os.path.join(args.work, re.sub(r"\W+", "_", name) + ".def")
             write(bad, plant(top))
             caught, output = run_check(check + ["top", "--placed", bad, "--settings", "flow/vcache.tcl",
-                                                "--lef", args.bank_lef, "--bank-placed", args.bank_placed,
-                                                "--notch", *args.notch], bad, expected)
+                                                "--lef", args.bank_lef, "--bank-placed", args.bank_placed],
+                                    bad, expected)
             print(f"{'caught' if caught else 'MISSED'}  {name}", flush=True)
             missed += not caught
 

@@ -68,6 +68,7 @@ foreach report {wns tns area groups} {
 # Save the placement
 write_db $out_dir/3_place.odb
 write_def $out_dir/3_place.def
+write_verilog $out_dir/3_place.v
 puts "place: saved [file tail $out_dir]/3_place.odb"
 
 # Time the functional mode, in which scan and test inputs are held low
