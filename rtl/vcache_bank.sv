@@ -2,7 +2,7 @@
 module vcache_bank
   import vcache_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 16
+  parameter int PENDING_ENTRIES = 21
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -61,6 +61,15 @@ module vcache_bank
   localparam int REQUEST_BITS = SET_BITS + SEQ_BITS + TAG_BITS + DRAW_BITS;
   localparam int ENTRY_SPACE = 1 << ENTRY_BITS;
 
+  logic reset_n;
+
+  // Register the reset at the port
+  // The port leaves too little of the cycle for a tree to every flop, so the bank enters and
+  // leaves reset one cycle after rst_n.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Scan chains are stitched after placement
   // verilator lint_off UNUSEDSIGNAL
   logic [5:0] scan_unused;
@@ -85,6 +94,7 @@ module vcache_bank
 
   // Tag pipeline outcome
   logic                    lookup_active;
+  logic [SET_BITS-1:0]     read_set;
   logic [SET_BITS-1:0]     lookup_set;
   logic [SEQ_BITS-1:0]     lookup_seq;
   logic [TAG_BITS-1:0]     lookup_tag;
@@ -134,6 +144,7 @@ module vcache_bank
   logic                    data_port_busy;
   logic                    data_active;
   logic                    miss_empty;
+  logic                    credits_home;
 
   // Clear
   logic                    clearing;
@@ -151,7 +162,7 @@ module vcache_bank
 
   // Register the BIST broadcast
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       bist_en_q    <= 1'b0;
       bist_valid_q <= 1'b0;
       bist_clear_q <= 1'b0;
@@ -174,7 +185,7 @@ module vcache_bank
     .DEPTH(BANK_REQUEST_DEPTH)
   ) u_request_fifo (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .req_valid(req_valid),
     .req_data({req_set, req_seq, req_tag, req_draw}),
@@ -191,7 +202,7 @@ module vcache_bank
     .WIDTH(REQUEST_BITS)
   ) u_replay_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .append(replay_append),
     .append_data(replay_append_request),
@@ -207,7 +218,7 @@ module vcache_bank
 
   vcache_bank_tag_pipeline u_tag_pipeline (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .fresh_valid(fresh_valid),
     .fresh_request(fresh_request),
@@ -235,6 +246,7 @@ module vcache_bank
     .clear_set(clear_set),
     .clear_quiet(clear_quiet),
     .quiet(pipeline_quiet),
+    .read_set(read_set),
     .lookup_active(lookup_active),
     .lookup_set(lookup_set),
     .lookup_seq(lookup_seq),
@@ -263,8 +275,9 @@ module vcache_bank
 
   vcache_bank_inflight_counts u_inflight_counts (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
+    .read_set(read_set),
     .lookup_active(lookup_active),
     .lookup_set(lookup_set),
     .way_idle(way_idle),
@@ -279,7 +292,7 @@ module vcache_bank
     .ENTRIES(PENDING_ENTRIES)
   ) u_pending_table (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .rel_valid(rel_valid),
     .rel_entry(rel_entry),
@@ -317,7 +330,7 @@ module vcache_bank
 
   vcache_bank_result_queue u_result_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .res_credit(res_credit),
     .slot_write(lookup_active & ~result_full),
@@ -336,14 +349,15 @@ module vcache_bank
     .head_hit(head_hit),
     .head_value(head_value),
     .head_index(head_index),
-    .empty(result_empty)
+    .empty(result_empty),
+    .credits_home(credits_home)
   );
 
   vcache_bank_miss_queue #(
     .ENTRIES(PENDING_ENTRIES)
   ) u_miss_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .slot_write(lookup_active),
     .push(allocate),
@@ -364,7 +378,7 @@ module vcache_bank
 
   vcache_bank_data_path u_data_path (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .pos_valid(pos_valid),
     .pos_entry(pos_entry),
@@ -395,7 +409,7 @@ module vcache_bank
 
   vcache_bank_clear u_clear (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .clear_req(clear_req),
     .hold(bist_en_q),
     .pipeline_quiet(clear_quiet),
@@ -406,10 +420,17 @@ module vcache_bank
   );
 
   // Report idle from a flop
+  // Idle also waits for every result credit, so that a drained top has an empty return path
   always_ff @(posedge clk) begin
-    if (!rst_n) bank_idle <= 1'b0;
+    if (!reset_n) bank_idle <= 1'b0;
     else bank_idle <= ~fresh_valid & ~replay_occupied & pipeline_quiet & result_empty
-                      & ~entries_in_use & miss_empty & ~data_active & ~clearing;
+                      & ~entries_in_use & miss_empty & ~data_active & ~clearing & credits_home;
   end
+
+  // Check that clears and memory tests start on an idle bank
+  assert property (@(posedge clk) disable iff (!reset_n) !clear_req || bank_idle)
+    else $error("clear_req while the bank is busy");
+  assert property (@(posedge clk) disable iff (!reset_n) !bist_en || bist_en_q || bank_idle)
+    else $error("bist_en raised while the bank is busy");
 
 endmodule

@@ -46,7 +46,6 @@ module vcache_bank_data_path
   logic                     port_valid;
   logic [ENTRY_BITS-1:0]    port_entry;
   logic [POSITION_BITS-1:0] port_position;
-  logic                     port_clk;
   logic                     write_valid;
   logic [ENTRY_BITS-1:0]    write_entry;
   logic [ADDR_BITS-1:0]     write_addr;
@@ -56,19 +55,13 @@ module vcache_bank_data_path
   logic [REF_BITS-1:0]      read_ref;
 
   // Register the position port
+  // The data flops load every cycle, because pos_valid comes too late for a clock gate enable
   always_ff @(posedge clk) begin
     if (!rst_n) port_valid <= 1'b0;
     else port_valid <= pos_valid;
   end
 
-  vcache_clock_gate u_port_gate (
-    .clk(clk),
-    .enable(pos_valid),
-    .test_mode(test_mode),
-    .gated_clk(port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     port_entry    <= pos_entry;
     port_position <= pos_position;
   end

@@ -6,6 +6,9 @@ module vcache_bank_inflight_counts
   input  logic                rst_n,
   input  logic                test_mode,
 
+  // Lookup at the read stage
+  input  logic [SET_BITS-1:0] read_set,
+
   // Lookup at the compare stage
   input  logic                lookup_active,
   input  logic [SET_BITS-1:0] lookup_set,
@@ -23,6 +26,11 @@ module vcache_bank_inflight_counts
   localparam int COUNT_BITS = 7;
 
   logic [WAYS-1:0] set_idle [SETS];
+  logic [WAYS-1:0] set_one [SETS];
+  logic [WAYS-1:0] read_idle;
+  logic [WAYS-1:0] read_one;
+  logic [WAYS-1:0] step_up;
+  logic [WAYS-1:0] step_down;
 
   // One clock gate for the four counts of a set
   for (genvar s = 0; s < SETS; s++) begin : g_set
@@ -71,9 +79,30 @@ module vcache_bank_inflight_counts
       end
 
       assign set_idle[s][w] = (count == '0);
+      assign set_one[s][w]  = (count == COUNT_BITS'(1));
     end
   end
 
-  assign way_idle = set_idle[lookup_set];
+  // Read the counts a stage early
+  // The set is read while its lookup is in the read stage. The steps taken in that cycle
+  // (the older lookup's increment and a leaving result's decrement) are kept beside it.
+  always_ff @(posedge clk) begin
+    read_idle <= set_idle[read_set];
+    read_one  <= set_one[read_set];
+    for (int w = 0; w < WAYS; w++) begin
+      step_up[w]   <= increment & (lookup_set == read_set) & (increment_way == WAY_BITS'(w));
+      step_down[w] <= decrement & (decrement_set == read_set) & (decrement_way == WAY_BITS'(w));
+    end
+  end
+
+  // Apply the steps of that cycle
+  for (genvar w = 0; w < WAYS; w++) begin : g_idle
+    assign way_idle[w] = step_up[w] ? (step_down[w] & read_idle[w])
+                                    : (step_down[w] ? read_one[w] : read_idle[w]);
+  end
+
+  // Check the early read against the counts
+  assert property (@(posedge clk) disable iff (!rst_n) way_idle == set_idle[lookup_set])
+    else $error("early idle read differs from the counts of set %0d", lookup_set);
 
 endmodule

@@ -56,7 +56,6 @@ module vcache_bank_pending_table
   logic                  port_valid;
   logic [ENTRY_BITS-1:0] port_entry;
   logic [REF_BITS-1:0]   port_ref;
-  logic                  port_clk;
 
   logic [ENTRIES-1:0]    busy;
   logic [ENTRIES-1:0]    written;
@@ -75,19 +74,13 @@ module vcache_bank_pending_table
   logic [ENTRIES-1:0]    freeing;
 
   // Register the release port
+  // The data flops load every cycle, because rel_valid comes too late for a clock gate enable
   always_ff @(posedge clk) begin
     if (!rst_n) port_valid <= 1'b0;
     else port_valid <= rel_valid;
   end
 
-  vcache_clock_gate u_port_gate (
-    .clk(clk),
-    .enable(rel_valid),
-    .test_mode(test_mode),
-    .gated_clk(port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     port_entry <= rel_entry;
     port_ref   <= rel_ref;
   end
@@ -179,6 +172,12 @@ module vcache_bank_pending_table
       end
     end
 
+    // Check that a merge joins an entry whose release has not been written
+    assert property (@(posedge clk) disable iff (!rst_n)
+        !(link && !allocate && (link_entry == ENTRY_BITS'(e)))
+        || (busy[e] && !released[e] && !(release_done && (release_done_entry == ENTRY_BITS'(e)))))
+      else $error("merge into entry %0d after its release", e);
+
     assign ready_next[e] = ~freeing[e]
         & (written[e] | (position_done && (position_done_entry == ENTRY_BITS'(e))))
         & (released[e] | (release_done && (release_done_entry == ENTRY_BITS'(e))));
@@ -215,5 +214,10 @@ module vcache_bank_pending_table
   assign position_way = entry_way[position_entry];
 
   assign in_use = (|busy) | waiting_any | port_valid | release_valid;
+
+  // Check that a merge joins an entry of the table
+  assert property (@(posedge clk) disable iff (!rst_n)
+      !link || allocate || (link_entry < ENTRY_BITS'(ENTRIES)))
+    else $error("merge into entry %0d beyond the table", link_entry);
 
 endmodule

@@ -22,7 +22,6 @@ module vcache_bank_request_fifo #(
 
   logic                port_valid;
   logic [WIDTH-1:0]    port_data;
-  logic                port_clk;
   logic [WIDTH-1:0]    slot_data [DEPTH];
   logic [PTR_BITS-1:0] read_ptr;
   logic [PTR_BITS-1:0] write_ptr;
@@ -32,19 +31,13 @@ module vcache_bank_request_fifo #(
   logic                pop;
 
   // Register the port
+  // The data flops load every cycle, because req_valid comes too late for a clock gate enable
   always_ff @(posedge clk) begin
     if (!rst_n) port_valid <= 1'b0;
     else port_valid <= req_valid;
   end
 
-  vcache_clock_gate u_port_gate (
-    .clk(clk),
-    .enable(req_valid),
-    .test_mode(test_mode),
-    .gated_clk(port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     port_data <= req_data;
   end
 

@@ -30,7 +30,8 @@ module vcache_bank_result_queue
   output logic                   head_hit,
   output logic [REF_BITS-1:0]    head_value,
   output logic [5:0]             head_index,
-  output logic                   empty
+  output logic                   empty,
+  output logic                   credits_home
 );
 
   localparam int DEPTH = 64;
@@ -41,10 +42,14 @@ module vcache_bank_result_queue
   logic [ITEM_BITS-1:0] slot_data [DEPTH];
   logic [ITEM_BITS-1:0] push_item;
   logic [ITEM_BITS-1:0] next_item;
+  logic [ITEM_BITS-1:0] next_load_item;
   logic [ITEM_BITS-1:0] head_item;
   logic [ITEM_BITS-1:0] head_load_item;
   logic [PTR_BITS-1:0]  read_ptr;
-  logic [PTR_BITS-1:0]  read_next_ptr;
+  logic [PTR_BITS-1:0]  read_after_next_ptr;
+  logic                 next_load;
+  logic                 next_hit;
+  logic [ENTRY_BITS-1:0] next_entry;
   logic [PTR_BITS-1:0]  write_ptr;
   logic [PTR_BITS:0]    count;
   logic                 head_ready;
@@ -56,10 +61,11 @@ module vcache_bank_result_queue
   assign push_item = {push_set, push_way, push_hit, push_value};
   assign {head_set, head_way, head_hit, head_value} = head_item;
 
-  assign full       = (count == (PTR_BITS + 1)'(DEPTH));
-  assign empty      = (count == '0);
-  assign tail_index = write_ptr;
-  assign head_index = read_ptr;
+  assign full         = (count == (PTR_BITS + 1)'(DEPTH));
+  assign empty        = (count == '0);
+  assign credits_home = (credits == CREDIT_BITS'(RETURN_BUFFER_DEPTH));
+  assign tail_index   = write_ptr;
+  assign head_index   = read_ptr;
 
   // Store items
   // Every compare writes the tail slot, so the gate does not wait for the late commit
@@ -84,8 +90,11 @@ module vcache_bank_result_queue
   // Send the head
   assign send = ~empty & head_ready & (credits != '0) & ~hold;
 
-  // Keep a copy of the head in flops, with the push bypassed into an empty queue
-  assign next_item = slot_data[read_next_ptr];
+  // Keep the head and the item behind it in flops
+  // The slot read for the second item is a cycle ahead of its use, so the head's ready
+  // logic starts from flops. A push lands in whichever copy it reaches first.
+  assign next_hit   = next_item[REF_BITS];
+  assign next_entry = next_item[ENTRY_BITS-1:0];
 
   always_comb begin
     head_load      = 1'b0;
@@ -98,11 +107,17 @@ module vcache_bank_result_queue
     end
   end
 
+  always_comb begin
+    next_load      = send | (count <= (PTR_BITS + 1)'(1));
+    next_load_item = push_item;
+    if (send && (count > (PTR_BITS + 1)'(2))) next_load_item = slot_data[read_after_next_ptr];
+  end
+
   // A pushed miss or merge is never released yet
   always_comb begin
     if (head_load) begin
       if (send && (count != (PTR_BITS + 1)'(1))) begin
-        head_load_ready = next_item[REF_BITS] | entry_ready_next[next_item[ENTRY_BITS-1:0]];
+        head_load_ready = next_hit | entry_ready_next[next_entry];
       end else begin
         head_load_ready = push_hit;
       end
@@ -113,6 +128,7 @@ module vcache_bank_result_queue
 
   always_ff @(posedge clk) begin
     if (head_load) head_item <= head_load_item;
+    if (next_load) next_item <= next_load_item;
   end
 
   always_ff @(posedge clk) begin
@@ -123,17 +139,17 @@ module vcache_bank_result_queue
   // Pointers and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ptr      <= '0;
-      read_next_ptr <= PTR_BITS'(1);
-      write_ptr     <= '0;
-      count         <= '0;
-      credit_in     <= '0;
-      credits       <= CREDIT_BITS'(RETURN_BUFFER_DEPTH);
+      read_ptr            <= '0;
+      read_after_next_ptr <= PTR_BITS'(2);
+      write_ptr           <= '0;
+      count               <= '0;
+      credit_in           <= '0;
+      credits             <= CREDIT_BITS'(RETURN_BUFFER_DEPTH);
     end else begin
       if (push) write_ptr <= write_ptr + 1'b1;
       if (send) begin
-        read_ptr      <= read_ptr + 1'b1;
-        read_next_ptr <= read_next_ptr + 1'b1;
+        read_ptr            <= read_ptr + 1'b1;
+        read_after_next_ptr <= read_after_next_ptr + 1'b1;
       end
       if (push && !send) count <= count + 1'b1;
       else if (send && !push) count <= count - 1'b1;

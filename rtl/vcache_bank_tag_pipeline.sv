@@ -42,6 +42,9 @@ module vcache_bank_tag_pipeline
   output logic                    clear_quiet,
   output logic                    quiet,
 
+  // Set in the read stage, for the in-flight counts
+  output logic [SET_BITS-1:0]     read_set,
+
   // Lookup at the compare stage
   output logic                    lookup_active,
   output logic [SET_BITS-1:0]     lookup_set,
@@ -87,7 +90,6 @@ module vcache_bank_tag_pipeline
   logic                    read_release;
   logic                    read_replay;
   logic [REQUEST_BITS-SET_BITS-1:0] read_key;
-  logic [SET_BITS-1:0]     read_set;
   logic [ENTRY_BITS-1:0]   read_entry;
   logic [WAY_BITS-1:0]     read_way;
 

@@ -22,6 +22,7 @@ module vcache_data_ram (
   output logic         bist_fail
 );
 
+  localparam int GROUP_BITS = 16;
   localparam int WIDTH = 128;
 
   logic             ram_ce;
@@ -42,6 +43,8 @@ module vcache_data_ram (
   logic             check_background;
   logic             check_invert;
   logic [WIDTH-1:0] expected;
+  logic [WIDTH/GROUP_BITS-1:0] mismatch;
+  logic             compared;
 
   // Build the March background
   assign bist_select = bist_valid;
@@ -111,9 +114,21 @@ module vcache_data_ram (
     end
   end
 
+  // Compare in groups, then gather the groups a cycle later
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < WIDTH / GROUP_BITS; g++) begin
+      mismatch[g] <= |(read_data[g*GROUP_BITS +: GROUP_BITS] ^ expected[g*GROUP_BITS +: GROUP_BITS]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) compared <= 1'b0;
+    else compared <= bist_check;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) bist_fail <= 1'b0;
-    else if (bist_check && (read_data != expected)) bist_fail <= 1'b1;
+    else if (compared && (|mismatch)) bist_fail <= 1'b1;
   end
 
 endmodule
