@@ -39,7 +39,7 @@ package vcache_tb_pkg;
   localparam int BANKS = 8;
   localparam int SETS = 64;
   localparam int WAYS = 4;
-  localparam int PENDING_ENTRIES = 16;
+  localparam int PENDING_ENTRIES = 21;
   localparam int WINDOW_TRIANGLES = 128;
   localparam int SEQ_MODULUS = 32768;
 

@@ -10,11 +10,15 @@ module fakeram_256x128 (
 
   logic [127:0] mem [256];
 
+  // Find the bank for the testbench's fault injection
+  int fault_bank;
+  initial fault_bank = vcache_tb_faults::bank_in_path($sformatf("%m"));
+
   // Write the whole word, or read it onto rd_out after the edge
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) mem[addr_in] <= wd_in;
-      else rd_out <= mem[addr_in];
+      else rd_out <= mem[addr_in] | 128'(vcache_tb_faults::read_fault(fault_bank, 1, int'(addr_in)));
     end
   end
 
