@@ -1,0 +1,154 @@
+// Miss queues and shader dispatch
+module vcache_miss_arbiter
+  import vcache_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_mode,
+
+  // Banks
+  input  logic [BANKS-1:0]                    miss_valid,
+  input  logic [BANKS-1:0][ENTRY_BITS-1:0]    miss_entry,
+  input  logic [BANKS-1:0][SET_BITS-1:0]      miss_set,
+  input  logic [BANKS-1:0][SEQ_BITS-1:0]      miss_seq,
+  input  logic [BANKS-1:0][TAG_BITS-1:0]      miss_tag,
+  input  logic [BANKS-1:0][DRAW_BITS-1:0]     miss_draw,
+  output logic [BANKS-1:0]                    miss_credit,
+
+  // Shader dispatch
+  output logic                                dispatch_valid,
+  input  logic                                dispatch_ready,
+  output logic [INDEX_BITS-1:0]               dispatch_index,
+  output logic [DRAW_BITS-1:0]                dispatch_draw,
+  output logic [SHADER_TAG_BITS-1:0]          dispatch_tag,
+  output logic                                dispatched,
+  output logic                                empty
+);
+
+  localparam int DEPTH = MISS_QUEUE_DEPTH;
+
+  // Only the low sequence bits are needed to rebuild the index
+  typedef struct packed {
+    logic [ENTRY_BITS-1:0] entry;
+    logic [SET_BITS-1:0]   set;
+    logic [8:0]            seq;
+    logic [TAG_BITS-1:0]   tag;
+    logic [DRAW_BITS-1:0]  draw;
+  } miss_t;
+
+  logic [BANKS-1:0]         pending;
+  logic [BANKS-1:0]         grant;
+  miss_t [BANKS-1:0]        head;
+  logic                     dispatch_free;
+  logic [BANK_BITS-1:0]     last_q;
+  logic [BANK_BITS-1:0]     winner;
+  logic                     dispatch_valid_q;
+  logic [INDEX_BITS-1:0]    index_q;
+  logic [DRAW_BITS-1:0]     draw_q;
+  logic [SHADER_TAG_BITS-1:0] tag_q;
+  logic [BANKS-1:0]         credit_q;
+  logic                     reset_n_q;
+
+  // Local copy of the core reset
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [1:0] count_q;
+    logic       write_q;
+    logic       read_q;
+    miss_t      slot_word [DEPTH];
+
+    for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+      logic  slot_clk;
+      miss_t slot_q;
+
+      vcache_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (miss_valid[b] && write_q == 1'(s)),
+        .test_mode(test_mode),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_q <= '{entry: miss_entry[b], set: miss_set[b], seq: miss_seq[b][8:0], tag: miss_tag[b],
+                    draw: miss_draw[b]};
+      end
+
+      assign slot_word[s] = slot_q;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n_q) begin
+        count_q <= '0;
+        write_q <= 1'b0;
+        read_q <= 1'b0;
+      end else begin
+        count_q <= count_q + {1'b0, miss_valid[b]} - {1'b0, grant[b]};
+        write_q <= write_q ^ miss_valid[b];
+        read_q <= read_q ^ grant[b];
+      end
+    end
+
+    assign pending[b] = count_q != 2'd0;
+    assign head[b] = slot_word[read_q];
+  end
+
+  // Round robin, starting after the last bank served
+  logic [BANKS-1:0] after_last;
+  logic [BANKS-1:0] upper;
+
+  assign after_last = ~((BANKS'(2) << last_q) - 1'b1);
+  assign upper = pending & after_last;
+
+  always_comb begin
+    winner = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (pending[b]) winner = BANK_BITS'(b);
+    end
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (upper[b]) winner = BANK_BITS'(b);
+    end
+  end
+
+  assign dispatch_free = !dispatch_valid_q || dispatch_ready;
+  assign grant = (dispatch_free && pending != '0) ? BANKS'(1) << winner : '0;
+
+  // Dispatch register
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      dispatch_valid_q <= 1'b0;
+      last_q <= '0;
+      credit_q <= '0;
+    end else begin
+      dispatch_valid_q <= (pending != '0) || (dispatch_valid_q && !dispatch_ready);
+      if (grant != '0) last_q <= winner;
+      credit_q <= grant;
+    end
+  end
+
+  logic dispatch_clk;
+
+  vcache_clock_gate u_dispatch_gate (
+    .clk      (clk),
+    .enable   (grant != '0),
+    .test_mode(test_mode),
+    .gated_clk(dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    index_q <= rebuild_index(winner, head[winner].set, head[winner].tag, {6'b0, head[winner].seq});
+    draw_q <= head[winner].draw;
+    tag_q <= {winner, head[winner].entry};
+  end
+
+  assign dispatch_valid = dispatch_valid_q;
+  assign dispatch_index = index_q;
+  assign dispatch_draw = draw_q;
+  assign dispatch_tag = tag_q;
+  assign miss_credit = credit_q;
+  assign dispatched = dispatch_valid_q && dispatch_ready;
+  assign empty = pending == '0 && !dispatch_valid_q;
+
+endmodule
