@@ -2,15 +2,27 @@
 Kantele-VCache design review
 ==============================
 
-The plan was reviewed by reading it against the requirements.
+The plan was reviewed by reading it against the requirements, which gave
+findings R1 to R19. Findings R20 to R24 came later, from the protocol models,
+the testbench, placement and the floorplan check.
 
 Each row gives the failing case, its severity, the fix that
 *Kantele-VCache specification* now contains, and the run that covers it. A
 serious finding makes the block hang, return wrong data or miss a target, and a
 minor one wastes area or throughput. Runs named ``+test=...`` are runs of the
 top-level testbench, and the tag pipeline and message models are the two
-protocol models that ``make model`` runs. None of these runs has been made
-yet.
+protocol models that ``make model`` runs. Runs T1 and T2 are placements of the
+top, recorded in *Top placement: pins, scan tails and the notch corner*, and
+B1 and B2 are placements of the bank, recorded in *Bank placement: reset and
+compare-stage paths*.
+
+The twelve testbench runs were made on the RTL of commit 8fb99b5, and 11 of
+them pass. ``+test=backpressure`` fails on its own limit of 131 triangles
+accepted and not delivered, which is below the bound given in *Kantele-VCache
+interface*, section *Triangles*. The bench's limit is being raised to that
+bound. The rows that rely on that run say so. Both
+protocol models pass, and each weakened variant finds its counterexample. Runs
+marked *not run* have not been made.
 
 .. table:: Findings
 
@@ -18,15 +30,15 @@ yet.
    | #    | Failing case                           | Severity | Fix                              | Covered by             |
    +======+========================================+==========+==================================+========================+
    | R1   | A lookup stalled in the single-issue   | serious  | A stalled lookup moves to a      | tag pipeline model     |
-   |      | tag pipeline blocks the release it     |          | replay register and gives up its | (deadlock),            |
+   |      | tag pipeline blocks the release it     |          | replay queue and gives up its    | (deadlock),            |
    |      | waits for. A fifth miss into a set of  |          | issue slot. Releases issue       | +test=exhaustion       |
    |      | four pending ways, or a 17th miss with |          | first, and the replay reads its  |                        |
    |      | 16 entries in use, hangs the bank.     |          | set again on each attempt.       |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
-   | R2   | With one crossbar input per bank, a    | serious  | Return buffers of four entries   | +test=conflicts,       |
-   |      | triangle with two vertices in one bank |          | show three. The window keeps     | message model (order)  |
-   |      | (34% of random triangles) took one     |          | each vertex's bank and rank, and |                        |
-   |      | result twice, and that bank's later    |          | the assembler takes one to three |                        |
+   | R2   | With one crossbar input per bank, a    | serious  | Return buffers show three head   | +test=conflicts,       |
+   |      | triangle with two vertices in one bank |          | slots. The window keeps each     | message model (order)  |
+   |      | (34% of random triangles) took one     |          | vertex's bank and rank, and the  |                        |
+   |      | result twice, and that bank's later    |          | assembler takes one to three     |                        |
    |      | results shifted.                       |          | results from one bank.           |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R3   | Draw 263, also ID 7 but another mesh,  | serious  | The key holds a 15-bit draw      | +test=draws            |
@@ -35,23 +47,28 @@ yet.
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R4   | Three indices in one bank (1 triangle  | serious  | Equal indices make one lookup,   | +test=latency over     |
    |      | in 64) reached the output at cycle 13, |          | and the data SRAM output goes    | every bank pattern     |
-   |      | so any added stage broke the bound.    |          | straight into the bank's output  |                        |
-   |      |                                        |          | register. The worst pattern now  |                        |
-   |      |                                        |          | leaves at cycle 12.              |                        |
+   |      | so any added stage broke the bound.    |          | straight into the bank's output  | (worst 13)             |
+   |      |                                        |          | register. The input transport    |                        |
+   |      |                                        |          | cycle and the far banks'         |                        |
+   |      |                                        |          | transport registers took the     |                        |
+   |      |                                        |          | spare cycle, so the worst        |                        |
+   |      |                                        |          | pattern, three in a far bank,    |                        |
+   |      |                                        |          | leaves at cycle 13.              |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
-   | R5   | With the binner stalled, about 50      | serious  | tri_in_ready also needs a free   | +test=backpressure     |
-   |      | triangles beyond the 128-entry window  |          | window slot.                     | (tri_out_ready low)    |
-   |      | were accepted without a record, and    |          |                                  |                        |
-   |      | outputs mixed triangles.               |          |                                  |                        |
+   | R5   | With the binner stalled, about 50      | serious  | The hub issues a triangle only   | +test=backpressure     |
+   |      | triangles beyond the 128-entry window  |          | into a free window slot, and the | (tri_out_ready low),   |
+   |      | were accepted without a record, and    |          | port's 5 credits bound what      | fails on the bench's   |
+   |      | outputs mixed triangles.               |          | waits before it.                 | limit of 131           |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
-   | R6   | A release could make a result sendable | serious  | Each pending entry has written   | +test=backpressure     |
-   |      | before its position was in the data    |          | and released bits, and its       | with fast responses,   |
-   |      | SRAM, so the old way's position left   |          | results leave only with both     | tag pipeline model     |
-   |      | with the new reference.                |          | set.                             | (data)                 |
+   | R6   | A release could make a result sendable | serious  | Each pending entry has written   | tag pipeline model     |
+   |      | before its position was in the data    |          | and released bits, and its       | (data),                |
+   |      | SRAM, so the old way's position left   |          | results leave only with both     | +test=backpressure     |
+   |      | with the new reference.                |          | set.                             | with fast responses    |
+   |      |                                        |          |                                  | (fails, see R5)        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R7   | The tag SRAM keeps its contents        | serious  | After every core reset each bank | +test=resets, gate     |
    |      | through a core reset and powers up at  |          | writes all 64 sets invalid       | simulation from random |
-   |      | random, so a lookup merged into a      |          | before tri_in_ready rises.       | starts                 |
+   |      | random, so a lookup merged into a      |          | before tri_in_ready rises.       | starts (not run)       |
    |      | freed entry.                           |          |                                  |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R8   | After a core reset alone, an AW        | serious  | rst_n also resets every partner  | +test=resets with      |
@@ -68,16 +85,17 @@ yet.
    |      |                                        |          | cleared after a run.             |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R10  | The IR split uses all of the 3%, but   | serious  | The grid and bumps are sized for | capture-case IR        |
-   |      | capture clocks about 36,000 storage    |          | capture, checked at 3% for both  | analysis               |
+   |      | capture clocks about 36,000 storage    |          | capture, checked at 3% for both  | analysis (not run)     |
    |      | flops idle in the sustained run, at    |          | levels together. Capture power   |                        |
    |      | least 55 mW more and about 3.7% of     |          | is estimated at the first        |                        |
    |      | drop.                                  |          | placement.                       |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R11  | A 20 um spine east of the notch corner | serious  | The hub moves east of the        | floorplan wire-count   |
    |      | carried about 924 wires against about  |          | corner. The east spine serves    | note, global route of  |
-   |      | 880 usable tracks.                     |          | two banks in 28 um and the west  | the top                |
-   |      |                                        |          | spine six in 56 um, with shared  |                        |
-   |      |                                        |          | buses.                           |                        |
+   |      | 880 usable tracks.                     |          | two banks in 28 um and the west  | the top (not run).     |
+   |      |                                        |          | spine six in 56 um, with shared  | Placements T1 and T2   |
+   |      |                                        |          | buses.                           | overflowed at the      |
+   |      |                                        |          |                                  | notch corner.          |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R12  | Result queue entries held the way but  | minor    | Entries hold set, way, and ref   | +test=workload,        |
    |      | not the set, so a hit's data SRAM      |          | or entry.                        | +test=latency          |
@@ -97,11 +115,10 @@ yet.
    |      | second draw hit vertex 12 of the       |          | as on a changed ID.              |                        |
    |      | first.                                 |          |                                  |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
-   | R16  | A core reset alone cleared the core's  | serious  | The fabric side repeats          | +test=resets (core     |
-   |      | copy of the configuration while the    |          | configuration transfers. After   | reset alone)           |
-   |      | registers still showed it, so the      |          | every core reset tri_in_ready    |                        |
-   |      | block ran disabled or with base 0.     |          | stays low until the              |                        |
-   |      |                                        |          | configuration has landed.        |                        |
+   | R16  | A core reset alone cleared the core's  | serious  | After every core reset the core  | +test=resets (core     |
+   |      | copy of the configuration while the    |          | asks for a configuration         | reset alone)           |
+   |      | registers still showed it, so the      |          | transfer, and tri_in_ready stays |                        |
+   |      | block ran disabled or with base 0.     |          | low until it has landed.         |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R17  | A fabric reset during a transfer       | serious  | hresetn does not clear the       | +test=resets (fabric   |
    |      | cleared the holding registers while    |          | holding registers. They reload   | reset during a         |
@@ -121,4 +138,29 @@ yet.
    |      | the fabric side can reload while the   |          | sender's reset, and outlasts the | transfer)              |
    |      | core still sees the old request and    |          | receiver's view of the old       |                        |
    |      | samples a mixed word.                  |          | request.                         |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R20  | A replay retried only after every      | serious  | A replay is retried after a      | tag pipeline model,    |
+   |      | release, as the plan said, hangs once  |          | release's tag write or after a   | its variant without    |
+   |      | the result queue fills with hits,      |          | result leaves the result queue.  | the fix (expected      |
+   |      | because no release is left to come.    |          |                                  | counterexample),       |
+   |      | The tag pipeline model found it in 14  |          |                                  | +test=exhaustion       |
+   |      | cycles.                                |          |                                  |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R21  | Return buffers of 4 entries held the   | serious  | Return buffers of 8 entries, 3   | +test=workload         |
+   |      | grid mesh to 0.32 triangles a cycle,   |          | head slots and 5 back entries,   |                        |
+   |      | because a far bank's result credit     |          | with 8 result credits a bank.    |                        |
+   |      | loop is about 7 cycles.                |          |                                  |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R22  | Acceptance waited on the crossbar in   | serious  | An input port unit at the west   | top placement (found   |
+   |      | the hub, so placement put the input    |          | pins takes triangles under 5     | in T1, not yet run on  |
+   |      | registers 510 um from their pins.      |          | credits, and the hub applies     | the fixed RTL)         |
+   |      |                                        |          | every acceptance rule.           |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R23  | The triangle output pins were placed   | serious  | The notch pins are placed at     | floorplan check (found |
+   |      | on the outer north and east edges of   |          | their positions on the notch     | in T1), placement T2   |
+   |      | the L instead of the notch edges.      |          | edges.                           |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R24  | The bank's rst_n pin drove about 7,400 | serious  | rst_n enters a port register,    | bank placement B2      |
+   |      | flops directly and missed timing by    |          | which resets the bank a cycle    | (+29.5 ps)             |
+   |      | 235 ps.                                |          | later.                           |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+

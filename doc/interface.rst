@@ -174,6 +174,11 @@ Which vertices hit, and so which reference a vertex gets, depends on timing and
 on the bank's choice of victim. A testbench checks references against the AXI
 writes, not against a fixed sequence.
 
+At most 135 triangles can be accepted and not yet delivered: 128 in the
+triangle window, 5 in the hub's input queue or on their way to it, and 2 in
+the output stage. This is the bound to check when the binner holds
+``tri_out_ready`` low.
+
 The all-hit latency, its limit of 13 cycles and the way it is counted are given
 in *Kantele-VCache specification*, section *All-hit pipeline*.
 
@@ -195,7 +200,7 @@ single-beat write of the position to ``PB_BASE + 16 * ref``.
 The writer raises ``m_axi_awvalid`` and ``m_axi_wvalid`` together for each
 write. Each stays high until its own transfer, and AW and W keep the same
 order. The slave may take them in either order. Every write uses ID 0, so
-responses return in order. Up to 32 writes can be outstanding (planned), and
+responses return in order. Up to 32 writes can be outstanding, and
 ``shaded_ready`` falls while the writer cannot take another result.
 
 A response other than OKAY is treated as follows. The reference is still
@@ -260,7 +265,10 @@ writes.
    ======  ===============  ======  ===========  =======================================
 
 The registers live in the ``hclk`` domain, and the core works on a copy that
-reaches it by a transfer. You should change ``PB_BASE``, ``awcache`` and
+reaches it by a transfer. A transfer starts when you write a register, and when
+the core asks for one after its own reset. It carries every configuration
+register as it reads at that moment, so write ``PB_BASE`` before the ``CTRL``
+write that sets the enable. You should change ``PB_BASE``, ``awcache`` and
 ``awprot`` only while ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1. A change
 under traffic applies to every AXI write issued after it lands, including
 writes of misses that were already pending.
@@ -279,33 +287,39 @@ write lands. Triangles already accepted are completed.
 JTAG TAP
 ========
 
-The TAP follows IEEE 1149.1. It is reset asynchronously by ``trst_n``, enters
-Test-Logic-Reset, and selects ``IDCODE``. ``tdo`` changes on the falling edge
-of ``tck``. Its instructions are ``IDCODE``, ``BYPASS``, ``MBIST_CTRL`` and
-``MBIST_STATUS``. The instruction length, the codes, the ``IDCODE`` value and
-the bit positions of the BIST registers are set with the TAP's RTL and are not
-yet fixed. The cells marked *open* are filled in when they are.
+The TAP follows IEEE 1149.1. Its flops are cleared by ``trst_n`` without
+``tck``, and it then sits in Test-Logic-Reset with ``IDCODE`` selected.
+``tdo`` changes on the falling edge of ``tck``. The instruction register is 4
+bits long and captures 4'b0001. Every code that the table does not list
+selects ``BYPASS``.
 
-.. table:: TAP instructions and data registers (entries marked open are not yet fixed)
+.. table:: TAP instructions and data registers
 
-   ====================  ==============  ===========  ==================================
-   Instruction           Code            Length       Data register
-   ====================  ==============  ===========  ==================================
-   ``IDCODE``            *open*          32           identification, value *open*
-   ``BYPASS``            *open*          1            bypass bit, captures 0
-   ``MBIST_CTRL``        *open*          *open*       start and clear of a BIST run
-   ``MBIST_STATUS``      *open*          at least 17  done, and 16 fail bits {bank 7
-                                                      data, bank 7 tag, ..., bank 0
-                                                      data, bank 0 tag}; bit positions
-                                                      *open*
-   Instruction register  not applicable  *open*       selects the data register
-   ====================  ==============  ===========  ==================================
+   ====================  =================  ======  =====================================
+   Instruction           Code               Length  Data register
+   ====================  =================  ======  =====================================
+   ``IDCODE``            4'b0010            32      identification, 0x14B5_6001
+   ``MBIST_CTRL``        4'b1000            3       [0] start, [1] skip the solid
+                                                    background, [2] skip the
+                                                    checkerboard background
+   ``MBIST_STATUS``      4'b1001            19      [15:0] fail bits {bank 7 data, bank
+                                                    7 tag, ..., bank 0 data, bank 0
+                                                    tag}, [16] done, [17] running, [18]
+                                                    refused
+   ``BYPASS``            every other code   1       bypass bit, captures 0
+   Instruction register  not applicable     4       selects the data register
+   ====================  =================  ======  =====================================
 
-A BIST start is taken only while ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1,
-or while ``test_mode`` is 1. A start at any other time is ignored, and
-``MBIST_STATUS`` then shows no new run. During a run ``STATUS[2]`` is 1 and
-``tri_in_ready`` is low. After the run every tag is cleared, and done and the
-fail bits stay readable until the next start or clear.
+To start a run, update ``MBIST_CTRL`` with bit 0 set and the skip bits that
+you want. Bit 0 reads 1 until the core has taken the request, and an update of
+``MBIST_CTRL`` in that time is ignored. A start is taken only while
+``CTRL.enable`` is 0 and ``STATUS[0]`` is 1, or while ``test_mode`` is 1. A
+start at any other time is refused. No run starts, and ``MBIST_STATUS[18]`` is
+set. A start that is taken clears done and refused and sets running. During a
+run ``STATUS[2]`` is 1 and ``tri_in_ready`` is low. At the end of the run done
+is set, the fail bits are captured and every tag is cleared. The fail bits
+read 0 while done is 0. Done and the fail bits stay readable until the next
+start is taken. A start request still pending at a core reset is dropped.
 
 Requests that meet
 ==================
@@ -356,35 +370,46 @@ resource, or says that the order is free.
      - The clear removes the errors recorded before it. The new error sets
        ``AXI_ERR[0]`` again and records its response and reference.
    * - Invalidate under traffic
-     - ``tri_in_ready`` falls after the command lands. Triangles accepted
-       before that are completed from the old contents. Once the block has
-       drained, every tag is cleared, ``STATUS[1]`` falls and
-       ``tri_in_ready`` rises. Each vertex then misses on its first lookup.
+     - ``tri_in_ready`` falls 3 cycles after the command lands in the core.
+       Every triangle accepted before it falls, including those in the lag,
+       is completed from the old contents. Once the block has drained, every
+       tag is cleared, ``STATUS[1]`` falls and ``tri_in_ready`` rises. Every
+       triangle accepted after that is looked up after the clear, so each
+       vertex misses on its first lookup. The command lands some cycles after
+       its AHB write, so whether a triangle offered near the write is taken
+       before or after the clear is free.
    * - Invalidate during an invalidate, a sequence wrap or a BIST run
      - No second clear is started. The clear under way, or the one after the
        BIST run, serves the command.
    * - ``tri_in_first`` with an unchanged draw ID
      - The draw sequence advances, and no vertex of the previous draw hits.
    * - Draw sequence wrap (the draw after the one with sequence 0x7FFF)
-     - The triangle that starts sequence 0 waits with ``tri_in_ready`` low
-       while the block drains and the tags are cleared, and is then accepted.
-       No vertex from before the wrap hits.
+     - From two draws before the wrap the block takes one triangle at a time.
+       The triangle that starts sequence 0 waits at the pins with
+       ``tri_in_ready`` low while the block drains and the tags are cleared,
+       and is then accepted. No vertex from before the wrap hits.
    * - AXI error response
      - The reference is released and the triangle leaves as after an OKAY
        response. The error is recorded as in `Misses and parameter-buffer
        writes`_.
    * - BIST start during traffic
-     - Ignored unless ``test_mode`` is 1.
-   * - ``NEXT_REF`` write or invalidate in flight at a core reset
-     - The command takes effect, or it takes effect and the reset then undoes
-       it. Read ``NEXT_REF`` to see which.
+     - Refused, with ``MBIST_STATUS[18]`` set, unless ``test_mode`` is 1.
+   * - ``NEXT_REF`` write or invalidate at a core reset
+     - A write made while the core is in reset waits, and its command takes
+       effect after the reset. A command already on its way when the reset
+       comes takes effect before the reset, which then undoes it, or is
+       dropped. Read ``NEXT_REF`` to see the outcome.
 
 Reset of one domain
 ===================
 
 No port accepts a transfer while the logic behind it is in reset. On the core
-side the ready and valid outputs are reset low from the first ``clk`` edge
-after ``rst_n`` falls. A reset of one domain leaves the others running.
+side the ready and valid outputs are low from the first ``clk`` edge after
+``rst_n`` falls. The core's units are in reset from the second edge and the
+banks from the third. After ``rst_n`` rises, the reset synchronizer releases
+the core reset at the second edge, and the units and banks leave reset with
+the same offsets, the banks one edge after the units. A reset of one domain
+leaves the others running.
 
 .. list-table:: Reset of one domain
    :header-rows: 1
@@ -398,21 +423,22 @@ after ``rst_n`` falls. A reset of one domain leaves the others running.
      - ``tri_in_ready``, ``shaded_ready``, ``m_axi_bready``,
        ``tri_out_valid``, ``dispatch_valid``, ``m_axi_awvalid`` and
        ``m_axi_wvalid`` are low. Every partner on ``clk`` is reset with it.
-     - Each bank clears its tags and the configuration is transferred again.
-       ``tri_in_ready`` rises once both are done, within 128 ``clk`` cycles
-       (planned). The first triangle starts a draw. References and counters
-       start from 0.
+     - Each bank clears its tags and the core asks for the configuration
+       again. The hub opens once both are done, and ``tri_in_ready`` rises 3
+       cycles later, within 128 ``clk`` cycles of the release (planned). The
+       first triangle starts a draw. References and counters start from 0.
      - all registers, including ``AXI_ERR``
    * - ``hresetn``
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The master is
        reset too, and a transfer that comes anyway has no effect. Core
        traffic goes on.
-     - The registers hold their reset values. The next transfer carries them
-       to the core, which then stops accepting triangles because
-       ``CTRL.enable`` is 0, finishes those accepted, and sends later writes
-       to the default base. You must program the registers again.
-     - the core's configuration until that transfer lands, the counters and
-       the next reference
+     - The registers hold their reset values, and no configuration transfer
+       starts. The core goes on with the configuration that it last took.
+       Your next register write starts a transfer that carries every
+       register as it then reads, so write ``PB_BASE`` again before
+       ``CTRL``.
+     - the core's configuration until the next transfer lands, the counters
+       and the next reference
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset and ``tdo`` is low.
      - The TAP follows ``tms`` from the first ``tck`` edge.
@@ -424,9 +450,9 @@ An access in the first cycle after a reset ends has these outcomes:
 * After ``rst_n``, an offered triangle waits with ``tri_in_ready`` low until
   the tags are cleared and the configuration has landed, and is then taken.
 * After ``hresetn``, the registers stay in reset for two more ``hclk`` cycles
-  while the synchronizer releases. A transfer whose address phase falls in
-  those cycles is held in its data phase with ``ahb_hreadyout`` low until the
-  registers are out of reset, and then completes normally.
+  while the synchronizer releases. A transfer started in those cycles is held
+  with ``ahb_hreadyout`` low until the registers are out of reset, rather than
+  lost, and then completes normally.
 * After ``trst_n``, the TAP moves on the first ``tck`` edge as ``tms`` says.
   ``tms`` must be high while ``trst_n`` rises.
 
@@ -434,9 +460,16 @@ Bank partition ports
 ====================
 
 ``vcache_bank`` has one clock, ``clk``. Its inputs are registered at the port
-and its outputs are driven from flops, so every path between a bank and the hub
-crosses the spine in one cycle. ``rst_n`` is the top's synchronized core reset,
-used as a synchronous reset. ``PENDING_ENTRIES`` is 16.
+and its outputs are driven from flops, so each hop between a bank port and the
+next register on the spine (in the hub, or a transport register for a far
+bank) takes one cycle. Every spine port has a budget of 640 ps outside the
+bank, enough for up to 500 um of spine wire between two port registers, and
+242 ps inside. The scan and test ports have 40% of their clock period.
+``rst_n`` is the top's synchronized core reset, which the top delivers through
+a separate register for each bank. The bank registers it again at its port
+and uses it as a synchronous reset, so the bank enters and leaves reset one
+cycle after its pin.
+``PENDING_ENTRIES`` is 21.
 
 .. table:: Bank partition ports
 
@@ -461,7 +494,7 @@ used as a synchronous reset. ``PENDING_ENTRIES`` is 16.
                                       with a result credit
    ``res_position``       out  128    position of the result
    ``res_ref``            out  24     reference of the result
-   ``res_credit``         in   2      result credits returned, 0 to 3 a cycle (4
+   ``res_credit``         in   2      result credits returned, 0 to 3 a cycle (8
                                       at reset)
    ``miss_valid``         out  1      a miss, only with a miss credit
    ``miss_entry``         out  5      pending entry of the miss
@@ -478,13 +511,14 @@ used as a synchronous reset. ``PENDING_ENTRIES`` is 16.
    ``rel_entry``          in   5      entry of the release
    ``rel_ref``            in   24     reference of the release
    ``clear_req``          in   1      a pulse that clears every tag, sent only
-                                      after the block has drained
+                                      while the bank is idle
    ``bank_ready``         out  1      low during reset and while the tags are
                                       cleared
    ``bank_idle``          out  1      no request waits, the pipeline and the
-                                      result queue are empty, and no entry is in
-                                      use
-   ``bist_en``            in   1      the SRAM ports belong to BIST
+                                      result queue are empty, no entry is in
+                                      use, and every result credit is back
+   ``bist_en``            in   1      the SRAM ports belong to BIST, raised only
+                                      while the bank is idle
    ``bist_valid``         in   1      one March operation
    ``bist_write``         in   1      the operation is a write
    ``bist_addr``          in   8      address of the operation

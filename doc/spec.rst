@@ -10,7 +10,7 @@ to the parameter buffer over AXI4, and hands complete triangles to the binner
 in the order in which they arrived. It is built in ASAP7 for a core clock of
 1.1 GHz.
 
-The block has two levels. The top (``vcache``) holds the input stage, the two
+The block has two levels. The top (``vcache``) holds the input port, the two
 crossbars, the triangle window, the miss arbiter, the writer and the control
 block, together with eight instances (``u_bank0`` to ``u_bank7``) of one
 hardened bank partition (``vcache_bank``). Each bank owns one slice of the
@@ -42,11 +42,11 @@ number (``seq``). The 8-bit draw ID is not enough on its own, because it comes
 back after 256 draws and can also repeat between two successive draws. The draw
 ID travels with the lookup and the miss so that dispatch can present it.
 
-The input stage advances ``seq`` for an accepted triangle when ``tri_in_first``
+The input port advances ``seq`` for an accepted triangle when ``tri_in_first``
 is 1 or when ``tri_in_draw`` differs from that of the previous accepted
 triangle. After a core reset ``seq`` is 0, and the first accepted triangle
 always counts as the start of a draw, so it takes ``seq`` 1. When ``seq`` would
-wrap from 0x7FFF to 0, the input stage holds that triangle with
+wrap from 0x7FFF to 0, the input port holds that triangle at the pins with
 ``tri_in_ready`` low, lets the block drain, clears every tag with the
 invalidate sequence and then accepts the triangle with ``seq`` 0. A vertex
 cached before the wrap cannot match one after it.
@@ -77,24 +77,26 @@ Top level
    ================  ========================  =========================================
    Unit              Module                    Function
    ================  ========================  =========================================
-   Input stage       ``vcache_input``          skid register, equal-index merge, draw
-                                               sequence, hash, acceptance
-   Request crossbar  ``vcache_request_xbar``   3-to-8 crossbar, per-bank request queues,
-                                               request credits
+   Input port        ``vcache_input``          port register at the west pins, draw
+                                               sequence, hash, equal-index merge, input
+                                               credits
+   Request crossbar  ``vcache_request_xbar``   input queue of 5 triangles, acceptance
+                                               rules, 3-to-8 crossbar, per-bank request
+                                               queues, request credits
    Triangle window   ``vcache_window``         FIFO of 128 triangles holding the bank
                                                and rank of each vertex
-   Return buffers    ``vcache_return_buffer``  one a bank, four entries, first three
-                                               visible, result credits
-   Assembler         ``vcache_assembler``      8-to-3 return crossbar and output
-                                               register
+   Return buffers    ``vcache_return_buffer``  one a bank, 8 entries with 3 head slots,
+                                               result credits
+   Assembler         ``vcache_assembler``      8-to-3 return crossbar and two-entry
+                                               output stage
    Miss arbiter      ``vcache_miss_arbiter``   per-bank miss queues of two, round-robin
                                                choice, dispatch port
    Writer            ``vcache_writer``         shaded results, references, AXI4 writes,
                                                positions and releases
    Spine stages      ``vcache_spine_stage``    transport registers along the spine
    Sequencer         ``vcache_sequencer``      drain and tag clear after invalidate,
-                                               sequence wrap and BIST, ``tri_in_ready``
-                                               gating
+                                               sequence wrap and BIST, opening and
+                                               closing the hub to new triangles
    Control           ``vcache_control``        AHB-Lite registers, clock-domain
                                                transfers, event counters, TAP and MBIST
                                                controller
@@ -107,17 +109,42 @@ Kit cells and macros are used only through wrappers: ``vcache_clock_gate``,
 Acceptance
 ----------
 
-The input stage accepts a triangle only when all of these hold:
+The input port (``vcache_input``) sits at the west pins. Its port register
+takes each accepted triangle with nothing but a capture enable between the
+pins and its flops, and ``tri_in_ready`` is driven from a flop. In the next
+cycle the port numbers the draw, hashes the three indices, merges equal
+indices and ranks each lookup, and a transport register carries the result
+along the spine to the hub.
+
+The hub applies every acceptance rule, and the port follows its decision. The
+port holds 5 credits, one for each entry of the input queue in the hub's
+request crossbar, and gets one back whenever the hub issues a triangle. It
+takes a triangle while the hub is open and it holds a credit. The hub is open
+while all of these hold:
 
 * the configuration has landed since the last core reset (``cfg_valid``), and
   ``CTRL.enable`` is 1
 * every bank reports ``bank_ready``
 * no drain, tag clear or BIST run is under way
-* the triangle window has a free slot
-* the per-bank request queues have room for all of the triangle's lookups
 
-Because ``tri_in_ready`` is driven from a flop, a skid register takes the
-triangle that may be offered in the cycle after the conditions fail.
+The hub issues the triangle at the head of its input queue into the window and
+the request queues when the window has a free slot and every bank's request
+queue has room for all of that triangle's lookups.
+
+``tri_in_ready`` rises 3 cycles after the hub opens and falls 3 cycles after
+it closes, because the hub's decision reaches the port through a register in
+the hub, a transport register and the ready flop. Up to 5 triangles (the
+port's credits) can therefore reach the hub after it has closed, both those
+taken during the lag and those already on their way. They wait in the input
+queue. After an invalidate command and before a sequence wrap they are issued
+during the drain. After a BIST run they wait for the clear.
+
+Near the sequence wrap, from two draws before it, the port takes one triangle
+at a time and looks at the next triangle's draw before it raises
+``tri_in_ready``. A triangle that would wrap the sequence waits at the pins
+with ``tri_in_ready`` low until the hub has drained the block and cleared every
+tag, and is then accepted with ``seq`` 0. This look relies on the sender
+keeping a triangle offered until it is taken.
 
 Equal indices within a triangle make one lookup. The window marks which slots
 share it, and the assembler copies its result into each of them.
@@ -126,21 +153,36 @@ Request path and window
 -----------------------
 
 The request crossbar writes up to three lookups a cycle into per-bank request
-queues at the top. Three different indices in one bank go into that bank's
-queue in the same cycle. For each vertex the window records its bank and its
-rank (0 to 2) among the triangle's lookups in that bank. Each bank receives at
-most one lookup a cycle over the spine, under credit flow control (see `Flow
-control between the top and the banks`_).
+queues of 4 entries at the top. Three different indices in one bank go into
+that bank's queue in the same cycle. When a bank's queue is empty and the bank
+holds a request credit, the first lookup goes straight into the bank's launch
+register. For each vertex the window records its bank and its rank (0 to 2)
+among the triangle's lookups in that bank. Each bank receives at most one
+lookup a cycle over the spine, under credit flow control (see `Flow control
+between the top and the banks`_).
 
 Return path
 -----------
 
 Each bank returns its results in request order, one a cycle, into its return
-buffer at the top. A buffer holds four entries and shows its first three. The
-assembler looks at the window's head triangle, takes from each bank's buffer
-the one to three entries that the head names once they are all present, and
-loads the registered output through the 8-to-3 return crossbar. It returns one
-result credit for each entry taken.
+buffer at the top. A buffer holds 8 entries, made up of 3 head slots in a ring
+and 5 back entries that refill the head slots one a cycle. Only the head slots
+feed the 8-to-3 return crossbar, so the crossbar does not grow with the depth.
+The assembler looks at the window's head triangle, takes from each bank's
+buffer the one to three results that the head names once they are all
+present, and loads them into the output stage. It returns one result credit
+for each result taken.
+
+The spine links of the far banks (0, 1, 4, 5 and 6) have one transport
+register each way, besides the bank's own port registers. The near banks (2, 3
+and 7) have none. The assembler can take a far bank's result straight from its
+transport register when that result is the next one the head needs and nothing
+waits in the back entries, which pays for the transport register toward the
+bank.
+
+The output stage holds two triangles. ``tri_out_ready`` reaches only the
+output stage, and the assembler loads a triangle only while the stage has room
+for one more, whatever the binner does in the next cycle.
 
 Misses and the writer
 ---------------------
@@ -164,44 +206,68 @@ All-hit pipeline
 ----------------
 
 The table gives the edge after acceptance at which each stage is loaded, for a
-triangle whose vertices all hit in three different banks, with no other
-triangle in flight. Edge E0 accepts the triangle.
+triangle whose vertices all hit in three different near banks, with no other
+triangle in flight. Edge E0 accepts the triangle into the port register.
 
-.. table:: All-hit pipeline
+.. table:: All-hit pipeline (near banks)
 
    ====  =====  ================================================================
    Edge  Level  Stage
    ====  =====  ================================================================
-   E1    top    input register and hash
-   E2    top    request crossbar into the per-bank request queue
+   E0    top    port register at the west pins
+   E1    top    transport register to the hub, after draw sequence, hash and
+                merge
+   E2    top    request crossbar into the bank's launch register
    E3    bank   bank input register (the lookup crosses the spine in this cycle)
    E4    bank   tag SRAM read
    E5    bank   tag SRAM output register
    E6    bank   compare, in-flight increment, result queue write
    E7    bank   data SRAM read at the result queue head
    E8    bank   data SRAM output into the bank's output register
-   E9    top    return buffer (the result crosses the spine in this cycle)
-   E10   top    return crossbar into the output register
+   E9    top    return buffer head slot (the result crosses the spine in this
+                cycle)
+   E10   top    return crossbar into the output stage
    ====  =====  ================================================================
 
 A triangle's latency L is counted so that ``tri_out_valid`` rises right after
-edge E(L). In the table L is 10, and two lookups in one bank give 11. The worst
-case is three different indices in one bank. The bank takes them on E4, E5 and
-E6, and the triangle leaves with L = 12, one cycle inside the bound of 13
-cycles. The testbench measures the worst L over all bank patterns, equal
-indices included.
+edge E(L). A far bank adds the transport register toward the bank, so its
+stages from E3 on come one edge later. Its result is taken from the transport
+register toward the hub, which adds nothing more. Each further lookup in one
+bank adds one cycle, because a bank takes one lookup a cycle. A triangle
+therefore leaves at the latest of its banks, each giving L = 10 + f + n - 1,
+where f is 1 for a far bank and n is the number of lookups in that bank.
 
-The bank's port registers are the spine's transport registers, so each crossing
-of the spine takes one cycle. The spare cycle is kept as margin. If placement
-shows that a far bank needs another stage, that stage must be paid for
-elsewhere on the same path, and the worst L must stay at 12.
+.. table:: All-hit latency (smoke run of the top at commit 8fb99b5, real banks)
+
+   ==================================================  ==
+   Bank pattern                                        L
+   ==================================================  ==
+   one lookup in each of near banks 2, 3 and 7         10
+   one lookup in each of far banks 0, 1 and 4          11
+   two lookups in near bank 3, one in far bank 6       11
+   three equal indices in far bank 0 (one lookup)      11
+   two lookups in far bank 0, one in far bank 1        12
+   an equal pair and a third index, all in far bank 0  12
+   three lookups in near bank 2                        12
+   three lookups in far bank 0, or in far bank 5       13
+   ==================================================  ==
+
+The worst case, three different indices in one far bank, leaves with L = 13,
+which is the bound. ``+test=latency`` measures the worst L over every bank
+pattern, equal indices included, and found 13 on the same commit.
+
+The input transport cycle (E1) was paid from the plan's spare cycle, so the
+bound leaves no margin. A stage added anywhere on this path must be paid for
+elsewhere on the same path.
 
 Bank partition
 ==============
 
 Each bank is a single-issue tag pipeline that owns its tag SRAM, a data SRAM
 port shared by position writes and result reads, and tables in flops. Its
-inputs are registered at the port and its outputs are driven from flops.
+inputs are registered at the port and its outputs are driven from flops. The
+port data registers load every cycle, because a valid pin arrives too late to
+drive a clock-gate enable.
 
 Tag pipeline
 ------------
@@ -232,7 +298,7 @@ pending-miss entry and a victim way, writes the way as pending with its
 
 A victim is a way that is not pending and whose in-flight count is zero.
 Invalid ways are taken first. Among several valid ways the bank chooses by a
-rotating pointer (planned), and the testbench must not depend on the choice.
+rotating pointer, and the testbench must not depend on the choice.
 
 Set bypass
 ----------
@@ -265,8 +331,11 @@ waiting for.
 Pending-miss table
 ------------------
 
-``PENDING_ENTRIES`` is the sizing parameter of the bank. It is planned at 16,
-and you can set it anywhere from 8 to 24. Entry numbers stay 5 bits wide.
+``PENDING_ENTRIES`` is the sizing parameter of the bank. It is set to 21, the
+count whose synthesized bank came nearest the planned 24,000 cells (16 entries
+gave 23,075 cells, 21 gave 24,047 and 24 gave 24,471, in synthesis of the bank
+at commit 0d4bbdc). You can set it anywhere from 8 to 24. Entry numbers stay 5
+bits wide.
 
 .. table:: Pending-miss entry (planned fields)
 
@@ -300,16 +369,23 @@ same cycle as a compare on the same way is applied in the same cycle. Whether
 that compare sees the count before or after the decrement affects only when a
 replay succeeds, not any result.
 
+Only a count of zero is ever tested, so the counts step through a 7-bit LFSR
+sequence instead of counting in binary, which saves an adder on each count.
+The zero flags of a lookup's set are read one stage before compare, and the
+steps made in that cycle are applied at compare. An assertion checks the early
+read against the counts.
+
 Result queue
 ------------
 
 The result queue holds 64 entries in request order. Each entry is {set, way,
 kind, ref or entry}, where kind says whether it is a hit carrying its reference
-or a pending result carrying its entry number. The head is sent when the bank
-holds a result credit and the head is a hit, or its entry is both written and
-released. Sending reads the data SRAM at {set, way} on E7, loads {position,
-ref} into the output register on E8, and decrements the way's in-flight count
-and the entry's waiting count.
+or a pending result carrying its entry number. The head and the item behind it
+are kept in flops, so that the head's send condition starts from flops. The
+head is sent when the bank holds a result credit and the head is a hit, or its
+entry is both written and released. Sending reads the data SRAM at {set, way}
+on E7, loads {position, ref} into the output register on E8, and decrements the
+way's in-flight count and the entry's waiting count.
 
 Release handling
 ----------------
@@ -339,7 +415,12 @@ invalid, one a cycle, with ``bank_ready`` low until it finishes. This is needed
 because the tag SRAM keeps its contents through a reset and powers up at
 random. The top sends ``clear_req`` only after draining the block.
 ``bank_idle`` is high when no request waits, no operation is in the pipeline,
-the result queue is empty and no entry is in use.
+the result queue is empty, no entry is in use and every result credit has come
+back, so that a drained top also has an empty return path.
+
+Assertions in the bank check that ``clear_req`` and a rising ``bist_en`` reach
+an idle bank, and that a merge joins a live entry whose release has not been
+written.
 
 Memories
 ========
@@ -383,7 +464,8 @@ Flow control between the top and the banks
 
 Every buffer between the top and a bank that can fill is under credit flow
 control. Both ends reset with the core reset, so the credit counters start
-full.
+full. The input port and the hub's input queue use the same scheme with 5
+credits (see `Acceptance`_).
 
 .. table:: Credit loops
 
@@ -392,7 +474,7 @@ full.
    ========  ==============================  ===========  ==================================
    Requests  bank request FIFO, 4 entries    4, at top    ``req_credit``, one a cycle, when a
                                                           lookup leaves the FIFO
-   Results   top return buffer, 4 entries    4, at bank   ``res_credit``, 0 to 3 a cycle,
+   Results   top return buffer, 8 entries    8, at bank   ``res_credit``, 0 to 3 a cycle,
                                                           when the assembler takes entries
    Misses    top miss queue, 2 entries       2, at bank   ``miss_credit``, one a cycle, when
                                                           the arbiter takes a miss
@@ -415,8 +497,13 @@ state, configuration landed, the writer's next reference, the event counters
 and AXI errors).
 
 Both directions use four-phase request and acknowledge handshakes with held
-data, and both repeat their transfers continuously. These rules keep a reset of
-either side from corrupting a transfer:
+data. Status is transferred continuously. A configuration transfer starts when
+software writes a register, and when the core asks for one after its own
+reset. Each configuration transfer carries every configuration register as it
+reads at that moment. A fabric reset alone therefore starts no transfer and
+leaves the core's values as they were. A register write made while the core
+is in reset waits until the core has left reset, so that its command is not
+lost. These rules keep a reset of either side from corrupting a transfer:
 
 * The sending side's holding registers are not cleared by its reset. Only the
   request is.
@@ -429,7 +516,10 @@ either side from corrupting a transfer:
   while they change, whichever side was reset. A plain acknowledge handshake is
   not enough, because a reset of the receiving side clears the acknowledge in
   the middle of a handshake.
-* A one-shot command is carried by one transfer only.
+* A one-shot command (a ``NEXT_REF`` load or an invalidate) is carried by one
+  transfer only. If the core leaves reset while a transfer is already under
+  way, it takes that transfer's configuration and drops its commands, since
+  the core may have taken them before its reset.
 
 After every core reset the core keeps ``cfg_valid`` low, and with it
 ``tri_in_ready``, until a configuration transfer has landed. A register write
@@ -480,10 +570,14 @@ wrapper ``vcache_tap_flop`` and cleared or preset asynchronously by ``trst_n``,
 because IEEE 1149.1 requires the reset to act with ``tck`` stopped. They are
 not scanned, so the TAP keeps control during test.
 
-The bank's ``rst_n`` is the top's synchronized core reset, which the bank uses
-directly as a synchronous reset. The top may register it along the spine. Since
-``tri_in_ready`` waits for every ``bank_ready``, banks that leave reset a cycle
-apart are not seen at the ports.
+The synchronized core reset reaches every top unit, spine stage and bank
+through a register of its own, so that no reset net has to cross the die in
+one cycle. The handshake outputs are held low from the first ``clk`` edge after
+``rst_n`` falls. The top units and the control block's core-clock logic are in
+reset from the second edge. Each bank registers ``rst_n`` at its port, so it
+enters and leaves reset one cycle after its pin, and its flops are in reset
+from the third edge. Since ``tri_in_ready`` waits for every ``bank_ready``,
+these offsets are not seen at the ports.
 
 ``rst_n`` is also the reset of each partner on a core-clock interface (the
 assembler, the binner, shader dispatch and the AXI slave port, as AMBA requires
@@ -492,14 +586,14 @@ of ARESETn), so no request outlives a core reset on either side.
 A reset of one domain leaves the other domains running:
 
 * A core reset alone resets the core units and all eight banks. The banks
-  clear their tags, the configuration is transferred again, and
+  clear their tags, the core asks for the configuration again, and
   ``tri_in_ready`` rises only after both. The registers keep their values,
   and ``AXI_ERR`` keeps what it has recorded.
 * A fabric reset alone returns the registers to their defaults and clears
-  ``AXI_ERR``. The core keeps the configuration that it last took until the
-  next transfer lands, which then carries the defaults. With
-  ``CTRL.enable`` at 0 the core stops accepting triangles and finishes those
-  already accepted.
+  ``AXI_ERR``. The core keeps the configuration that it last took, and goes on
+  accepting triangles, until the next transfer lands. That transfer follows
+  the next register write or core reset, and carries the registers as they
+  then read.
 * A TAP reset alone puts the TAP in Test-Logic-Reset. No BIST run starts,
   and a run already started goes on to its end in the core.
 
@@ -517,10 +611,11 @@ Crossings
    ===================  ============================================  ======================
    ``hclk`` to ``clk``  configuration and one-shot commands           four-phase handshake
    ``clk`` to ``hclk``  status, next reference, counters, AXI error   four-phase handshake
-   ``tck`` to ``clk``   BIST start and clear                          two-flop synchronizer
-   ``clk`` to ``tck``   BIST done and fail bits                       held data, synchronized
-                                                                      done
-   outside to domain    ``rst_n``, ``hresetn``                        reset synchronizer
+   ``tck`` to ``clk``   BIST start and its two skip bits              synchronized start,
+                                                                      held skip bits
+   ``clk`` to ``tck``   BIST done, running, refused and fail bits     held fail bits,
+                                                                      synchronized levels
+   outside to domain    ``rst_n``, ``hresetn``, ``trst_n``            reset synchronizer
    ===================  ============================================  ======================
 
 Every signal that crosses goes through ``vcache_sync`` or is held data
@@ -554,8 +649,9 @@ balanced chains (``scan_in[4:0]``, ``scan_out[4:0]``). Top chain ``i`` runs
 from ``scan_in[i]`` through one fortieth of the top's flops, then through chain
 ``i % 5`` of partition ``i / 5``, to ``scan_out[i]``. All partitions are
 identical, so the chains differ only by the top's share, which is balanced to
-within one flop. Every chain must be within 5% of the mean length. With about
-7,000 flops a bank and 12,500 in the top, a chain holds about 1,700 flops
+within one flop. Every chain must be within 5% of the mean length. A bank's
+chains hold 1,590 or 1,591 flops (run B2), and the top has 20,803 registers
+(synthesis at commit 8fb99b5), so a chain holds about 2,110 flops
 (estimate).
 
 Chains are stitched in placement order after global placement. A lockup latch
@@ -579,13 +675,16 @@ BIST and stops functional operations. Each operation carries ``bist_write`` and
 With background 0 the data is all zeros. With background 1, bit ``i`` of the
 word at address ``a`` is ``(i + a) mod 2``. The data is then inverted when
 ``bist_invert`` is 1. Each wrapper compares its read data with the expected
-word one cycle after the read, pipelined as needed, and keeps a sticky fail
-bit. A run takes 10 operations on each of 256 addresses for each background,
-5,120 cycles or about 4.7 us (estimate).
+word in two stages after the read. The first compares groups of bits, and the
+second gathers the groups into a sticky fail bit. A run takes 10 operations on
+each of 256 addresses for each background, 5,120 cycles or about 4.7 us
+(estimate).
 
 The TAP starts a run and reads the 16 fail bits and a done bit, under the start
-rule given in *Kantele-VCache interface*, section *JTAG TAP*. ``tri_in_ready``
-stays low during the run, and the sequencer clears every tag after it.
+rule given in *Kantele-VCache interface*, section *JTAG TAP*. A run can skip
+either background. The fail bits are cleared at the start of each run.
+``tri_in_ready`` stays low during the run, and the sequencer clears every tag
+after it.
 
 Floorplan
 =========
@@ -594,8 +693,13 @@ The outline is a W x H rectangle whose northeast quarter belongs to the binner,
 so the block is an L. A horizontal spine runs through the middle over the full
 width. One row of banks lies south of it over the full width (the long arm),
 and a second row lies north of it over the west half. The hub holds the top's
-logic. It sits in the south row just east of the notch corner, and touches both
-the spine and the south edge.
+logic apart from the input port and the transport registers: the request
+crossbar with its input queue, the window, the return buffers, the assembler
+with the output stage, the miss arbiter, the writer, the sequencer and the
+control block. Every lookup, result, miss and position passes through it. It
+sits in the south row just east of the notch corner, and touches both the
+spine and the south edge. Its width and the pin positions are to be confirmed
+by placement of the top.
 
 ::
 
@@ -628,7 +732,7 @@ the spine and the south edge.
 Channels between banks are 12 um or less. The spine carries all wires between a
 bank and the hub on M2, M4 and M6, because the top has only vertical M7 over a
 partition. The index pins are on the west edge at spine height, with the input
-register next to them. The output pins are on the notch's horizontal edge above
+port unit next to them. The output pins are on the notch's horizontal edge above
 the hub, and on its vertical edge next to the corner. The outputs leave the hub
 northward across the east spine on vertical layers. All other pins, 578 of
 them, lie on the hub's part of the south edge, about one every 0.22 um.
@@ -662,11 +766,13 @@ Pending-miss entries
 --------------------
 
 By Little's law a bank has on average 0.05 x 90 = 4.8 entries in use on the
-sustained run (estimate). The planned 16 leave a factor of 3.3 for bursts, such
-as the start of a new row of the mesh, and the accepted minimum of 8 leaves
-1.7. A stream without vertex reuse misses on all 0.32 lookups a cycle, which
-would need 0.32 x 90 = 29 entries a bank. With 16 entries such a stream runs at
-about 16 / 90 x 8 / 3 = 0.47 triangles a cycle. No target covers it.
+sustained run (estimate). The 21 entries leave a factor of 4.4 for bursts,
+such as the start of a new row of the mesh, and the accepted minimum of 8
+leaves 1.7. A stream without vertex reuse misses on all 0.32 lookups a cycle,
+which would need 0.32 x 90 = 29 entries a bank. With 21 entries such a stream
+runs at about 21 / 90 x 8 / 3 = 0.62 triangles a cycle (estimate), and the
+no-reuse stream of ``+test=exhaustion`` ran at 0.319 triangles a cycle on the
+RTL of commit 8fb99b5. No target covers it.
 
 In-flight counts and result queue
 ---------------------------------
@@ -689,18 +795,21 @@ credits therefore let one bank take a lookup every cycle, against an average of
 0.32 and a burst of three. Lookups that fail later wait in the replay queue and
 need no FIFO entry. The bank's FIFO has 4 entries to match the credits and
 cannot overflow. The top's per-bank request queue needs at least three entries,
-since a triangle can put three lookups into one queue in one cycle, and is
-planned at four.
+since a triangle can put three lookups into one queue in one cycle, and has
+four.
 
 Return buffers and result credits
 ---------------------------------
 
 A return buffer must show three entries, so that the assembler can take a
-triangle whose three vertices are in one bank, and a fourth entry lets the
-bank's next result land in the cycle in which three are taken. The result
+triangle whose three vertices are in one bank. Its depth follows the result
 credit loop, from the bank's decision to read the data SRAM to the credit
-arriving back, is about 5 cycles (planned). Four credits give one bank 0.8
-results a cycle, above its 0.32 average.
+arriving back, which is about 7 cycles for a far bank. A bank sends at most as
+many results in one loop as it holds credits, and results of a bank come in
+bursts behind each completed miss. With 4 entries the grid mesh ran at 0.32
+triangles a cycle, and with 8 it runs at 0.987 (smoke run of the top at
+commit 8fb99b5, real banks). The buffer therefore has 8 entries, 3 head slots
+and 5 back entries, and each bank starts with 8 result credits.
 
 Miss queues and the writer
 --------------------------
@@ -709,7 +818,7 @@ Two miss credits on a loop of about 4 cycles let a bank send 0.5 misses a
 cycle, ten times its average of 0.05. The arbiter issues one miss a cycle,
 against 0.4 for the whole block. The writer's {tag, ref} FIFO holds the writes
 whose response is outstanding. On the sustained run that is 0.4 a cycle for up
-to 30 cycles, or 12 writes. It is planned at 32, which also carries a stream
+to 30 cycles, or 12 writes. It has 32 entries, which also carries a stream
 without reuse at one write a cycle.
 
 Spine widths
@@ -739,26 +848,31 @@ remaining 284 are each bank's own.
    =======================================================  ===  ======
 
 The cross-section just west of the hub carries the six western banks, the
-shared buses and the registered triangle from the input stage (107 wires), so 6
-x 284 + 181 + 107 = 1,992 wires. The cross-section just east of the hub carries
-two banks and the shared buses, 2 x 284 + 181 = 749 wires. M2, M4 and M6 give
-62.4 horizontal tracks per um (7 tracks per 0.27 um row on M2, 0.048 um pitch
-on M4, 0.064 um on M6). The plan counts 70% of them as usable, about 44 per um,
-for the vias of the grid and the pins of the repeaters and registers.
+shared buses, and the hashed triangle from the input port with its flags and
+credits (146 wires), so 6 x 284 + 181 + 146 = 2,031 wires. The cross-section
+just east of the hub carries two banks and the shared buses, 2 x 284 + 181 =
+749 wires. M2, M4 and M6 give 62.4 horizontal tracks per um (7 tracks per 0.27
+um row on M2, 0.048 um pitch on M4, 0.064 um on M6). The plan counts 70% of
+them as usable, about 44 per um, for the vias of the grid and the pins of the
+repeaters and registers.
 
 .. table:: Spine cross-sections (estimate)
 
    ==================  =====  ============  =============  =============
    Cross-section       Wires  Width needed  Width planned  Use of tracks
    ==================  =====  ============  =============  =============
-   West, shared buses  1,992  45 um         56 um          81%
+   West, shared buses  2,031  46 um         56 um          82%
    East, shared buses  749    17 um         28 um          61%
-   West, unshared      2,897  66 um         56 um          118%
+   West, unshared      2,936  67 um         56 um          119%
    ==================  =====  ============  =============  =============
 
 The western spine fits only if the position, release and BIST buses are shared,
 so the top must drive them as one bus for all banks. Global routing of the top
-confirms both cross-sections.
+is to confirm both cross-sections. At the notch corner the 56 um west spine
+meets the 28 um east spine, so every wire between the west and the hub passes
+below the notch. The first placements of the top (runs T1 and T2, on the RTL
+before commit 8fb99b5) overflowed there: about 2,040 to 2,190 nets cross the
+corner's line against about 1,350 usable tracks in the east spine.
 
 Partition size
 --------------
@@ -778,15 +892,25 @@ about 1,530 um2, and taps about 70 um2. Then A_core is about (4,080 + 70 +
 
 The first estimate of 130 x 112 um (14,560 um2) is about 10% larger, which is
 close to the growth in cell area that timing repair and hold buffers usually
-add after scan insertion. It stands until trial synthesis. At RTL freeze the
-rectangle is computed again from the synthesized netlist with scan flops,
-keeping the height of 112 um, and then fixed. The height must exceed the data
-SRAM's 84 um with its halo.
+add after scan insertion. The planned size of a bank stays at about 24,000
+cells. With 21 pending-miss entries it synthesizes to 24,047 cells, and its
+scan chains hold about 7,950 flops (run B2).
 
-The top's storage alone is about 12,500 flops, mostly in the return buffers
-(4,864), the window (about 2,300) and the request queues (1,664), so its cell
-count may exceed the plan of 18,000 (estimate). The hub has the area of one
-bank slot, which leaves room for that.
+The rectangle is computed by the flow from the synthesized netlist with scan
+flops, at 54% utilization and the plan's aspect of 130 to 112. The first
+placement of the bank (run B1) uses a die of 126.846 x 110.160 um (core
+124.686 x 108.000 um). The rectangle is fixed at RTL freeze, which has not been
+reached yet. The height must exceed the data SRAM's 84 um with its halo.
+
+Synthesis of the top at commit 8fb99b5 gives 47,614 logic cells, 20,803 of
+them registers. The requirements' 18,000 cells were an estimate until trial
+synthesis, and the planned size of the top is now about 48,000 cells. The
+locked ceiling is 54,000 synthesized logic cells. Most of the registers are in
+the return buffers (8 banks x 8 entries x 152 bits = 9,728), the window, the
+request queues and the transport registers. The top's cells take 9,105 um2 in
+that synthesis, against 14,560 um2 for the hub's one bank slot. They are
+placed in the hub and the spine, and the hub's width is to be confirmed by
+placement of the top.
 
 IR drop budget
 --------------
@@ -936,7 +1060,7 @@ and ``bank_idle``. The data SRAM read and the result output are one step. A
 reference is the lowest value that no live vertex holds, and a position stands
 for its vertex's key. The tag pipeline model has one set, so the set
 comparison in the bypass is not checked there and is left to the testbench.
-Sizes are far below the plan (64-entry result queue, 16 entries, 8 result
+Sizes are far below the plan (64-entry result queue, 21 entries, 8 result
 credits, 4 request credits, 2 miss credits).
 
 Results
@@ -971,7 +1095,7 @@ result leaves the result queue, which the RTL does. ``make model`` runs the
 model with this fix, and also runs the variant without it, which must still
 find the hang. Two testbench cases in ``+test=exhaustion`` cover it: a full
 result queue with hits only, released while no miss is outstanding in that
-bank, and a 17th miss to one bank while every release of its 16 entries is
+bank, and a 22nd miss to one bank while every release of its 21 entries is
 done.
 
 Without the written bit, a result leaves without its position as soon as a
