@@ -133,6 +133,13 @@ set_input_delay {*}$fabric_outside -min 0.0 $ahb_in
 set_output_delay {*}$fabric_outside -max $ahb_budget $ahb_out
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_out
 
+# Time the fabric reset as an AHB input
+# AMBA releases HRESETn synchronously to HCLK, so the AHB data phase flops sample hresetn as a
+# synchronous input and it gets the AHB budget. Only its path into the reset synchronizer is bounded
+# below as an asynchronous one.
+set_input_delay {*}$fabric_outside -max $ahb_budget [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
+
 # Time the TAP
 set tap_budget [expr {0.4 * 20000.0}]
 set_input_delay {*}$tap_outside -max $tap_budget [get_ports {tms tdi}]
@@ -156,21 +163,26 @@ if {$sdc_mode eq "flow"} {
   set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
 
-# Time the core and fabric resets in shift
+# Time the core reset in shift
 # In test_mode the resets bypass their synchronizers and reach every register directly.
 if {$sdc_mode eq "shift"} {
   set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period}] [get_ports rst_n]
   set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
-  set_input_delay {*}$fabric_outside -max [expr {0.4 * $hclk_period}] [get_ports hresetn]
-  set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
 }
 
 # Bound the core and fabric resets
 # Outside test the resets assert at any time and are released through reset synchronizers,
-# so their paths to registers are bounded by one core period instead of a budget.
+# so their paths to registers are bounded by one core period instead of a budget. For hresetn
+# the bound covers its synchronizer only, so the AHB data phase flops keep the AHB budget. The
+# timer counts the AHB input delay into that bound, so the budget is added to it to leave one core
+# period inside the block.
 if {$sdc_mode in {flow func bist}} {
-  set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [all_registers] $clk_period
-  set_false_path -hold -from [get_ports {rst_n hresetn}]
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_registers] $clk_period
+  set_false_path -hold -from [get_ports rst_n]
+  set fabric_reset_sync [get_cells {*u_hclk_reset_sync.stage*}]
+  set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to $fabric_reset_sync \
+    [expr {$ahb_budget + $clk_period}]
+  set_false_path -hold -from [get_ports hresetn] -to $fabric_reset_sync
 }
 
 # Bound the TAP reset

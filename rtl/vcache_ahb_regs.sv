@@ -67,13 +67,15 @@ module vcache_ahb_regs (
 
   logic       data_valid_q;
   logic       data_write_q;
+  logic       data_size_ok_q;
   logic       data_mapped_q;
   logic [3:0] data_word_q;
-  logic       error_wait_q;
   logic       hreadyout_q;
   logic       hresp_q;
+  logic       data_done;
 
   logic       write_strobe;
+  logic       read_strobe;
   logic [31:0] read_value;
 
   logic       invalidating_q;
@@ -89,43 +91,49 @@ module vcache_ahb_regs (
   assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign size_ok = ahb_hsize == 3'b010;
 
-  // Register the data phase and the two-cycle error response
+  // Register the address phase and the response
+  // These flops are cleared by the raw hresetn, which AMBA releases synchronously to hclk, so a
+  // transfer offered while hrst_n still holds the registers is taken. Its data phase then waits with
+  // ahb_hreadyout low until hrst_n has been high for a cycle, and completes after that.
+  assign data_done = data_valid_q && hreadyout_q;
+
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
+    if (!hresetn) begin
       data_valid_q <= 1'b0;
       data_write_q <= 1'b0;
+      data_size_ok_q <= 1'b0;
       data_mapped_q <= 1'b0;
       data_word_q <= '0;
-      error_wait_q <= 1'b0;
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
     end else begin
-      error_wait_q <= 1'b0;
-      hreadyout_q <= 1'b1;
-      hresp_q <= 1'b0;
-      if (error_wait_q) hresp_q <= 1'b1;
-      else if (address_phase && !size_ok) begin
-        error_wait_q <= 1'b1;
-        hreadyout_q <= 1'b0;
-        hresp_q <= 1'b1;
-      end
-      data_valid_q <= address_phase && size_ok;
       if (address_phase) begin
+        data_valid_q <= 1'b1;
         data_write_q <= ahb_hwrite;
+        data_size_ok_q <= size_ok;
         data_mapped_q <= ahb_haddr[11:6] == '0 && ahb_haddr[5:2] <= ADDR_EVT_MISSES &&
                          ahb_haddr[5:2] != 4'h7;
         data_word_q <= ahb_haddr[5:2];
+      end else if (data_done) data_valid_q <= 1'b0;
+
+      // Start an ERROR at once, else wait for the registers to leave reset
+      if (address_phase) begin
+        hreadyout_q <= size_ok && hrst_n;
+        hresp_q <= !size_ok;
+      end else if (data_valid_q && !hreadyout_q) begin
+        hreadyout_q <= hresp_q || hrst_n;
+      end else begin
+        hreadyout_q <= 1'b1;
+        hresp_q <= 1'b0;
       end
     end
   end
 
-  // Stall from the raw hresetn release until the registers leave reset
-  // A transfer started in the first cycle after the release then waits on the bus instead of being
-  // dropped. While hresetn is low the slave stays ready, because the master is in reset too.
-  assign ahb_hreadyout = !hresetn || (hrst_n && hreadyout_q);
-  assign ahb_hresp = hrst_n && hresp_q;
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp = hresp_q;
 
-  assign write_strobe = data_valid_q && data_write_q && data_mapped_q;
+  assign write_strobe = data_done && data_write_q && data_size_ok_q && data_mapped_q;
+  assign read_strobe = data_done && !data_write_q && data_size_ok_q && data_mapped_q;
 
   // Write the configuration registers
   always_ff @(posedge hclk) begin
@@ -218,6 +226,6 @@ module vcache_ahb_regs (
     endcase
   end
 
-  assign ahb_hrdata = data_valid_q && !data_write_q && data_mapped_q ? read_value : '0;
+  assign ahb_hrdata = read_strobe ? read_value : '0;
 
 endmodule

@@ -6,7 +6,10 @@ module vcache_control #(
   input  logic         clk,
   input  logic         rst_sync_n,
   input  logic         hclk,
+  // hresetn clears its reset synchronizer and is sampled by the AHB data phase
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         hresetn,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         tck,
   input  logic         trst_n,
   input  logic         test_mode,
