@@ -16,19 +16,31 @@ proc read_constraints {sdc} {
   puts "checks: every constraint in $sdc matches"
 }
 
-# Stop on unconstrained endpoints, ports without delays and unclocked registers
-proc require_constrained {report} {
+# Stop on unconstrained endpoints, ports without delays and unclocked registers.
+# Asynchronous inputs carry a bound instead of an input delay, so the caller names them.
+proc require_constrained {report asynchronous_inputs} {
   sta::redirect_string_begin
   check_setup -verbose
   set text [sta::redirect_string_end]
   set handle [open $report w]
   puts -nonewline $handle $text
   close $handle
-  set faults [regexp -all -inline -line {^Warning: There (?:is|are) \d+ .*$} $text]
-  if {[llength $faults] > 0} {
-    foreach fault $faults {
-      puts "checks: $fault"
+  set faults 0
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)$} $line -> section]} {
+      if {![string match "*missing set_input_delay*" $section]} {
+        puts "checks: $line"
+        incr faults
+      }
+    } elseif {[string match "*missing set_input_delay*" $section] && [regexp {^\s+(\S+)$} $line -> port]} {
+      if {[lsearch -exact $asynchronous_inputs $port] < 0} {
+        puts "checks: input $port has no input delay"
+        incr faults
+      }
     }
+  }
+  if {$faults > 0} {
     error "checks: the design is not fully constrained, see $report"
   }
   puts "checks: every endpoint is constrained"

@@ -74,7 +74,7 @@ puts "place: saved [file tail $out_dir]/3_place.odb"
 # Time the functional mode, in which scan and test inputs are held low
 set ::env(SIGNOFF_MODE) func
 read_constraints $::env(SDC)
-require_constrained $report_dir/3_place_func_check_setup.rpt
+require_constrained $report_dir/3_place_func_check_setup.rpt $asynchronous_inputs
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/3_place_func_wns.rpt
 report_tns > $report_dir/3_place_func_tns.rpt
