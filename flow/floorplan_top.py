@@ -111,19 +111,28 @@ def main():
         columns[name] = x
         x += (hub_w if name == "hub" else bank_w) + channel
     width = snap_up(x - channel + edge, x_grid)
+    hub_x = columns["hub"]
+
+    # Put the notch corner at half the width, east of the north row and inside the hub
+    notch_x = snap_down(width / 2, x_grid)
+    north_east = columns["2"] + bank_w
+    if not (north_east < notch_x and hub_x <= notch_x < hub_x + hub_w):
+        raise SystemExit(f"floorplan: the notch corner at {notch_x:.3f} um must lie east of the north row "
+                         f"({north_east:.3f}) and inside the hub ({hub_x:.3f} to {hub_x + hub_w:.3f})")
 
     # Stack the spine and the north row over the west half
     south_y = snap_up(edge, y_grid)
     spine_y = south_y + bank_h
     north_y = snap_up(spine_y + settings["spine_west"], y_grid)
     height = snap_up(north_y + bank_h + edge, y_grid)
-    notch_x = columns["hub"]
     notch_y = snap_up(spine_y + settings["spine_east"], y_grid)
     outline = [(0, 0), (width, 0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0, height)]
     inset = settings["core_margin"]
     core = [(inset, inset), (width - inset, inset), (width - inset, notch_y - inset),
             (notch_x - inset, notch_y - inset), (notch_x - inset, height - inset), (inset, height - inset)]
     print(f"floorplan: outline {width:.3f} x {height:.3f} um, notch corner at ({notch_x:.3f}, {notch_y:.3f})")
+    print(f"floorplan: hub {hub_w:.3f} x {spine_y:.3f} um from x = {hub_x:.3f}; the notch corner lies "
+          f"{notch_x - hub_x:.3f} um into it and {notch_x - north_east:.3f} um east of the north row")
     print(f"floorplan: spine {north_y - spine_y:.2f} um west of the corner, {notch_y - spine_y:.2f} um east; "
           f"channels {channel:.2f} um or less")
 
@@ -141,7 +150,7 @@ def main():
         print(f"floorplan: {inst} at ({x:.3f}, {y:.3f}) {orient}")
 
     # Keep the top's cells to the hub and the spine
-    hub = (notch_x, 0.0, notch_x + hub_w, spine_y)
+    hub = (hub_x, 0.0, hub_x + hub_w, spine_y)
     spine = [(0.0, spine_y, notch_x, north_y), (notch_x, spine_y, width, notch_y)]
     banks = [(x, y, x + bank_w, y + bank_h) for _, x, y, _ in places]
     outline_boxes = [(0, 0, width, notch_y), (0, 0, notch_x, height)]
@@ -169,7 +178,7 @@ def main():
     packed = settings["notch_pin_tracks"]
     depth = settings["pin_depth"]
     top_high = notch_x + clearance + packed_length(notch_top, groups, gap, tracks[layer["vertical"]], packed)
-    if top_high > notch_x + hub_w - clearance:
+    if top_high > hub[2] - clearance:
         raise SystemExit(f"floorplan: {len(notch_top)} pins do not fit on the notch's horizontal edge over the hub")
     for port, x in spread(notch_top, groups, notch_x + clearance, top_high, gap,
                           tracks[layer["vertical"]], least, "notch's horizontal"):
@@ -180,14 +189,37 @@ def main():
     for port, y in spread(notch_side, groups, notch_y + clearance, side_high, gap,
                           tracks[layer["horizontal"]], least, "notch's vertical"):
         pins.append((port, layer["horizontal"], notch_x - depth / 2, y, "notch"))
-    for port, x in spread(south, groups, hub[0] + clearance, hub[2] - clearance, gap,
+    south_high = min(hub[2] - clearance, notch_x + settings["south_pin_reach"])
+    for port, x in spread(south, groups, hub[0] + clearance, south_high, gap,
                           tracks[layer["vertical"]], least, "hub's south"):
         pins.append((port, layer["vertical"], x, 0.0, "edge"))
 
-    # Mark the input port unit's place by the index pins and the turn at the notch corner
-    port = (0.0, spine_y, settings["port_region_width"], north_y)
+    # Thin the cells in the hub's corner under the west spine, where its wires turn down into the hub
     reach = settings["corner_relief_reach"]
-    relief = (notch_x - reach, spine_y - reach, notch_x + reach, notch_y)
+    relief = (hub[0], spine_y - reach, notch_x + reach, spine_y)
+
+    # Line the transport boxes up along the hub's top edge east of that corner, west to east in the given order
+    present = set(design["entries"]) | {str(number) for number in design["far_banks"]}
+    keys = [key for key in settings["transport_order"] if key in present]
+    if present - set(keys):
+        raise SystemExit(f"floorplan: no place in the transport order for {', '.join(sorted(present - set(keys)))}")
+    strip_low = snap_down(spine_y - settings["transport_strip_height"], y_grid)
+    step = snap_down((hub[2] - relief[2]) / max(len(keys), 1), x_grid)
+    transport = [(key, (relief[2] + index * step, strip_low, relief[2] + (index + 1) * step, spine_y))
+                 for index, key in enumerate(keys)]
+
+    # Mark the input port unit's place by the index pins, and the west write stages' halfway to the far banks
+    port = (0.0, spine_y, settings["port_region_width"], north_y)
+    far_west = [x + bank_w / 2 for inst, x, y, orient in places
+                if int(re.search(r"\d+", inst).group(0)) in design["far_banks"] and x + bank_w / 2 < hub[0]]
+    middle = snap_down((sum(far_west) / max(len(far_west), 1) + hub[0]) / 2, x_grid)
+    half = settings["write_box_width"] / 2
+    write = (middle - half, spine_y, middle + half, notch_y)
+
+    # Thin the spine outside the boxes that units are kept to, which need their rows whole
+    held = [port, write]
+    spine_thin = free_boxes(spine, held, [v for b in spine + held for v in (b[0], b[2])],
+                            [v for b in spine + held for v in (b[1], b[3])])
 
     with open(args.plan, "w") as out:
         out.write("# Generated by flow/floorplan_top.py from the linked netlist\n")
@@ -197,9 +229,14 @@ def main():
         out.write(f"set hub_box {{{' '.join(f'{v:.3f}' for v in hub)}}}\n")
         out.write(f"set port_box {{{' '.join(f'{v:.3f}' for v in port)}}}\n")
         out.write(f"set relief_box {{{' '.join(f'{v:.3f}' for v in relief)}}}\n")
+        out.write(f"set write_box {{{' '.join(f'{v:.3f}' for v in write)}}}\n")
         out.write("set spine_boxes {\n")
-        for box in spine:
+        for box in spine_thin:
             out.write(f"  {{{' '.join(f'{v:.3f}' for v in box)}}}\n")
+        out.write("}\n")
+        out.write("set transport_boxes {\n")
+        for number, box in transport:
+            out.write(f"  {number} {{{' '.join(f'{v:.3f}' for v in box)}}}\n")
         out.write("}\n")
         out.write("set bank_places {\n")
         for inst, x, y, orient in places:

@@ -28,6 +28,21 @@ puts $handle "{"
 puts $handle [format {"bank": {"width": %.3f, "height": %.3f},} \
   [expr {[$bank_master getWidth] / 1000.0}] [expr {[$bank_master getHeight] / 1000.0}]]
 puts $handle "\"banks\": \[[join [lmap inst $banks {json_string [$inst getName]}] {, }]\],"
+set far_banks {}
+foreach inst $banks {
+  regexp {\d+} [$inst getName] number
+  if {[llength [get_cells -quiet [format $transport_pattern $number]]] > 0} {
+    lappend far_banks $number
+  }
+}
+puts $handle "\"far_banks\": \[[join $far_banks {, }]\],"
+set entries {}
+foreach {name pattern} $entry_units {
+  if {[llength [get_cells -quiet $pattern]] > 0} {
+    lappend entries [json_string $name]
+  }
+}
+puts $handle "\"entries\": \[[join $entries {, }]\],"
 set tracks {}
 foreach {layer offset pitch} {M3 0.009 0.036 M4 0.012 0.048 M5 0.012 0.048 M6 0.016 0.064} {
   lappend tracks [format {%s: {"offset": %s, "pitch": %s}} [json_string $layer] $offset $pitch]
@@ -45,8 +60,11 @@ puts $handle [format {"west_pins": %s, "notch_horizontal_pins": %s, "notch_verti
   [json_string $west_pins] [json_string $notch_horizontal_pins] [json_string $notch_vertical_pins]]
 puts $handle [format {"notch_vertical_span": %s, "pin_groups": [%s], "pin_group_gap": %s,} \
   $notch_vertical_span [join $groups {, }] $pin_group_gap]
-puts $handle [format {"pin_corner_clearance": %s, "pin_min_tracks": %s, "notch_pin_tracks": %s, "pin_depth": %s} \
+puts $handle [format {"pin_corner_clearance": %s, "pin_min_tracks": %s, "notch_pin_tracks": %s, "pin_depth": %s,} \
   $pin_corner_clearance $pin_min_tracks $notch_pin_tracks $pin_depth]
+puts $handle [format {"south_pin_reach": %s, "transport_strip_height": %s,} $south_pin_reach $transport_strip_height]
+puts $handle [format {"write_box_width": %s, "transport_order": [%s]} $write_box_width \
+  [join [lmap key $transport_order {json_string $key}] {, }]]
 puts $handle "}}"
 close $handle
 
@@ -85,25 +103,82 @@ foreach box $spine_boxes {
   create_blockage -region $box -max_density $spine_density
 }
 
-# Thin the cells where the west spine's wires turn into the hub
+# Thin the cells where the west spine's wires turn down into the hub
 create_blockage -region $relief_box -max_density $corner_relief_density
 
+# Keep a unit's registers, and the logic that feeds only them, to a box
+# The placer keeps every other cell out of a region, so the unit's own logic joins it too.
+proc keep_to_box {patterns name box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach cell [get_cells -quiet $patterns] {
+    dict set members [sta::sta_to_db_inst $cell] 1
+  }
+  set work [dict keys $members]
+  while {[llength $work] > 0} {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach source [$net getITerms] {
+        set driver [$source getInst]
+        set master [$driver getMaster]
+        if {![$source isOutputSignal] || [dict exists $members $driver] || [$master isSequential] || [$master isBlock]} {
+          continue
+        }
+        set only 1
+        foreach output [$driver getITerms] {
+          set output_net [$output getNet]
+          if {![$output isOutputSignal] || $output_net eq "NULL"} {
+            continue
+          }
+          if {[llength [$output_net getBTerms]] > 0} {
+            set only 0
+          }
+          foreach load [$output_net getITerms] {
+            if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+              set only 0
+            }
+          }
+        }
+        if {$only} {
+          dict set members $driver 1
+          lappend work $driver
+        }
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $dbu)}}] region_lx region_ly region_ux region_uy
+  odb::dbBox_create $region $region_lx $region_ly $region_ux $region_uy
+  set group [odb::dbGroup_create $region $name]
+  dict for {member _} $members {
+    $group addInst $member
+  }
+  puts "floorplan: [dict size $members] cells of $patterns kept to the $name region ([join $box {, }])"
+}
+
 # Keep units to their places once the netlist has what they need there
-foreach {pattern box_name needs} $unit_regions {
-  set members [get_cells -quiet $pattern]
-  if {[llength $members] == 0 || [llength [get_cells -quiet $needs]] == 0} {
-    puts "floorplan: no region for $pattern"
+foreach {patterns box_name needs} $unit_regions {
+  if {[llength [get_cells -quiet $patterns]] == 0 || [llength [get_cells -quiet $needs]] == 0} {
+    puts "floorplan: no region for $patterns"
     continue
   }
-  set region [odb::dbRegion_create $block $box_name]
-  $region setRegionType INCLUSIVE
-  lassign [lmap value [set ${box_name}_box] {expr {round($value * $dbu)}}] region_lx region_ly region_ux region_uy
-  odb::dbBox_create $region $region_lx $region_ly $region_ux $region_uy
-  set group [odb::dbGroup_create $region $box_name]
-  foreach member $members {
-    $group addInst [sta::sta_to_db_inst $member]
+  keep_to_box $patterns $box_name [set ${box_name}_box]
+}
+
+# Hold the transport registers along the hub's top edge
+foreach {key box} $transport_boxes {
+  if {[dict exists $entry_units $key]} {
+    keep_to_box [dict get $entry_units $key] transport_$key $box
+  } else {
+    keep_to_box [format $transport_pattern $key] transport_$key $box
   }
-  puts "floorplan: [llength $members] cells of $pattern kept to the $box_name region"
 }
 
 # Insert taps and end caps

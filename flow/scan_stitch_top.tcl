@@ -1,12 +1,14 @@
 # Top scan chains
 
-# Top chain i runs from scan_in[i] through a share of the top's flops, then
-# through chain i % 5 of bank i / 5, and ends on one clk flop near scan_out[i].
-# The top's flops are cut into eight parts by x, one for each bank in the
-# order of their columns, and each clock's flops of a part into the bank's five
-# segments. A segment holds half of its clk flops, then the other clocks, then
-# the rest of its clk flops. A lockup latch, clocked by the launching side,
-# sits wherever a chain passes from one clock tree to another.
+# Top chain i starts on one clk flop near scan_in[i], runs through a share of
+# the top's flops, then through chain i % 5 of bank i / 5, and ends on one clk
+# flop near scan_out[i]. The top's flops are cut into eight parts by x, one for
+# each bank in the order of their columns, and each clock's flops of a part into
+# the bank's five segments. A segment holds half of its clk flops, then the
+# other clocks, then the rest of its clk flops. A lockup latch, clocked by the
+# launching side, sits wherever a chain passes from one clock tree to another.
+# The latches into and out of a bank sit at the receiving end, because the SI
+# pins are timed in every mode and a latch leaves only half a cycle behind it.
 source flow/scan_util.tcl
 set block [ord::get_db_block]
 set lockup_master [[ord::get_db] findMaster $lockup_cell]
@@ -38,32 +40,34 @@ foreach flop $flops {
 set seconds [synchronizer_pairs [lmap flop $flops {lindex $flop 0}] $sync_first_stage]
 puts "scan: [llength $flops] top flops, [dict size $seconds] synchronizer stages kept behind their first stage"
 
-# Keep one clk flop near each scan output to end its chain
+# Keep one clk flop near each scan output to end its chain, and one near each scan input to start it
 set first_clock [lindex $scan_clocks 0]
 set paired [concat [dict keys $seconds] [dict values $seconds]]
-set tails {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-  set pin_x [$pin_box xMin]
-  set pin_y [$pin_box yMin]
-  set best ""
-  foreach flop $flops {
-    lassign $flop inst x y
-    if {[dict get $flop_clock $inst] ne $first_clock || $inst in $paired || [dict exists $tails $inst]} {
-      continue
+set taken {}
+foreach {port ends} {scan_out tail_of scan_in head_of} {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pin_box [[$block findBTerm "$port\[$chain\]"] getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [$pin_box yMin]
+    set best ""
+    foreach flop $flops {
+      lassign $flop inst x y
+      if {[dict get $flop_clock $inst] ne $first_clock || $inst in $paired || [dict exists $taken $inst]} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+    dict set taken $best $chain
+    dict set $ends $chain $best
   }
-  dict set tails $best $chain
-  dict set tail_of $chain $best
 }
 set kept {}
 foreach flop $flops {
-  if {![dict exists $tails [lindex $flop 0]]} {
+  if {![dict exists $taken [lindex $flop 0]]} {
     lappend kept $flop
   }
 }
@@ -124,11 +128,13 @@ proc lockup {data_net clock_net location name} {
 dict for {number bank} $banks {
   for {set local 0} {$local < $bank_scan_chains} {incr local} {
     set chain [expr {$number * $bank_scan_chains + $local}]
-    set previous [port_net "scan_in\[$chain\]"]
-    set launch ""
+    set head [dict get $head_of $chain]
+    [$head findITerm SI] connect [port_net "scan_in\[$chain\]"]
+    set previous [output_net $head]
+    set launch $head
     foreach inst [lindex [dict get $segments $number] $local] {
       set clock [dict get $flop_clock $inst]
-      if {$launch ne "" && $clock ne [dict get $flop_clock $launch]} {
+      if {$clock ne [dict get $flop_clock $launch]} {
         set previous [lockup $previous [[$launch findITerm CLK] getNet] [$launch getLocation] \
           "scan_lockup_${chain}_[$inst getName]"]
       }
@@ -137,29 +143,26 @@ dict for {number bank} $banks {
       set launch $inst
     }
 
-    # Enter the bank through a lockup latch
+    # Enter the bank through a lockup latch at its pin
     set bank_in [$bank findITerm "scan_in\[$local\]"]
-    if {$launch ne ""} {
-      set previous [lockup $previous [[$launch findITerm CLK] getNet] [$launch getLocation] \
-        "scan_lockup_${chain}_in"]
-    }
+    set pin_box [$bank_in getBBox]
+    set previous [lockup $previous [[$launch findITerm CLK] getNet] [list [$pin_box xMin] [$pin_box yMin]] \
+      "scan_lockup_${chain}_in"]
     set old_net [$bank_in getNet]
     $bank_in connect $previous
     if {$old_net ne "NULL"} {
       remove_dead_net $old_net
     }
 
-    # Leave the bank through a lockup latch on the bank's clock, then end on the chain's own clk flop
+    # Leave the bank through a lockup latch on the bank's clock next to the chain's own last clk flop
     set bank_out [$bank findITerm "scan_out\[$local\]"]
     set out_net [$bank_out getNet]
     if {$out_net eq "NULL"} {
       set out_net [odb::dbNet_create $block "scan_bank${number}_out_$local"]
       $bank_out connect $out_net
     }
-    set pin_box [$bank_out getBBox]
-    set previous [lockup $out_net [[$bank findITerm clk] getNet] [list [$pin_box xMin] [$pin_box yMin]] \
-      "scan_lockup_${chain}_out"]
     set tail [dict get $tail_of $chain]
+    set previous [lockup $out_net [[$bank findITerm clk] getNet] [$tail getLocation] "scan_lockup_${chain}_out"]
     [$tail findITerm SI] connect $previous
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_port getNet]
@@ -167,7 +170,7 @@ dict for {number bank} $banks {
     if {$old_net ne "NULL"} {
       remove_dead_net $old_net
     }
-    puts "scan: chain $chain has [llength [lindex [dict get $segments $number] $local]] top flops, then bank $number chain $local, then [$tail getName]"
+    puts "scan: chain $chain starts on [$head getName], has [llength [lindex [dict get $segments $number] $local]] more top flops, then bank $number chain $local, then [$tail getName]"
   }
 }
 puts "scan: $lockups lockup latches"

@@ -13,19 +13,39 @@ set bank_row_halo {0.54 0.54}
 set block_grid {1.728 0.54}
 set spine_west 56.0
 set spine_east 28.0
-# A hub width of 0 takes the width of a bank
-set hub_width 0
-set spine_density 30
+# Widen the hub past a bank so that it holds the top's logic
+# The notch corner stays at half the width, which puts it 17 um inside the hub.
+set hub_width 170.0
 
-# Thin the cells within this reach of the notch corner, where the west spine's wires turn into the hub
+# Leave the spine to its wires, its repeaters and the units kept to boxes in it
+# At 30% the six west banks drew the request crossbar out of the hub, 750 um from the window and
+# sequencer that close its loops, and at 10% return buffers and writer registers still spilled into it.
+set spine_density 5
+
+# Thin the cells in the hub's corner under the west spine, where about 2,000 wires turn down into the hub
 set corner_relief_reach 24.0
 set corner_relief_density 10
 
-# Keep the input port unit by the index pins once a transport register leads to the hub
+# Keep units to their places: cell patterns, box, cells that must exist first
+# The placer keeps every other cell out of a region, so each box is small and lies in the spine.
 set port_region_width 48.0
+# The west position and release stages sit halfway to the far banks that they feed, because on their
+# own they drew the writer's valid registers 300 um into the spine.
 set unit_regions {
-  {u_input.*} port {u_spine_input.*}
+  {u_input.* u_spine_port.*} port {u_spine_input.*}
+  {u_spine_west_pos.* u_spine_west_rel.*} write {u_spine_west_pos.*}
 }
+set write_box_width 24.0
+
+# Hold each far bank's transport registers, and the input stage's, along the hub's top edge
+# The return buffers, the miss arbiter and the request crossbar take these registers' outputs
+# through 15 to 24 levels of logic, so the long wire must lie on the far side of them.
+set transport_pattern {g_link\[%d\].g_far.*}
+set entry_units {
+  input {u_spine_input.*}
+}
+set transport_strip_height 16.2
+set transport_order {input 0 5 1 6 4}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -39,11 +59,12 @@ set notch_horizontal_pins {^tri_out_position}
 set notch_vertical_pins {^tri_out_}
 set notch_vertical_span 40.0
 set notch_pin_tracks 4
+# The dispatch pins come last, below the miss arbiter, which the far banks' transport registers hold
+# to the east half of the hub.
 set pin_groups {
   triangle_in {^tri_in_}
   position {^tri_out_position}
   triangle_out {^tri_out_}
-  dispatch {^dispatch_}
   shaded {^shaded_}
   axi_address {^m_axi_aw}
   axi_data {^m_axi_w}
@@ -52,10 +73,13 @@ set pin_groups {
   clocks {^(clk|hclk|rst_n|hresetn)$}
   tap {^(tck|trst_n|tms|tdi|tdo)$}
   scan {^(scan_|test_mode)}
+  dispatch {^dispatch_}
 }
 set pin_group_gap 4
 set pin_corner_clearance 5.0
 set pin_min_tracks 3
+# Keep the south pins within this reach east of the notch corner
+set south_pin_reach 135.0
 set pin_width 0.024
 set pin_depth 0.084
 
@@ -87,3 +111,6 @@ set clock_layers M4-M7
 set routing_adjustment 0.25
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 set place_density 0.55
+
+# Asynchronous inputs, bounded rather than delayed
+set asynchronous_inputs {rst_n trst_n}
