@@ -34,6 +34,10 @@ source $scan_stitch_script
 estimate_parasitics -placement
 repair_design
 
+# Repair setup against the estimated wires
+repair_timing -setup
+puts "place: setup repair done"
+
 # Legalize
 detailed_placement
 improve_placement

@@ -110,6 +110,8 @@ dict for {number pieces} $segments {
 }
 
 # Add a lockup latch after a net, clocked by the launching side
+# Latches are named by chain and count, never by the flop that they feed, so that the
+# constraints' patterns for synchronizers and held words cannot take them in.
 set lockups 0
 proc lockup {data_net clock_net location name} {
   global block lockup_master lockups
@@ -136,7 +138,7 @@ dict for {number bank} $banks {
       set clock [dict get $flop_clock $inst]
       if {$clock ne [dict get $flop_clock $launch]} {
         set previous [lockup $previous [[$launch findITerm CLK] getNet] [$launch getLocation] \
-          "scan_lockup_${chain}_[$inst getName]"]
+          "scan_lockup_${chain}_$lockups"]
       }
       [$inst findITerm SI] connect $previous
       set previous [output_net $inst]
