@@ -174,8 +174,8 @@ Which vertices hit, and so which reference a vertex gets, depends on timing and
 on the bank's choice of victim. A testbench checks references against the AXI
 writes, not against a fixed sequence.
 
-At most 135 triangles can be accepted and not yet delivered: 128 in the
-triangle window, 5 in the hub's input queue or on their way to it, and 2 in
+At most 136 triangles can be accepted and not yet delivered: 128 in the
+triangle window, 6 in the hub's input queue or on their way to it, and 2 in
 the output stage. This is the bound to check when the binner holds
 ``tri_out_ready`` low.
 

@@ -80,7 +80,7 @@ Top level
    Input port        ``vcache_input``          port register at the west pins, draw
                                                sequence, hash, equal-index merge, input
                                                credits
-   Request crossbar  ``vcache_request_xbar``   input queue of 5 triangles, acceptance
+   Request crossbar  ``vcache_request_xbar``   input queue of 6 triangles, acceptance
                                                rules, 3-to-8 crossbar, per-bank request
                                                queues, request credits
    Triangle window   ``vcache_window``         FIFO of 128 triangles holding the bank
@@ -113,11 +113,13 @@ The input port (``vcache_input``) sits at the west pins. Its port register
 takes each accepted triangle with nothing but a capture enable between the
 pins and its flops, and ``tri_in_ready`` is driven from a flop. In the next
 cycle the port numbers the draw, hashes the three indices, merges equal
-indices and ranks each lookup, and a transport register carries the result
-along the spine to the hub.
+indices, ranks each lookup and loads the result into its hash register. A
+transport register in the hub takes the triangle from that register in the
+following cycle, so the 480 um wire along the spine starts at a flop with no
+logic behind it.
 
 The hub applies every acceptance rule, and the port follows its decision. The
-port holds 5 credits, one for each entry of the input queue in the hub's
+port holds 6 credits, one for each entry of the input queue in the hub's
 request crossbar, and gets one back whenever the hub issues a triangle. It
 takes a triangle while the hub is open and it holds a credit. The hub is open
 while all of these hold:
@@ -133,7 +135,7 @@ queue has room for all of that triangle's lookups.
 
 ``tri_in_ready`` rises 3 cycles after the hub opens and falls 3 cycles after
 it closes, because the hub's decision reaches the port through a register in
-the hub, a transport register and the ready flop. Up to 5 triangles (the
+the hub, a transport register and the ready flop. Up to 6 triangles (the
 port's credits) can therefore reach the hub after it has closed, both those
 taken during the lag and those already on their way. They wait in the input
 queue. After an invalidate command and before a sequence wrap they are issued
@@ -174,11 +176,15 @@ present, and loads them into the output stage. It returns one result credit
 for each result taken.
 
 The spine links of the far banks (0, 1, 4, 5 and 6) have one transport
-register each way, besides the bank's own port registers. The near banks (2, 3
-and 7) have none. The assembler can take a far bank's result straight from its
-transport register when that result is the next one the head needs and nothing
-waits in the back entries, which pays for the transport register toward the
-bank.
+register toward the hub for results, misses and status, and one toward the
+bank for credits, the clear and the BIST broadcast. Lookups have none. They go
+from the request crossbar's launch register straight to the bank's port
+register, which the port's budget of 640 ps outside the bank allows up to about
+500 um from the hub. The near banks (2, 3 and 7) have no transport registers.
+The assembler can take a far bank's result straight from its transport register
+when that result is the next one the head needs and nothing waits in the back
+entries, so a far bank's result reaches the output stage on the same edge as a
+near bank's.
 
 The output stage holds two triangles. ``tri_out_ready`` reaches only the
 output stage, and the assembler loads a triangle only while the stage has room
@@ -206,59 +212,62 @@ All-hit pipeline
 ----------------
 
 The table gives the edge after acceptance at which each stage is loaded, for a
-triangle whose vertices all hit in three different near banks, with no other
+triangle whose vertices all hit in three different banks, with no other
 triangle in flight. Edge E0 accepts the triangle into the port register.
 
-.. table:: All-hit pipeline (near banks)
+.. table:: All-hit pipeline
 
    ====  =====  ================================================================
    Edge  Level  Stage
    ====  =====  ================================================================
    E0    top    port register at the west pins
-   E1    top    transport register to the hub, after draw sequence, hash and
-                merge
-   E2    top    request crossbar into the bank's launch register
-   E3    bank   bank input register (the lookup crosses the spine in this cycle)
-   E4    bank   tag SRAM read
-   E5    bank   tag SRAM output register
-   E6    bank   compare, in-flight increment, result queue write
-   E7    bank   data SRAM read at the result queue head
-   E8    bank   data SRAM output into the bank's output register
-   E9    top    return buffer head slot (the result crosses the spine in this
+   E1    top    hash register at the port, after draw sequence, hash and merge
+   E2    top    transport register in the hub (the triangle crosses the spine
+                in this cycle)
+   E3    top    request crossbar into the bank's launch register
+   E4    bank   bank input register (the lookup crosses the spine in this cycle)
+   E5    bank   tag SRAM read
+   E6    bank   tag SRAM output register
+   E7    bank   compare, in-flight increment, result queue write
+   E8    bank   data SRAM read at the result queue head
+   E9    bank   data SRAM output into the bank's output register
+   E10   top    return buffer head slot (the result crosses the spine in this
                 cycle)
-   E10   top    return crossbar into the output stage
+   E11   top    return crossbar into the output stage
    ====  =====  ================================================================
 
 A triangle's latency L is counted so that ``tri_out_valid`` rises right after
-edge E(L). A far bank adds the transport register toward the bank, so its
-stages from E3 on come one edge later. Its result is taken from the transport
-register toward the hub, which adds nothing more. Each further lookup in one
-bank adds one cycle, because a bank takes one lookup a cycle. A triangle
-therefore leaves at the latest of its banks, each giving L = 10 + f + n - 1,
-where f is 1 for a far bank and n is the number of lookups in that bank.
+edge E(L). A far bank takes its lookup on the same edge as a near bank, and its
+result is taken from the transport register toward the hub, which adds
+nothing. Each further lookup in one bank adds one cycle, because a bank takes
+one lookup a cycle. A triangle therefore leaves at the latest of its banks,
+each giving L = 11 + n - 1, where n is the number of lookups in that bank.
 
-.. table:: All-hit latency (smoke run of the top at commit 8fb99b5, real banks)
+.. table:: All-hit latency (smoke run of the top after commit da2b50c with the hash register, real banks and control)
 
    ==================================================  ==
    Bank pattern                                        L
    ==================================================  ==
-   one lookup in each of near banks 2, 3 and 7         10
+   one lookup in each of near banks 2, 3 and 7         11
    one lookup in each of far banks 0, 1 and 4          11
-   two lookups in near bank 3, one in far bank 6       11
    three equal indices in far bank 0 (one lookup)      11
+   two lookups in near bank 3, one in far bank 6       12
    two lookups in far bank 0, one in far bank 1        12
    an equal pair and a third index, all in far bank 0  12
-   three lookups in near bank 2                        12
+   three lookups in near bank 2                        13
    three lookups in far bank 0, or in far bank 5       13
    ==================================================  ==
 
-The worst case, three different indices in one far bank, leaves with L = 13,
-which is the bound. ``+test=latency`` measures the worst L over every bank
-pattern, equal indices included, and found 13 on the same commit.
+The same run swept all 192 bank patterns (every bank multiset with three
+different indices, with an equal pair and a third index, and with three equal
+indices). Of these, 120 leave with L = 11, 64 with L = 12 and 8 with L = 13.
+The worst case, three different indices in one bank, leaves with L = 13, which
+is the bound. ``+test=latency`` of the testbench measures the worst L over
+every bank pattern and found 13 on the same RTL.
 
-The input transport cycle (E1) was paid from the plan's spare cycle, so the
-bound leaves no margin. A stage added anywhere on this path must be paid for
-elsewhere on the same path.
+The hash register (E1) was paid for by removing the far banks' transport
+register toward the bank, so the bound still leaves no margin. A stage added
+anywhere on this path must be paid for elsewhere on the same path.
 
 Bank partition
 ==============
@@ -464,7 +473,7 @@ Flow control between the top and the banks
 
 Every buffer between the top and a bank that can fill is under credit flow
 control. Both ends reset with the core reset, so the credit counters start
-full. The input port and the hub's input queue use the same scheme with 5
+full. The input port and the hub's input queue use the same scheme with 6
 credits (see `Acceptance`_).
 
 .. table:: Credit loops

@@ -92,13 +92,13 @@ module vcache
   localparam int BIST_BITS = 14;
   localparam int TRIANGLE_BITS = 2 * BANKS + 5 + SEQ_BITS + DRAW_BITS + 3 * (TAG_BITS + SET_BITS + BANK_BITS);
 
-  // The hub's input queue covers the credit loop to the west port: acceptance, transport register,
-  // issue, credit register and return register take five cycles
-  localparam int INPUT_CREDITS = 5;
+  // The hub's input queue covers the credit loop to the west port: acceptance, hash register,
+  // transport register, issue, credit register and return register take six cycles
+  localparam int INPUT_CREDITS = 6;
 
-  // Banks with a transport register each way on the spine (banks 0, 1, 5 and 6 west, bank 4 east).
-  // The assembler takes a far bank's result straight from its transport register, which pays for the
-  // transport register toward the bank.
+  // Far banks (0, 1, 5 and 6 west, bank 4 east) have a transport register toward the hub, and the
+  // assembler takes a far bank's result straight from it. Their lookups go from the hub's launch
+  // register to the bank's port register with no stage between.
   localparam logic [BANKS-1:0] WEST_FAR_BANKS = 8'b0110_0011;
   localparam logic [BANKS-1:0] EAST_FAR_BANKS = 8'b0001_0000;
   localparam logic [BANKS-1:0] FAR_BANKS = WEST_FAR_BANKS | EAST_FAR_BANKS;
@@ -633,19 +633,27 @@ module vcache
     assign bank_res_word = {bank_res_ref[b], bank_res_position[b]};
     assign bank_miss_word = {bank_miss_entry[b], bank_miss_set[b], bank_miss_seq[b], bank_miss_tag[b], bank_miss_draw[b]};
 
+    // Lookups leave the launch register's flops with no logic behind them. The bank registers them at
+    // its port, and the spine budget outside the bank covers the wire to the farthest bank.
+    assign bank_req_valid[b] = req_valid[b];
+    assign bank_req_word[b] = {req_set[b], req_seq[b], req_tag[b], req_draw[b]};
+
     if (FAR_BANKS[b]) begin : g_far
-      // Toward the bank
+      // Credits, clear and BIST toward the bank
+      logic spare_word;
+
       vcache_spine_stage #(
-        .FLAG_WIDTH(5 + BIST_BITS),
-        .DATA_WIDTH(REQUEST_BITS)
-      ) u_spine_request (
+        .FLAG_WIDTH(4 + BIST_BITS),
+        .DATA_WIDTH(1),
+        .CARRY_DATA(1'b0)
+      ) u_spine_control (
         .clk     (clk),
         .rst_n   (core_rst_n),
         .test_mode(test_mode),
-        .flag_in ({bist_command, clear_req, miss_credit[b], res_credit[b], req_valid[b]}),
-        .data_in ({req_set[b], req_seq[b], req_tag[b], req_draw[b]}),
-        .flag_out({bank_bist[b], bank_clear_req[b], bank_miss_credit[b], bank_res_credit[b], bank_req_valid[b]}),
-        .data_out(bank_req_word[b])
+        .flag_in ({bist_command, clear_req, miss_credit[b], res_credit[b]}),
+        .data_in (1'b0),
+        .flag_out({bank_bist[b], bank_clear_req[b], bank_miss_credit[b], bank_res_credit[b]}),
+        .data_out(spare_word)
       );
 
       // Toward the hub
@@ -679,9 +687,10 @@ module vcache
       assign bank_pos_word[b] = WEST_FAR_BANKS[b] ? west_pos_word : east_pos_word;
       assign bank_rel_valid[b] = WEST_FAR_BANKS[b] ? west_rel_valid[b] : east_rel_valid[b];
       assign bank_rel_word[b] = WEST_FAR_BANKS[b] ? west_rel_word : east_rel_word;
+
+      logic unused_far;
+      assign unused_far = spare_word;
     end else begin : g_near
-      assign bank_req_valid[b] = req_valid[b];
-      assign bank_req_word[b] = {req_set[b], req_seq[b], req_tag[b], req_draw[b]};
       assign bank_res_credit[b] = res_credit[b];
       assign bank_miss_credit[b] = miss_credit[b];
       assign bank_clear_req[b] = clear_req;

@@ -2,7 +2,7 @@
 module vcache_input
   import vcache_pkg::*;
 #(
-  parameter int CREDITS = 5,
+  parameter int CREDITS = 6,
   localparam int TRIANGLE_BITS = 2 * BANKS + 5 + SEQ_BITS + DRAW_BITS + 3 * (TAG_BITS + SET_BITS + BANK_BITS)
 ) (
   input  logic                     clk,
@@ -125,8 +125,6 @@ module vcache_input
     else if (careful && settled && peek_valid_q && peek_wraps) wrap_wait_q <= 1'b1;
   end
 
-  assign out_wrap_wait = wrap_wait_q;
-
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       port_valid_q <= 1'b0;
@@ -217,10 +215,41 @@ module vcache_input
   assign triangle = '{need: need, rank2: rank2, rank1: rank1, lookup: lookup, seq: seq, draw: port_q.draw,
                       tag: tag, set: set, bank: bank};
 
-  assign out_valid = port_valid_q;
-  assign out_triangle = triangle;
+  // Register the hashed triangle and its flags at the port, so that the wire to the hub starts at a
+  // flop. The flags take the same cycle as the triangle to keep their order at the hub.
+  logic      hashed_clk;
+  logic      hashed_valid_q;
+  logic      quiet_q;
+  logic      hashed_wrap_wait_q;
+  triangle_t hashed_q;
+
+  vcache_clock_gate u_hashed_gate (
+    .clk      (clk),
+    .enable   (port_valid_q),
+    .test_mode(test_mode),
+    .gated_clk(hashed_clk)
+  );
+
+  always_ff @(posedge hashed_clk) begin
+    hashed_q <= triangle;
+  end
 
   // Every credit home means no triangle between the pins and the hub
-  assign out_quiet = credits_q == CREDIT_BITS'(CREDITS);
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      hashed_valid_q <= 1'b0;
+      quiet_q <= 1'b1;
+      hashed_wrap_wait_q <= 1'b0;
+    end else begin
+      hashed_valid_q <= port_valid_q;
+      quiet_q <= credits_q == CREDIT_BITS'(CREDITS);
+      hashed_wrap_wait_q <= wrap_wait_q;
+    end
+  end
+
+  assign out_valid = hashed_valid_q;
+  assign out_quiet = quiet_q;
+  assign out_wrap_wait = hashed_wrap_wait_q;
+  assign out_triangle = hashed_q;
 
 endmodule

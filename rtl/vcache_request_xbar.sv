@@ -2,7 +2,7 @@
 module vcache_request_xbar
   import vcache_pkg::*;
 #(
-  parameter int CREDITS = 5,
+  parameter int CREDITS = 6,
   localparam int TRIANGLE_BITS = 2 * BANKS + 5 + SEQ_BITS + DRAW_BITS + 3 * (TAG_BITS + SET_BITS + BANK_BITS)
 ) (
   input  logic                                 clk,
@@ -311,6 +311,7 @@ module vcache_request_xbar
     assign queue_room[b] = (count_q <= 3'd1) ? 2'd3 : 2'(3'(DEPTH) - count_q);
     assign bank_empty[b] = count_q == 3'd0 && !launch_valid_q;
 
+    // Keep the request outputs bare flops, because they cross the spine to the bank unregistered
     assign req_valid[b] = launch_valid_q;
     assign req_set[b] = launch_q.set;
     assign req_seq[b] = launch_q.seq;
