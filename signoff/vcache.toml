@@ -47,3 +47,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by placement after the floorplan"
+
+# Fabric reset, released synchronously to hclk as AMBA requires, so the AHB
+# data-phase flops sample it with the AHB budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.940]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
