@@ -139,3 +139,15 @@ ci-equiv: $(BANK)/3_place.odb
 ci-early: $(BANK)/3_place.odb $(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/vcache_bank.toml --early $(BANK)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_bank_early
 	$(SIGNOFF) run signoff/vcache.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_early
+
+# Small pictures for the README, drawn from the placed designs
+runs/vcache_bank_place.png: $(BANK)/3_place.odb flow/image.tcl
+	IMAGE_DEF=$(BANK)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=600 IMAGE_LEFS= QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(BANK)/logs/readme_image.log 2>&1
+
+runs/vcache_place.png: $(TOP)/3_place.odb flow/image.tcl
+	IMAGE_DEF=$(TOP)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=800 IMAGE_LEFS=$(BANK)/views/vcache_bank.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/readme_image.log 2>&1
+
+.PHONY: pictures
+pictures: runs/vcache_bank_place.png runs/vcache_place.png

@@ -8,8 +8,12 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Read the floorplan and constraints
+# Read the floorplan and the functional mode's constraints
+# Setup at placement is judged in func, since shift runs at 10 ns. The flow's own mode, in
+# which scan_en and test_mode are free for the hold repair that shift needs, times scan hops
+# and scan_en at the core clock, which placement cannot and need not meet.
 read_db $out_dir/2_floorplan.odb
+set ::env(SIGNOFF_MODE) func
 read_constraints $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
@@ -30,13 +34,25 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Stitch the chains along the placement
 source $scan_stitch_script
 
+# Read the constraints again, so that those on the new lockup latches apply
+read_constraints $::env(SDC)
+
 # Buffer long and heavy nets, scan enable among them
+# Long spine wires get repeaters by length, because the estimate of an unbuffered
+# 400 um net was several hundred picoseconds late.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 # Repair setup against the estimated wires
 repair_timing -setup
 puts "place: setup repair done"
+
+# Legalize, then repair again what legalization moved
+detailed_placement
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup
+puts "place: second setup repair done"
 
 # Legalize
 detailed_placement
@@ -75,9 +91,7 @@ write_def $out_dir/3_place.def
 write_verilog $out_dir/3_place.v
 puts "place: saved [file tail $out_dir]/3_place.odb"
 
-# Time the functional mode, in which scan and test inputs are held low
-set ::env(SIGNOFF_MODE) func
-read_constraints $::env(SDC)
+# Check and time the functional mode, in which scan and test inputs are held low
 require_constrained $report_dir/3_place_func_check_setup.rpt $asynchronous_inputs
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/3_place_func_wns.rpt

@@ -109,6 +109,7 @@ set sync_first_stage {*stage1*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
+set max_wire_length 150
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 set place_density 0.55
 

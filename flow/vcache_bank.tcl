@@ -51,6 +51,7 @@ set place_density 0.62
 set signal_layers M2-M6
 set clock_layers M4-M6
 set routing_adjustment 0.25
+set max_wire_length 150
 
 # Asynchronous inputs, bounded rather than delayed
 set asynchronous_inputs {}
