@@ -41,6 +41,10 @@ both SRAMs legal, every constraint matched, every endpoint constrained), the
 floorplan check passed with five chains of 1,590 or 1,591 flops, and the
 placed netlist was proved equal to the RTL in 12 s.
 
-Not run yet: clock tree, routing, hold, the flow's own mode without case
-analysis (``scan_en`` to the scan-enable pins reads -122.6 ps there before the
-buffer tree that placement repair builds).
+Run B3 (commit f80e0dd) added the placement stage's setup repair in the
+functional mode: WNS +42.3 ps, TNS 0, 55% utilization after placement. In
+B2 the flow's own mode, which leaves ``scan_en`` free, read -122.6 ps from
+``scan_en`` to the scan-enable pins; that mode is no longer what placement is
+judged in, since shift runs at 10 ns.
+
+Not run yet: clock tree, routing, hold.

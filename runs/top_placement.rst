@@ -44,3 +44,48 @@ is widened so that the west spine reaches into it before the notch corner.
    =====  ===============================  =========  ========  ==================
 
 Not run: clock tree, routing, hold, IR drop.
+
+Run T3 (commit da2b50c, RTL of commit 8fb99b5) widened the hub to 171 um,
+which moves the notch corner to W/2 = 432.0 um, 24 um east of ``u_bank2``, so
+the west spine drops into the hub over its full 56 um height. The die became
+864.0 x 291.6 um. Global routing is then predicted clean: the worst gcell is
+113% and 7 tracks are over 115%, against 406% before. The 2,024 nets of the
+west spine and the 743 of the east spine were counted on the netlist. The
+worst path was then the input stage:
+
+.. code-block:: text
+
+   u_input.port_q[89] -> u_spine_input.data[270]   ~480 um, 8 logic levels   -389.5 ps
+
+Its hash and merge logic shared one cycle with the wire from the west port to
+the hub. Commit 8633858 registers the hashed triangle at the port and pays for
+the cycle by sending lookups to the far banks straight from the hub's launch
+flops, so the all-hit latency stays at 13.
+
+Run T4 (commit f80e0dd) added setup repair to the placement stage: in the
+functional mode, with repeaters every 150 um and a second round after
+legalization, and with the constraints read again after stitching so that the
+lockup latches' bounds apply. Before that, placement with the flow's own mode
+had stalled at -158.7 ps on scan hops that only shift uses, and the first
+repaired but unlegalized result lost up to 630 ps again when legalization
+moved its repeaters.
+
+.. code-block:: text
+
+   place: worst slack max -10.56
+   place: tns max -16.75
+   u_assembler.main_q[453]$_DFF_P_/D    829.18  839.75  -10.56 (VIOLATED)
+   place: routability check passed
+
+.. table:: T3 against T4
+
+   =====  ==========================================  =========  ========  ==========================
+   Run    Change                                      WNS (ps)   TNS (ns)  Congestion
+   =====  ==========================================  =========  ========  ==========================
+   T3     hub 171 um wide, no repair at placement     -389.5     -27.4     routable, 113% peak
+   T4     hash register at the port, repair in func   -10.6      -0.017    routable
+   =====  ==========================================  =========  ========  ==========================
+
+T4 has 48,175 synthesized logic cells and 129,459 um2 of placed area with the
+eight banks (52% of the L). The floorplan check passed with 40 chains of 2,115
+to 2,118 flops. Still not run: clock tree, routing, hold, IR drop.
