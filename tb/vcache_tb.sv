@@ -19,7 +19,16 @@ module vcache_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  always #(HCLK_HALF_NS) hclk = ~hclk;
+  bit hclk_running = 1'b1;
+
+  // Fabric clock, which a run may stop while it is low
+  initial begin
+    forever begin
+      #(HCLK_HALF_NS);
+      if (hclk_running || hclk) hclk = ~hclk;
+      else wait (hclk_running);
+    end
+  end
 
   initial begin
     forever begin
@@ -288,6 +297,10 @@ module vcache_tb;
   bit invalidate_watch = 1'b0;
   longint last_accept_cycle = 0;
   longint invalidate_drain_cycle = -1;
+  longint miss_quiet_since = 0;
+  bit miss_quiet = 1'b1;
+  int in_stall_run = 0;
+  int reopen_backlog = 0;
   int accepted_count = 0;
   int output_count = 0;
   int discarded_count = 0;
@@ -313,6 +326,7 @@ module vcache_tb;
   shaded_t writer_q[$];
   longint ref_key[int];
   longint ref_write_cycle[int];
+  longint ref_dispatch_cycle[int];
   longint ref_release_cycle[int];
   logic [31:0] ref_address[int];
   bit ref_retired[int];
@@ -410,6 +424,7 @@ module vcache_tb;
     writer_q.delete();
     ref_key.delete();
     ref_write_cycle.delete();
+    ref_dispatch_cycle.delete();
     ref_release_cycle.delete();
     ref_address.delete();
     ref_retired.delete();
@@ -453,6 +468,7 @@ module vcache_tb;
     window_t entry;
     bit new_draw;
     int lookups;
+    if (tri_in_valid && !tri_in_ready) in_stall_run++;
     if (!(tri_in_valid && tri_in_ready)) return;
     in_accepted = 1'b1;
     new_draw = in_current.first || !last_draw_valid || in_current.draw != last_draw;
@@ -470,16 +486,15 @@ module vcache_tb;
     end
     last_draw_valid = 1'b1;
     last_draw = in_current.draw;
-    // The first triangle taken after an invalidate drained the block sees cleared tags
-    if (invalidate_watch && outstanding() == 0) begin
+
+    // Triangles taken after an invalidate has held the input through the tag clear, one cycle a set, are
+    // looked up after the clear. The clear lies in the last stretch with no miss outstanding before this
+    // triangle, provided that no miss issued after the clear is answered before it.
+    if (invalidate_watch && in_stall_run >= SETS) begin
       invalidate_watch = 1'b0;
       invalidate_drain_cycle = cycle;
-      epoch_cycle = cycle;
-    end else if (invalidate_watch && cycle - last_accept_cycle > 40) begin
-      fail($sformatf("invalidate: triangle taken after the pause with %0d triangles not yet drained", outstanding()));
-      invalidate_watch = 1'b0;
-      invalidate_drain_cycle = cycle;
-      epoch_cycle = last_accept_cycle + 1;
+      reopen_backlog = outstanding();
+      epoch_cycle = miss_quiet_since;
     end
     last_accept_cycle = cycle;
     entry.triangle = in_current;
@@ -637,6 +652,7 @@ module vcache_tb;
       if (ref_key.exists(ref_number)) fail($sformatf("reference %06x allocated twice", ref_number));
       ref_key[ref_number] = item.key;
       ref_write_cycle[ref_number] = cycle;
+      ref_dispatch_cycle[ref_number] = dispatch_cycle_of_tag.exists(int'(item.tag)) ? dispatch_cycle_of_tag[int'(item.tag)] : -1;
       ref_release_cycle[ref_number] = -1;
       ref_address[ref_number] = aw.address;
 
@@ -734,8 +750,9 @@ module vcache_tb;
                        indices[v], ref_number));
       if (ref_release_cycle[ref_number] < 0 || ref_release_cycle[ref_number] + 1 >= out_first_valid_cycle)
         fail($sformatf("triangle %0d vertex %0d: reference %06x out before its write response", entry.number, v, ref_number));
-      if (ref_write_cycle[ref_number] < entry.min_ref_cycle)
-        fail($sformatf("triangle %0d vertex %0d: reference %06x was written before the last clear", entry.number, v, ref_number));
+      if (ref_dispatch_cycle[ref_number] < entry.min_ref_cycle)
+        fail($sformatf("triangle %0d vertex %0d: reference %06x comes from a miss dispatched before the last clear", entry.number, v,
+                       ref_number));
       if (ref_retired.exists(ref_number))
         fail($sformatf("triangle %0d vertex %0d: reference %06x of an evicted vertex used again", entry.number, v, ref_number));
       if (axi_memory[ref_address[ref_number]] !== positions[v])
@@ -803,6 +820,12 @@ module vcache_tb;
     monitor_shaded();
     monitor_axi();
     monitor_output();
+    if (tri_in_valid && tri_in_ready) in_stall_run = 0;
+    if (tag_busy.num() != 0) miss_quiet = 1'b0;
+    else if (!miss_quiet) begin
+      miss_quiet = 1'b1;
+      miss_quiet_since = cycle;
+    end
 
     // Watchdog
     if ((window_q.size() > 0 || in_presented) && cycle - last_progress_cycle > watchdog_cycles) begin
@@ -1085,6 +1108,30 @@ module vcache_tb;
     tap_cycle(1'b0, 1'b0, out_bit);
   endtask
 
+  // As tap_shift_dr, with a stop in Pause-DR after the first bits
+  task automatic tap_shift_dr_paused(input logic [63:0] data_in, input int length, input int first_bits,
+                                     output logic [63:0] data_out);
+    bit out_bit;
+    data_out = '0;
+    tap_cycle(1'b1, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+    for (int i = 0; i < first_bits; i++) begin
+      tap_cycle(i == first_bits - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+    end
+    tap_cycle(1'b0, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+    tap_cycle(1'b1, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+    for (int i = first_bits; i < length; i++) begin
+      tap_cycle(i == length - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+    end
+    tap_cycle(1'b1, 1'b0, out_bit);
+    tap_cycle(1'b0, 1'b0, out_bit);
+  endtask
+
   task automatic tap_instruction(input logic [TAP_IR_LENGTH-1:0] code);
     logic [TAP_IR_LENGTH-1:0] captured;
     tap_shift_ir(code, captured);
@@ -1103,10 +1150,10 @@ module vcache_tb;
     tap_shift_dr(64'h0, MBIST_STATUS_LENGTH, status);
   endtask
 
-  task automatic tap_bist_start();
+  task automatic tap_bist_start(input bit solid_only = 1'b0);
     logic [63:0] unused;
     tap_instruction(TAP_MBIST_CTRL);
-    tap_shift_dr(64'(1) << MBIST_CTRL_START, MBIST_CTRL_LENGTH, unused);
+    tap_shift_dr((64'(1) << MBIST_CTRL_START) | (64'(solid_only) << MBIST_CTRL_SKIP_CHECKERBOARD), MBIST_CTRL_LENGTH, unused);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1207,6 +1254,15 @@ module vcache_tb;
     ahb_poll(REG_EVT_TRI_OUT, 32'hFFFF_FFFF, events_tri_out, 60, {what, ": EVT_TRI_OUT"});
     ahb_poll(REG_EVT_LOOKUPS, 32'hFFFF_FFFF, events_lookups, 60, {what, ": EVT_LOOKUPS"});
     ahb_poll(REG_EVT_MISSES, 32'hFFFF_FFFF, events_misses, 60, {what, ": EVT_MISSES"});
+
+    // Read them again over later status transfers: a quiet block's counters hold their values
+    repeat (2) begin
+      repeat (16) @(posedge hclk);
+      ahb_expect(REG_EVT_TRI_IN, events_tri_in, {what, ": EVT_TRI_IN held"});
+      ahb_expect(REG_EVT_TRI_OUT, events_tri_out, {what, ": EVT_TRI_OUT held"});
+      ahb_expect(REG_EVT_LOOKUPS, events_lookups, {what, ": EVT_LOOKUPS held"});
+      ahb_expect(REG_EVT_MISSES, events_misses, {what, ": EVT_MISSES held"});
+    end
   endtask
 
   // Random triangles from a pool of indices, with equal indices in any position
@@ -1429,13 +1485,18 @@ module vcache_tb;
 
   // Run exhaustion: five draws on index 0, five misses into one set with four pending ways, pending
   // entries exhausted on a stream without reuse while responses are held, and a full result queue behind a
-  // waiting miss. Covers R1.
+  // waiting miss. Covers R1. Two cases hang a bank that reissues a waiting lookup only after a release:
+  // a result queue filled by hits alone behind a held binner, released with no miss outstanding in that
+  // bank, and every pending entry of one bank taken behind a held binner with one more miss waiting while
+  // all of their releases are done. In both only a result leaving can restart the waiting lookup.
   task automatic run_exhaustion();
     logic [31:0] same_set[$];
     int dispatches_before;
     int held;
     logic [31:0] pool[$];
     logic [31:0] hits[$];
+    logic [31:0] resident[$];
+    logic [31:0] fresh[$];
     start_block();
     shader_latency = 40;
     b_delay_min = 5;
@@ -1500,6 +1561,75 @@ module vcache_tb;
     if (output_count != accepted_count - window_q.size()) fail("window bookkeeping");
     b_hold = 1'b0;
     wait_quiet("full result queue");
+
+    // Full result queue with hits only: triangles of three resident vertices in bank 6 are taken until the
+    // bank stops taking lookups. Those beyond the output stage, the return buffer and the result queue wait
+    // in the replay queue, the bank's FIFO and the hub's request queue.
+    resident.delete();
+    bank_pool(resident, 6, 8, 3, 61, next_seq());
+    send(resident[0], resident[1], resident[2], 8'h7D, 1'b1);
+    wait_quiet("resident vertices in bank 6");
+    dispatches_before = dispatch_per_bank[6];
+    held = output_count;
+    out_hold_low = 1'b1;
+    for (int n = 0; n < 40; n++) send(resident[n % 3], resident[(n + 1) % 3], resident[(n + 2) % 3], 8'h7D);
+    wait_cycles(300);
+    begin
+      int issued;
+      int places;
+      issued = 3 * (outstanding() - INPUT_QUEUE_TRIANGLES);
+      places = 3 * OUTPUT_STAGE_TRIANGLES + RETURN_BUFFER_DEPTH + RESULT_QUEUE_DEPTH;
+      note($sformatf("hits only: %0d triangles taken, at least %0d lookups issued to bank 6 against %0d places up to the result queue",
+                     outstanding(), issued, places));
+      if (issued <= places) fail("hits only: too few lookups issued to fill the result queue");
+    end
+    if (output_count != held) fail("hits only: triangle out with the binner held off");
+    if (dispatch_per_bank[6] != dispatches_before || bank_busy[6] != 0) fail("hits only: a miss in bank 6");
+    out_hold_low = 1'b0;
+    wait_quiet("full result queue with hits only");
+    if (dispatch_per_bank[6] != dispatches_before) fail("hits only: a miss in bank 6");
+
+    // Every pending entry of bank 5 taken behind a held binner, and one more miss waiting. Eight hit
+    // triangles first fill the output stage and the return buffer, so that no later result can leave.
+    shader_latency = 2;
+    b_delay_min = 0;
+    b_delay_max = 1;
+    begin
+      int seq;
+      seq = next_seq();
+      resident.delete();
+      fresh.delete();
+      bank_pool(resident, 5, 0, 3, 71, seq);
+      bank_pool(fresh, 5, 3, PENDING_ENTRIES + 1, 72, seq);
+    end
+    send(resident[0], resident[1], resident[2], 8'h7E, 1'b1);
+    wait_quiet("resident vertices in bank 5");
+    dispatches_before = dispatch_per_bank[5];
+    out_hold_low = 1'b1;
+    for (int n = 0; n < 8; n++) send(resident[0], resident[1], resident[2], 8'h7E);
+    for (int n = 0; n < PENDING_ENTRIES; n += 3)
+      send(fresh[n], fresh[(n + 1) % PENDING_ENTRIES], fresh[(n + 2) % PENDING_ENTRIES], 8'h7E);
+    send(fresh[PENDING_ENTRIES], fresh[PENDING_ENTRIES], fresh[PENDING_ENTRIES], 8'h7E);
+    wait_input_sent();
+    begin
+      longint start;
+      start = cycle;
+      while ((dispatch_per_bank[5] - dispatches_before < PENDING_ENTRIES || bank_busy[5] != 0 || b_presented ||
+              b_q.size() != 0) && cycle - start < 1000)
+        @(negedge clk);
+    end
+    wait_cycles(200);
+    held = dispatch_per_bank[5] - dispatches_before;
+    note($sformatf("entries exhausted: %0d misses of bank 5 dispatched and answered, %0d outstanding, %0d triangles held",
+                   held, bank_busy[5], accepted_count - output_count));
+    if (held != PENDING_ENTRIES || bank_busy[5] != 0)
+      fail($sformatf("entries exhausted: %0d misses dispatched and %0d outstanding in bank 5, expected %0d and none",
+                     held, bank_busy[5], PENDING_ENTRIES));
+    out_hold_low = 1'b0;
+    wait_quiet("pending entries exhausted");
+    if (dispatch_per_bank[5] - dispatches_before != PENDING_ENTRIES + 1)
+      fail($sformatf("entries exhausted: %0d misses of bank 5 dispatched in all, expected %0d",
+                     dispatch_per_bank[5] - dispatches_before, PENDING_ENTRIES + 1));
     note($sformatf("%0d triangles, %0d dispatches", output_count, dispatch_count));
   endtask
 
@@ -1530,9 +1660,10 @@ module vcache_tb;
     note($sformatf("%0d triangles, %0d lookups, %0d dispatches", output_count, lookup_count, dispatch_count));
   endtask
 
-  // Run backpressure: every port stalled at random, the binner held off with a full window (R5), a
-  // dispatch port held off, write responses in the cycle after the write with hits contending for the data
-  // SRAM (R6), and a release storm of sixteen responses in consecutive cycles for misses of one bank.
+  // Run backpressure: every port stalled at random, the binner held off until the block holds exactly the
+  // specification's bound of accepted triangles (R5), a dispatch port held off, write responses in the cycle
+  // after the write with hits contending for the data SRAM (R6), and a release storm of sixteen responses in
+  // consecutive cycles for misses of one bank.
   task automatic run_backpressure();
     logic [31:0] pool[$];
     logic [31:0] storm[$];
@@ -1556,7 +1687,7 @@ module vcache_tb;
     wait_quiet("random stalls");
     note($sformatf("random stalls: %0d triangles", output_count));
 
-    // Binner held off with the window full
+    // Binner held off until the block is full
     in_gap_percent = 0;
     dispatch_ready_percent = 100;
     aw_ready_percent = 100;
@@ -1565,15 +1696,18 @@ module vcache_tb;
     max_outstanding = 0;
     send_random(pool, 300, 8'h91, 10);
     wait_cycles(800);
-    note($sformatf("binner held off: %0d triangles in flight", max_outstanding));
-    limit = WINDOW_TRIANGLES + 3;
+    note($sformatf("binner held off: %0d triangles in flight, %0d still offered", max_outstanding, in_queue.size() + in_presented));
+    limit = WINDOW_TRIANGLES + INPUT_QUEUE_TRIANGLES + OUTPUT_STAGE_TRIANGLES;
     if (max_outstanding > limit)
-      fail($sformatf("%0d triangles accepted and not delivered, the window of %0d with the skid, input and output registers holds %0d",
-                     max_outstanding, WINDOW_TRIANGLES, limit));
-    if (max_outstanding < WINDOW_TRIANGLES) fail($sformatf("window filled to %0d triangles only", max_outstanding));
+      fail($sformatf("%0d triangles accepted and not yet delivered, above the bound of %0d: %0d in the triangle window, %0d in the hub's input queue or on their way to it, and %0d in the output stage",
+                     max_outstanding, limit, WINDOW_TRIANGLES, INPUT_QUEUE_TRIANGLES, OUTPUT_STAGE_TRIANGLES));
+    if (outstanding() != limit)
+      fail($sformatf("%0d triangles accepted and not yet delivered with the binner held off, the bound of %0d is not reached",
+                     outstanding(), limit));
+    if (tri_in_ready) fail("tri_in_ready high with the block full");
     out_hold_low = 1'b0;
     out_ready_percent = 100;
-    wait_quiet("window full");
+    wait_quiet("block full");
 
     // Dispatch port held off
     dispatch_hold_low = 1'b1;
@@ -1772,8 +1906,11 @@ module vcache_tb;
     end
   endtask
 
-  // Run invalidate: three invalidate commands under traffic. The block pauses the input, drains, clears
-  // every tag, and every vertex then misses once.
+  // Run invalidate: three invalidate commands under traffic. Triangles accepted before the command lands
+  // in the core may be completed from the old contents or after the clear, in either order, and every
+  // triangle accepted after it is looked up after the clear. The landing is not seen at the pins, so a
+  // triangle accepted before the input pauses for the clear may take either, and one accepted after the
+  // pause must take only references from misses dispatched after the clear. Every vertex then misses once.
   task automatic run_invalidate();
     logic [31:0] pool[$];
     longint command_cycle;
@@ -1796,10 +1933,11 @@ module vcache_tb;
       ahb_write(REG_CMD, 32'h1);
       while (invalidate_watch && cycle - command_cycle < 3000) @(negedge clk);
       if (invalidate_watch) begin
-        fail("invalidate did not pause the triangle input");
+        fail("invalidate did not pause the triangle input for the tag clear");
         invalidate_watch = 1'b0;
       end
-      note($sformatf("invalidate %0d: drained %0d cycles after the command", round, invalidate_drain_cycle - command_cycle));
+      note($sformatf("invalidate %0d: input open again %0d cycles after the command, %0d triangles from before still in flight",
+                     round, invalidate_drain_cycle - command_cycle, reopen_backlog));
       wait_quiet("invalidate");
       ahb_poll(REG_STATUS, 32'h3, 32'h1, 60, "STATUS after invalidate");
       ahb_expect(REG_CMD, 32'h0, "CMD after invalidate");
@@ -1828,6 +1966,10 @@ module vcache_tb;
       send(early[k], early[k] + 1, early[k], 8'(k), 1'b1);
       reserved.push_back(int'(fold(early[k] + 1, k + 1)));
     end
+
+    // Stop the fabric clock, which the core does not need once it holds the configuration, to cut the
+    // simulator's work per core cycle over the long stream
+    hclk_running = 1'b0;
 
     // One triangle a draw up to the sequence's wrap and beyond, IDs counting modulo 256
     for (int instance_number = 5; instance_number <= SEQ_MODULUS + 8; instance_number++) begin
@@ -1859,6 +2001,10 @@ module vcache_tb;
     wait_quiet("draws");
     note($sformatf("%0d draws, %0d triangles, %0d dispatches", instance_counter, output_count, dispatch_count));
     if (instance_counter < SEQ_MODULUS + 8) fail("sequence did not wrap");
+
+    // Start the fabric clock again and read the counters of the whole stream
+    hclk_running = 1'b1;
+    check_counters("draws");
   endtask
 
   // Run resets: each reset alone in traffic, with an access in the first cycle after it. The core reset
@@ -1941,7 +2087,9 @@ module vcache_tb;
     check_counters("after all resets");
   endtask
 
-  task automatic bist_run(input string what, input logic [15:0] expected_fail);
+  // Run March C- and check its fail bits. STATUS shows the end of the run within a few fabric cycles, so
+  // it is polled over AHB, and the TAP is read once while the March runs and once after it.
+  task automatic bist_run(input string what, input logic [15:0] expected_fail, input bit solid_only);
     logic [63:0] status;
     logic [31:0] data;
     bit seen_running;
@@ -1949,22 +2097,40 @@ module vcache_tb;
     int accepted_before;
     ahb_write(REG_CTRL, ctrl_value & ~32'h1);
     ahb_poll(REG_STATUS, 32'h1, 32'h1, 60, {what, ": idle before BIST"});
-    repeat (300) @(posedge hclk);
+    repeat (150) @(posedge hclk);
     send(32'h000F_0000, 32'h000F_0001, 32'h000F_0002, 8'hE9, 1'b1);
     accepted_before = accepted_count;
     start = cycle;
     watchdog_cycles = 100000;
-    tap_bist_start();
+    tap_bist_start(solid_only);
+
+    // Running as seen by the TAP
+    tap_bist_status(status);
+    if (!status[MBIST_STATUS_DONE + 1] || status[MBIST_STATUS_DONE])
+      fail($sformatf("%s: status %05x while the March runs", what, status[MBIST_STATUS_LENGTH-1:0]));
+
+    // Stop the fabric clock for most of the March, ten operations an address for each background, then
+    // wait for STATUS to show the end of the run
     seen_running = 1'b0;
-    for (int poll = 0; poll < 400; poll++) begin
+    ahb_read(REG_STATUS, data);
+    if (data[STATUS_BIST]) seen_running = 1'b1;
+    hclk_running = 1'b0;
+    while (cycle - start < (solid_only ? 1 : 2) * 10 * 256 - 200) @(negedge clk);
+    hclk_running = 1'b1;
+    while (cycle - start < 20000) begin
       ahb_read(REG_STATUS, data);
       if (data[STATUS_BIST]) seen_running = 1'b1;
+      else if (seen_running) break;
+      repeat (4) @(posedge hclk);
+    end
+    for (int poll = 0; poll < 4; poll++) begin
       tap_bist_status(status);
       if (status[MBIST_STATUS_DONE]) break;
     end
     note($sformatf("%s: status %05x after %0d cycles", what, status[MBIST_STATUS_LENGTH-1:0], cycle - start));
     if (accepted_count != accepted_before) fail({what, ": triangle accepted during BIST"});
     if (!status[MBIST_STATUS_DONE]) fail({what, ": BIST did not finish"});
+    if (status[MBIST_STATUS_DONE + 1]) fail({what, ": BIST still running when done"});
     if (!seen_running) fail({what, ": STATUS never showed BIST running"});
     if (status[15:0] != expected_fail) fail($sformatf("%s: fail bits %04x, expected %04x", what, status[15:0], expected_fail));
     vcache_tb_faults::faulty_bank = -1;
@@ -1994,8 +2160,8 @@ module vcache_tb;
   endtask
 
   // Run bist: TAP reset with TCK stopped leaves BIST off, a start during traffic is ignored (R9), then a
-  // passing run and a run with one faulty data SRAM, each followed by a sweep of every set that hangs or
-  // fails on any tag left behind.
+  // passing run of both backgrounds followed by a sweep of every set that hangs or fails on any tag left
+  // behind, and a run of the solid background alone with one faulty data SRAM.
   task automatic run_bist();
     logic [31:0] pool[$];
     logic [31:0] data;
@@ -2021,7 +2187,12 @@ module vcache_tb;
     tap_reset();
     tap_check_idcode("IDCODE after Test-Logic-Reset");
     tap_instruction(TAP_IDCODE);
-    tap_check_idcode("IDCODE instruction");
+    begin
+      logic [63:0] data;
+      tap_shift_dr_paused(64'h0, 32, 13, data);
+      if (data[31:0] != TAP_IDCODE_VALUE)
+        fail($sformatf("IDCODE instruction, shifted through Pause-DR: %08x, expected %08x", data[31:0], TAP_IDCODE_VALUE));
+    end
     tap_instruction(TAP_BYPASS);
     tap_shift_dr(64'hA5, 9, bypass_out);
     if (bypass_out[8:1] != 8'hA5 || bypass_out[0] != 1'b0) fail($sformatf("BYPASS shifted %03x", bypass_out[8:0]));
@@ -2046,14 +2217,14 @@ module vcache_tb;
     note("start during traffic ignored");
 
     // Passing run, then every tag cleared
-    bist_run("BIST of all macros", 16'h0000);
+    bist_run("BIST of all macros", 16'h0000, 1'b0);
     sweep_all_sets(8'hE2, next_seq());
 
-    // One faulty data SRAM in bank 5
+    // One faulty data SRAM in bank 5, found by the solid background. That run ends with every tag word at
+    // zero, which reads as invalid, so a sweep after it would show nothing that the first one did not.
     vcache_tb_faults::faulty_bank = 5;
     vcache_tb_faults::faulty_macro = 1;
-    bist_run("BIST with a faulty data SRAM in bank 5", 16'h0800);
-    sweep_all_sets(8'hE3, next_seq());
+    bist_run("BIST with a faulty data SRAM in bank 5", 16'h0800, 1'b1);
   endtask
 
   // ---------------------------------------------------------------------------

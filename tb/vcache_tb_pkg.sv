@@ -10,6 +10,7 @@ package vcache_tb_pkg;
   localparam logic [31:0] TAP_IDCODE_VALUE = 32'h14B5_6001;
   localparam int MBIST_CTRL_LENGTH = 3;
   localparam int MBIST_CTRL_START = 0;
+  localparam int MBIST_CTRL_SKIP_CHECKERBOARD = 2;
   localparam int MBIST_STATUS_LENGTH = 19;
   localparam int MBIST_STATUS_DONE = 16;
 
@@ -39,8 +40,14 @@ package vcache_tb_pkg;
   localparam int BANKS = 8;
   localparam int SETS = 64;
   localparam int WAYS = 4;
-  localparam int PENDING_ENTRIES = 21;
   localparam int WINDOW_TRIANGLES = 128;
+  localparam int INPUT_QUEUE_TRIANGLES = 6;
+  localparam int OUTPUT_STAGE_TRIANGLES = 2;
+  localparam int RESULT_QUEUE_DEPTH = 64;
+  localparam int RETURN_BUFFER_DEPTH = 8;
+
+  // Must equal the default of PENDING_ENTRIES in vcache_bank, which the top does not override
+  localparam int PENDING_ENTRIES = 21;
   localparam int SEQ_MODULUS = 32768;
 
   // AXI responses
