@@ -3,7 +3,7 @@ Kantele-VCache design review
 ==============================
 
 The plan was reviewed by reading it against the requirements, which gave
-findings R1 to R19. Findings R20 to R24 came later, from the protocol models,
+findings R1 to R19. Findings R20 to R25 came later, from the protocol models,
 the testbench, placement and the floorplan check.
 
 Each row gives the failing case, its severity, the fix that
@@ -11,18 +11,15 @@ Each row gives the failing case, its severity, the fix that
 serious finding makes the block hang, return wrong data or miss a target, and a
 minor one wastes area or throughput. Runs named ``+test=...`` are runs of the
 top-level testbench, and the tag pipeline and message models are the two
-protocol models that ``make model`` runs. Runs T1 and T2 are placements of the
+protocol models that ``make model`` runs. Runs T1 to T4 are placements of the
 top, recorded in *Top placement: pins, scan tails and the notch corner*, and
-B1 and B2 are placements of the bank, recorded in *Bank placement: reset and
+B1 to B3 are placements of the bank, recorded in *Bank placement: reset and
 compare-stage paths*.
 
-The twelve testbench runs were made on the RTL of commit 8fb99b5, and 11 of
-them pass. ``+test=backpressure`` fails on its own limit of 131 triangles
-accepted and not delivered, which is below the bound given in *Kantele-VCache
-interface*, section *Triangles*. The bench's limit is being raised to that
-bound. The rows that rely on that run say so. Both
-protocol models pass, and each weakened variant finds its counterexample. Runs
-marked *not run* have not been made.
+All twelve testbench runs pass on the RTL of commit d318c7d, in the sign-off
+command's bench check, and its mutant check passes both bars there. Both
+protocol models pass, and each weakened variant finds its counterexample.
+Runs marked *not run* have not been made.
 
 .. table:: Findings
 
@@ -49,16 +46,19 @@ marked *not run* have not been made.
    |      | in 64) reached the output at cycle 13, |          | and the data SRAM output goes    | every bank pattern     |
    |      | so any added stage broke the bound.    |          | straight into the bank's output  | (worst 13)             |
    |      |                                        |          | register. The input transport    |                        |
-   |      |                                        |          | cycle and the far banks'         |                        |
-   |      |                                        |          | transport registers took the     |                        |
-   |      |                                        |          | spare cycle, so the worst        |                        |
-   |      |                                        |          | pattern, three in a far bank,    |                        |
+   |      |                                        |          | cycle took the spare cycle, and  |                        |
+   |      |                                        |          | the hash register at the port is |                        |
+   |      |                                        |          | paid for by sending lookups to   |                        |
+   |      |                                        |          | the far banks without a          |                        |
+   |      |                                        |          | transport stage, so the worst    |                        |
+   |      |                                        |          | pattern, three in one bank,      |                        |
    |      |                                        |          | leaves at cycle 13.              |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R5   | With the binner stalled, about 50      | serious  | The hub issues a triangle only   | +test=backpressure     |
-   |      | triangles beyond the 128-entry window  |          | into a free window slot, and the | (tri_out_ready low),   |
-   |      | were accepted without a record, and    |          | port's 5 credits bound what      | fails on the bench's   |
-   |      | outputs mixed triangles.               |          | waits before it.                 | limit of 131           |
+   |      | triangles beyond the 128-entry window  |          | into a free window slot, and the | (tri_out_ready low,    |
+   |      | were accepted without a record, and    |          | port's 6 credits bound what      | exactly 136 taken)     |
+   |      | outputs mixed triangles.               |          | waits before it: at most 136 are |                        |
+   |      |                                        |          | accepted and not delivered.      |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R6   | A release could make a result sendable | serious  | Each pending entry has written   | tag pipeline model     |
    |      | before its position was in the data    |          | and released bits, and its       | (data),                |
@@ -90,12 +90,12 @@ marked *not run* have not been made.
    |      | least 55 mW more and about 3.7% of     |          | is estimated at the first        |                        |
    |      | drop.                                  |          | placement.                       |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
-   | R11  | A 20 um spine east of the notch corner | serious  | The hub moves east of the        | floorplan wire-count   |
-   |      | carried about 924 wires against about  |          | corner. The east spine serves    | note, global route of  |
-   |      | 880 usable tracks.                     |          | two banks in 28 um and the west  | the top (not run).     |
-   |      |                                        |          | spine six in 56 um, with shared  | Placements T1 and T2   |
-   |      |                                        |          | buses.                           | overflowed at the      |
-   |      |                                        |          |                                  | notch corner.          |
+   | R11  | A 20 um spine east of the notch corner | serious  | The hub moves east of the corner | wire count on the      |
+   |      | carried about 924 wires against about  |          | and is 171 um wide, so the west  | netlist, placement T3  |
+   |      | 880 usable tracks.                     |          | spine (2,024 nets) drops into it | and T4 (routable);     |
+   |      |                                        |          | before the corner and the east   | global route not run   |
+   |      |                                        |          | spine (743 nets) serves two      |                        |
+   |      |                                        |          | banks in 28 um.                  |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R12  | Result queue entries held the way but  | minor    | Entries hold set, way, and ref   | +test=workload,        |
    |      | not the set, so a hit's data SRAM      |          | or entry.                        | +test=latency          |
@@ -151,9 +151,9 @@ marked *not run* have not been made.
    |      | because a far bank's result credit     |          | with 8 result credits a bank.    |                        |
    |      | loop is about 7 cycles.                |          |                                  |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
-   | R22  | Acceptance waited on the crossbar in   | serious  | An input port unit at the west   | top placement (found   |
-   |      | the hub, so placement put the input    |          | pins takes triangles under 5     | in T1, not yet run on  |
-   |      | registers 510 um from their pins.      |          | credits, and the hub applies     | the fixed RTL)         |
+   | R22  | Acceptance waited on the crossbar in   | serious  | An input port unit at the west   | top placement T1       |
+   |      | the hub, so placement put the input    |          | pins takes triangles under 6     | (found), T4 (-10.6 ps) |
+   |      | registers 510 um from their pins.      |          | credits, and the hub applies     |                        |
    |      |                                        |          | every acceptance rule.           |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R23  | The triangle output pins were placed   | serious  | The notch pins are placed at     | floorplan check (found |
@@ -161,6 +161,11 @@ marked *not run* have not been made.
    |      | the L instead of the notch edges.      |          | edges.                           |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R24  | The bank's rst_n pin drove about 7,400 | serious  | rst_n enters a port register,    | bank placement B2      |
-   |      | flops directly and missed timing by    |          | which resets the bank a cycle    | (+29.5 ps)             |
-   |      | 235 ps.                                |          | later.                           |                        |
+   |      | flops directly and missed timing by    |          | which resets the bank a cycle    | (+29.5 ps), B3 (+42.3  |
+   |      | 235 ps.                                |          | later.                           | ps)                    |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R25  | The input stage's hash and merge logic | serious  | A hash register at the port      | top placement T4       |
+   |      | shared one cycle with the 480 um wire  |          | starts the wire from a flop; the | (-10.6 ps),            |
+   |      | from the west port to the hub (-389.5  |          | cycle is paid as in R4.          | +test=latency          |
+   |      | ps in T3).                             |          |                                  |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+

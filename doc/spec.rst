@@ -707,36 +707,42 @@ crossbar with its input queue, the window, the return buffers, the assembler
 with the output stage, the miss arbiter, the writer, the sequencer and the
 control block. Every lookup, result, miss and position passes through it. It
 sits in the south row just east of the notch corner, and touches both the
-spine and the south edge. Its width and the pin positions are to be confirmed
-by placement of the top.
+spine and the south edge.
+
+The hub is 171 um wide, wider than a bank, and begins 24 um west of the notch
+corner. The 2,024 nets of the west spine then drop into the hub over the full
+56 um height of the spine before they reach the corner. With a hub one bank
+wide they could enter only through the 28 um of the east spine and the 6 um
+channel beside ``u_bank2``, about 1,600 tracks for about 2,000 nets, and the
+top's placement overflowed there (runs T1 and T2). The notch corner stays at
+W/2, as the binner's quarter requires.
 
 ::
 
       y
-    280  +----+----+----+
-         | B5 | B6 | B7 |   binner
-    168  +----+----+----+   (not part of the block)
-         |              |
-    140  |  spine 56 um +--------------+  notch edges
-         |                spine 28 um  |
-    112  +----+----+----+----+----+----+
-         | B0 | B1 | B2 |hub | B3 | B4 |
-      0  +----+----+----+----+----+----+
-         0              420           840   x (um)
+    292  +----+----+----+
+         | B5 | B6 | B7 |    binner
+    174  +----+----+----+    (not part of the block)
+         |   spine 56 um  +-----------------+  notch corner (432.0, 145.8)
+    146  |                     spine 28 um   |
+    118  +----+----+----+-------+----+----+
+         | B0 | B1 | B2 |  hub  | B3 | B4 |
+      0  +----+----+----+-------+----+----+
+         0                 432              864   x (um)
 
-.. table:: Planned regions (estimate, from a bank of 130 x 112 um)
+.. table:: Regions of the placed top (run T4, banks of 129.8 x 112.3 um)
 
-   ==========================  ==========  ==========
-   Region                      x (um)      y (um)
-   ==========================  ==========  ==========
-   B0, B1, B2                  0 to 420    0 to 112
-   Hub                         420 to 550  0 to 112
-   B3, B4                      550 to 840  0 to 112
-   West spine                  0 to 420    112 to 168
-   East spine                  420 to 840  112 to 140
-   B5, B6, B7                  0 to 420    168 to 280
-   Binner (outside the block)  420 to 840  140 to 280
-   ==========================  ==========  ==========
+   ==========================  ================  ==============
+   Region                      x (um)            y (um)
+   ==========================  ================  ==============
+   B0, B1, B2                  5.2 to 408.0      5.4 to 117.7
+   Hub                         414.7 to 585.8    0 to 117.7
+   B3, B4                      591.0 to 857.3    5.4 to 117.7
+   West spine                  0 to 432.0        117.7 to 173.9
+   East spine                  432.0 to 864.0    117.7 to 145.8
+   B5, B6, B7                  5.2 to 408.0      173.9 to 286.2
+   Binner (outside the block)  432.0 to 864.0    145.8 to 291.6
+   ==========================  ================  ==============
 
 Channels between banks are 12 um or less. The spine carries all wires between a
 bank and the hub on M2, M4 and M6, because the top has only vertical M7 over a
