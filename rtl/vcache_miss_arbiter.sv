@@ -36,17 +36,20 @@ module vcache_miss_arbiter
     logic [DRAW_BITS-1:0]  draw;
   } miss_t;
 
+  typedef struct packed {
+    logic [INDEX_BITS-1:0]      index;
+    logic [DRAW_BITS-1:0]       draw;
+    logic [SHADER_TAG_BITS-1:0] tag;
+  } dispatch_t;
+
   logic [BANKS-1:0]         pending;
   logic [BANKS-1:0]         grant;
+  logic                     fire;
   miss_t [BANKS-1:0]        head;
-  logic                     dispatch_free;
   logic [BANK_BITS-1:0]     last_q;
   logic [BANK_BITS-1:0]     winner;
-  logic                     dispatch_valid_q;
-  logic [INDEX_BITS-1:0]    index_q;
-  logic [DRAW_BITS-1:0]     draw_q;
-  logic [SHADER_TAG_BITS-1:0] tag_q;
   logic [BANKS-1:0]         credit_q;
+  dispatch_t                word;
   logic                     reset_n_q;
 
   // Local copy of the core reset
@@ -112,43 +115,81 @@ module vcache_miss_arbiter
     end
   end
 
-  assign dispatch_free = !dispatch_valid_q || dispatch_ready;
-  assign grant = (dispatch_free && pending != '0) ? BANKS'(1) << winner : '0;
+  // Grant while the output stage has room, whatever the shader does this cycle
+  logic room_q;
 
-  // Dispatch register
+  assign fire = room_q && pending != '0;
+  assign grant = fire ? BANKS'(1) << winner : '0;
+  assign word = '{index: rebuild_index(winner, head[winner].set, head[winner].tag, {6'b0, head[winner].seq}),
+                  draw: head[winner].draw, tag: {winner, head[winner].entry}};
+
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      dispatch_valid_q <= 1'b0;
       last_q <= '0;
       credit_q <= '0;
     end else begin
-      dispatch_valid_q <= (pending != '0) || (dispatch_valid_q && !dispatch_ready);
-      if (grant != '0) last_q <= winner;
+      if (fire) last_q <= winner;
       credit_q <= grant;
     end
   end
 
-  logic dispatch_clk;
+  // Two-entry output stage: dispatch_ready reaches only its valid flops, room flop and clock gates
+  logic      main_valid_q;
+  logic      spare_valid_q;
+  logic      main_valid_next;
+  logic      spare_valid_next;
+  logic      main_load;
+  logic      spare_load;
+  logic      main_clk;
+  logic      spare_clk;
+  dispatch_t main_q;
+  dispatch_t spare_q;
 
-  vcache_clock_gate u_dispatch_gate (
+  assign main_load = (spare_valid_q || fire) && (!main_valid_q || dispatch_ready);
+  assign spare_load = fire && main_valid_q && !dispatch_ready;
+  assign main_valid_next = spare_valid_q || fire || (main_valid_q && !dispatch_ready);
+  assign spare_valid_next = spare_load || (spare_valid_q && !dispatch_ready);
+
+  vcache_clock_gate u_main_gate (
     .clk      (clk),
-    .enable   (grant != '0),
+    .enable   (main_load),
     .test_mode(test_mode),
-    .gated_clk(dispatch_clk)
+    .gated_clk(main_clk)
   );
 
-  always_ff @(posedge dispatch_clk) begin
-    index_q <= rebuild_index(winner, head[winner].set, head[winner].tag, {6'b0, head[winner].seq});
-    draw_q <= head[winner].draw;
-    tag_q <= {winner, head[winner].entry};
+  vcache_clock_gate u_spare_gate (
+    .clk      (clk),
+    .enable   (spare_load),
+    .test_mode(test_mode),
+    .gated_clk(spare_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_q <= spare_valid_q ? spare_q : word;
   end
 
-  assign dispatch_valid = dispatch_valid_q;
-  assign dispatch_index = index_q;
-  assign dispatch_draw = draw_q;
-  assign dispatch_tag = tag_q;
+  always_ff @(posedge spare_clk) begin
+    spare_q <= word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      main_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
+      room_q <= 1'b0;
+    end else begin
+      main_valid_q <= main_valid_next;
+      spare_valid_q <= spare_valid_next;
+      room_q <= !spare_valid_next;
+    end
+  end
+
+  assign dispatch_valid = main_valid_q;
+  assign dispatch_index = main_q.index;
+  assign dispatch_draw = main_q.draw;
+  assign dispatch_tag = main_q.tag;
   assign miss_credit = credit_q;
-  assign dispatched = dispatch_valid_q && dispatch_ready;
-  assign empty = pending == '0 && !dispatch_valid_q;
+  assign dispatched = main_valid_q && dispatch_ready;
+  assign empty = pending == '0 && !main_valid_q && !spare_valid_q;
 
 endmodule

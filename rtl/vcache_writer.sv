@@ -63,8 +63,14 @@ module vcache_writer
     logic [REF_BITS-1:0]        ref_number;
   } record_t;
 
+  typedef struct packed {
+    logic [SHADER_TAG_BITS-1:0] tag;
+    logic [POSITION_BITS-1:0]   position;
+  } shaded_t;
+
   logic                       accepted;
   logic                       ready_q;
+  logic                       ready_next;
   logic [REF_BITS-1:0]        next_ref_q;
 
   // Two-entry write queue, read separately by AW and W
@@ -98,17 +104,81 @@ module vcache_writer
   logic [1:0]                 error_resp_q;
   logic [REF_BITS-1:0]        error_ref_q;
   logic                       bready_q;
+  logic                       bready_next;
 
-  assign accepted = shaded_valid && ready_q;
+  // Shaded-result port register, two entries
+  shaded_t                    port_word [2];
+  logic [1:0]                 port_valid_q;
+  logic [1:0]                 port_hold;
+  logic                       port_write_q;
+  logic                       port_read_q;
+  logic                       port_ready_q;
+  logic                       port_take;
+  shaded_t                    head;
+
+  // Response port register
+  logic                       b_valid_q;
+  logic [1:0]                 b_resp_q;
+  logic                       b_take;
+
+  assign port_take = shaded_valid && port_ready_q;
+  assign head = port_word[port_read_q];
+  assign accepted = port_valid_q[port_read_q] && ready_q;
   assign aw_done = m_axi_awvalid && m_axi_awready;
   assign w_done = m_axi_wvalid && m_axi_wready;
-  assign response = m_axi_bvalid && bready_q;
+  assign b_take = m_axi_bvalid && bready_q;
+  assign response = b_valid_q;
 
   logic reset_n_q;
 
   // Local copy of the core reset
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
+  end
+
+  // Capture shaded results straight from the pins
+  for (genvar i = 0; i < 2; i++) begin : g_port
+    logic    port_clk;
+    shaded_t port_q;
+
+    vcache_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (port_take && port_write_q == 1'(i)),
+      .test_mode(test_mode),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_q <= '{tag: shaded_tag, position: shaded_position};
+    end
+
+    assign port_word[i] = port_q;
+    assign port_hold[i] = port_valid_q[i] && !(accepted && port_read_q == 1'(i));
+  end
+
+  // The pin handshake only selects between values made from flops, to keep the pins' paths short
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      port_valid_q <= '0;
+      port_write_q <= 1'b0;
+      port_read_q <= 1'b0;
+      port_ready_q <= 1'b0;
+    end else begin
+      port_valid_q <= port_hold | ({1'b0, port_take} << port_write_q);
+      port_write_q <= port_write_q ^ port_take;
+      port_read_q <= port_read_q ^ accepted;
+      port_ready_q <= port_take ? !port_hold[!port_write_q] : !(&port_hold);
+    end
+  end
+
+  // Capture write responses straight from the pins
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) b_valid_q <= 1'b0;
+    else b_valid_q <= b_take;
+  end
+
+  always_ff @(posedge clk) begin
+    b_resp_q <= m_axi_bresp;
   end
 
   // Count up with each carry as an AND tree of the bits below rather than a ripple
@@ -186,7 +256,7 @@ module vcache_writer
     );
 
     always_ff @(posedge write_clk) begin
-      entry_q <= '{address: address, cache: cfg_awcache, prot: cfg_awprot, data: shaded_position};
+      entry_q <= '{address: address, cache: cfg_awcache, prot: cfg_awprot, data: head.position};
     end
 
     assign write_q[i] = entry_q;
@@ -196,7 +266,21 @@ module vcache_writer
   assign w_count_next = w_count_q + {1'b0, accepted} - {1'b0, w_done};
   assign outstanding_next = outstanding_q + {{POINTER_BITS{1'b0}}, accepted} - {{POINTER_BITS{1'b0}}, response};
 
-  // Take a result only with a free write slot and a free record
+  // Take a result only with a free write slot and a free record. The AW and W handshakes select
+  // between precomputed values, so that the ready pins reach the flop through a mux alone.
+  logic aw_full_next;
+  logic w_full_next;
+
+  assign aw_full_next = aw_done ? aw_count_q == 2'd2 && accepted
+                                : aw_count_q == 2'd2 || (aw_count_q == 2'd1 && accepted);
+  assign w_full_next = w_done ? w_count_q == 2'd2 && accepted
+                              : w_count_q == 2'd2 || (w_count_q == 2'd1 && accepted);
+  assign ready_next = !aw_full_next && !w_full_next && outstanding_next != FULL;
+
+  // Keep bready high while a write has no response at the pins
+  assign bready_next = b_take ? outstanding_next > {{(POINTER_BITS-1){1'b0}}, 2'd1}
+                              : outstanding_next != '0;
+
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       write_slot_q <= 1'b0;
@@ -218,8 +302,8 @@ module vcache_writer
       outstanding_q <= outstanding_next;
       push_q <= push_q + {{(POINTER_BITS-1){1'b0}}, accepted};
       pop_q <= pop_q + {{(POINTER_BITS-1){1'b0}}, response};
-      ready_q <= aw_count_next != 2'd2 && w_count_next != 2'd2 && outstanding_next != FULL;
-      bready_q <= outstanding_next != '0;
+      ready_q <= ready_next;
+      bready_q <= bready_next;
     end
   end
 
@@ -230,7 +314,7 @@ module vcache_writer
   assign m_axi_wvalid = w_count_q != 2'd0;
   assign m_axi_wdata = write_q[w_slot_q].data;
   assign m_axi_bready = bready_q;
-  assign shaded_ready = ready_q;
+  assign shaded_ready = port_ready_q;
 
   // Gate each record's clock, since a record is written once per pass
   for (genvar i = 0; i < OUTSTANDING; i++) begin : g_record
@@ -245,7 +329,7 @@ module vcache_writer
     );
 
     always_ff @(posedge record_clk) begin
-      record_q <= '{tag: shaded_tag, ref_number: next_ref_q};
+      record_q <= '{tag: head.tag, ref_number: next_ref_q};
     end
 
     assign record_word[i] = record_q;
@@ -260,9 +344,9 @@ module vcache_writer
       rel_valid_q <= '0;
       error_valid_q <= 1'b0;
     end else begin
-      pos_valid_q <= accepted ? BANKS'(1) << shaded_tag[SHADER_TAG_BITS-1:ENTRY_BITS] : '0;
+      pos_valid_q <= accepted ? BANKS'(1) << head.tag[SHADER_TAG_BITS-1:ENTRY_BITS] : '0;
       rel_valid_q <= response ? BANKS'(1) << oldest.tag[SHADER_TAG_BITS-1:ENTRY_BITS] : '0;
-      error_valid_q <= response && m_axi_bresp != 2'b00;
+      error_valid_q <= response && b_resp_q != 2'b00;
     end
   end
 
@@ -284,15 +368,15 @@ module vcache_writer
   );
 
   always_ff @(posedge position_clk) begin
-    pos_entry_q <= shaded_tag[ENTRY_BITS-1:0];
-    pos_position_q <= shaded_position;
+    pos_entry_q <= head.tag[ENTRY_BITS-1:0];
+    pos_position_q <= head.position;
   end
 
   always_ff @(posedge release_clk) begin
     rel_entry_q <= oldest.tag[ENTRY_BITS-1:0];
     rel_ref_q <= oldest.ref_number;
-    if (m_axi_bresp != 2'b00) begin
-      error_resp_q <= m_axi_bresp;
+    if (b_resp_q != 2'b00) begin
+      error_resp_q <= b_resp_q;
       error_ref_q <= oldest.ref_number;
     end
   end
@@ -307,7 +391,7 @@ module vcache_writer
   assign axi_error_valid = error_valid_q;
   assign axi_error_resp = error_resp_q;
   assign axi_error_ref = error_ref_q;
-  assign empty = outstanding_q == '0 && aw_count_q == 2'd0 && w_count_q == 2'd0 &&
+  assign empty = port_valid_q == '0 && outstanding_q == '0 && aw_count_q == 2'd0 && w_count_q == 2'd0 &&
                  pos_valid_q == '0 && rel_valid_q == '0;
 
 endmodule
