@@ -41,7 +41,7 @@ both SRAMs legal, every constraint matched, every endpoint constrained), the
 floorplan check passed with five chains of 1,590 or 1,591 flops, and the
 placed netlist was proved equal to the RTL in 12 s.
 
-Run B3 (commit f80e0dd) added the placement stage's setup repair in the
+Run B3 (commit 0996c6d, from a clean clone) ran the placement stage's setup repair in the
 functional mode: WNS +42.3 ps, TNS 0, 55% utilization after placement. In
 B2 the flow's own mode, which leaves ``scan_en`` free, read -122.6 ps from
 ``scan_en`` to the scan-enable pins; that mode is no longer what placement is

@@ -14,13 +14,15 @@ runs B and *Top placement* for runs T.
    =====  ========  ==================  =========  =========  ====  =========================  =====  ==================
    B1     none      placement           -235.2     -233       --    none predicted             --     7,253 at 54%
    B2     0d4bbdc   placement           +29.5      0          --    none predicted             --     7,717 at 55%
-   B3     f80e0dd   placement           +42.3      0          --    none predicted             --     7,723 at 55%
+   B3     0996c6d   placement           +42.3      0          --    none predicted             --     7,723 at 55%
    T1     none      placement           -739.8     -392       --    332% peak, 1% of die       --     not recorded
    T2     none      placement           -639.9     -264       --    406% peak, 1% of die       --     not recorded
    T3     da2b50c   placement           -389.5     -27.4      --    113% peak, none over       --     not recorded
-   T4     f80e0dd   placement           -10.6      -0.017     --    none predicted             --     129,459 at 52%
+   T4     none      placement           -10.6      -0.017     --    none predicted             --     129,459 at 52%
+   T5     0996c6d   placement           0.0        0          --    none predicted             --     129,540 at 52%
    =====  ========  ==================  =========  =========  ====  =========================  =====  ==================
 
-B1, T1 and T2 ran on RTL that was still being written and was never committed
-in that state; their flow scripts are those of commits 682dffa and 968c213. Overflow here is the placement stage's
+B1, T1, T2 and T4 ran on RTL that was still being written and was never
+committed in that state; their flow scripts are those of commits 682dffa,
+968c213 and f80e0dd. B3 and T5 ran from clean clones of their commits. Overflow here is the placement stage's
 routability estimate, not a global route.

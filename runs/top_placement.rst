@@ -62,7 +62,7 @@ the hub. Commit 8633858 registers the hashed triangle at the port and pays for
 the cycle by sending lookups to the far banks straight from the hub's launch
 flops, so the all-hit latency stays at 13.
 
-Run T4 (commit f80e0dd) added setup repair to the placement stage: in the
+Run T4 (flow of commit f80e0dd) added setup repair to the placement stage: in the
 functional mode, with repeaters every 150 um and a second round after
 legalization, and with the constraints read again after stitching so that the
 lockup latches' bounds apply. Before that, placement with the flow's own mode
@@ -84,8 +84,30 @@ moved its repeaters.
    =====  ==========================================  =========  ========  ==========================
    T3     hub 171 um wide, no repair at placement     -389.5     -27.4     routable, 113% peak
    T4     hash register at the port, repair in func   -10.6      -0.017    routable
+   T5     shaded, response and dispatch ports         0.0        0         routable
+          registered
    =====  ==========================================  =========  ========  ==========================
 
-T4 has 48,175 synthesized logic cells and 129,459 um2 of placed area with the
-eight banks (52% of the L). The floorplan check passed with 40 chains of 2,115
-to 2,118 flops. Still not run: clock tree, routing, hold, IR drop.
+T4 synthesized a working tree in which the shaded-result port was being
+registered (48,175 logic cells), so it is not the state of any commit. Its
+worst path, ``shaded_valid`` through about ten levels to the writer's
+outstanding count, was -109.5 ps in an earlier repair of the same placement,
+and commit 0996c6d registers that port and the write-response and dispatch
+ports.
+
+Run T5 (commit 0996c6d, from a clean clone with ``make top-place`` on four
+threads, 2 min 11 s from RTL for both levels) is the state that lands:
+
+.. code-block:: text
+
+   place: routability check passed
+   place: worst slack max 0.00
+   place: tns max 0.00
+   place: Design area 129540 um^2 52% utilization.
+   u_assembler.spare_valid_q$_DFF_P_/D   830.46  706.67  123.79 (MET)
+   tri_out_valid (output)                517.00  399.10  117.90 (MET)
+
+The zero worst slack is a lockup latch that borrows time on a scan hop. T5 has
+48,426 synthesized logic cells with 21,153 registers, and the floorplan check
+passed with 40 chains of 2,116 to 2,119 flops. Still not run: clock tree,
+routing, hold, IR drop.
