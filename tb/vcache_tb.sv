@@ -243,6 +243,7 @@ module vcache_tb;
     longint accept_cycle;
     longint min_ref_cycle;
     int number;
+    int epoch;
   } window_t;
 
   typedef struct packed {
@@ -300,7 +301,6 @@ module vcache_tb;
   longint miss_quiet_since = 0;
   bit miss_quiet = 1'b1;
   int in_stall_run = 0;
-  int reopen_backlog = 0;
   int accepted_count = 0;
   int output_count = 0;
   int discarded_count = 0;
@@ -310,6 +310,14 @@ module vcache_tb;
   int instance_seq[int];
   int instance_outstanding[int];
   int live_key_count[longint];
+
+  // Tag epochs, each ended by an invalidate pause
+  int epoch = 0;
+  bit old_contents_check = 1'b0;
+  longint epoch_last_delivery = -1;
+  longint last_drain_margin = 0;
+  longint clear_latest[int];
+  int epoch_ref[int][longint];
 
   // Shader model
   shader_job_t shader_q[$];
@@ -443,6 +451,8 @@ module vcache_tb;
     prev_aw_stall = 1'b0;
     prev_w_stall = 1'b0;
     invalidate_watch = 1'b0;
+    epoch_ref.delete();
+    epoch_last_delivery = -1;
     events_tri_in = 0;
     events_tri_out = 0;
     events_lookups = 0;
@@ -462,6 +472,22 @@ module vcache_tb;
     foreach (allowed_prot[i]) if (allowed_prot[i] == prot) prot_ok = 1'b1;
     return base_ok && cache_ok && prot_ok;
   endfunction
+
+  // End the epoch where tri_in_ready rises after an invalidate. Every triangle of the epoch was accepted
+  // before it fell and must be out before the tag clear. The clear writes one set a cycle and ends before
+  // the hub opens, which tri_in_ready follows after READY_LAG cycles, so it began by clear_latest.
+  task automatic close_epoch();
+    clear_latest[epoch] = cycle - READY_LAG - SETS;
+    if (outstanding() != 0)
+      fail($sformatf("%0d triangles accepted before tri_in_ready fell for the invalidate are still in flight when it rises, the oldest is triangle %0d",
+                     outstanding(), window_q[0].number));
+    if (epoch_last_delivery > clear_latest[epoch])
+      fail($sformatf("a triangle accepted before tri_in_ready fell for the invalidate left %0d cycles before it rose, inside the %0d-cycle tag clear",
+                     cycle - epoch_last_delivery, SETS));
+    last_drain_margin = clear_latest[epoch] - epoch_last_delivery;
+    epoch++;
+    epoch_last_delivery = -1;
+  endtask
 
   // Accepted triangle
   task automatic monitor_input();
@@ -493,8 +519,8 @@ module vcache_tb;
     if (invalidate_watch && in_stall_run >= SETS) begin
       invalidate_watch = 1'b0;
       invalidate_drain_cycle = cycle;
-      reopen_backlog = outstanding();
       epoch_cycle = miss_quiet_since;
+      close_epoch();
     end
     last_accept_cycle = cycle;
     entry.triangle = in_current;
@@ -503,6 +529,7 @@ module vcache_tb;
     entry.accept_cycle = cycle;
     entry.min_ref_cycle = epoch_cycle;
     entry.number = accepted_count;
+    entry.epoch = epoch;
     window_q.push_back(entry);
     accepted_count++;
     events_tri_in++;
@@ -753,6 +780,17 @@ module vcache_tb;
       if (ref_dispatch_cycle[ref_number] < entry.min_ref_cycle)
         fail($sformatf("triangle %0d vertex %0d: reference %06x comes from a miss dispatched before the last clear", entry.number, v,
                        ref_number));
+
+      // Old contents: one reference a vertex in each epoch, from a miss dispatched before the epoch's clear
+      if (clear_latest.exists(entry.epoch) && ref_dispatch_cycle[ref_number] > clear_latest[entry.epoch])
+        fail($sformatf("triangle %0d vertex %0d: reference %06x comes from a miss dispatched after the clear that ended its epoch",
+                       entry.number, v, ref_number));
+      if (old_contents_check) begin
+        if (!epoch_ref.exists(entry.epoch) || !epoch_ref[entry.epoch].exists(key)) epoch_ref[entry.epoch][key] = ref_number;
+        else if (epoch_ref[entry.epoch][key] != ref_number)
+          fail($sformatf("triangle %0d vertex %0d index %08x: reference %06x replaces %06x within one epoch, so it was looked up after a clear",
+                         entry.number, v, indices[v], ref_number, epoch_ref[entry.epoch][key]));
+      end
       if (ref_retired.exists(ref_number))
         fail($sformatf("triangle %0d vertex %0d: reference %06x of an evicted vertex used again", entry.number, v, ref_number));
       if (axi_memory[ref_address[ref_number]] !== positions[v])
@@ -772,6 +810,7 @@ module vcache_tb;
     end
     instance_outstanding[entry.instance_number]--;
     if (instance_outstanding[entry.instance_number] == 0) instance_outstanding.delete(entry.instance_number);
+    if (entry.epoch == epoch) epoch_last_delivery = cycle;
     output_count++;
     latency_sum += out_first_valid_cycle - entry.accept_cycle;
     events_tri_out++;
@@ -1906,43 +1945,73 @@ module vcache_tb;
     end
   endtask
 
-  // Run invalidate: three invalidate commands under traffic. Triangles accepted before the command lands
-  // in the core may be completed from the old contents or after the clear, in either order, and every
-  // triangle accepted after it is looked up after the clear. The landing is not seen at the pins, so a
-  // triangle accepted before the input pauses for the clear may take either, and one accepted after the
-  // pause must take only references from misses dispatched after the clear. Every vertex then misses once.
+  // Run invalidate: three invalidate commands under traffic. Every triangle accepted before tri_in_ready
+  // falls for the clear, including those in the lag after the command, must be out before the clear and
+  // take only references of the old contents. Every triangle accepted after the pause must take only
+  // references from misses dispatched after the clear, so every vertex then misses once. The pool holds
+  // at most WAYS vertices a set, so no vertex is evicted and a second reference within one epoch can come
+  // only from a lookup after a clear. In the last round the binner holds the final two triangles of the
+  // drain for longer than the clear.
   task automatic run_invalidate();
     logic [31:0] pool[$];
+    int set_load[int];
     longint command_cycle;
+    longint hold_end;
     start_block();
     shader_latency = 20;
     b_delay_min = 5;
     b_delay_max = 10;
     for (int i = 0; i < 40; i++) pool.push_back(32'h000B_0000 + 32'(i * 11));
+
+    // Check that the pool fits the ways of every set
+    foreach (pool[i]) begin
+      int slot;
+      slot = bank_of(pool[i], next_seq()) * SETS + set_of(pool[i], next_seq());
+      set_load[slot] = set_load.exists(slot) ? set_load[slot] + 1 : 1;
+      if (set_load[slot] > WAYS) fail($sformatf("pool index %08x overfills its set, so old contents cannot be checked", pool[i]));
+    end
+    old_contents_check = 1'b1;
+
     send(pool[0], pool[1], pool[2], 8'hC1, 1'b1);
     send_random(pool, 150, 8'hC1, 10);
     wait_input_sent();
 
     for (int round = 0; round < 3; round++) begin
       int dispatches_before;
+      bit binner_held;
       send_random(pool, 500, 8'hC1, 10);
       wait_cycles(150);
       invalidate_watch = 1'b1;
       command_cycle = cycle;
       dispatches_before = dispatch_count;
+      binner_held = 1'b0;
       ahb_write(REG_CMD, 32'h1);
-      while (invalidate_watch && cycle - command_cycle < 3000) @(negedge clk);
+      while (invalidate_watch && cycle - command_cycle < 3000) begin
+        @(negedge clk);
+
+        // Stall the binner on the tail of the drain
+        if (round == 2 && !binner_held && in_stall_run > 0 && window_q.size() > 0 && window_q.size() <= 2) begin
+          binner_held = 1'b1;
+          out_hold_low = 1'b1;
+          hold_end = cycle + 2 * SETS;
+          note($sformatf("invalidate %0d: binner held for %0d cycles with %0d triangles left", round, 2 * SETS, window_q.size()));
+        end
+        if (out_hold_low && cycle >= hold_end) out_hold_low = 1'b0;
+      end
+      out_hold_low = 1'b0;
+      if (round == 2 && !binner_held) fail("invalidate: the drain never came down to two triangles, so the binner was not held");
       if (invalidate_watch) begin
         fail("invalidate did not pause the triangle input for the tag clear");
         invalidate_watch = 1'b0;
       end
-      note($sformatf("invalidate %0d: input open again %0d cycles after the command, %0d triangles from before still in flight",
-                     round, invalidate_drain_cycle - command_cycle, reopen_backlog));
+      note($sformatf("invalidate %0d: input open again %0d cycles after the command, last triangle from before out %0d cycles before the latest clear start",
+                     round, invalidate_drain_cycle - command_cycle, last_drain_margin));
       wait_quiet("invalidate");
       ahb_poll(REG_STATUS, 32'h3, 32'h1, 60, "STATUS after invalidate");
       ahb_expect(REG_CMD, 32'h0, "CMD after invalidate");
       if (dispatch_count - dispatches_before < 40) fail($sformatf("only %0d misses after an invalidate of 40 cached vertices", dispatch_count - dispatches_before));
     end
+    old_contents_check = 1'b0;
     check_counters("invalidate");
   endtask
 

@@ -46,6 +46,9 @@ package vcache_tb_pkg;
   localparam int RESULT_QUEUE_DEPTH = 64;
   localparam int RETURN_BUFFER_DEPTH = 8;
 
+  // Cycles from the hub opening or closing to tri_in_ready following it
+  localparam int READY_LAG = 3;
+
   // Must equal the default of PENDING_ENTRIES in vcache_bank, which the top does not override
   localparam int PENDING_ENTRIES = 21;
   localparam int SEQ_MODULUS = 32768;
