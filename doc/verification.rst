@@ -85,9 +85,11 @@ each:
 Not verified
 ============
 
-* The stricter half of the invalidate rule (every triangle accepted before
-  ``tri_in_ready`` falls completes from the old contents) was seen to hold in
-  every round of ``+test=invalidate``, and a check of its own is being added.
+* ``+test=invalidate`` places the tag clear from the pins, since it cannot be
+  seen there: no earlier than 67 cycles before ``tri_in_ready`` rises. A
+  triangle from before the pause that is looked up after the clear is caught
+  only if it takes a second reference, is still in flight at the rise, or
+  dispatches its miss inside those 67 cycles.
 * A mixed configuration word after a fabric reset cannot appear in a
   zero-delay simulation. The fix is structural, and the sign-off crossing
   check, which has not been run yet, judges the qualified handshake.
