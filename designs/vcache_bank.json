@@ -3,6 +3,7 @@
  "files": [
   "rtl/vcache_pkg.sv",
   "rtl/vcache_clock_gate.sv",
+  "rtl/vcache_ram_bist_check.sv",
   "rtl/vcache_tag_ram.sv",
   "rtl/vcache_data_ram.sv",
   "rtl/vcache_bank_clear.sv",
@@ -47,6 +48,7 @@
    "rtl/vcache_request_xbar.sv",
    "rtl/vcache_window.sv",
    "rtl/vcache_return_buffer.sv",
+   "rtl/vcache_output_stage.sv",
    "rtl/vcache_assembler.sv",
    "rtl/vcache_miss_arbiter.sv",
    "rtl/vcache_writer.sv",

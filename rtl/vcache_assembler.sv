@@ -36,7 +36,7 @@ module vcache_assembler
   logic [BANKS-1:0][1:0] need;
   logic [BANKS-1:0]      complete;
   logic                  fire;
-  logic                  room_q;
+  logic                  room;
   logic [2:0][WORD_BITS-1:0] word;
 
   // Local copy of the core reset
@@ -57,7 +57,7 @@ module vcache_assembler
     end
   end
 
-  assign fire = head_valid && (&complete) && room_q;
+  assign fire = head_valid && (&complete) && room;
   assign pop = fire;
 
   always_comb begin
@@ -93,68 +93,38 @@ module vcache_assembler
     end
   end
 
-  // Two-entry output stage: tri_out_ready reaches only its valid flops, room flop and clock gates
-  logic                      main_valid_q;
-  logic                      spare_valid_q;
-  logic                      main_valid_next;
-  logic                      spare_valid_next;
-  logic                      main_load;
-  logic                      spare_load;
-  logic                      main_clk;
-  logic                      spare_clk;
-  logic [2:0][WORD_BITS-1:0] main_q;
-  logic [2:0][WORD_BITS-1:0] spare_q;
+  // Two-entry output stage
+  logic                      main_valid;
+  logic [2:0][WORD_BITS-1:0] main_word;
+  // verilator lint_off UNUSEDSIGNAL
+  logic                      spare_unused;
+  // verilator lint_on UNUSEDSIGNAL
 
-  assign main_load = (spare_valid_q || fire) && (!main_valid_q || tri_out_ready);
-  assign spare_load = fire && main_valid_q && !tri_out_ready;
-  assign main_valid_next = spare_valid_q || fire || (main_valid_q && !tri_out_ready);
-  assign spare_valid_next = spare_load || (spare_valid_q && !tri_out_ready);
-
-  vcache_clock_gate u_main_gate (
-    .clk      (clk),
-    .enable   (main_load),
-    .test_mode(test_mode),
-    .gated_clk(main_clk)
+  vcache_output_stage #(
+    .WIDTH(3 * WORD_BITS)
+  ) u_output (
+    .clk        (clk),
+    .rst_n      (reset_n_q),
+    .test_mode  (test_mode),
+    .fire       (fire),
+    .word       (word),
+    .room       (room),
+    .valid      (main_valid),
+    .ready      (tri_out_ready),
+    .data       (main_word),
+    .spare_valid(spare_unused)
   );
 
-  vcache_clock_gate u_spare_gate (
-    .clk      (clk),
-    .enable   (spare_load),
-    .test_mode(test_mode),
-    .gated_clk(spare_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    main_q <= spare_valid_q ? spare_q : word;
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_q <= word;
-  end
-
-  // Room for one more triangle whatever the binner does next cycle
-  always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
-      main_valid_q <= 1'b0;
-      spare_valid_q <= 1'b0;
-      room_q <= 1'b0;
-    end else begin
-      main_valid_q <= main_valid_next;
-      spare_valid_q <= spare_valid_next;
-      room_q <= !spare_valid_next;
-    end
-  end
-
-  assign tri_out_valid = main_valid_q;
+  assign tri_out_valid = main_valid;
 
   always_comb begin
     for (int v = 0; v < 3; v++) begin
-      tri_out_position[v] = main_q[v][POSITION_BITS-1:0];
-      tri_out_ref[v] = main_q[v][WORD_BITS-1:POSITION_BITS];
+      tri_out_position[v] = main_word[v][POSITION_BITS-1:0];
+      tri_out_ref[v] = main_word[v][WORD_BITS-1:POSITION_BITS];
     end
   end
 
-  assign delivered = main_valid_q && tri_out_ready;
-  assign empty = !main_valid_q;
+  assign delivered = main_valid && tri_out_ready;
+  assign empty = !main_valid;
 
 endmodule

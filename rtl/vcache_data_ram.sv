@@ -32,28 +32,9 @@ module vcache_data_ram (
   logic [WIDTH-1:0] ram_rdata;
   logic             bist_select;
   logic [WIDTH-1:0] bist_pattern;
-  logic             read_issued;
-  logic             read_clk;
-  logic             bist_read;
-  logic             bist_check;
-  logic             read_odd;
-  logic             read_background;
-  logic             read_invert;
-  logic             check_odd;
-  logic             check_background;
-  logic             check_invert;
-  logic [WIDTH-1:0] expected;
-  logic [WIDTH/GROUP_BITS-1:0] mismatch;
-  logic             compared;
 
-  // Build the March background
+  // Qualify BIST operations
   assign bist_select = bist_valid;
-
-  always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
-      bist_pattern[i] = (bist_background & (i[0] ^ bist_addr[0])) ^ bist_invert;
-    end
-  end
 
   // Select functional or BIST operations
   assign ram_ce    = bist_en ? bist_select : func_ce;
@@ -70,65 +51,26 @@ module vcache_data_ram (
     .ce_in(ram_ce)
   );
 
-  // Capture read data straight from the macro
-  always_ff @(posedge clk) begin
-    if (!rst_n) read_issued <= 1'b0;
-    else read_issued <= ram_ce & ~ram_we;
-  end
-
-  vcache_clock_gate u_read_gate (
+  vcache_ram_bist_check #(
+    .WIDTH(WIDTH),
+    .GROUP_BITS(GROUP_BITS)
+  ) u_check (
     .clk(clk),
-    .enable(read_issued),
+    .rst_n(rst_n),
     .test_mode(test_mode),
-    .gated_clk(read_clk)
+    .ram_ce(ram_ce),
+    .ram_we(ram_we),
+    .ram_rdata(ram_rdata),
+    .read_data(read_data),
+    .bist_en(bist_en),
+    .bist_select(bist_select),
+    .bist_write(bist_write),
+    .bist_odd(bist_addr[0]),
+    .bist_background(bist_background),
+    .bist_invert(bist_invert),
+    .bist_clear(bist_clear),
+    .bist_pattern(bist_pattern),
+    .bist_fail(bist_fail)
   );
-
-  always_ff @(posedge read_clk) begin
-    read_data <= ram_rdata;
-  end
-
-  // Track BIST reads to the compare stage
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist_read  <= 1'b0;
-      bist_check <= 1'b0;
-    end else begin
-      bist_read  <= bist_en & bist_select & ~bist_write;
-      bist_check <= bist_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_odd         <= bist_addr[0];
-    read_background  <= bist_background;
-    read_invert      <= bist_invert;
-    check_odd        <= read_odd;
-    check_background <= read_background;
-    check_invert     <= read_invert;
-  end
-
-  // Compare against the expected background
-  always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
-      expected[i] = (check_background & (i[0] ^ check_odd)) ^ check_invert;
-    end
-  end
-
-  // Compare in groups, then gather the groups a cycle later
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < WIDTH / GROUP_BITS; g++) begin
-      mismatch[g] <= |(read_data[g*GROUP_BITS +: GROUP_BITS] ^ expected[g*GROUP_BITS +: GROUP_BITS]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) compared <= 1'b0;
-    else compared <= bist_check;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || bist_clear) bist_fail <= 1'b0;
-    else if (compared && (|mismatch)) bist_fail <= 1'b1;
-  end
 
 endmodule

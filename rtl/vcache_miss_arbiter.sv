@@ -116,9 +116,9 @@ module vcache_miss_arbiter
   end
 
   // Grant while the output stage has room, whatever the shader does this cycle
-  logic room_q;
+  logic room;
 
-  assign fire = room_q && pending != '0;
+  assign fire = room && pending != '0;
   assign grant = fire ? BANKS'(1) << winner : '0;
   assign word = '{index: rebuild_index(winner, head[winner].set, head[winner].tag, {6'b0, head[winner].seq}),
                   draw: head[winner].draw, tag: {winner, head[winner].entry}};
@@ -133,63 +133,32 @@ module vcache_miss_arbiter
     end
   end
 
-  // Two-entry output stage: dispatch_ready reaches only its valid flops, room flop and clock gates
-  logic      main_valid_q;
-  logic      spare_valid_q;
-  logic      main_valid_next;
-  logic      spare_valid_next;
-  logic      main_load;
-  logic      spare_load;
-  logic      main_clk;
-  logic      spare_clk;
-  dispatch_t main_q;
-  dispatch_t spare_q;
+  // Two-entry output stage
+  logic      main_valid;
+  logic      spare_valid;
+  dispatch_t main_word;
 
-  assign main_load = (spare_valid_q || fire) && (!main_valid_q || dispatch_ready);
-  assign spare_load = fire && main_valid_q && !dispatch_ready;
-  assign main_valid_next = spare_valid_q || fire || (main_valid_q && !dispatch_ready);
-  assign spare_valid_next = spare_load || (spare_valid_q && !dispatch_ready);
-
-  vcache_clock_gate u_main_gate (
-    .clk      (clk),
-    .enable   (main_load),
-    .test_mode(test_mode),
-    .gated_clk(main_clk)
+  vcache_output_stage #(
+    .WIDTH($bits(dispatch_t))
+  ) u_output (
+    .clk        (clk),
+    .rst_n      (reset_n_q),
+    .test_mode  (test_mode),
+    .fire       (fire),
+    .word       (word),
+    .room       (room),
+    .valid      (main_valid),
+    .ready      (dispatch_ready),
+    .data       (main_word),
+    .spare_valid(spare_valid)
   );
 
-  vcache_clock_gate u_spare_gate (
-    .clk      (clk),
-    .enable   (spare_load),
-    .test_mode(test_mode),
-    .gated_clk(spare_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    main_q <= spare_valid_q ? spare_q : word;
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_q <= word;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
-      main_valid_q <= 1'b0;
-      spare_valid_q <= 1'b0;
-      room_q <= 1'b0;
-    end else begin
-      main_valid_q <= main_valid_next;
-      spare_valid_q <= spare_valid_next;
-      room_q <= !spare_valid_next;
-    end
-  end
-
-  assign dispatch_valid = main_valid_q;
-  assign dispatch_index = main_q.index;
-  assign dispatch_draw = main_q.draw;
-  assign dispatch_tag = main_q.tag;
+  assign dispatch_valid = main_valid;
+  assign dispatch_index = main_word.index;
+  assign dispatch_draw = main_word.draw;
+  assign dispatch_tag = main_word.tag;
   assign miss_credit = credit_q;
-  assign dispatched = main_valid_q && dispatch_ready;
-  assign empty = pending == '0 && !main_valid_q && !spare_valid_q;
+  assign dispatched = main_valid && dispatch_ready;
+  assign empty = pending == '0 && !main_valid && !spare_valid;
 
 endmodule

@@ -3,6 +3,7 @@ rtl/vcache_sync.sv
 rtl/vcache_reset_sync.sv
 rtl/vcache_clock_gate.sv
 rtl/vcache_tap_flop.sv
+rtl/vcache_ram_bist_check.sv
 rtl/vcache_tag_ram.sv
 rtl/vcache_data_ram.sv
 rtl/vcache_bank_clear.sv
@@ -27,6 +28,7 @@ rtl/vcache_input.sv
 rtl/vcache_request_xbar.sv
 rtl/vcache_window.sv
 rtl/vcache_return_buffer.sv
+rtl/vcache_output_stage.sv
 rtl/vcache_assembler.sv
 rtl/vcache_miss_arbiter.sv
 rtl/vcache_writer.sv
