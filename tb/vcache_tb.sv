@@ -397,6 +397,14 @@ module vcache_tb;
   w_t prev_w_data;
   int cycles_in_reset = 0;
   longint core_release_cycle = -1;
+  bit out_valid_at_reset = 1'b0;
+  bit dispatch_valid_at_reset = 1'b0;
+  int stale_outputs = 0;
+  int stale_dispatches = 0;
+
+  // Triangles and misses in flight when the last core reset came
+  bit stale_triangle[logic [383:0]];
+  bit stale_miss[logic [39:0]];
   longint first_accept_after_reset = -1;
 
   // Event counts since the last core reset
@@ -573,6 +581,12 @@ module vcache_tb;
     entry = int'(dispatch_tag[4:0]);
     dispatch_count++;
     events_misses++;
+    if (stale_miss.exists({dispatch_index, dispatch_draw})) begin
+      stale_dispatches++;
+      fail($sformatf("dispatch of index %08x draw %02x tag %02x, a miss from before the core reset, came out after it",
+                     dispatch_index, dispatch_draw, dispatch_tag));
+      return;
+    end
     dispatch_per_bank[bank]++;
     if (entry >= PENDING_ENTRIES) fail($sformatf("dispatch tag %02x names pending entry %0d", dispatch_tag, entry));
     if (tag_busy.exists(tag)) fail($sformatf("dispatch tag %02x reused before its write response", dispatch_tag));
@@ -835,25 +849,56 @@ module vcache_tb;
       end
     end
     if (tri_out_valid && tri_out_ready) begin
-      check_output();
       out_waiting = 1'b0;
+      if (stale_triangle.exists({tri_out_position2, tri_out_position1, tri_out_position0})) begin
+        stale_outputs++;
+        fail($sformatf("triangle of indices %08x %08x %08x, accepted before the core reset, reached the binner after it",
+                       tri_out_position0[31:0], tri_out_position1[31:0], tri_out_position2[31:0]));
+        return;
+      end
+      check_output();
     end
+  endtask
+
+  // Record what was in flight as rst_n falls, by position and by vertex, so that none of it can leave later
+  task automatic record_stale();
+    stale_triangle.delete();
+    stale_miss.delete();
+    out_valid_at_reset = tri_out_valid;
+    dispatch_valid_at_reset = dispatch_valid;
+    foreach (window_q[i]) begin
+      triangle_t t;
+      t = window_q[i].triangle;
+      stale_triangle[{shade(t.index2, t.draw), shade(t.index1, t.draw), shade(t.index0, t.draw)}] = 1'b1;
+      stale_miss[{t.index0, t.draw}] = 1'b1;
+      stale_miss[{t.index1, t.draw}] = 1'b1;
+      stale_miss[{t.index2, t.draw}] = 1'b1;
+    end
+  endtask
+
+  // Check the handshake outputs from the first edge after rst_n falls until the units leave reset, two
+  // edges after rst_n rises
+  task automatic check_reset_outputs(input string when);
+    if (tri_in_ready) fail({"tri_in_ready high ", when});
+    if (shaded_ready) fail({"shaded_ready high ", when});
+    if (m_axi_bready) fail({"m_axi_bready high ", when});
+    if (tri_out_valid) fail({"tri_out_valid high ", when});
+    if (dispatch_valid) fail({"dispatch_valid high ", when});
+    if (m_axi_awvalid) fail({"m_axi_awvalid high ", when});
+    if (m_axi_wvalid) fail({"m_axi_wvalid high ", when});
   endtask
 
   task automatic monitor_core();
     if (!rst_n) begin
       cycles_in_reset++;
-      if (cycles_in_reset >= 2) begin
-        if (tri_in_ready) fail("tri_in_ready high in core reset");
-        if (shaded_ready) fail("shaded_ready high in core reset");
-        if (m_axi_bready) fail("m_axi_bready high in core reset");
-        if (tri_out_valid || dispatch_valid || m_axi_awvalid || m_axi_wvalid)
-          fail("a valid output is high in core reset");
-      end
+      if (cycles_in_reset == 1) record_stale();
+      else check_reset_outputs($sformatf("%0d clk edges after rst_n fell", cycles_in_reset - 1));
       clear_core_state();
       return;
     end
     cycles_in_reset = 0;
+    if (core_release_cycle >= 0 && cycle - core_release_cycle <= 2)
+      check_reset_outputs($sformatf("%0d clk edges after rst_n rose, with the units still in reset", cycle - core_release_cycle));
     monitor_input();
     monitor_dispatch();
     monitor_shaded();
@@ -2079,6 +2124,8 @@ module vcache_tb;
   // Run resets: each reset alone in traffic, with an access in the first cycle after it. The core reset
   // comes with misses in the shader and writes awaiting responses, resets every core-clock partner (R8),
   // and must keep the configuration (review case 2). The first triangle after it waits for the tag clear (R7).
+  // A second core reset comes with the binner and the dispatch port held off, so that triangles wait in the
+  // output stage and misses wait on dispatch. No triangle or miss from before a core reset may leave after it.
   task automatic run_resets();
     logic [31:0] pool[$];
     logic [63:0] unused;
@@ -2110,6 +2157,51 @@ module vcache_tb;
     ahb_expect(REG_CTRL, ctrl_value, "CTRL after core reset");
     ahb_expect(REG_PB_BASE, pb_base, "PB_BASE after core reset");
     check_counters("after core reset");
+
+    // Core reset with triangles waiting on the output and misses waiting on dispatch, both held off
+    begin
+      logic [31:0] done_pool[$];
+      logic [31:0] miss_pool[$];
+      longint start;
+      for (int i = 0; i < 24; i++) done_pool.push_back(32'h000D_0000 + 32'(i * 19));
+      for (int i = 0; i < 24; i++) miss_pool.push_back(32'h000E_0000 + 32'(i * 23));
+
+      // Fill the output stage with complete triangles
+      out_hold_low = 1'b1;
+      send(done_pool[0], done_pool[1], done_pool[2], 8'hD5, 1'b1);
+      send_random(done_pool, 30, 8'hD5, 10);
+      start = cycle;
+      while (!(in_queue.size() == 0 && !in_presented && shader_q.size() == 0 && !shaded_presented && b_q.size() == 0
+               && tag_busy.num() == 0) && cycle - start < 2000) @(negedge clk);
+      wait_cycles(40);
+      if (!tri_out_valid) fail("no triangle waiting on the output with the binner held off");
+
+      // Queue misses behind a held dispatch port
+      dispatch_hold_low = 1'b1;
+      send_random(miss_pool, 20, 8'hD6, 0);
+      start = cycle;
+      while (!(in_queue.size() == 0 && !in_presented) && cycle - start < 2000) @(negedge clk);
+      wait_cycles(100);
+      note($sformatf("core reset with the binner and the dispatch port held off, %0d triangles in flight", window_q.size()));
+      core_reset_request = 1'b1;
+      in_queue.delete();
+      wait_cycles(20);
+      if (!out_valid_at_reset) fail("tri_out_valid low when rst_n fell, so no triangle was waiting on the output");
+      if (!dispatch_valid_at_reset) fail("dispatch_valid low when rst_n fell, so no miss was waiting on dispatch");
+      send(pool[8], pool[9], pool[10], 8'hD7, 1'b1);
+      send_random(pool, 100, 8'hD7, 10);
+      send_random(miss_pool, 20, 8'hD7, 0);
+      stale_outputs = 0;
+      stale_dispatches = 0;
+      core_reset_request = 1'b0;
+
+      // Keep both ports held off past the units' release, so that an entry the reset missed shows its valid
+      wait_cycles(10);
+      out_hold_low = 1'b0;
+      dispatch_hold_low = 1'b0;
+      wait_quiet("after core reset with the output held off");
+      note($sformatf("after it: %0d stale triangles and %0d stale dispatches came out", stale_outputs, stale_dispatches));
+    end
 
     // Fabric reset alone, with an access in the first cycle after it
     send_random(pool, 300, 8'hD3, 10);
