@@ -90,7 +90,7 @@ Top level
    Assembler         ``vcache_assembler``      8-to-3 return crossbar and two-entry
                                                output stage
    Miss arbiter      ``vcache_miss_arbiter``   per-bank miss queues of two, round-robin
-                                               choice, dispatch port
+                                               choice, two-entry dispatch stage
    Writer            ``vcache_writer``         shaded results, references, AXI4 writes,
                                                positions and releases
    Spine stages      ``vcache_spine_stage``    transport registers along the spine
@@ -104,7 +104,9 @@ Top level
 
 Kit cells and macros are used only through wrappers: ``vcache_clock_gate``,
 ``vcache_sync``, ``vcache_reset_sync``, ``vcache_tap_flop``,
-``vcache_tag_ram`` and ``vcache_data_ram``.
+``vcache_tag_ram`` and ``vcache_data_ram``. The assembler and the miss arbiter
+share one two-entry output stage (``vcache_output_stage``), and both SRAM
+wrappers share one BIST check (``vcache_ram_bist_check``).
 
 Acceptance
 ----------
