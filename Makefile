@@ -59,8 +59,8 @@ bank-place: $(BANK)/3_place.odb $(BANK)/reports/3_place.png
 
 
 # Bank views for the top: the layout view and one timing view per corner, each written
-# in a session that holds its corner alone
-BANK_VIEW_SOURCE ?= 3_place
+# in a session that holds its corner alone, from the routed partition once there is one
+BANK_VIEW_SOURCE ?= $(if $(wildcard $(BANK)/6_final.odb),6_final,3_place)
 BANK_CORNERS := SS FF TT
 BANK_VIEWS := $(BANK)/views/vcache_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK)/views/vcache_bank_$(corner).lib)
 
@@ -151,3 +151,67 @@ runs/vcache_place.png: $(TOP)/3_place.odb flow/image.tcl
 
 .PHONY: pictures
 pictures: runs/vcache_bank_place.png runs/vcache_place.png
+
+# Bank partition after placement: clock tree, routing and the final layout
+BANK_STAGE_COMMON := flow/util.tcl flow/corners.tcl flow/checks.tcl
+
+$(BANK)/sums/4_cts.sum: $(BANK)/3_place.odb $(BANK_SDC) $(BANK_SETTINGS) $(BANK_STAGE_COMMON) flow/cts.tcl FORCE
+	$(content_sum)
+
+$(BANK)/4_cts.odb: $(BANK)/sums/4_cts.sum
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	OUT_DIR=$(BANK) SDC=$(BANK_SDC) SETTINGS=$(BANK_SETTINGS) \
+	  $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BANK)/logs/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: bank-cts
+bank-cts: $(BANK)/4_cts.odb
+
+$(BANK)/sums/5_1_grt.sum: $(BANK)/4_cts.odb $(BANK_SDC) $(BANK_SETTINGS) $(BANK_STAGE_COMMON) flow/global_route.tcl FORCE
+	$(content_sum)
+
+$(BANK)/5_1_grt.odb: $(BANK)/sums/5_1_grt.sum
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	OUT_DIR=$(BANK) SDC=$(BANK_SDC) SETTINGS=$(BANK_SETTINGS) \
+	  $(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(BANK)/logs/5_1_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: bank-grt
+bank-grt: $(BANK)/5_1_grt.odb
+
+$(BANK)/sums/5_2_route.sum: $(BANK)/5_1_grt.odb $(BANK_SDC) $(BANK_SETTINGS) $(BANK_STAGE_COMMON) flow/route.tcl FORCE
+	$(content_sum)
+
+$(BANK)/5_2_route.odb: $(BANK)/sums/5_2_route.sum
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	OUT_DIR=$(BANK) SDC=$(BANK_SDC) SETTINGS=$(BANK_SETTINGS) \
+	  $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BANK)/logs/5_2_route.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: bank-route
+bank-route: $(BANK)/5_2_route.odb
+
+$(BANK)/sums/6_final.sum: $(BANK)/5_2_route.odb $(BANK_SDC) $(BANK_SETTINGS) $(BANK_STAGE_COMMON) flow/final.tcl FORCE
+	$(content_sum)
+
+$(BANK)/6_final.odb: $(BANK)/sums/6_final.sum
+	@mkdir -p $(BANK)/logs $(BANK)/reports
+	OUT_DIR=$(BANK) SDC=$(BANK_SDC) SETTINGS=$(BANK_SETTINGS) \
+	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BANK)/logs/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BANK)/6_final.def $(BANK)/6_final.v: $(BANK)/6_final.odb
+
+# Stream the final layout with the kit's cell layouts; the SRAMs have none and stay black boxes
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BANK_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+BANK_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK)/sums/6_final_gds.sum: $(BANK)/6_final.def flow/gds.py FORCE
+	$(content_sum)
+
+$(BANK)/6_final.gds: $(BANK)/sums/6_final_gds.sum
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(BANK)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(BANK_GDS_LEFS) --gds $(BANK_GDS_CELLS) --allow-empty 'fakeram.*' --out $@ \
+	  2>&1 | tee $(BANK)/logs/6_final_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: bank-final
+bank-final: $(BANK)/6_final.odb $(BANK)/6_final.gds

@@ -18,8 +18,16 @@ if {$lib_corner eq "SS"} {
 }
 
 # Write this corner's timing view without input drivers
+# A routed partition is timed through its tree on extracted wires.
 set ::env(TIMING_VIEWS) 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+if {[string match 6_* $::env(ABSTRACT_SOURCE)]} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$lib_corner $view_dir/${design}_$lib_corner.lib
 puts "abstract: wrote ${design}_$lib_corner.lib"

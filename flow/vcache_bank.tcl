@@ -55,3 +55,24 @@ set max_wire_length 150
 
 # Asynchronous inputs, bounded rather than delayed
 set asynchronous_inputs {}
+
+# Clock tree
+set clock_wire_layer M5
+set sram_clock_pin clk
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_max_skew 30
+
+# Timing repair after the tree, in ps
+set setup_margin 10
+set hold_margin 10
+
+# Detailed routing
+set route_bottom_layer M2
+set route_top_layer M6
+set route_iterations 64
+
+# Final layout
+# Each threshold flavour has its own implant, so each gets fillers of its own.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,161 @@
+# Clock tree
+
+source flow/util.tcl
+source $::env(SETTINGS)
+source flow/corners.tcl
+source flow/checks.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Read the placement and the flow's own constraints
+# scan_en and test_mode stay free in the flow's mode, so that shift paths get hold repair.
+read_db $out_dir/3_place.odb
+unset -nocomplain ::env(SIGNOFF_MODE)
+read_constraints $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# Buffer the ports
+# Several inputs meet a reset gate right at the port, and a scan output shares its flop with
+# logic, while every port must meet a cell of its own. Later repairs leave these buffers in place.
+buffer_ports
+detailed_placement
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the SRAMs on a macro tree of their own that runs well ahead of
+# the flops, so they are hung on a leaf of the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [macro_insts] {
+  set pin [$inst findITerm $sram_clock_pin]
+  lappend sram_clock_pins $pin [[$pin getNet] getName]
+  $pin disconnect
+}
+
+# Build the tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+puts "cts: tree built"
+
+# Find the nets of the ungated tree that drive registers, from a given net down
+proc register_leaf_nets {net} {
+  set leaves {}
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match SDF* $name] || [string match DFF* $name]} {
+      set drives_register 1
+    } elseif {[string match BUF* $name]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[register_leaf_nets $output]
+      }
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Hang each SRAM on a leaf of its own beside the nearest register leaf
+# A copy of that leaf's buffer drives the SRAM alone, so that the SRAM's load and wire
+# leave the slew at the leaf's flops as the tree built it.
+set block [ord::get_db_block]
+set index 0
+foreach {pin net_name} $sram_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [register_leaf_nets [$block findNet $net_name]] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf of $net_name for [[$pin getInst] getName]"
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$pin getInst] getName] hung on [$buffer getName], beside [$leaf_buffer getName]"
+  incr index
+}
+global_connect
+detailed_placement
+
+# Read the constraints again, with the port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold with a margin at both corners
+repair_timing -setup -setup_margin $setup_margin
+set area_before_hold [rsz::design_area]
+repair_timing -hold -hold_margin $hold_margin
+puts "cts: hold repair added [format %.1f [expr {([rsz::design_area] - $area_before_hold) * 1e12}]] um2\
+  of [format %.1f [expr {[rsz::design_area] * 1e12}]] um2"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+puts "cts: detailed placement done"
+
+# Report timing, tree and area
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $report_dir/4_cts_wns.rpt
+report_worst_slack -min -digits 1 > $report_dir/4_cts_whs.rpt
+report_tns -max -digits 1 > $report_dir/4_cts_tns.rpt
+report_tns -min -digits 1 > $report_dir/4_cts_ths.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1 \
+    > $report_dir/4_cts_${corner}.rpt
+}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+  > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+  > $report_dir/4_cts_hold.rpt
+report_clock_skew > $report_dir/4_cts_skew.rpt
+report_design_area > $report_dir/4_cts_area.rpt
+foreach report {wns tns whs ths slow fast area skew} {
+  puts "cts: [string trim [read [set handle [open $report_dir/4_cts_$report.rpt]]]]"
+  close $handle
+}
+
+# Save the tree
+write_db $out_dir/4_cts.odb
+puts "cts: saved [file tail $out_dir]/4_cts.odb"
+
+# Time the functional mode
+set ::env(SIGNOFF_MODE) func
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+require_constrained $report_dir/4_cts_func_check_setup.rpt $asynchronous_inputs
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
