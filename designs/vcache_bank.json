@@ -67,7 +67,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=eviction",
+   "+test=exhaustion",
+   "+test=conflicts",
+   "+test=backpressure",
+   "+test=axi_error",
+   "+test=registers",
+   "+test=invalidate",
+   "+test=draws",
+   "+test=resets",
+   "+test=bist"
   ]
  },
  "spec": "doc/spec.rst",
