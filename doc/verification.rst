@@ -46,8 +46,9 @@ buffer holds the right position at ``PB_BASE + 16 * ref``. Each run ends with
    invalidate        three invalidates under traffic                                             0.8 s
    draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       10.6 s
                      with one ID told apart by ``tri_in_first``
-   resets            each reset alone in traffic with an access in the first      R7, R8, R16,  1.0 s
-                     cycle after it                                               R19
+   resets            each reset alone in traffic with an access in the first      R7, R8, R16,  1.3 s
+                     cycle after it; a core reset with triangles held on the      R19
+                     output and misses held on dispatch
    bist              TAP reset with TCK stopped, a start refused in traffic, a    R9            4.7 s
                      passing March C- run, one faulty data SRAM reported
    ================  ===========================================================  ============  =======
@@ -58,10 +59,13 @@ models OR into their read data for the selected bank and macro.
 Mutants
 =======
 
-The sign-off command's mutant check runs in CI. On commit d318c7d the bench
+The sign-off command's mutant check runs in CI. On commit 7fe7e49 the bench
 caught 26 of 30 mutants over all modules and 19 of 20 in control logic, with
-one and three proved equivalent. These survive, with the reason found for
-each:
+one and three proved equivalent. Sharing the output stage between the
+assembler and the miss arbiter moved the draw and exposed one more survivor,
+the assembler's output stage ignoring its reset, which a core reset with
+triangles held on the output now catches. These survive, with the reason
+found for each:
 
 .. table:: Surviving mutants
 
