@@ -3,24 +3,26 @@ Runs
 
 One row for each layout run that decided something. Timing is the
 functional mode at SS with 5% derates and 27 ps uncertainty on estimated
-wires; hold, overflow and DRC are given once routing exists. The records
+wires up to placement and extracted after routing; hold, overflow and DRC
+are given once routing exists. The records
 beside this table give the paths and the diagnosis: *Bank placement* for
-runs B and *Top placement* for runs T.
+runs B1 to B3, *Bank back end* for B4, and *Top placement* for runs T.
 
 .. table::
 
-   =====  ========  ==================  =========  =========  ====  =========================  =====  ==================
-   Run    Commit    Stage reached       WNS (ps)   TNS (ns)   Hold  Overflow                   DRC    Area (um2)
-   =====  ========  ==================  =========  =========  ====  =========================  =====  ==================
-   B1     none      placement           -235.2     -233       --    none predicted             --     7,253 at 54%
-   B2     0d4bbdc   placement           +29.5      0          --    none predicted             --     7,717 at 55%
-   B3     0996c6d   placement           +42.3      0          --    none predicted             --     7,723 at 55%
-   T1     none      placement           -739.8     -392       --    332% peak, 1% of die       --     not recorded
-   T2     none      placement           -639.9     -264       --    406% peak, 1% of die       --     not recorded
-   T3     da2b50c   placement           -389.5     -27.4      --    113% peak, none over       --     not recorded
-   T4     none      placement           -10.6      -0.017     --    none predicted             --     129,459 at 52%
-   T5     0996c6d   placement           0.0        0          --    none predicted             --     129,540 at 52%
-   =====  ========  ==================  =========  =========  ====  =========================  =====  ==================
+   =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
+   Run    Commit     Stage reached    WNS (ps)    TNS (ns)    Hold (ps)    Overflow                DRC    Area (um2)
+   =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
+   B1     none       placement        -235.2      -233        --           none predicted          --     7,253 at 54%
+   B2     0d4bbdc    placement        +29.5       0           --           none predicted          --     7,717 at 55%
+   B3     0996c6d    placement        +42.3       0           --           none predicted          --     7,723 at 55%
+   B4     066abf9    final, GDS       +19.2       0           +10.0        none                    0      5,176 of cells
+   T1     none       placement        -739.8      -392        --           332% peak, 1% of die    --     not recorded
+   T2     none       placement        -639.9      -264        --           406% peak, 1% of die    --     not recorded
+   T3     da2b50c    placement        -389.5      -27.4       --           113% peak, none over    --     not recorded
+   T4     none       placement        -10.6       -0.017      --           none predicted          --     129,459 at 52%
+   T5     0996c6d    placement        0.0         0           --           none predicted          --     129,540 at 52%
+   =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
 committed in that state; their flow scripts are those of commits 682dffa,

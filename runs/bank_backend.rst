@@ -1,0 +1,60 @@
+Bank back end: clock tree, routing and the first sign-off
+=========================================================
+
+Run B4 (commit 066abf9) took the placed bank through the clock tree, timing
+repair, global and detailed routing, the final stage and the GDS merge with
+``make bank-final`` on four threads. Each stage took under 30 s.
+
+.. table:: Timing by stage (the flow's own mode, slow and fast corners)
+
+   ===============================  ================  ================  ======================
+   Stage                            Setup WNS (ps)    Hold WNS (ps)     Notes
+   ===============================  ================  ================  ======================
+   Placement (func, estimated)      +44.0             --
+   Clock tree, before repair        -363.4            -50.1             812 tree buffers,
+                                                                        skew 31 ps
+   Clock tree, after repair         +17.6             +10.0             2,549 hold buffers
+   Global route, after repair       +17.8             +10.2             661 more hold buffers,
+                                                                        no overflow
+   Final, extracted                 +19.2             +10.0             0 router violations
+   ===============================  ================  ================  ======================
+
+Hold buffers take 258.1 of 5,175.5 um2 of cell area (4.99%, the limit is
+10%), and 0.57% of the cells are SLVT (the limit is 28%).
+
+The first whole sign-off runs failed on two things that the flow then fixed.
+Nine inputs fed a reset gate directly (``bist_clear``, ``pos_valid`` and
+others), and ``scan_out[3]``'s flop also drove logic, so those ports had no
+buffer; the clock tree stage now runs ``buffer_ports`` first. Six flops that
+shared a clock leaf with the tag SRAM saw 81.5 ps of clock slew against the
+limit of 60; each SRAM now hangs on its own copy of the nearest leaf buffer.
+
+The last whole run before this record (``signoff run signoff/vcache_bank.toml``)
+passed every layout, timing, deck and logic check, with these figures:
+
+.. code-block:: text
+
+   setup slack (func, SS)   +23.4 ps      hold slack (FF)    +9.7 ps
+   shift hold               +9.7 ps       clock slew         24.8 ps (limit 60)
+   clock skew               30.6 ps       port skew          20.8 ps
+   DRC                      0 markers     LVS                pass
+   IR drop                  0.31%         power              13.8 mW
+
+It failed on mutants, because the bank's configuration ran only the workload
+(9 of 30 caught), and on record, because ``runs/signoff.csv`` had no row. The
+configuration now runs all twelve bench runs.
+
+The whole run with ``--record`` on commit ef5f196 (24 minutes) then passed 26
+checks, coverage among them, wrote ``runs/signoff.csv``, and failed only the
+mutant check's bar over all modules:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1424 s
+         fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL vcache_bank (not signed off): 26 passed; failed: mutants
+
+The bank's own draw puts its mutants in single instances of replicated logic:
+six in one way's in-flight counter and two in one pending entry's written
+bit. A bench run that reaches that one way or entry in a way that shows the
+fault is still to be written; the row stands in ``signoff/pending``.
