@@ -22,7 +22,7 @@ buffer holds the right position at ``PB_BASE + 16 * ref``. Each run ends with
 ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. You run all twelve with
 ``tb/run.sh``, or one by name.
 
-.. table:: Runs (times from the sign-off command's bench check, commit d318c7d)
+.. table:: Runs (times from the sign-off command's bench check on commit d318c7d, resets from ``tb/run.sh`` on commit 7fe7e49)
 
    ================  ===========================================================  ============  =======
    Run               What it shows                                                Review rows   Time

@@ -45,7 +45,8 @@ It failed on mutants, because the bank's configuration ran only the workload
 configuration now runs all twelve bench runs.
 
 The whole run with ``--record`` on commit ef5f196 (24 minutes) then passed 26
-checks, coverage among them, wrote ``runs/signoff.csv``, and failed only the
+checks, among them coverage and gate-level simulation of all twelve bench
+runs (``+test=bist`` included) on the routed bank netlist inside the RTL top, wrote ``runs/signoff.csv``, and failed only the
 mutant check's bar over all modules:
 
 .. code-block:: text

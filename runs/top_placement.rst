@@ -109,5 +109,6 @@ threads, 2 min 11 s from RTL for both levels) is the state that lands:
 
 The zero worst slack is a lockup latch that borrows time on a scan hop. T5 has
 48,426 synthesized logic cells with 21,153 registers, and the floorplan check
-passed with 40 chains of 2,116 to 2,119 flops. Still not run: clock tree,
+passed with plain channels of at most 6.70 um and 40 chains of 2,116 to 2,119
+flops. Still not run: clock tree,
 routing, hold, IR drop.
