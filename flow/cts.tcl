@@ -126,18 +126,7 @@ puts "cts: detailed placement done"
 
 # Report timing, tree and area
 estimate_parasitics -placement
-report_worst_slack -max -digits 1 > $report_dir/4_cts_wns.rpt
-report_worst_slack -min -digits 1 > $report_dir/4_cts_whs.rpt
-report_tns -max -digits 1 > $report_dir/4_cts_tns.rpt
-report_tns -min -digits 1 > $report_dir/4_cts_ths.rpt
-foreach corner {slow fast} {
-  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1 \
-    > $report_dir/4_cts_${corner}.rpt
-}
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-  > $report_dir/4_cts_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-  > $report_dir/4_cts_hold.rpt
+report_stage_timing $report_dir 4_cts
 report_clock_skew > $report_dir/4_cts_skew.rpt
 report_design_area > $report_dir/4_cts_area.rpt
 foreach report {wns tns whs ths slow fast area skew} {

@@ -68,18 +68,7 @@ unset -nocomplain ::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 1 > $report_dir/6_final_wns.rpt
-report_worst_slack -min -digits 1 > $report_dir/6_final_whs.rpt
-report_tns -max -digits 1 > $report_dir/6_final_tns.rpt
-report_tns -min -digits 1 > $report_dir/6_final_ths.rpt
-foreach corner {slow fast} {
-  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1 \
-    > $report_dir/6_final_${corner}.rpt
-}
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-  > $report_dir/6_final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-  > $report_dir/6_final_hold.rpt
+report_stage_timing $report_dir 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
 report_clock_skew > $report_dir/6_final_skew.rpt
 report_design_area > $report_dir/6_final_area.rpt

@@ -42,18 +42,7 @@ puts "grt: incremental route done"
 
 # Report timing, congestion and area
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1 > $report_dir/5_1_grt_wns.rpt
-report_worst_slack -min -digits 1 > $report_dir/5_1_grt_whs.rpt
-report_tns -max -digits 1 > $report_dir/5_1_grt_tns.rpt
-report_tns -min -digits 1 > $report_dir/5_1_grt_ths.rpt
-foreach corner {slow fast} {
-  report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1 \
-    > $report_dir/5_1_grt_${corner}.rpt
-}
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-  > $report_dir/5_1_grt_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
-  > $report_dir/5_1_grt_hold.rpt
+report_stage_timing $report_dir 5_1_grt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_1_grt_electrical.rpt
 report_design_area > $report_dir/5_1_grt_area.rpt
 foreach report {wns tns whs ths slow fast area} {

@@ -86,3 +86,19 @@ proc cut_rows_in_boxes {boxes} {
   }
   return $cut
 }
+
+# Write a stage's setup and hold reports at both corners
+proc report_stage_timing {report_dir stage} {
+  report_worst_slack -max -digits 1 > $report_dir/${stage}_wns.rpt
+  report_worst_slack -min -digits 1 > $report_dir/${stage}_whs.rpt
+  report_tns -max -digits 1 > $report_dir/${stage}_tns.rpt
+  report_tns -min -digits 1 > $report_dir/${stage}_ths.rpt
+  foreach corner {slow fast} {
+    report_checks -path_delay min_max -corner $corner -format end -group_path_count 1 -digits 1 \
+      > $report_dir/${stage}_${corner}.rpt
+  }
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+    > $report_dir/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+    > $report_dir/${stage}_hold.rpt
+}
