@@ -427,10 +427,19 @@ module vcache_bank
                       & ~entries_in_use & miss_empty & ~data_active & ~clearing & credits_home;
   end
 
+  // Start the checks at the first reset
+  // A random start can hold reset_n high over state that no reset has cleared, so each
+  // assertion below waits until reset_n has been seen low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) reset_seen <= 1'b1;
+  end
+
   // Check that clears and memory tests start on an idle bank
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !clear_req || bank_idle)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !clear_req || bank_idle)
     else $error("clear_req while the bank is busy");
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !bist_en || bist_en_q || bank_idle)
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !bist_en || bist_en_q || bank_idle)
     else $error("bist_en raised while the bank is busy");
 
 endmodule

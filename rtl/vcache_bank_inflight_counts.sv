@@ -101,8 +101,17 @@ module vcache_bank_inflight_counts
                                     : (step_down[w] ? read_one[w] : read_idle[w]);
   end
 
+  // Start the checks at the first reset
+  // A random start can hold rst_n high over state that no reset has cleared, so each
+  // assertion below waits until rst_n has been seen low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Check the early read against the counts
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) way_idle == set_idle[lookup_set])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) way_idle == set_idle[lookup_set])
     else $error("early idle read differs from the counts of set %0d", lookup_set);
 
 endmodule

@@ -53,6 +53,15 @@ module vcache_bank_pending_table
   output logic                  in_use
 );
 
+  // Start the checks at the first reset
+  // A random start can hold rst_n high over state that no reset has cleared, so each
+  // assertion below waits until rst_n has been seen low.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   logic                  port_valid;
   logic [ENTRY_BITS-1:0] port_entry;
   logic [REF_BITS-1:0]   port_ref;
@@ -173,7 +182,7 @@ module vcache_bank_pending_table
     end
 
     // Check that a merge joins an entry whose release has not been written
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         !(link && !allocate && (link_entry == ENTRY_BITS'(e)))
         || (busy[e] && !released[e] && !(release_done && (release_done_entry == ENTRY_BITS'(e)))))
       else $error("merge into entry %0d after its release", e);
@@ -216,7 +225,7 @@ module vcache_bank_pending_table
   assign in_use = (|busy) | waiting_any | port_valid | release_valid;
 
   // Check that a merge joins an entry of the table
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !link || allocate || (link_entry < ENTRY_BITS'(ENTRIES)))
     else $error("merge into entry %0d beyond the table", link_entry);
 
