@@ -101,13 +101,16 @@ module vcache_bank_inflight_counts
                                     : (step_down[w] ? read_one[w] : read_idle[w]);
   end
 
-  // Start the checks at the first reset
-  // A random start can hold rst_n high over state that no reset has cleared, so each
-  // assertion below waits until rst_n has been seen low.
+  // Start the checks after the first reset of two cycles
+  // A random start can hold rst_n high over state that no reset has cleared, or pulse it low
+  // for a single cycle, which clears the counts but not what was read from them. Each
+  // assertion below waits until rst_n has been low on two edges in a row.
+  logic reset_held = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
+    reset_held <= ~rst_n;
+    if (!rst_n && reset_held) reset_seen <= 1'b1;
   end
 
   // Check the early read against the counts
