@@ -331,6 +331,13 @@ it comes from a register that is loaded only on that edge, and a disable
 condition on an unknown reset does not disable, so 200 assertions fired. The
 assertions now stay off until the reset reads exactly 1 (commit 5197fe4).
 
+The sign-off command's gate-level runs start the top's netlist from random
+register values, with the banks as RTL. There the bank's reset can read 1 over
+state that no reset has cleared, or fall for a single cycle, which clears the
+in-flight counts but not the early read taken from them, so the count check
+fired at the first edges. Each bank assertion now also waits until its reset
+has been low on two edges in a row.
+
 These are not verified by the netlist runs:
 
 * The SRAM models are behavioural, so the runs check the BIST controller, the
