@@ -91,3 +91,25 @@ In B5 the floorplan reports a utilization of 0.540 in the fixed rectangle, and
 ``make check-targets`` reads 53.88% from the floorplan DEF (cells and taps
 4,616.5 um2, macros 2,960.6 um2, core 14,062.6 um2), 4.99% of cell area in hold
 buffers and 0.57% SLVT cells.
+
+Runs B6 and B7
+--------------
+
+The top's gate-level runs found that the bank's assertions fired from random
+starts (see *Top sign-off*). Commits 0b82fb6 and cadf8ca made each assertion in
+the bank wait for a reset of two cycles. Synthesis gave the same netlist, so
+the layout of B4 and B5 stands, and the bank's GDS was streamed again with the
+merge of commit 89a816c. A whole run with ``--record`` on eight jobs at commit
+cadf8ca (37 minutes) passed with the figures of B5:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1986 s
+   PASS  mutants      2 of 2 items passed, 2203 s      27 of 30, 19 of 20, survivors as in B5
+   PASS  slack        72 of 72 items passed            setup +23.4 ps (SS), hold +9.7 ps (FF)
+   SIGNOFF PASS vcache_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run B6, the same run at commit 0b82fb6, was stopped after its first 20 checks
+had passed, when the top's gate-level run showed that waiting for any reset
+was not enough.
+
