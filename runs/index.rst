@@ -32,11 +32,16 @@ runs B1 to B3, *Bank back end* for B4 to B7, *Top placement* for runs T1 to T5 a
    T7     none       global route     -118.1      -12.2       -46.2        344 edges short         --     not recorded
    T8     9e4d822    final, GDS       -107.5      -10.0       -49.9        323 edges short at      1,844  16,339 of cells
                                                                             global route
+   T9     none       detailed route,  -437.3 at   -255 at     +1.2 at      387 edges short at      --     not recorded
+                     stopped          global      global      global       global route
+                                      route       route       route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
-committed in that state, T7 on flow settings with wider M5 and M6 straps
-that were not kept, and T8 on the constraints of commit a0c948d, before the TAP
-budgets followed tck's shift period; their flow scripts are those of commits 682dffa,
-968c213 and f80e0dd. B3 and T5 ran from clean clones of their commits. Overflow here is the placement stage's
+committed in that state; their flow scripts are those of commits 682dffa,
+968c213 and f80e0dd. T7 ran on flow settings with wider M5 and M6 straps that
+were not kept, T8 on the constraints of commit a0c948d, before the TAP budgets
+followed tck's shift period, and T9 on the flow of commit 0b82fb6 with the notch
+blockage moved off the notch edges, which was not kept. B3 and T5 ran from clean
+clones of their commits. Overflow for placement rows is the placement stage's
 routability estimate, not a global route.

@@ -127,5 +127,46 @@ The project's checks on T8:
    T8     3.54%            4.58%            routed
    =====  ===============  ===============  ====================================
 
+Trials after T8
+---------------
+
+Three trials looked for the cure of the notch markers and for a timing ECO. None
+of their flow changes is committed, and T8 stays the top's layout.
+
+*Run T9* rebuilt the top from floorplan with the notch blockage moved 0.048 um
+beyond both notch edges. Placement came out almost the same (HPWL 1,540,559 um
+against 1,540,570 um), but the tree stage read -38.1 ps against 0.0 ps, and the
+repair after global routing ended at -437.3 ps (TNS -255 ns) against -150.6 ps,
+with its worst ends on the far banks' transport registers. Detailed routing
+hovered between 185 and 355 violations after twelve iterations and was stopped.
+So a small change upstream can swing the top by some 300 ps at global route,
+and the far-bank paths have no margin to absorb it.
+
+*Notch trials* routed T8's own global routes again with only the blockage moved:
+
+.. code-block:: text
+
+   gap 0.000 um (T8)    1,844 markers: 916 end-of-line + 916 short, pins against the notch
+   gap 0.048 um           916 markers: metal spacing, pins against the notch (wide-metal rule 0.072 um)
+   gap 0.096 um             2 markers: one net's wire 5 to 11 nm outside the die, in the gap
+
+With the gap the router can leave the L outline, so the gap alone is not the
+cure. Its timing matched T8 (setup -103.0 ps, hold -51.7 ps on extracted wires).
+
+*ECO trial* on the 0.096 um route: setup repair, then hold repair on extracted
+wires, with incremental global and detailed routing of the changed nets.
+
+.. code-block:: text
+
+   before    setup -103.0 ps, hold -51.7 ps (extracted)
+   repair    1,075 hold buffers (84.7 um2), setup -116.7 ps, hold -0.8 ps (global routes)
+   route     10 violations left, then 13 and 15 shorted nets in two reroute rounds
+
+Every violation left lay in one spot at (406 to 411, 116 to 118) um, the hub's
+north-west corner where the west spine's wires turn down into the hub and which
+global routing already filled to 137% in T8. Hold repair there needs room that
+the corner does not have, so the corner's routing must be eased before an ECO
+can route clean.
+
 Not closed: setup and hold at the top, the capture-case drop, and the notch
-markers. No hold or setup ECO has been run on the routed top.
+markers. The ECO has been tried on the routed top but not landed.
