@@ -127,6 +127,30 @@ The project's checks on T8:
    T8     3.54%            4.58%            routed
    =====  ===============  ===============  ====================================
 
+Worst paths of T8
+-----------------
+
+The paths were read again on T8's extracted wires, one corner at a time in the
+functional mode.
+
+.. code-block:: text
+
+   setup, SS   u_bank5/res_position[95] -> g_link[5].g_far.u_spine_result.data[247]   -107.5 ps
+               clock 566.1 at the bank, 768.7 at the register; bank clock to output 451.4 ps,
+               then 16 buffers over the spine (707 ps)
+   setup, SS   u_request_xbar.queue_read_q[0] -> g_bank[7].g_slot[1].slot_q[16]     -103.7 ps
+               12 hold buffers (about 480 ps) on the path
+   hold, FF    u_request_xbar.g_bank[6].write_q[0] -> g_slot[2].slot_q[30]          -49.9 ps
+               clock 381.3 at the launch, 588.9 at the capture
+
+The far banks' result paths already borrow 200 ps of clock skew, and of their
+1,159 ps of data path 451 ps lie inside the partition, from the data SRAM to
+its pin. Inside the request crossbar the clock reaches the slots about 200 ps
+after the registers that feed them at FF, so hold repair put buffers on paths
+that setup also needs. Both point at the clock tree's balance between the
+crossbar's registers and its slots, and at the partition's output path, rather
+than at repair.
+
 Trials after T8
 ---------------
 
