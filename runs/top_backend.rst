@@ -148,9 +148,9 @@ The far banks' result paths already borrow 200 ps of clock skew, and of their
 its pin. Inside the request crossbar the clock reaches the slots about 200 ps
 after the registers that feed them at FF, so hold repair put buffers on paths
 that setup also needs. The hold path's two clock paths share the tree down to
-one buffer at 336 ps (FF). From there the launching register is two buffers
-away (381 ps), while the slot's clock gate feeds a subtree of its own that
-adds 233 ps, one stage of it 118.5 ps, to reach 589 ps. Both findings point
+one buffer. Below it, the launching register's clock takes 86 ps more through
+four buffers, and the slot's clock 253 ps through its clock gate and the four
+stages of the gate's own subtree, one of them 118.5 ps (FF). Both findings point
 at the tree's balance between gated and free branches, and at the
 partition's output path, rather than at repair.
 
