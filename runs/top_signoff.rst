@@ -57,5 +57,33 @@ Diagnosis and fixes
   lookup after a known reset is the fix; it changes the partition's RTL after
   freeze, so its sign-off must run again, and it is not made yet.
 
-Not run again in whole: the top after these fixes. The project's own checks of
-the same layout are in *Top back end*, run T8.
+Second whole run
+----------------
+
+The second whole run, ``signoff run signoff/vcache.toml -j 8 --record``, read
+the same routed top of run T8 with the GDS merged again by the fixed merge, the
+partition of run B7, and the configuration and RTL of commit cadf8ca. It
+started at once after B7's SIGNOFF PASS.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, bench, equiv, rtl, coverage,
+         crossings (16 of 16), mutants (26 of 30, 19 of 20), grid
+   FAIL  gatesim      24 of 25 items passed, 1203 s
+         fail pending/*: nothing fails under the pending row vcache:gatesim: remove the row
+   FAIL  lvs          7 of 8 items passed, 2181 s
+         fail pending/*: nothing fails under the pending row vcache:lvs: remove the row
+   FAIL  drc          3 of 4 items passed, 6298 s
+         fail rule/M7.W.2: 310 of 'Max. horizontal width of M7 : 640nm' at (499.34, 72.24) ...
+         note: the deck ran on 522 of the die's 2610 windows
+
+Every gate-level run now passes on both netlists from all four starts, and the
+merged GDS passes LVS, so both pending rows were removed. The four checks that
+failed in the first run on their configuration pass in whole.
+
+DRC fails on the top's M7 straps. They are 1.056 um wide (run T8's grid, for the
+capture-case drop), and the kit's deck allows M7 at most 0.64 um wide, so each
+strap over the top's rows is a marker; the 310 lie in the sampled windows only.
+Straps of at most 0.64 um, at a pitch that keeps the same metal, are the fix.
+They change the grid, so they need a new top layout.
+
