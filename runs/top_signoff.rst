@@ -77,6 +77,18 @@ started at once after B7's SIGNOFF PASS.
          fail rule/M7.W.2: 310 of 'Max. horizontal width of M7 : 640nm' at (499.34, 72.24) ...
          note: the deck ran on 522 of the die's 2610 windows
 
+   PASS  parasitics, corners (17 of 17), power, macros
+   FAIL  electrical   13 of 25 items passed
+         fail slew/func/SS: 7 pins over; worst load_slew65842/A 0.376 ns (at most 0.32),
+              u_bank2/req_seq[4] 0.3656 ns (at most 0.3199); the same pins in every mode
+   OPEN  slack        73 of 87 items passed
+         fail setup/func/SS: -0.11534 ns, u_bank5/res_position[95] to
+              g_link[5].g_far.u_spine_result.data[247]; 201 of 44615 endpoints miss
+         fail hold/func/FF: -0.050492 ns, u_request_xbar.g_bank[6].write_q[1] to
+              g_bank[6].g_slot[2].slot_q[30]; 56 of 44490 endpoints miss
+         fail hold/func/TT: -0.020516 ns, 8 of 44490 endpoints miss
+         fail removal/shift/SS: -0.050035 ns, rst_n to u_core_reset.stage1_n; 4 of 4 endpoints miss
+
 Every gate-level run now passes on both netlists from all four starts, and the
 merged GDS passes LVS, so both pending rows were removed. The four checks that
 failed in the first run on their configuration pass in whole.
@@ -86,4 +98,13 @@ capture-case drop), and the kit's deck allows M7 at most 0.64 um wide, so each
 strap over the top's rows is a marker; the 310 lie in the sampled windows only.
 Straps of at most 0.64 um, at a pitch that keeps the same metal, are the fix.
 They change the grid, so they need a new top layout.
+
+Timing reads as the flow's extraction did, 8 ps worse in setup: the far bank's
+result path and the request crossbar's slot clocks (*Top back end*, worst paths
+of T8). Two misses are new. In shift mode the four reset synchronizer flops miss
+removal by up to 50 ps at SS, because their asynchronous pins are timed from
+the reset ports with the shift mode's port delays. Seven pins break the slew
+limit, among them repair buffers' inputs on the spine and bank 2's request
+input. The flow's final report lists the same seven pins, and the run records
+of T8 had left them out.
 
