@@ -89,6 +89,12 @@ started at once after B7's SIGNOFF PASS.
          fail hold/func/TT: -0.020516 ns, 8 of 44490 endpoints miss
          fail removal/shift/SS: -0.050035 ns, rst_n to u_core_reset.stage1_n; 4 of 4 endpoints miss
 
+When this record was written, 3 h 55 min into the run, the constraint audits
+(exceptions, constrained, clocks, sdc), routing, IR drop and the levels check
+had not finished, so the run's verdict line is not recorded. With drc and
+electrical failing outside the pending list when the run started, it cannot
+end better than SIGNOFF FAIL.
+
 Every gate-level run now passes on both netlists from all four starts, and the
 merged GDS passes LVS, so both pending rows were removed. The four checks that
 failed in the first run on their configuration pass in whole.
