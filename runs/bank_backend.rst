@@ -109,7 +109,7 @@ cadf8ca (37 minutes) passed with the figures of B5:
    PASS  slack        72 of 72 items passed            setup +23.4 ps (SS), hold +9.7 ps (FF)
    SIGNOFF PASS vcache_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Run B6, the same run at commit 0b82fb6, was stopped after its first 20 checks
+Run B6, the same run at commit 0b82fb6, was stopped after its first 17 checks
 had passed, when the top's gate-level run showed that waiting for any reset
 was not enough.
 

@@ -108,8 +108,9 @@ They change the grid, so they need a new top layout.
 Timing reads as the flow's extraction did, 8 ps worse in setup: the far bank's
 result path and the request crossbar's slot clocks (*Top back end*, worst paths
 of T8). Two misses are new. In shift mode the four reset synchronizer flops miss
-removal by up to 50 ps at SS, because their asynchronous pins are timed from
-the reset ports with the shift mode's port delays. Seven pins break the slew
+removal by up to 50 ps at SS. The report times ``rst_n`` with a minimum input
+delay of 0 from a port register's clock arrival (720 ps), and the synchronizer's
+clock arrives later than that. Seven pins break the slew
 limit, among them repair buffers' inputs on the spine and bank 2's request
 input. The flow's final report lists the same seven pins, and the run records
 of T8 had left them out.
