@@ -72,6 +72,10 @@ PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 PNR_REPORT_HOOK ?= tools/pnr_reports.tcl
 export PNR_REPORT_HOOK
 
+# Router's own timing ECO, sourced by the top's ECO stage
+PNR_ECO_HOOK ?= tools/pnr_eco.tcl
+export PNR_ECO_HOOK
+
 # Simulate the design from its pins, netlists or RTL
 NETLIST_SIM ?= tools/bist_sim.sh
 
