@@ -157,35 +157,41 @@ runs/vcache_final.png: $(TOP)/6_final.odb flow/image.tcl
 pictures: runs/vcache_bank_place.png runs/vcache_place.png runs/vcache_final.png
 
 # Layout stages after placement, for either level
-# Arguments: level folder, stage, stage before, script, constraints, settings.
+# Arguments: level folder, stage, stage before, script, constraints, settings, further inputs.
 STAGE_COMMON := flow/util.tcl flow/corners.tcl flow/checks.tcl
 
 define layout_stage
-$(1)/sums/$(2).sum: $(1)/$(3).odb $(5) $(6) $(STAGE_COMMON) $(4) FORCE
+$(1)/sums/$(2).sum: $(1)/$(3).odb $(5) $(6) $(STAGE_COMMON) $(4) $(7) FORCE
 	$$(content_sum)
 
 $(1)/$(2).odb: $(1)/sums/$(2).sum
 	@mkdir -p $(1)/logs $(1)/reports
-	BANK_DIR=$(BANK) OUT_DIR=$(1) SDC=$(5) SETTINGS=$(6) \
+	BANK_DIR=$(BANK) OUT_DIR=$(1) INPUT_STAGE=$(3) SDC=$(5) SETTINGS=$(6) \
 	  $$(PNR_RUN) $(4) 2>&1 | tee $(1)/logs/$(2).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
+
+# The top repairs timing once more on its extracted routes before the final stage.
+BANK_ROUTED := 5_2_route
+TOP_ROUTED := 5_3_eco
 
 $(foreach level,BANK TOP,\
   $(eval $(call layout_stage,$($(level)),4_cts,3_place,flow/cts.tcl,$($(level)_SDC),$($(level)_SETTINGS)))\
   $(eval $(call layout_stage,$($(level)),5_1_grt,4_cts,flow/global_route.tcl,$($(level)_SDC),$($(level)_SETTINGS)))\
-  $(eval $(call layout_stage,$($(level)),5_2_route,5_1_grt,flow/route.tcl,$($(level)_SDC),$($(level)_SETTINGS)))\
-  $(eval $(call layout_stage,$($(level)),6_final,5_2_route,flow/final.tcl,$($(level)_SDC),$($(level)_SETTINGS))))
+  $(eval $(call layout_stage,$($(level)),5_2_route,5_1_grt,flow/route.tcl,$($(level)_SDC),$($(level)_SETTINGS),flow/reroute.tcl))\
+  $(eval $(call layout_stage,$($(level)),6_final,$($(level)_ROUTED),flow/final.tcl,$($(level)_SDC),$($(level)_SETTINGS))))
+$(eval $(call layout_stage,$(TOP),5_3_eco,5_2_route,flow/eco.tcl,$(TOP_SDC),$(TOP_SETTINGS),flow/reroute.tcl $(PNR_ECO_HOOK)))
 
 $(BANK)/6_final.def $(BANK)/6_final.v $(BANK)/6_final.spef: $(BANK)/6_final.odb
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
-.PHONY: bank-cts bank-grt bank-route top-cts top-grt top-route
+.PHONY: bank-cts bank-grt bank-route top-cts top-grt top-route top-eco
 bank-cts: $(BANK)/4_cts.odb
 bank-grt: $(BANK)/5_1_grt.odb
 bank-route: $(BANK)/5_2_route.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 
 # Stream the final layouts with the kit's cell layouts
 # The SRAMs have none and stay black boxes; the top takes the partition's own stream.

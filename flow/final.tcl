@@ -9,7 +9,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 
 # Read the routes
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/$::env(INPUT_STAGE).odb
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 
@@ -22,6 +22,15 @@ global_connect
 require_supplies
 check_placement -verbose
 puts "final: rows filled"
+
+# Take the notch's obstructions out of the final layout
+# They kept every layer out of the notch while routing. The die's outline leaves the notch out
+# already, and the rule check counts the output pins on the notch edges as touching them.
+set obstructions [[ord::get_db_block] getObstructions]
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "final: [llength $obstructions] obstructions removed"
 
 # Check the routes against the rules
 drt::check_drc -output_file $report_dir/6_final_drc.rpt

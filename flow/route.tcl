@@ -3,6 +3,7 @@
 source flow/util.tcl
 source $::env(SETTINGS)
 source flow/corners.tcl
+source flow/reroute.tcl
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
@@ -34,40 +35,7 @@ puts "route: detailed route done"
 # The router's last passes spend themselves on markers that no wire can mend (ports against
 # the die's notch), and a short between two nets can survive them; extraction then refuses
 # the layout. Their wires are removed and routed again on their own.
-proc shorted_nets {report} {
-  set handle [open $report]
-  set nets {}
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*srcs: net:(\S+) net:(\S+)\s*$} $line -> first second]} {
-      lappend nets $first $second
-    }
-  }
-  close $handle
-  return [lsort -unique $nets]
-}
-set block [ord::get_db_block]
-for {set round 1} {$round <= 2} {incr round} {
-  set nets [shorted_nets $report_dir/5_2_route_drc.rpt]
-  if {[llength $nets] == 0} {
-    break
-  }
-  puts "route: round $round reroutes [llength $nets] shorted nets: [join $nets { }]"
-  global_route -start_incremental
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/5_2_route_drc.rpt -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer -droute_end_iter $route_iterations
-}
-set nets [shorted_nets $report_dir/5_2_route_drc.rpt]
-if {[llength $nets] > 0} {
-  error "route: shorts left between [join $nets { }]"
-}
-puts "route: no shorts between signal nets"
+reroute_shorts $report_dir/5_2_route_drc.rpt 2 route
 
 # Check antennas on the routed nets
 set antennas [check_antennas -report_file $report_dir/5_2_antenna.rpt]

@@ -144,6 +144,11 @@ set hold_buffer_percent 50
 # Global routing
 set rebuild_repair_buffers 1
 
+# Timing ECO on the extracted routes, in ps
+set eco_setup_margin 5
+set eco_hold_margin 5
+set slew_buffer BUFx6f_ASAP7_75t_R
+
 # Detailed routing
 set route_bottom_layer M2
 set route_top_layer M7

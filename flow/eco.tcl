@@ -1,0 +1,125 @@
+# Timing ECO on the routed layout
+
+source flow/util.tcl
+source $::env(SETTINGS)
+source flow/corners.tcl
+source flow/checks.tcl
+source flow/reroute.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Read the routes
+read_db $out_dir/5_2_route.odb
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time the extracted routes
+# Each corner reads the extracted file on its own, so that the fast corner keeps its own delays.
+proc time_extracted {out_dir report_dir stage} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/$stage.spef
+  }
+  report_stage_timing $report_dir $stage
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_electrical.rpt
+  foreach report {wns whs tns ths} {
+    puts "eco: $stage [string trim [read [set handle [open $report_dir/${stage}_$report.rpt]]]]"
+    close $handle
+  }
+}
+time_extracted $out_dir $report_dir 5_3_eco_input
+
+# Repair slew, setup and hold on the extracted wires
+# The router's own repair takes over where a hook names it. Otherwise only the nets that the
+# repairs change lose their wires and are routed again.
+if {[info exists ::env(PNR_ECO_HOOK)]} {
+  source $::env(PNR_ECO_HOOK)
+} else {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -droute_end_iter $route_iterations
+}
+
+# Reroute the nets of any violation between two signal nets, which extraction refuses
+drt::check_drc -output_file $report_dir/5_3_eco_drc.rpt
+reroute_shorts $report_dir/5_3_eco_drc.rpt 2 eco
+time_extracted $out_dir $report_dir 5_3_eco_repair
+
+# Buffer the wires that still break a slew limit
+# The repair leaves a few long two-pin wires in the crowded corners. Each gets one buffer halfway
+# between its driver and the pin that sees the slow edge, and only its nets are routed again.
+report_check_types -max_slew -violators > $report_dir/5_3_eco_slew.rpt
+set handle [open $report_dir/5_3_eco_slew.rpt]
+set slow_pins {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
+    lappend slow_pins $name
+  }
+}
+close $handle
+puts "eco: [llength $slow_pins] pins over their slew limit"
+if {[llength $slow_pins] > 0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  foreach name $slow_pins {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set load [sta::sta_to_db_pin $pin]
+    set net [$load getNet]
+    set load_box [$load getBBox]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver_box [$term getBBox]
+      }
+    }
+    set x [expr {([$driver_box xCenter] + [$load_box xCenter]) / 2.0 / $dbu}]
+    set y [expr {([$driver_box yCenter] + [$load_box yCenter]) / 2.0 / $dbu}]
+    odb::dbWire_destroy [$net getWire]
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name slew_eco -net_name slew_eco
+    puts "eco: $name gets a buffer at ([format %.1f $x], [format %.1f $y])"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -droute_end_iter $route_iterations
+}
+
+# Reroute the nets of any violation that the new buffers left
+drt::check_drc -output_file $report_dir/5_3_eco_drc.rpt
+reroute_shorts $report_dir/5_3_eco_drc.rpt 2 eco
+set antennas [check_antennas -report_file $report_dir/5_3_antenna.rpt]
+if {$antennas > 0} {
+  error "eco: $antennas antenna violations"
+}
+
+# Save the repaired routes and time them
+write_db $out_dir/5_3_eco.odb
+puts "eco: saved [file tail $out_dir]/5_3_eco.odb"
+time_extracted $out_dir $report_dir 5_3_eco
