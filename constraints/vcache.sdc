@@ -50,6 +50,10 @@ switch $sdc_mode {
     # Shift opens every clock gate and moves data along the chains.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+    # The tester holds both resets released while it shifts. In test_mode only the reset
+    # synchronizers' own flops see them, and their state is bypassed.
+    set_case_analysis 1 [get_ports rst_n]
+    set_case_analysis 1 [get_ports hresetn]
   }
   capture {
     # Capture opens every clock gate and clocks the functional paths.
@@ -164,13 +168,6 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 if {$sdc_mode eq "flow"} {
   set_max_delay -ignore_clock_latency -from [get_ports {test_mode scan_en}] -to [all_registers] $clk_period
   set_false_path -hold -from [get_ports {test_mode scan_en}]
-}
-
-# Time the core reset in shift
-# In test_mode the resets bypass their synchronizers and reach every register directly.
-if {$sdc_mode eq "shift"} {
-  set_input_delay {*}$core_outside -max [expr {0.4 * $clk_period}] [get_ports rst_n]
-  set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
 }
 
 # Bound the core and fabric resets

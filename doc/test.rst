@@ -60,10 +60,10 @@ Modes
 Shift
 -----
 
-In shift you hold ``test_mode`` and ``scan_en`` high and drive ``clk`` and
-``hclk`` from one tester source, in phase, at 100 MHz. The shift constraints
-time every scan port at 40% of the 10 ns period. A chain moves one bit on each
-rising edge.
+In shift you hold ``test_mode``, ``scan_en``, ``rst_n`` and ``hresetn`` high
+and drive ``clk`` and ``hclk`` from one tester source, in phase, at 100 MHz.
+The shift constraints time every scan port at 40% of the 10 ns period and hold
+both resets released. A chain moves one bit on each rising edge.
 
 Chains 20 to 23 also hold the eight flops of the BIST status synchronizer
 (``u_control.u_bist_sync.u_status_sync``), which run on ``tck``. ``tck`` is
