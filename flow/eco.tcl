@@ -38,6 +38,22 @@ proc time_extracted {out_dir report_dir stage} {
 }
 time_extracted $out_dir $report_dir 5_3_eco_input
 
+# Legalize the changed cells and route their nets
+proc route_changes {report_dir} {
+  global route_bottom_layer route_top_layer route_iterations
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -droute_end_iter $route_iterations
+}
+
+# Reroute the nets of any violation between two signal nets, which extraction refuses
+proc mend_violations {report_dir} {
+  drt::check_drc -output_file $report_dir/5_3_eco_drc.rpt
+  reroute_shorts $report_dir/5_3_eco_drc.rpt 2 eco
+}
+
 # Repair slew, setup and hold on the extracted wires
 # The router's own repair takes over where a hook names it. Otherwise only the nets that the
 # repairs change lose their wires and are routed again.
@@ -48,16 +64,9 @@ if {[info exists ::env(PNR_ECO_HOOK)]} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer -droute_end_iter $route_iterations
+  route_changes $report_dir
 }
-
-# Reroute the nets of any violation between two signal nets, which extraction refuses
-drt::check_drc -output_file $report_dir/5_3_eco_drc.rpt
-reroute_shorts $report_dir/5_3_eco_drc.rpt 2 eco
+mend_violations $report_dir
 time_extracted $out_dir $report_dir 5_3_eco_repair
 
 # Buffer the wires that still break a slew limit
@@ -101,19 +110,12 @@ if {[llength $slow_pins] > 0} {
       -buffer_name slew_eco -net_name slew_eco
     puts "eco: $name gets a buffer at ([format %.1f $x], [format %.1f $y])"
   }
-  detailed_placement
+  route_changes $report_dir
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  check_placement -verbose
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer -droute_end_iter $route_iterations
 }
-
-# Reroute the nets of any violation that the new buffers left
-drt::check_drc -output_file $report_dir/5_3_eco_drc.rpt
-reroute_shorts $report_dir/5_3_eco_drc.rpt 2 eco
+mend_violations $report_dir
 set antennas [check_antennas -report_file $report_dir/5_3_antenna.rpt]
 if {$antennas > 0} {
   error "eco: $antennas antenna violations"
