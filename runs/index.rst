@@ -35,13 +35,24 @@ runs B1 to B3, *Bank back end* for B4 to B7, *Top placement* for runs T1 to T5 a
    T9     none       detailed route,  -437.3 at   -255 at     +1.2 at      387 edges short at      --     not recorded
                      stopped          global      global      global       global route
                                       route       route       route
+   T10    none       detailed route,  -369.2 at   -208 at     -65.5 at     122 edges short at      --     not recorded
+                     stopped          global      global      global       global route
+                                      route       route       route
+   T11    0c250d9    final, GDS,      -60.2       -5.4        +6.1         323 edges short at      0      16,352 of cells
+                     after ECO                                             global route
+   T12    none       detailed route,  -224.0 at   -14.1 at    -10.7 at     1,331 edges short at    --     not recorded
+                     stopped          global      global      global       global route
+                                      route       route       route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
 committed in that state; their flow scripts are those of commits 682dffa,
 968c213 and f80e0dd. T7 ran on flow settings with wider M5 and M6 straps that
 were not kept, T8 on the constraints of commit a0c948d, before the TAP budgets
-followed tck's shift period, and T9 on the flow of commit 0b82fb6 with the notch
-blockage moved off the notch edges, which was not kept. B3 and T5 ran from clean
+followed tck's shift period, T9 on the flow of commit 0b82fb6 with the notch
+blockage moved off the notch edges, T10 on the flow of commit 0d91a6a with
+0.544 um M7 straps, and T12 on the flow of commit 14f1838 with 0.544 um M7 straps
+on a 2.7 um pitch. None of these changes was kept. T11 rebuilt T8's routes byte
+for byte and adds the ECO stage. B3 and T5 ran from clean
 clones of their commits. Overflow for placement rows is the placement stage's
 routability estimate, not a global route.

@@ -158,7 +158,7 @@ Trials after T8
 ---------------
 
 Three trials looked for the cure of the notch markers and for a timing ECO. None
-of their flow changes is committed, and T8 stays the top's layout.
+of their flow changes was kept. Run T11 below took their findings up.
 
 *Run T9* rebuilt the top from floorplan with the notch blockage moved 0.048 um
 beyond both notch edges. Placement came out almost the same (HPWL 1,540,559 um
@@ -195,5 +195,84 @@ global routing already filled to 137% in T8. Hold repair there needs room that
 the corner does not have, so the corner's routing must be eased before an ECO
 can route clean.
 
-Not closed: setup and hold at the top, the capture-case drop, and the notch
-markers. The ECO has been tried on the routed top but not landed.
+Run T10: narrower M7 straps
+---------------------------
+
+Run T10 (not committed) took the top from floorplan with each rail's 1.056 um M7
+strap drawn as two pieces, 0.544 and 0.416 um wide and 0.072 um apart, to meet
+the deck's 0.64 um maximum (M7.W.2). The grid generator kept only the first
+piece of each pair, on a floorplan trial too, whether the pieces were given per
+rail or for both rails at once. So T10 had 0.544 um straps at the old pitch. Global
+routing then counted 3,810,150 M7 tracks against 2,847,590 in T8 (34% more),
+placement changed (HPWL 1,537,353 um), and the repair after global routing ended
+at -369.2 ps (TNS -208 ns), with its worst ends at the banks' BIST address and
+test-mode inputs (T8: -150.6 ps). Detailed routing stayed between 175 and 259
+violations over its iterations 6 to 10 and was stopped. A strap of 0.544 um on a
+2.7 um pitch, which keeps T8's metal, is drawn with 42 of the M6 to M7 vias left
+out where a strap edge meets a bank's edge.
+
+*Run T12* (not committed) took that grid, on the flow of commit 14f1838, from
+floorplan. Placement came out at 1,548,704 um, the tree stage at -98.5 ps, and
+global routing ended at -224.0 ps (TNS -14.1 ns, hold -10.7 ps) with 1,331 gcell
+edges short of tracks against 323 in T8. Detailed routing stayed between 158 and
+286 violations over its iterations 5 to 17 and was stopped. Nearly all of them lay
+between (400, 110) and (440, 140) um, in the hub's north-west corner below the
+notch corner, where T8's ECO trial also failed to route. T9, T10 and T12 each
+changed the top a little upstream of T8, and none of their detailed routes
+converged. The corner must get more room before a new top layout, the one with
+narrower M7 straps included.
+
+Run T11: timing ECO on the routed top
+-------------------------------------
+
+Run T11 rebuilt the top with the flow of commit 0c250d9 on eight threads. Its
+placement (HPWL 1,540,570 um), tree (0.0 ps) and global route (-150.6 ps, hold
+-25.9 ps) repeat T8's figures, and its routed database is byte-identical to
+T8's. The new stage ``5_3_eco`` then repairs the extracted routes:
+
+.. code-block:: text
+
+   input     setup -107.5 ps (TNS -10.0 ns), hold -49.9 ps, 7 pins over the slew limit
+   repair    router's rounds: 2 of 11 kept, 104 hold buffers added
+             setup -60.3 ps, hold +5.3 ps, the same 7 pins over the slew limit
+   slew      one buffer halfway along each of the 7 wires (two-pin nets of 186 to
+             285 um of wire), then one short between two nets rerouted
+   final     setup -60.2 ps (TNS -5.4 ns), hold +6.1 ps, no pin over a limit,
+             hold buffers 5.42% of cell area, SLVT 0.01%, router check 0 markers
+
+Rounds that also mended the slew pins lost about 100 ps of setup and were undone,
+so the stage buffers those seven wires on its own afterwards. The same stage on
+four threads gave the same figures. The worst ends left are the far bank 5's
+control inputs (-60.2 ps) and the request crossbar's launch and slot registers
+(about -50 ps).
+
+The 1,844 router markers of T8 all lay between the notch obstructions and the
+pins or strap ends on the notch edges. With the obstructions taken out of the
+final layout, the router check counts none. The router still keeps out of the
+notch while it routes, since the obstructions stay in place until the final
+stage.
+
+The sign-off command judged T11 with ``--only slack,electrical,routing``
+(commit 14f1838, four jobs, 2 h 36 min), and with ``--only equiv,rtl,structure``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  electrical   every slew, capacitance and fanout item (T8: 7 pins over the slew limit)
+   OPEN  slack        81 of 84 items passed
+         fail setup/func/SS: -0.064291 ns, u_bank5/res_valid to
+              g_link[5].g_far.u_spine_result.g_stage[1].g_data.u_gate.u_icg/ENA;
+              148 of 44615 endpoints miss, by 2.6 ns in all (the same in capture and bist)
+         hold +4.7 ps at worst; no removal miss in shift
+   PASS  equiv, rtl, structure
+
+The electrical check failed only on its pending row, which is now removed. The
+project's checks on T11: layout targets pass (hold buffers 5.42%, SLVT 0.01%, the
+same chains and channels as T8), flat timing reads setup -62.2 ps at SS and hold
+-1.4 ps at FF in capture, and the capture-case drop is unchanged at 3.54% (VDD)
+and 4.58% (VSS). On T11's netlists the shift runs through all 40 chains
+(``make scan-sim-top``), BIST passes in 5,149 cycles and names bank 5's faulty
+data SRAM, and no control output is unknown after reset (``make bist-sim
+bist-sim-fault reset-sim``).
+
+Not closed: setup at the top, the M7 strap width, and the capture-case drop.
