@@ -115,3 +115,51 @@ limit, among them repair buffers' inputs on the spine and bank 2's request
 input. The flow's final report lists the same seven pins, and the run records
 of T8 had left them out.
 
+
+Third whole run
+---------------
+
+The third whole run, ``signoff run signoff/vcache.toml -j 11 --record``, read
+T8 again with the partition of run B7, in the configuration of commit 0d91a6a.
+It reached its verdict after 6 h 3 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vcache (not signed off): 23 passed; failed: clocks, exceptions,
+   levels; open: drc, slack, electrical
+
+   PASS  lock, size, structure, design, placement, bench, equiv, rtl, coverage,
+         gatesim (24 of 24), crossings (16 of 16), mutants, lvs, power, grid, ir,
+         parasitics, corners, macros, constrained (33 of 33), sdc (40 of 40),
+         routing (6 of 6), goals
+   OPEN  drc, slack, electrical   the figures of the second run, on their pending rows
+   FAIL  levels       1 of 2 items passed
+         fail pending/*: nothing fails under the pending row vcache:levels: remove the row
+   FAIL  clocks       41 of 44 items passed
+         fail port_skew/func/SS/clk: 0.045532 ns (at most 0.04545),
+              u_input.peek_draw_q[4] at 0.82, mean 0.7744; 5 of 1318 port registers over
+              (the same in capture and bist)
+   FAIL  exceptions   2 of 3 items passed
+         fail reasons: 8 of 36 exceptions have no reason: set_max_delay at
+              constraints/vcache.sdc:194, 210, 215, 223, 228 and 3 more
+         note: not proved here: the false paths inside one clock at
+              constraints/vcache.sdc:256, 259
+
+The levels check passes; it failed only on its pending row, which is removed.
+Routing passes on T8 too, so the router check's markers at the notch never
+reached sign-off.
+
+The exceptions result is not valid. The constraints file changed during the run:
+commit 14f1838, which holds the resets in shift and was merged while the run went
+on, moved its later lines up by three. The functional mode's audit started after
+that and read the new file, while the other three modes read the old one. The
+five lines that the report names are comment lines in the new file and hold
+exceptions with their reasons in the old one. The early run of CI on the new file
+(commit 91a1c05) passes exceptions 3 of 3. The note stands, though: the hold
+false path through the lockup latches outside shift, and its bound, are paths
+inside one clock with no proof or testbench assertion yet.
+
+Port skew misses its bar by 0.08 ps. Five registers on the input port's paths get
+their clock 45.5 ps after the mean of 774 ps, against 5% of the period
+(45.45 ps). T11's tree comes from the same tree stage, but the ECO stage may
+have resized parts of it, and T11 has not been judged on this check.
