@@ -233,7 +233,7 @@ T8's. The new stage ``5_3_eco`` then repairs the extracted routes:
 .. code-block:: text
 
    input     setup -107.5 ps (TNS -10.0 ns), hold -49.9 ps, 7 pins over the slew limit
-   repair    router's rounds: 2 of 11 kept, 104 hold buffers added
+   repair    router's rounds: 3 of 11 kept, 104 hold buffers added
              setup -60.3 ps, hold +5.3 ps, the same 7 pins over the slew limit
    slew      one buffer halfway along each of the 7 wires (two-pin nets of 186 to
              285 um of wire), then one short between two nets rerouted
@@ -275,4 +275,5 @@ and 4.58% (VSS). On T11's netlists the shift runs through all 40 chains
 data SRAM, and no control output is unknown after reset (``make bist-sim
 bist-sim-fault reset-sim``).
 
-Not closed: setup at the top, the M7 strap width, and the capture-case drop.
+Not closed: setup at the top, port skew at the input port registers (*Top
+sign-off*, third whole run), the M7 strap width, and the capture-case drop.
