@@ -105,40 +105,61 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
 
 # Project checks on the placed designs
-.PHONY: check-floorplan check-floorplan-faults
-check-floorplan: $(BANK)/3_place.odb
-	$(PYTHON) checks/floorplan_check.py bank --placed $(BANK)/3_place.def --floorplan $(BANK)/2_floorplan.def \
-	  --settings $(BANK_SETTINGS)
+.PHONY: check-floorplan check-floorplan-bank check-floorplan-faults
+check-floorplan: check-floorplan-bank
 	if [ -f $(TOP)/3_place.def ]; then \
 	  $(PYTHON) checks/floorplan_check.py top --placed $(TOP)/3_place.def --settings $(TOP_SETTINGS) \
 	    --lef $(BANK)/views/vcache_bank.lef --bank-placed $(BANK)/3_place.def; fi
+
+check-floorplan-bank: $(BANK)/3_place.odb
+	$(PYTHON) checks/floorplan_check.py bank --placed $(BANK)/3_place.def --floorplan $(BANK)/2_floorplan.def \
+	  --settings $(BANK_SETTINGS)
 
 check-floorplan-faults: $(BANK)/3_place.odb
 	$(PYTHON) checks/floorplan_check_faults.py --work $(BUILD)/checks/faults --bank-floorplan $(BANK)/2_floorplan.def \
 	  --bank-placed $(BANK)/3_place.def
 
 # Continuous integration: function with coverage, the bank through placement, equivalence, early sign-off
+# The steps share nothing but the bank's placement, so make runs them side by side. The top's
+# function run takes longest by far, so the other runs are started at a lower priority and
+# fill the cores that it leaves idle. Each line of a run is labelled with its step.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_DIR := $(BUILD)/ci
+CI_STEPS ?= 6
+CI_SIDE_JOBS ?= 4
+CI_SIDE := nice -n 10
+ci_label = 2>&1 | sed -u 's/^/$(1): /'; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: ci ci-function ci-bank ci-equiv ci-early
-ci: ci-function ci-bank ci-equiv ci-early
+.PHONY: ci ci-function ci-function-top ci-function-bank ci-bank ci-equiv ci-early ci-early-bank ci-early-top
+ci:
+	$(MAKE) -j $(CI_STEPS) ci-function ci-bank ci-equiv ci-early
 	@echo "ci: all steps passed"
 
-ci-function:
-	$(SIGNOFF) run signoff/vcache.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_function
-	$(SIGNOFF) run signoff/vcache_bank.toml --only lock,design,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_bank_function
+ci-function: ci-function-top ci-function-bank
 
-ci-bank: $(BANK)/3_place.odb
-	$(MAKE) check-floorplan check-floorplan-faults TOP=$(CI_DIR)/no_top
+ci-function-top:
+	$(SIGNOFF) run signoff/vcache.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(CI_DIR)/vcache_function $(call ci_label,function)
+
+ci-function-bank:
+	$(CI_SIDE) $(SIGNOFF) run signoff/vcache_bank.toml --only lock,design,coverage -j $(CI_SIDE_JOBS) \
+	  --out $(CI_DIR)/vcache_bank_function $(call ci_label,bank function)
+
+ci-bank: check-floorplan-bank check-floorplan-faults
 
 ci-equiv: $(BANK)/3_place.odb
 	$(MAKE) equiv-bank BANK_EQUIV_NETLIST=$(BANK)/3_place.v BANK_EQUIV_DIR=$(BANK)/equiv_place
 
-ci-early: $(BANK)/3_place.odb $(TOP)/1_synth.v
-	$(SIGNOFF) run signoff/vcache_bank.toml --early $(BANK)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_bank_early
-	$(SIGNOFF) run signoff/vcache.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vcache_early
+ci-early: ci-early-bank ci-early-top
+
+ci-early-bank: $(BANK)/3_place.odb
+	$(CI_SIDE) $(SIGNOFF) run signoff/vcache_bank.toml --early $(BANK)/3_place.def -j $(CI_SIDE_JOBS) \
+	  --out $(CI_DIR)/vcache_bank_early $(call ci_label,bank early)
+
+ci-early-top: $(TOP)/1_synth.v
+	$(CI_SIDE) $(SIGNOFF) run signoff/vcache.toml --early $(TOP)/1_synth.v -j $(CI_SIDE_JOBS) \
+	  --out $(CI_DIR)/vcache_early $(call ci_label,top early)
 
 # Small pictures for the README, drawn from the placed designs
 runs/vcache_bank_place.png: $(BANK)/3_place.odb flow/image.tcl
