@@ -16,28 +16,20 @@ foreach lef [split $::env(IMAGE_LEFS)] {
 read_def $::env(IMAGE_DEF)
 
 # Hide the grid and routing layers
-set hidden {}
+set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
-  lappend hidden -display_option [list "Layers/$layer" false]
+  lappend options -display_option [list "Layers/$layer" false]
 }
 
-# Find the width at which a row is two pixels high
-# The viewer leaves out every cell lower than about a pixel, so a wide die is drawn larger
-# and scaled down to the width asked for.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set width $::env(IMAGE_WIDTH)
-set drawn_width [expr {max($width, int(ceil(2.0 * [$die dx] / $row_height)))}]
+# Draw every cell
+# The viewer leaves out cells lower than a few pixels, which at the README's width is every
+# cell of the top. Detailed view keeps them, so no larger drawing needs to be scaled down.
+lappend options -display_option [list "Misc/Detailed view" true]
 
 # Draw cells and macros
-if {$drawn_width == $width} {
-  save_image -width $width {*}$hidden $::env(IMAGE_PNG)
-} else {
-  set drawn_png [file rootname $::env(IMAGE_PNG)]_drawn.png
-  save_image -width $drawn_width {*}$hidden $drawn_png
-  puts "image: drew $drawn_width pixels wide, scaling to $width"
-  exec convert $drawn_png -filter Box -resize ${width}x -colors 32 PNG8:$::env(IMAGE_PNG)
-  file delete $drawn_png
+file delete $::env(IMAGE_PNG)
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)
+if {![file exists $::env(IMAGE_PNG)]} {
+  error "image: $::env(IMAGE_PNG) was not written"
 }
 puts "image: wrote $::env(IMAGE_PNG) ([file size $::env(IMAGE_PNG)] bytes)"
