@@ -331,6 +331,20 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(corner).json)
 	$(PYTHON) checks/flat_timing_sum.py --flat $(FLAT) --bank-reports $(BANK)/reports \
 	  --corners $(FLAT_CORNERS) --out $(FLAT)/flat_timing.rst
 
+# Clock arrival at the top's port registers, one session a corner
+PORT_CLOCK := $(BUILD)/port_clock
+PORT_CLOCK_CORNERS := SS TT FF
+
+$(PORT_CLOCK)/func_%.log: $(TOP)/6_final.def $(TOP)/6_final.spef $(BANK_VIEWS) $(TOP_SDC) $(TOP_SETTINGS) flow/port_clock.tcl
+	@mkdir -p $(PORT_CLOCK)
+	BANK_DIR=$(BANK) OUT_DIR=$(TOP) SDC=$(TOP_SDC) SETTINGS=$(TOP_SETTINGS) SIGNOFF_MODE=func LIB_CORNER=$* \
+	  $(PNR_RUN) flow/port_clock.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: port-clock
+port-clock: $(foreach corner,$(PORT_CLOCK_CORNERS),$(PORT_CLOCK)/func_$(corner).log)
+	grep -h '^port_clock: func .* reference' $^
+
 # Scan shift simulation through every chain of the netlists
 SCAN_DIR := $(BUILD)/scan
 SCAN_FILES := checks/scan_shift.py tb/scan/scan_shift_tb.sv tb/scan/scan_cells.sv tools/scan_sim.sh \
