@@ -351,8 +351,29 @@ scan-sim-top: $(TOP)/6_final.v $(BANK)/6_final.v $(SCAN_FILES)
 	$(PYTHON) checks/scan_shift.py top --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v \
 	  --work $(SCAN_DIR)/top $(SCAN_TOP_OPTIONS)
 
-scan-sim-faults: $(BANK)/6_final.v checks/scan_shift_faults.py $(SCAN_FILES)
-	$(PYTHON) checks/scan_shift_faults.py --bank-netlist $(BANK)/6_final.v --work $(SCAN_DIR)/faults
+scan-sim-faults: $(BANK)/6_final.v $(TOP)/6_final.v checks/scan_shift_faults.py $(SCAN_FILES)
+	$(PYTHON) checks/scan_shift_faults.py --bank-netlist $(BANK)/6_final.v --top-netlist $(TOP)/6_final.v \
+	  --work $(SCAN_DIR)/faults
+
+# Load, one capture pulse and unload on the routed netlists, compared with the placed ones
+CAPTURE_FILES := checks/scan_capture.py tb/scan/scan_capture_tb.sv tb/scan/sram_blackbox.sv $(SCAN_FILES)
+CAPTURE_PATTERNS ?= 6
+
+.PHONY: scan-capture-bank scan-capture-top scan-capture-faults
+scan-capture-bank: $(BANK)/6_final.v $(BANK)/3_place.odb $(CAPTURE_FILES)
+	$(PYTHON) checks/scan_capture.py bank --netlist $(BANK)/6_final.v --reference-netlist $(BANK)/3_place.v \
+	  --patterns $(CAPTURE_PATTERNS) --work $(SCAN_DIR)/capture_bank
+
+scan-capture-top: $(TOP)/6_final.v $(BANK)/6_final.v $(TOP)/3_place.odb $(BANK)/3_place.odb $(CAPTURE_FILES)
+	$(PYTHON) checks/scan_capture.py top --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v \
+	  --reference-netlist $(TOP)/3_place.v --reference-bank-netlist $(BANK)/3_place.v \
+	  --patterns $(CAPTURE_PATTERNS) --work $(SCAN_DIR)/capture_top
+
+# A flipped expected bit and a changed cell must each fail the comparison
+scan-capture-faults: scan-capture-top checks/scan_capture_faults.py
+	$(PYTHON) checks/scan_capture_faults.py --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v \
+	  --reference-netlist $(TOP)/3_place.v --reference-bank-netlist $(BANK)/3_place.v \
+	  --patterns $(CAPTURE_PATTERNS) --results $(SCAN_DIR)/capture_top --work $(SCAN_DIR)/capture_faults
 
 # Hand-off views of both levels: GDS, LEF and Liberty of the partition, netlists,
 # parasitics, and the constraints of each mode as the final layouts resolve them
