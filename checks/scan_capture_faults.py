@@ -12,16 +12,15 @@ import scan_shift
 from scan_shift import Failure
 
 CHECK = Path(__file__).resolve().parent / "scan_capture.py"
-OLD_CELL = "INVx1_ASAP7_75t_R"
-NEW_CELL = "BUFx2_ASAP7_75t_R"
+INVERTER = re.compile(r"INVx\d+_ASAP7_75t_(R|L|SL)$")
 
 
 def say(message):
     print(f"capture faults: {message}", flush=True)
 
 
-# Find a flop of the top whose D pin alone is driven by a small inverter
-def inverter_before_flop(netlist, flops):
+# Find the first flop of the top whose D pin alone is driven by an inverter
+def inverter_before_flop(netlist, order):
     module = scan_shift.read_netlist(netlist)["vcache"]
     drivers = {}
     loads = {}
@@ -34,22 +33,27 @@ def inverter_before_flop(netlist, flops):
                 else:
                     loads[net] = loads.get(net, 0) + 1
     instances = {name: (master, pins) for master, name, pins in module.instances}
-    for flop in flops:
-        net = module.canon(instances[flop][1]["D"][0])
-        master, name = drivers.get(net, ("", ""))
-        if master == OLD_CELL and loads.get(net) == 1 and net not in module.port_bits:
-            return flop, name
-    raise Failure(f"no flop of the list has a {OLD_CELL} of its own on D")
+    for chain, flops in enumerate(order):
+        for flop in flops:
+            if flop not in instances:
+                continue
+            net = module.canon(instances[flop][1]["D"][0])
+            master, name = drivers.get(net, ("", ""))
+            if INVERTER.match(master) and loads.get(net) == 1 and net not in module.port_bits:
+                return chain, flop, name, master
+    raise Failure("no flop of the top has an inverter of its own on D")
 
 
-def change_master(text, instance):
+# Turn one inverter into the buffer of the same threshold voltage
+def change_master(text, instance, master):
+    buffer = "BUFx2_ASAP7_75t_" + INVERTER.match(master).group(1)
     escaped = re.search(r"[^A-Za-z0-9_]", instance)
     name = re.escape("\\" + instance) + r"\s" if escaped else re.escape(instance) + r"\b"
-    pattern = re.compile(rf"\b{OLD_CELL}(\s+{name})")
-    changed, count = pattern.subn(rf"{NEW_CELL}\1", text)
+    pattern = re.compile(rf"\b{master}(\s+{name})")
+    changed, count = pattern.subn(rf"{buffer}\1", text)
     if count != 1:
-        raise Failure(f"{count} instances named {instance} of {OLD_CELL} in the netlist")
-    return changed
+        raise Failure(f"{count} instances named {instance} of {master} in the netlist")
+    return changed, buffer
 
 
 def run(command, log, expected):
@@ -99,20 +103,21 @@ def main():
         caught += found
         say(f"flip: {'caught, ' if found else 'NOT caught, '}{message}")
 
-        # Turn the inverter before a flop of chain 1 into a buffer, in a copy of the routed top
-        flop, inverter = inverter_before_flop(args.netlist, order[1])
-        flop_bit = len(order[1]) - 1 - order[1].index(flop)
-        known = [pattern for pattern in range(args.patterns) if bits[(pattern, 1, "unload")][flop_bit] in "01"]
+        # Turn the inverter before a flop of the top into a buffer, in a copy of the routed top
+        chain, flop, inverter, master = inverter_before_flop(args.netlist, order)
+        flop_bit = len(order[chain]) - 1 - order[chain].index(flop)
+        known = [pattern for pattern in range(args.patterns) if bits[(pattern, chain, "unload")][flop_bit] in "01"]
         if not known:
             raise Failure(f"{flop} captures an unknown bit in every pattern")
-        say(f"cell: {inverter} before {flop} (chain 1, bit {flop_bit}) made a {NEW_CELL}")
         copy = work / "cell/vcache.v"
         copy.parent.mkdir(parents=True, exist_ok=True)
-        copy.write_text(change_master(Path(args.netlist).read_text(), inverter))
+        text, buffer = change_master(Path(args.netlist).read_text(), inverter, master)
+        copy.write_text(text)
+        say(f"cell: {inverter} ({master}) before {flop} (chain {chain}, bit {flop_bit}) made a {buffer}")
         found, message = run(common + ["--netlist", str(copy), "--work", str(work / "cell/run")],
                              work / "cell.log",
-                             rf"pattern {known[0]} chain 1: 1 of \d+ unloaded bits differ, first bit {flop_bit} "
-                             rf"\({re.escape(flop)}\)")
+                             rf"pattern {known[0]} chain {chain}: 1 of \d+ unloaded bits differ, "
+                             rf"first bit {flop_bit} \({re.escape(flop)}\)")
         caught += found
         say(f"cell: {'caught, ' if found else 'NOT caught, '}{message}")
     except Failure as failure:
