@@ -359,7 +359,7 @@ scan-sim-faults: $(BANK)/6_final.v $(TOP)/6_final.v checks/scan_shift_faults.py 
 CAPTURE_FILES := checks/scan_capture.py tb/scan/scan_capture_tb.sv tb/scan/sram_blackbox.sv $(SCAN_FILES)
 CAPTURE_PATTERNS ?= 6
 
-.PHONY: scan-capture-bank scan-capture-top scan-capture-faults
+.PHONY: scan-capture-bank scan-capture-top scan-capture-faults scan-order
 scan-capture-bank: $(BANK)/6_final.v $(BANK)/3_place.odb $(CAPTURE_FILES)
 	$(PYTHON) checks/scan_capture.py bank --netlist $(BANK)/6_final.v --reference-netlist $(BANK)/3_place.v \
 	  --patterns $(CAPTURE_PATTERNS) --work $(SCAN_DIR)/capture_bank
@@ -374,6 +374,12 @@ scan-capture-faults: scan-capture-top checks/scan_capture_faults.py
 	$(PYTHON) checks/scan_capture_faults.py --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v \
 	  --reference-netlist $(TOP)/3_place.v --reference-bank-netlist $(BANK)/3_place.v \
 	  --patterns $(CAPTURE_PATTERNS) --results $(SCAN_DIR)/capture_top --work $(SCAN_DIR)/capture_faults
+
+# Chain order of the final top for the test guide
+doc/scan_chains.csv: $(TOP)/6_final.v $(BANK)/6_final.v checks/scan_order.py checks/scan_shift.py
+	$(PYTHON) checks/scan_order.py --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v --out $@
+
+scan-order: doc/scan_chains.csv
 
 # Hand-off views of both levels: GDS, LEF and Liberty of the partition, netlists,
 # parasitics, and the constraints of each mode as the final layouts resolve them

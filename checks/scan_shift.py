@@ -401,7 +401,7 @@ class Tracer:
         record = {"chain": chain, "length": 0, "inverted": 0, "lockups": 0, "top_flops": 0,
                   "head_flops": 0, "tail_flops": 0, "bank": None, "bank_chain": None,
                   "bank_length": 0, "lockups_between_top_flops": 0, "units": Counter(), "clocks": Counter(),
-                  "flops": [], "latches": []}
+                  "flops": [], "latches": [], "path": []}
         visited = set()
         previous = "scan_in"
         launch = None
@@ -443,6 +443,7 @@ class Tracer:
                 record["top_flops"] += 1
                 record["inverted"] ^= 1
                 record["flops"].append(name)
+                record["path"].append(("flop", name, clock))
                 record["units"][name.split(".")[0] if "." in name else "(top level)"] += 1
                 record["clocks"][clock] += 1
                 if record["bank"] is None:
@@ -460,6 +461,7 @@ class Tracer:
                                   f"launched from {launch[0] if launch else 'scan_in'}")
                 record["lockups"] += 1
                 record["latches"].append(current)
+                record["path"].append(("lockup", current, clock))
                 if record["bank"] is None and record["head_flops"] > 0 and self.feeds_top_flop(where):
                     record["lockups_between_top_flops"] += 1
                 latched = True
@@ -477,6 +479,7 @@ class Tracer:
                 record["length"] += inner["length"]
                 record["inverted"] ^= inner["inverted"]
                 launch = (self.clock_root(self.module.canon(self.module.instances[index][2]["clk"][0])), "partition")
+                record["path"].append(("partition", record["bank"], launch[0]))
                 latched = False
                 net = self.output(index, "scan_out", bank_chain)
             previous = current
@@ -616,7 +619,7 @@ def report(level, chains, path):
         holders = [str(record["chain"]) for record in chains if record["clocks"].get(clock)]
         listed = ", ".join(holders) if len(holders) < len(chains) else "all"
         print(f"{level}: {count} of its own flops on {clock}, in chains {listed}", flush=True)
-    summary = [{key: value for key, value in record.items() if key not in ("flops", "latches")} for record in chains]
+    summary = [{key: value for key, value in record.items() if key not in ("flops", "latches", "path")} for record in chains]
     for record in summary:
         record["units"] = dict(record["units"])
         record["clocks"] = dict(record["clocks"])
