@@ -421,7 +421,8 @@ SIGNOFF_DIR := $(BUILD)/signoff
 signoff: signoff-bank signoff-top project-checks
 
 # The project's own checks of what the command does not measure
-project-checks: check-targets capture-ir flat-timing netlist-sim scan-sim-bank scan-sim-top
+project-checks: check-targets capture-ir flat-timing netlist-sim scan-sim-bank scan-sim-top scan-capture-bank \
+  scan-capture-top
 
 signoff-bank: $(BANK)/6_final.odb $(BANK)/6_final.gds $(BANK_VIEWS)
 	$(SIGNOFF) run signoff/vcache_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/vcache_bank

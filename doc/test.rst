@@ -13,7 +13,8 @@ top, which you start and read through the IEEE 1149.1 TAP.
 The functional ports and the TAP's registers are specified in
 *Kantele-VCache interface*, and the test structures in *Kantele-VCache
 specification*, section *Modes and test*. The figures here are read from the
-netlists.
+final netlists, those of run T11 for the top and run B7 for the partition
+(*Top back end* and *Bank back end*), unless a run is named.
 
 Test ports
 ==========
@@ -62,15 +63,19 @@ Shift
 
 In shift you hold ``test_mode``, ``scan_en``, ``rst_n`` and ``hresetn`` high
 and drive ``clk`` and ``hclk`` from one tester source, in phase, at 100 MHz.
-The shift constraints time every scan port at 40% of the 10 ns period and hold
-both resets released. A chain moves one bit on each rising edge.
+A chain moves one bit on each rising edge. The shift constraints give each
+scan port 40% of the 10 ns period outside the block. Change ``scan_in``
+between a rising edge and 4 ns after it, and the next rising edge takes it.
+Strobe ``scan_out`` from 6 ns after a rising edge up to the next one.
+Sign-off times shift with these budgets, and every shift item of run T11
+passed.
 
 Chains 20 to 23 also hold the eight flops of the BIST status synchronizer
 (``u_control.u_bist_sync.u_status_sync``), which run on ``tck``. ``tck`` is
 therefore one of the scan clocks, and you drive it with ``clk`` and ``hclk``
 from the same source in shift. The shift constraints time it at 10 ns with the
 other two. Driven at 50 MHz instead, these four chains lose about half of their
-bits (runs S2 and S4 below).
+bits (run S9 below).
 
 Hold ``trst_n`` low through scan test. The TAP is not scanned, and in
 Test-Logic-Reset its outputs into the core stay constant, so no BIST start or
@@ -79,11 +84,49 @@ skip bit can reach a captured state.
 Capture
 -------
 
-For an at-speed capture you hold ``test_mode`` high, bring ``scan_en`` low and
-give the launch and capture pulses at 1.1 GHz on ``clk`` and 533 MHz on
-``hclk``. The capture constraints hold ``rst_n`` and ``hresetn`` high, so keep
-both resets released through launch and capture. Sign-off times the capture
-mode. No capture has been simulated.
+For a capture you hold ``test_mode`` high, so every clock gate stays open,
+keep ``rst_n`` and ``hresetn`` high and ``trst_n`` low, and bring ``scan_en``
+low for the capture pulse. Sign-off times capture at speed, with ``clk`` at
+1.1 GHz and ``hclk`` at 533 MHz. Run T11 misses setup there by 64.3 ps at the
+SS corner on 148 endpoints, as in the functional mode (*Top back end*, run
+T11), so an at-speed capture on ``clk`` is not yet met at SS.
+
+The constraints hold ``scan_en`` constant within each mode, so its change
+between shift and capture is not timed. Change it only while the clocks are
+low, at least half a shift period before the next rising edge, as the capture
+simulation does.
+
+``clk``, ``hclk`` and ``tck`` are asynchronous in capture, and the paths
+between them are bounded, not timed as synchronous paths. Give a capture pulse
+to ``clk`` alone and hold ``hclk`` and ``tck`` low for it, so that every
+crossing into ``clk`` is launched by the last shift edge. The 372 flops on
+``hclk`` and ``tck`` then keep their loaded bits. A capture on ``hclk`` has not
+been simulated.
+
+Capture power
+-------------
+
+The power grid and the bumps were sized for capture, where both levels
+together must keep their static drop within 3% of the supply on each rail
+(*Kantele-VCache specification*, section *IR drop budget*). The case assumes
+every clock gate open and every flop toggling with a probability of 0.5 in
+each 0.909 ns cycle. The capture simulation changed about 48% of the flops
+in each pattern, so random fill stays close to that case, but a pattern that
+toggles more flops than half goes beyond what the grid was checked for.
+
+.. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T11, ``make capture-ir``)
+
+   ============================  ============  ============  ============
+   Level                         Power         VDD drop      VSS drop
+   ============================  ============  ============  ============
+   Partition, each               34.3 mW       0.50%         0.53%
+   Top, with its eight banks     424.7 mW      3.05%         4.05%
+   Both levels together                        **3.54%**     **4.58%**
+   ============================  ============  ============  ============
+
+The partition's power is 29.8 mW of cells and 4.5 mW of SRAMs, and the top's
+is 150.3 mW of its own cells and 274.4 mW of the banks. Both rails are over
+the 3% limit, so the capture case is still open.
 
 Resets in test
 --------------
@@ -122,7 +165,7 @@ of equal flop count, west to east, and each chain runs down the west half of
 its stripe and back up the east half, row by row. A synchronizer's second
 stage always follows its first stage.
 
-.. table:: Bank chains (run S1)
+.. table:: Bank chains (run B7)
 
    =====  ======  ========  ===========================================================
    Chain  Length  Inverted  Main units
@@ -148,15 +191,36 @@ A lockup latch (``DLLx1_ASAP7_75t_R``, resized in places by the flow's
 repair) is placed wherever a chain passes from one clock tree to another. Each chain has
 one at the entry of its partition and one at the exit. A chain that holds
 ``hclk`` or ``tck`` flops has two more, one into that domain and one out of it.
-The latch is open while the launching clock is low, so it adds no cycle to the
-chain. The routed top has 124 lockup latches in all.
+The latch is clocked by the launching side and is open while that clock is
+low, so it adds no cycle to the chain.
+
+.. table:: Lockup latches of the top (run T11)
+
+   ===================================  =====  ========================================
+   Trees joined                         Count  Chains
+   ===================================  =====  ========================================
+   ``clk`` to partition ``clk``         40     every chain, at the partition's
+                                               ``scan_in``
+   partition ``clk`` to ``clk``         40     every chain, at the partition's
+                                               ``scan_out``
+   ``clk`` to ``hclk``, and back        18     10 to 19, 30 to 32 and 35 to 39
+   ``clk`` to ``tck``, and back         4      20 to 23
+   ===================================  =====  ========================================
+
+The chain order of the final top is in ``doc/scan_chains.csv``, one row for
+each segment in shift order from ``scan_in[i]``: a run of flops on one tree
+with its first and last flop, a lockup latch with the trees it joins, or the
+partition's chain. ``make scan-order`` writes it from the top's and the
+partition's final netlists with ``checks/scan_order.py``, so that it follows
+a new layout. The order of every single flop is written by the capture
+simulation (see `Capture simulation`_).
 
 The SDFH flop has only an inverted output, so every flop inverts its bit. A
 chain's output is its input delayed by the chain's length in cycles, and
 inverted when the length is odd. The bit that ends in the ``k``-th flop from
 ``scan_in`` is stored inverted ``k - 1`` times.
 
-.. table:: Top chains of the routed top (run S5)
+.. table:: Top chains (run T11)
 
    =====  ===================  =========  ===============  ======  =======  ==============  ========
    Chain  Partition chain      Top flops  Partition flops  Length  Lockups  Not on ``clk``  Inverted
@@ -236,10 +300,17 @@ To run a BIST you follow these steps:
 3. Shift 3'b001 into the data register and pass Update-DR. A start is taken
    at any time while ``test_mode`` is high. With ``test_mode`` low it is taken
    only while ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1.
-4. Wait for the run. Both backgrounds take 5,120 ``clk`` cycles, about 4.7 us
-   at 1.1 GHz (the specification's estimate).
+4. Wait for the run. Both backgrounds take 5,149 ``clk`` cycles, about 4.7 us
+   at 1.1 GHz, from Update-DR to the end of the run as the AHB ``STATUS``
+   register shows it, with ``test_mode`` low or high (T11's netlists). The
+   specification's estimate is 5,120 cycles.
 5. Load ``MBIST_STATUS`` and read its 19 bits. Bit 16 must be 1 and bits 15 to
    0 must be 0. Bit 18 set means that the start was refused.
+
+Fail bit ``2b`` belongs to bank ``b``'s tag SRAM and bit ``2b + 1`` to its
+data SRAM. On T11's netlists, a run with every macro good reads 0x10000, and a
+run with one read bit of bank 5's data SRAM stuck at 1 reads 0x10800, which is
+bit 11.
 
 The fail bits read 0 until done is set, and stay until the next start is
 taken. During a run ``tri_in_ready`` is low, and every tag is cleared at its
@@ -279,18 +350,17 @@ have no delay, so the simulation checks connectivity, order, inversion, the
 opened clock gates and the reach of ``scan_en``, but not timing. Shift timing
 is checked by sign-off in the shift mode.
 
-You run it from the project's root:
+You run it with ``make scan-sim-bank``, ``make scan-sim-top`` (the routed
+top), ``make scan-sim-top-place`` (the placed top) and ``make scan-sim-faults``,
+or from the project's root:
 
 .. code-block:: text
 
-   python3 checks/scan_shift.py bank --netlist build/vcache_bank/6_final.v --work build/scan/bank
    python3 checks/scan_shift.py top --netlist build/vcache/6_final.v \
      --bank-netlist build/vcache_bank/6_final.v --work build/scan/top [--tck-with-shift]
-   python3 checks/scan_shift_faults.py --bank-netlist build/vcache_bank/6_final.v \
-     --top-netlist build/vcache/3_place.v --work build/scan/faults
 
 ``--tck-with-shift`` drives ``tck`` with the shift clock, as shift requires,
-and ``make scan-sim-top`` passes it. Without it ``tck`` runs at 50 MHz with
+and the make targets pass it. Without it ``tck`` runs at 50 MHz with
 every other rising edge of the shift clock. ``--seed N`` changes the random bits, and
 ``--trace-only`` stops after the trace and exits with 1, because nothing was simulated. The work folder
 gets the generated wrapper, cell models and file list, ``chains.json`` and
@@ -299,40 +369,34 @@ gets the generated wrapper, cell models and file list, ``chains.json`` and
 Results
 -------
 
-The runs below read the routed bank ``build/vcache_bank/6_final.v`` (SHA-256
-starting 226f8163) in all eight partitions, with seed 1. Runs S2 and S3 read
-a placed top ``build/vcache/3_place.v`` (SHA-256 starting 653041af), and S4
-and S5 the routed top ``build/vcache/6_final.v`` (SHA-256 starting 941c726b)
-of a later placement. Times are wall-clock on a shared machine.
+The runs below read T11's top and the B7 partition in all eight instances,
+with seed 1 and three simulator threads (*Test runs*). Times are wall-clock on
+a shared machine.
 
-.. table:: Shift simulation runs
+.. table:: Shift simulation runs on the final netlists
 
    ====  ===========  ===========  ======  =============================  ==========
    Run   Top          ``tck``      Chains  Result                         Simulation
    ====  ===========  ===========  ======  =============================  ==========
-   S1    none (bank)  not used     5       pass, 3,198 cycles             5 s
-   S2    placed       50 MHz       40      **fail**, chains 20 to 23      153 s
+   S6    none (bank)  not used     5       pass, 3,198 cycles             3 s
+   S7    routed       with shift   40      pass, 4,254 cycles             94 s
+   S8    placed       with shift   40      pass, 4,254 cycles             94 s
+   S9    routed       50 MHz       40      **fail**, chains 20 to 23      109 s
                                            differ in 1,055 to 1,078 of
                                            about 2,136 bits, 36 pass
-   S3    placed       with shift   40      pass, 4,254 cycles             175 s
-   S4    routed       50 MHz       40      **fail**, as S2                137 s
-   S5    routed       with shift   40      pass, 4,254 cycles             111 s
    ====  ===========  ===========  ======  =============================  ==========
 
-Each placement stitches its own chains, so the placed top of S2 and S3 has
-128 lockup latches and ``hclk`` flops in chains 10 to 19 and 30 to 39, where
-the routed top has 124 and ``hclk`` flops in chains 10 to 19, 30 to 32 and 35
-to 39. Their chain lengths differ by one flop in 11 chains. Two earlier
-netlists, a placed top (SHA-256 starting 3fe09e90) and the routed top built
-from it (d624a96c), gave the same results in the same four runs. S2 and S4 drive ``tck`` at its functional 50 MHz, which is not the shift mode,
-and show what a tester that leaves ``tck`` slow would read.
+S9 drives ``tck`` at its functional 50 MHz, which is not the shift mode, and
+shows what a tester that leaves ``tck`` slow would read. The placed and the
+routed top have the same chains, flop for flop. Runs S1 to S5 on earlier
+netlists gave the same results.
 
 ``checks/scan_shift_faults.py`` shows that the check fails on broken
 netlists. It breaks copies of the routed bank, and with ``--top-netlist`` of
-the top, and runs the check on each copy. The run below read the routed bank
-of S1 and the placed top with SHA-256 starting 653041af.
+the top, and runs the check on each copy. ``make scan-sim-faults`` breaks the
+routed partition and the routed top.
 
-.. table:: Broken netlists (``checks/scan_shift_faults.py`` on the routed bank and a placed top)
+.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T11)
 
    ================  ==============================================  =====================================
    Fault             Change in the copy                              Reported by the check
@@ -355,15 +419,97 @@ of S1 and the placed top with SHA-256 starting 653041af.
                      ``hclk``                                        from ``clk``
    ================  ==============================================  =====================================
 
-All eight faults were caught, in 54 s. The ``clock_gate`` and ``clock_edge``
+All eight faults were caught, in 60 s. The ``clock_gate`` and ``clock_edge``
 faults pass the trace and are caught by the simulation alone.
 
-What the simulation does not cover
-----------------------------------
+Capture simulation
+==================
 
-* Timing. The models have no cell delays, so hold at the lockup latches and
-  the latch polarity are left to sign-off.
-* Capture. No pattern is launched or captured, and no ATPG has been run.
-* The TAP and the BIST run. The testbench's ``bist`` run drives them on the
-  RTL.
+``checks/scan_capture.py`` gives the test engineers one capture run that the
+clock tree, the repair and the ECO have not changed. It runs the same
+sequence on the routed netlists and on the placed netlists before the clock
+tree, and requires the same unloaded bits from both. Each side is traced as in
+the shift simulation, and both must have the same chains, flop for flop in the
+same order. Hold buffers and resizing rename and add cells but no flops, so
+the chains must agree.
+
+The sequence loads a pseudo-random pattern into every chain (2,119 shift
+cycles, seed 1), brings ``scan_en`` low for one rising edge of ``clk`` and
+raises it again, and unloads while it loads the next pattern. ``test_mode``
+is high throughout, so every clock gate is open, ``rst_n``, ``hresetn`` and
+``tms`` are high, ``trst_n`` and every functional input are low, and ``hclk``
+and ``tck`` shift with ``clk`` but stay low for the capture pulse. The
+simulation has no cell delays, so it checks the captured logic, not timing.
+
+The SRAMs are replaced by black boxes whose read data is unknown for the
+whole run, because a tester cannot know their contents. The flops that take
+the read data capture an unknown bit, which the comparison accepts only where
+the other netlist has one too, and which a tester must mask. These are the
+384 ``read_data`` flops of the two BIST checks in each partition, 3,072 bits
+of every pattern at the top, and no other flop captures an unknown bit. No
+other input is left unknown, every scan flop is loaded before the first
+capture, and the flops outside the chains are the TAP's, held in reset by
+``trst_n``, and the reset synchronizers', which ``test_mode`` bypasses.
+
+The check fails on any of these:
+
+* a missing netlist, a simulator error, a time-out, a missing ``CAPTURE DONE``
+  line or an unload file with a missing, doubled or unparsed line
+* chains that differ between the two netlists
+* a load that differs between the two runs, or any unloaded bit, unknown bits
+  included, that differs
+* a run in which the capture pulse changed no unloaded bit, or every bit is
+  unknown
+
+You run it with ``make scan-capture-top`` (``make scan-capture-bank`` for the
+partition alone, routed against placed). ``CAPTURE_PATTERNS`` sets the number
+of patterns (6). The work folder ``build/scan/capture_top/`` holds, for each
+side, ``unload.txt`` with one line for each pattern, chain and direction
+(``PATTERN CHAIN load BITS`` in shift order, ``PATTERN CHAIN unload BITS`` from
+``scan_out`` first), and ``order.json`` with every chain's flops from
+``scan_in``. The ``k``-th unloaded bit of a chain comes from its ``k``-th flop
+counted back from ``scan_out``. The log counts, for each pattern, the bits
+that the capture changed against a plain shift.
+
+.. table:: Capture runs on the final netlists (seed 1, six patterns)
+
+   ====  ==============================  =========  =======  ========  ======  ======
+   Run   Routed against placed           Bits       Unknown  Changed   Result  Time
+   ====  ==============================  =========  =======  ========  ======  ======
+   C1    B7 partition alone              47,712     2,304    22,864    pass    25 s
+   C2    T11 top with the B7 partition   508,290    18,432   245,028   pass    572 s
+   ====  ==============================  =========  =======  ========  ======  ======
+
+In C2 the placed side is T11's placed top with the partition's placed
+netlist, so neither level's clock tree, repair or ECO is in the reference. The
+capture changed 48.2% of the unloaded bits. ``make scan-capture-faults`` shows
+that the comparison fails on bad inputs. It runs C2 first and then two more
+comparisons against C2's placed run.
+
+.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T11)
+
+   ========  ==============================================  ==========================================
+   Input     Change                                          Reported
+   ========  ==============================================  ==========================================
+   ``flip``  bit 0 of chain 0 in pattern 0 flipped in the    pattern 0, chain 0: 1 of 2,119 bits
+             placed run's unload                             differs, bit 0
+                                                             (``u_control.u_event_counters.lookups[26]``)
+   ``cell``  the inverter before ``u_input.hashed_q[139]``   chain 0 differs in bit 1,620
+             made a buffer (``INVx1`` to ``BUFx2``) in a     (``u_input.hashed_q[139]``) in each of
+             copy of the routed top                          the six patterns
+   ========  ==============================================  ==========================================
+
+Both were caught. The two comparisons took 333 s after C2.
+
+What the simulations do not cover
+=================================
+
+* Timing. The models have no cell delays, so hold at the lockup latches, the
+  latch polarity and at-speed capture are left to sign-off, and the switch of
+  ``scan_en`` is not timed at all.
+* Fault coverage. The capture patterns are random, not from ATPG, and no fault
+  coverage has been measured.
+* A capture on ``hclk`` or ``tck``, and launch and capture pulse pairs.
+* The SRAM arrays and the paths from their read data, which are masked. The
+  BIST runs cover the arrays through the SRAM models.
 * Seeds other than 1, which were not run.

@@ -296,9 +296,10 @@ bench fails it for the stated reason.
 Results
 -------
 
-The netlist figures come from ``make netlist-sim`` on the routed top of run T8
-(``6_final.v``, SHA-256 beginning 941c726b064a) with the routed bank
-(``6_final.v``, 226f81630f53) in all eight instances. The RTL figures come from
+The netlist figures come from ``make netlist-sim`` on the final top of run T11
+(``6_final.v``, SHA-256 beginning 1e435f354a26) with the routed bank
+(``6_final.v``, 226f81630f53) in all eight instances. The routed top of run T8
+(941c726b064a) gave the same figures. The RTL figures come from
 ``DESIGN=rtl tb/run_netlist.sh`` with every run named, at commit 9e4d822. The
 BIST time is counted from the update of ``MBIST_CTRL`` to ``STATUS[2]`` reading
 0 over AHB, and so includes the crossings and the status transfer. A run took
@@ -377,6 +378,7 @@ Not verified
   slows reissue passes.
 * The twelve runs take longer than the 40 s that the sign-off command asks for
   on a loaded machine.
-* Gate-level simulation, the scan shift simulation and BIST on the routed
-  netlist come with the routed design.
+* Gate-level simulation of the bench's own runs comes with the routed design.
+  The scan shift and capture simulations are described in *Kantele-VCache
+  test*.
 * All runs use one seed.
