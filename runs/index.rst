@@ -7,7 +7,8 @@ wires up to placement and extracted after routing; hold, overflow and DRC
 are given once routing exists. The records
 beside this table give the paths and the diagnosis: *Bank placement* for
 runs B1 to B3, *Bank back end* for B4 to B7, *Top placement* for runs T1 to T5 and
-*Top back end* for the runs after them.
+*Top back end* for the runs after them. *Test runs* records the scan, BIST and
+reset simulations of the final netlists of T11 and B7.
 
 .. table::
 
