@@ -203,10 +203,10 @@ def compare(reference, candidate, chains, patterns):
             row["bits"] += len(seen)
             row["unknown"] += sum(1 for bit in seen if bit not in "01")
 
-            # A bit that a shift alone would have brought out unchanged tells nothing of the capture
+            # Count the bits that differ from a plain shift of the load
             invert = record["inverted"]
             for index, bit in enumerate(seen):
-                shifted = load[longest - 1 - index]
+                shifted = load[longest - record["length"] + index]
                 if bit in "01" and shifted in "01" and int(bit) != int(shifted) ^ invert:
                     row["captured"] += 1
         rows.append(row)
