@@ -110,9 +110,9 @@ The power grid and the bumps were sized for capture, where both levels
 together must keep their static drop within 3% of the supply on each rail
 (*Kantele-VCache specification*, section *IR drop budget*). The case assumes
 every clock gate open and every flop toggling with a probability of 0.5 in
-each 0.909 ns cycle. The capture simulation changed about 48% of the flops
-in each pattern, so random fill stays close to that case, but a pattern that
-toggles more flops than half goes beyond what the grid was checked for.
+each 0.909 ns cycle. The capture simulation changed 41% to 44% of the flops
+in each pattern, so random fill stays below that case, but a pattern that
+toggles more than half of the flops goes beyond what the grid was checked for.
 
 .. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T11, ``make capture-ir``)
 
@@ -203,8 +203,10 @@ low, so it adds no cycle to the chain.
                                                ``scan_in``
    partition ``clk`` to ``clk``         40     every chain, at the partition's
                                                ``scan_out``
-   ``clk`` to ``hclk``, and back        18     10 to 19, 30 to 32 and 35 to 39
-   ``clk`` to ``tck``, and back         4      20 to 23
+   ``clk`` to ``hclk``                  18     10 to 19, 30 to 32 and 35 to 39
+   ``hclk`` to ``clk``                  18     the same
+   ``clk`` to ``tck``                   4      20 to 23
+   ``tck`` to ``clk``                   4      the same
    ===================================  =====  ========================================
 
 The chain order of the final top is in ``doc/scan_chains.csv``, one row for
@@ -277,7 +279,9 @@ Memory BIST through the TAP
 
 The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures
 4'b0001. After ``trst_n`` it sits in Test-Logic-Reset with ``IDCODE``
-selected. Every code that the table does not list selects ``BYPASS``.
+selected. Every code that the table does not list selects ``BYPASS``. Drive
+``tck`` at 50 MHz or less, the rate that the constraints time outside shift,
+and run ``clk`` at 1.1 GHz and ``hclk`` at 533 MHz.
 
 .. table:: TAP instructions
 
@@ -305,7 +309,8 @@ To run a BIST you follow these steps:
    register shows it, with ``test_mode`` low or high (T11's netlists). The
    specification's estimate is 5,120 cycles.
 5. Load ``MBIST_STATUS`` and read its 19 bits. Bit 16 must be 1 and bits 15 to
-   0 must be 0. Bit 18 set means that the start was refused.
+   0 must be 0. Bit 18 set means that the start was refused. If bit 16 is
+   still 0, read again.
 
 Fail bit ``2b`` belongs to bank ``b``'s tag SRAM and bit ``2b + 1`` to its
 data SRAM. On T11's netlists, a run with every macro good reads 0x10000, and a
@@ -476,13 +481,13 @@ that the capture changed against a plain shift.
    ====  ==============================  =========  =======  ========  ======  ======
    Run   Routed against placed           Bits       Unknown  Changed   Result  Time
    ====  ==============================  =========  =======  ========  ======  ======
-   C1    B7 partition alone              47,712     2,304    22,864    pass    25 s
-   C2    T11 top with the B7 partition   508,290    18,432   245,028   pass    572 s
+   C1    B7 partition alone              47,712     2,304    19,156    pass    25 s
+   C2    T11 top with the B7 partition   508,290    18,432   214,135   pass    454 s
    ====  ==============================  =========  =======  ========  ======  ======
 
 In C2 the placed side is T11's placed top with the partition's placed
 netlist, so neither level's clock tree, repair or ECO is in the reference. The
-capture changed 48.2% of the unloaded bits. ``make scan-capture-faults`` shows
+capture changed 42.1% of the unloaded bits. ``make scan-capture-faults`` shows
 that the comparison fails on bad inputs. It runs C2 first and then two more
 comparisons against C2's placed run.
 
@@ -499,7 +504,7 @@ comparisons against C2's placed run.
              copy of the routed top                          the six patterns
    ========  ==============================================  ==========================================
 
-Both were caught. The two comparisons took 333 s after C2.
+Both were caught. The target took 779 s, C2 included.
 
 What the simulations do not cover
 =================================

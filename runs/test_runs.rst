@@ -5,7 +5,7 @@ The scan, BIST and reset simulations were run on the final netlists, the top
 of run T11 and the partition of run B7, with seed 1 and three simulator
 threads. The BIST and reset runners are those of commit 2820349. The shift
 checks are those of commits 2820349 to 7301f17, which differ only in a record
-of each chain's path, the capture runs C1 and C2 used the checks of commit
+of each chain's path. The capture runs C1 and C2 used the checks of commit
 033f817, and the bad inputs of the capture comparison those of commit 9c7da13.
 Times are wall-clock on a shared machine whose load average
 stood between 12 and 15 on its 15 cores during the capture runs. The
@@ -34,8 +34,9 @@ simulations have no cell delays.
          without ``--tck-with-shift``
    --    ``make scan-sim-faults``            8 of 8 broken copies caught             60 s
    C1    ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     25 s
-   C2    ``make scan-capture-top``           pass, 6 patterns, 508,290 bits equal    572 s
-   --    ``checks/scan_capture_faults.py``   2 of 2 bad inputs caught                333 s
+   C2    ``make scan-capture-top``           pass, 6 patterns, 508,290 bits equal    454 to
+                                                                                     572 s
+   --    ``make scan-capture-faults``        C2, then 2 of 2 bad inputs caught       779 s
    --    ``make bist-sim``                   pass, 5,149 cycles, 16 macros good      23 s
    --    ``make bist-sim-fault``             pass, bank 5's data SRAM named          10 s
    --    ``make reset-sim``                  pass, no unknown control output         6 s
@@ -68,25 +69,39 @@ Scan capture
 ------------
 
 C2 loads six patterns, pulses ``clk`` once with ``scan_en`` low, and unloads,
-on T11's routed netlists and on its placed ones. The unloaded bits agree in
+on T11's routed netlists and on its placed ones. It ran twice with the same
+bits, each time as the first step of ``make scan-capture-faults``, in 572 s
+(placed side 194 s, routed side 358 s) and in 454 s (178 s and 257 s). The unloaded bits agree in
 every pattern, unknown bits included:
 
 .. code-block:: text
 
    capture: both netlists have the same 40 chains, 84715 flops in the same order
-   capture: pattern 0: 84715 bits unloaded, 3072 unknown, 41052 changed by the capture, 0 differ from the reference
-   capture: 6 patterns: 508290 bits, 18432 unknown in both runs, 245028 changed by the capture
-   capture: PASS top, 6 patterns, unloaded bits equal to the reference's
+   capture: pattern 0: 84715 bits unloaded, 3072 unknown, 35393 changed by the capture, 0 differ from the reference
+   capture: 6 patterns: 508290 bits, 18432 unknown in both runs, 214135 changed by the capture
    capture: pattern 0: 2048 unknown bits in u_bank*/u_tag_pipeline.u_tag_ram.u_check.read_data$_DFF_P_
    capture: pattern 0: 1024 unknown bits in u_bank*/u_data_path.u_data_ram.u_check.read_data$_DFF_P_
+   capture: PASS top, 6 patterns, unloaded bits equal to the reference's
 
-The last two lines come from the bad-input runs, which read C2's unload
-files. The unknown bits are those of the SRAM black boxes' read data, taken
-by the BIST checks' ``read_data`` flops, and no other. The placed side took 194 s to
-simulate and the routed side 358 s. A first trial of C2 pulsed ``hclk`` and
-``tck`` with ``clk`` at the capture, with four patterns, and also passed
-(364 s). It was changed to a pulse on ``clk`` alone, because the clocks are
-asynchronous in capture and a crossing's first stage is not timed there.
+The unknown bits are those of the SRAM black boxes' read data, taken by the
+BIST checks' ``read_data`` flops, and no other.
+
+Both runs of C2 counted the bits changed by the capture with a fault: each
+unloaded bit was paired with the wrong bit of the load, so about half of the
+bits (245,028) read as changed whatever the capture did, and the check that
+some bit changed could not fail, and C1 had the same fault. After the fix
+(commit 7f90433) the comparison was run again on C1's and C2's unload files
+without simulating, and gave the lines above (214,135 bits, 41% to 44% a
+pattern) and 19,156 bits for C1. The 2,232 known bits of
+the ``hclk`` and ``tck`` flops, which the pulse does not clock, count no
+change. Fed an unload file made by hand from the loads as a plain shift of
+each chain, on the partition, the check now fails with ``no unloaded bit was
+changed by the capture pulse``.
+
+A first trial of C2 pulsed ``hclk`` and ``tck`` with ``clk`` at the capture,
+with four patterns, and also passed (364 s). It was changed to a pulse on
+``clk`` alone, because the clocks are asynchronous in capture and a
+crossing's first stage is not timed there.
 
 Both bad inputs were caught:
 
@@ -97,12 +112,9 @@ Both bad inputs were caught:
    capture faults: cell: caught, FAIL pattern 0 chain 0: 1 of 2119 unloaded bits differ, first bit 1620 (u_input.hashed_q[139]$_DFF_P_) is 0, expected 1
    capture faults: 2 of 2 bad inputs caught
 
-The first run of ``make scan-capture-faults`` ran C2 and then stopped on the
-cell fault with a KeyError, because it looked for the changed cell among
-chain 1's flops, which include the partition's. After the fix (commit
-9c7da13) the faults script was run alone against C2's results, with the
-arguments of the make target. The whole target, C2 included, has not been run
-again.
+The first run of ``make scan-capture-faults`` stopped on the cell fault,
+because it looked for the changed cell among chain 1's flops, which include
+the partition's. The second run (commit 9c7da13) passed.
 
 BIST and reset
 --------------
@@ -133,5 +145,5 @@ Not checked
   which are unknown and masked.
 * The reset run leaves 644 data output bits unknown, which it does not judge.
 * Seeds other than 1.
-* C2 took 572 s, near the 10 minutes that a project check may take. It runs
-  its two simulations one after the other.
+* C2 took 454 to 572 s, near the 10 minutes that a project check may take. It
+  runs its two simulations one after the other.
