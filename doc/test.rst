@@ -435,8 +435,8 @@ clock tree, the repair and the ECO have not changed. It runs the same
 sequence on the routed netlists and on the placed netlists before the clock
 tree, and requires the same unloaded bits from both. Each side is traced as in
 the shift simulation, and both must have the same chains, flop for flop in the
-same order. Hold buffers and resizing rename and add cells but no flops, so
-the chains must agree.
+same order. Hold buffers and resizing add cells and change cell types, but
+they add or remove no flop, so the chains must agree.
 
 The sequence loads a pseudo-random pattern into every chain (2,119 shift
 cycles, seed 1), brings ``scan_en`` low for one rising edge of ``clk`` and
@@ -481,8 +481,8 @@ that the capture changed against a plain shift.
    ====  ==============================  =========  =======  ========  ======  ======
    Run   Routed against placed           Bits       Unknown  Changed   Result  Time
    ====  ==============================  =========  =======  ========  ======  ======
-   C1    B7 partition alone              47,712     2,304    19,156    pass    25 s
-   C2    T11 top with the B7 partition   508,290    18,432   214,135   pass    454 s
+   C1    B7 partition alone              47,712     2,304    19,156    pass    22 s
+   C2    T11 top with the B7 partition   508,290    18,432   214,135   pass    516 s
    ====  ==============================  =========  =======  ========  ======  ======
 
 In C2 the placed side is T11's placed top with the partition's placed
@@ -515,6 +515,7 @@ What the simulations do not cover
 * Fault coverage. The capture patterns are random, not from ATPG, and no fault
   coverage has been measured.
 * A capture on ``hclk`` or ``tck``, and launch and capture pulse pairs.
-* The SRAM arrays and the paths from their read data, which are masked. The
-  BIST runs cover the arrays through the SRAM models.
+* The paths from the SRAMs' read data, which are masked. The SRAMs are
+  tested by BIST, whose runs use behavioural SRAM models (*Kantele-VCache
+  verification*, section *Netlist simulation*).
 * Seeds other than 1, which were not run.

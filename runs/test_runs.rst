@@ -5,8 +5,9 @@ The scan, BIST and reset simulations were run on the final netlists, the top
 of run T11 and the partition of run B7, with seed 1 and three simulator
 threads. The BIST and reset runners are those of commit 2820349. The shift
 checks are those of commits 2820349 to 7301f17, which differ only in a record
-of each chain's path. The capture runs C1 and C2 used the checks of commit
-033f817, and the bad inputs of the capture comparison those of commit 9c7da13.
+of each chain's path. The capture runs C1 and C2 were run with the checks of
+commit 033f817 and again with those of commit 4288e67, and the bad inputs of
+the capture comparison with those of commit 9c7da13.
 Times are wall-clock on a shared machine whose load average
 stood between 12 and 15 on its 15 cores during the capture runs. The
 simulations have no cell delays.
@@ -33,7 +34,7 @@ simulations have no cell delays.
    S9    ``checks/scan_shift.py top``        fail as expected, chains 20 to 23       119 s
          without ``--tck-with-shift``
    --    ``make scan-sim-faults``            8 of 8 broken copies caught             60 s
-   C1    ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     25 s
+   C1    ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     22 s
    C2    ``make scan-capture-top``           pass, 6 patterns, 508,290 bits equal    454 to
                                                                                      572 s
    --    ``make scan-capture-faults``        C2, then 2 of 2 bad inputs caught       779 s
@@ -69,9 +70,10 @@ Scan capture
 ------------
 
 C2 loads six patterns, pulses ``clk`` once with ``scan_en`` low, and unloads,
-on T11's routed netlists and on its placed ones. It ran twice with the same
-bits, each time as the first step of ``make scan-capture-faults``, in 572 s
-(placed side 194 s, routed side 358 s) and in 454 s (178 s and 257 s). The unloaded bits agree in
+on T11's routed netlists and on its placed ones. It ran three times with the
+same bits: twice as the first step of ``make scan-capture-faults``, in 572 s
+(placed side 194 s, routed side 358 s) and 454 s (178 s and 257 s), and once
+alone at commit 4288e67, in 516 s (193 s and 302 s). The unloaded bits agree in
 every pattern, unknown bits included:
 
 .. code-block:: text
@@ -86,13 +88,14 @@ every pattern, unknown bits included:
 The unknown bits are those of the SRAM black boxes' read data, taken by the
 BIST checks' ``read_data`` flops, and no other.
 
-Both runs of C2 counted the bits changed by the capture with a fault: each
+The first two runs of C2 counted the bits changed by the capture with a fault: each
 unloaded bit was paired with the wrong bit of the load, so about half of the
 bits (245,028) read as changed whatever the capture did, and the check that
 some bit changed could not fail, and C1 had the same fault. After the fix
 (commit 7f90433) the comparison was run again on C1's and C2's unload files
-without simulating, and gave the lines above (214,135 bits, 41% to 44% a
-pattern) and 19,156 bits for C1. The 2,232 known bits of
+without simulating, and gave 214,135 bits (41% to 44% a pattern) and 19,156
+bits for C1. The runs at commit 4288e67, whose lines are given above, read
+the same. The 2,232 known bits of
 the ``hclk`` and ``tck`` flops, which the pulse does not clock, count no
 change. Fed an unload file made by hand from the loads as a plain shift of
 each chain, on the partition, the check now fails with ``no unloaded bit was
