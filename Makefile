@@ -354,34 +354,56 @@ scan-sim-top: $(TOP)/6_final.v $(BANK)/6_final.v $(SCAN_FILES)
 scan-sim-faults: $(BANK)/6_final.v checks/scan_shift_faults.py $(SCAN_FILES)
 	$(PYTHON) checks/scan_shift_faults.py --bank-netlist $(BANK)/6_final.v --work $(SCAN_DIR)/faults
 
-# Hand-off views of both levels: GDS, LEF and Liberty of the partition, netlists,
-# parasitics, and the constraints of each mode as the final layouts resolve them
+# Hand-off views of both levels: GDS, DEF, netlists with and without the physical cells, LEF,
+# Liberty and parasitics at each corner, and the constraints of each mode as the final layouts resolve them
 HANDOFF := $(BUILD)/handoff
 MODES := func shift capture bist
+HANDOFF_CORNERS := SS TT FF
 
+# Top timing views, written as the bank's are, one session a corner
+TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/vcache_$(corner).lib)
+
+$(TOP)/views/vcache_%.lib: $(TOP)/6_final.odb $(TOP_SDC) flow/abstract.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(BANK_VIEWS)
+	@mkdir -p $(TOP)/logs
+	LIB_CORNER=$* BANK_DIR=$(BANK) OUT_DIR=$(TOP) SDC=$(TOP_SDC) SETTINGS=$(TOP_SETTINGS) ABSTRACT_SOURCE=6_final \
+	  $(PNR_RUN) flow/abstract.tcl > $(TOP)/logs/views_$*.log 2>&1
+
+# One level's views; arguments: level folder, design, constraints, settings, timing views, bumps
 define handoff_level
-$(HANDOFF)/$(2)/.done: $(1)/6_final.odb $(1)/6_final.gds $(3) $(4) flow/handoff_sdc.tcl
-	@mkdir -p $(HANDOFF)/$(2)
+$(HANDOFF)/$(2)/.done: $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.gds $(1)/6_final.spef $(3) $(4) $(5) $(6) \
+    $(FLOW_COMMON) flow/corners.tcl flow/handoff_sdc.tcl flow/handoff_layout.tcl
+	@rm -rf $(HANDOFF)/$(2)
+	@mkdir -p $(HANDOFF)/$(2) $(HANDOFF)/logs
 	for mode in $(MODES); do \
 	  BANK_DIR=$(BANK) OUT_DIR=$(1) HANDOFF_DIR=$(HANDOFF)/$(2) SIGNOFF_MODE=$$$$mode SDC=$(3) SETTINGS=$(4) \
-	    $$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/$(2)/sdc_$$$$mode.log 2>&1 || exit 1; \
+	    $$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(2)_sdc_$$$$mode.log 2>&1 || exit 1; \
 	done
+	$(if $(6),BUMPS=$(6)) BANK_DIR=$(BANK) OUT_DIR=$(1) HANDOFF_DIR=$(HANDOFF)/$(2) SETTINGS=$(4) \
+	  $$(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/logs/$(2)_layout.log 2>&1
+	$(if $(6),,cp $(1)/views/$(2).lef $(HANDOFF)/$(2)/)
 	cp $(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
-	cp $(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
-	cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
 	cp $(1)/6_final.def $(HANDOFF)/$(2)/$(2).def
-	touch $$@
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(1)/views/$(2)_$$$$corner.lib $(HANDOFF)/$(2)/$(2)_$$$$corner.lib || exit 1; \
+	  cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2)_$$$$corner.spef || exit 1; \
+	done
+	test -s $(HANDOFF)/$(2)/$(2).lef
+	{ echo "commit $$$$(git rev-parse HEAD)"; echo "describe $$$$(git describe --always --dirty)"; \
+	  echo "changed $$$$(git status --porcelain --untracked-files=no | wc -l)"; \
+	  echo "built $$$$(date -u +%Y-%m-%dT%H:%M:%SZ)"; } > $$@
 endef
 
-$(eval $(call handoff_level,$(BANK),vcache_bank,$(BANK_SDC),$(BANK_SETTINGS)))
-$(eval $(call handoff_level,$(TOP),vcache,$(TOP_SDC),$(TOP_SETTINGS)))
+# The bank hands off the abstract that the top was built on. The top writes its own, with the notch
+# obstructed and its supply pins at the bumps.
+$(eval $(call handoff_level,$(BANK),vcache_bank,$(BANK_SDC),$(BANK_SETTINGS),$(BANK_VIEWS),))
+$(eval $(call handoff_level,$(TOP),vcache,$(TOP_SDC),$(TOP_SETTINGS),$(TOP_VIEWS),signoff/vcache_bumps.toml))
 
-$(HANDOFF)/vcache_bank/.views: $(BANK_VIEWS) $(HANDOFF)/vcache_bank/.done
-	cp $(BANK_VIEWS) $(HANDOFF)/vcache_bank/
-	touch $@
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF)/vcache_bank/.done $(HANDOFF)/vcache/.done flow/handoff_manifest.py runs/layouts.csv
+	$(PYTHON) flow/handoff_manifest.py --handoff $(HANDOFF) --levels vcache_bank vcache --layouts runs/layouts.csv \
+	  --out $@
 
 .PHONY: handoff
-handoff: $(HANDOFF)/vcache_bank/.done $(HANDOFF)/vcache_bank/.views $(HANDOFF)/vcache/.done
+handoff: $(HANDOFF)/MANIFEST.txt
 
 # Supply bumps of the top, as feed points for the sign-off drop analysis
 signoff/vcache_bumps.toml: $(TOP)/2_floorplan.def flow/bumps.py

@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+# Hand-off manifest
+import argparse
+import csv
+import hashlib
+import sys
+from pathlib import Path
+
+NOTES = """\
+Notes
+
+Each Liberty file was written in a session of its own, with only its corner's cells, SRAMs and
+partition views loaded, from the routed layout's extraction and the flow mode's constraints
+without input drivers (set_driving_cell), so no arc holds the clock port's driver. The test
+inputs are free in that mode, so the models keep the scan and test arcs of every mode.
+
+The arcs hold the constraints' 5% derates, as the layout was timed. The check of the views
+(make handoff-check) gives the difference that a second derate in the user's session makes.
+
+Both SRAMs have typical Liberty only, at every corner, under a 10% derate each way. Every
+figure that an SRAM sets is an estimate. In these views that is the minimum period and the
+clock tree path arcs of vcache_bank's clk pin, which include the SRAMs' clock pins and their
+paths. No port arc of either level passes through an SRAM (make handoff-check lists the ports
+that do, at every corner).
+
+The SPEF files of SS, TT and FF are one extraction, as their checksums show: the kit's
+extraction rules hold one RC model, which the final stage reads at every corner.
+
+The top's LEF is the box of the L. The notch is obstructed on every routing and cut layer, so
+the pins on the notch edges are reached by abutment only. VDD and VSS are pins on M8 and M9, a
+square of strap width at each bump of the sign-off bump list.
+"""
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_stamp(path):
+    stamp = {}
+    for line in path.read_text().splitlines():
+        key, _, value = line.partition(" ")
+        stamp[key] = value.strip()
+    for key in ("commit", "describe", "changed", "built"):
+        if not stamp.get(key):
+            sys.exit(f"manifest: {path} has no {key}")
+    return stamp
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lists the hand-off views with their sizes, checksums, runs and commits.")
+    parser.add_argument("--handoff", required=True)
+    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--layouts", required=True, help="CSV of run, level, def_sha256 and record")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    handoff = Path(args.handoff)
+
+    # Read the recorded layouts
+    with open(args.layouts) as handle:
+        layouts = {(row["level"], row["def_sha256"]): row for row in csv.DictReader(handle)}
+
+    # Sum every view and name its layout run by the DEF's checksum
+    rows = []
+    levels = []
+    for level in args.levels:
+        folder = handoff / level
+        stamp = read_stamp(folder / ".done")
+        files = sorted(path for path in folder.iterdir() if path.is_file() and not path.name.startswith("."))
+        if not files:
+            sys.exit(f"manifest: {folder} holds no views")
+        sums = {path.name: sha256(path) for path in files}
+        def_name = f"{level}.def"
+        if def_name not in sums:
+            sys.exit(f"manifest: {folder} has no {def_name}")
+        layout = layouts.get((level, sums[def_name]))
+        run = layout["run"] if layout else "unrecorded"
+        dirty = "clean" if stamp["changed"] == "0" else f"dirty, {stamp['changed']} tracked files changed"
+        levels.append((level, run, layout, stamp, dirty, sums[def_name]))
+        for path in files:
+            rows.append((f"{level}/{path.name}", path.stat().st_size, sums[path.name], run, stamp["commit"][:12]))
+        print(f"manifest: {level}, {len(files)} files, layout run {run}, commit {stamp['describe']} ({dirty})")
+
+    # Write the manifest
+    lines = ["Kantele-VCache hand-off views", ""]
+    for level, run, layout, stamp, dirty, def_sum in levels:
+        record = f"{run} ({layout['record']})" if layout else f"unrecorded (DEF sha256 {def_sum})"
+        lines.append(f"{level}: layout run {record}, views built {stamp['built']}")
+        lines.append(f"  from commit {stamp['commit']} ({stamp['describe']}, {dirty})")
+    lines.append("")
+    width = max(len(row[0]) for row in rows)
+    lines.append(f"{'File':<{width}}  {'Bytes':>12}  {'SHA-256':<64}  {'Run':<10}  Commit")
+    for name, size, digest, run, commit in rows:
+        lines.append(f"{name:<{width}}  {size:>12}  {digest}  {run:<10}  {commit}")
+    lines.append("")
+    lines.append(NOTES)
+    Path(args.out).write_text("\n".join(lines))
+    print(f"manifest: wrote {args.out}, {len(rows)} files")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
