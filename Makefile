@@ -405,6 +405,46 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF)/vcache_bank/.done $(HANDOFF)/vcache/.done fl
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.txt
 
+# Check the views as a user reads them: each corner's model under the hand-off constraints against
+# the level's own netlist, SPEF and constraints, and the abstracts against the layouts and bumps
+HANDOFF_CHECK := $(BUILD)/checks/handoff
+HANDOFF_LEVELS := vcache_bank vcache
+HANDOFF_CHECK_ARGS = --handoff $(HANDOFF) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --bumps signoff/vcache_bumps.toml --bump-level vcache
+
+# Time one level at one corner on both sides; arguments: level, corner, folder, model's corner
+define handoff_check_sessions
+	@echo "handoff-check: $(1) at $(2), model of $(4)"
+	DESIGN=$(1) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(3) LIB_CORNER=$(2) CHECK_SIDE=block \
+	  $(PNR_RUN) flow/handoff_check.tcl > $(3)/logs/$(1)_$(2)_block.log 2>&1
+	DESIGN=$(1) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(3) LIB_CORNER=$(2) CHECK_SIDE=model \
+	  MODEL_LIB=$(HANDOFF)/$(1)/$(1)_$(4).lib $(PNR_RUN) flow/handoff_check.tcl > $(3)/logs/$(1)_$(2)_model.log 2>&1
+
+endef
+
+.PHONY: handoff-check handoff-check-faults
+handoff-check: $(HANDOFF)/MANIFEST.txt flow/handoff_check.tcl checks/handoff_views.py
+	@rm -rf $(HANDOFF_CHECK)/views
+	@mkdir -p $(HANDOFF_CHECK)/views/logs
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_check_sessions,$(level),$(corner),$(HANDOFF_CHECK)/views,$(corner))))
+	$(PYTHON) checks/handoff_views.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK)/views --levels $(HANDOFF_LEVELS) \
+	  --corners $(HANDOFF_CORNERS) --final-logs $(BANK)/logs/6_final.log $(TOP)/logs/6_final.log \
+	  --out $(HANDOFF_CHECK)/views/handoff_check.txt
+
+# The check must refuse a view from the wrong corner: the bank's slow model timed at FF
+handoff-check-faults: $(HANDOFF)/MANIFEST.txt flow/handoff_check.tcl checks/handoff_views.py
+	@rm -rf $(HANDOFF_CHECK)/faults
+	@mkdir -p $(HANDOFF_CHECK)/faults/logs
+	$(call handoff_check_sessions,vcache_bank,SS,$(HANDOFF_CHECK)/faults,SS)
+	$(call handoff_check_sessions,vcache_bank,FF,$(HANDOFF_CHECK)/faults,SS)
+	if $(PYTHON) checks/handoff_views.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK)/faults --levels vcache_bank \
+	    --corners SS FF --final-logs $(BANK)/logs/6_final.log --out $(HANDOFF_CHECK)/faults/handoff_check.txt; then \
+	  echo "handoff-check-faults: the slow model passed at FF"; exit 1; fi
+	grep -q "^FAIL vcache_bank FF" $(HANDOFF_CHECK)/faults/handoff_check.txt || \
+	  { echo "handoff-check-faults: the check failed, but not on the FF timing"; exit 1; }
+	@echo "handoff-check-faults: the slow model at FF was refused"
+
 # Supply bumps of the top, as feed points for the sign-off drop analysis
 signoff/vcache_bumps.toml: $(TOP)/2_floorplan.def flow/bumps.py
 	$(PYTHON) flow/bumps.py --def $(TOP)/2_floorplan.def --out $@
