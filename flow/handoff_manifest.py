@@ -9,26 +9,32 @@ from pathlib import Path
 NOTES = """\
 Notes
 
-Each Liberty file was written in a session of its own, with only its corner's cells, SRAMs and
-partition views loaded, from the routed layout's extraction and the flow mode's constraints
-without input drivers (set_driving_cell), so no arc holds the clock port's driver. The test
-inputs are free in that mode, so the models keep the scan and test arcs of every mode.
+Liberty: each corner was written in a session of its own, with only that corner's cells, SRAMs
+and partition views loaded, on the routed layout's extraction, from the flow mode's constraints
+without input drivers. The test inputs are free in that mode, so the models keep the scan and
+test arcs. Delay arcs are written without the constraints' derates, and setup and hold arcs
+with them, so time the models under the hand-off constraints with their derates.
 
-The arcs hold the constraints' 5% derates, as the layout was timed. The check of the views
-(make handoff-check) gives the difference that a second derate in the user's session makes.
+Estimates: both SRAMs have typical Liberty only, used at every corner under a 10% derate each
+way, so every arc that an SRAM sets is an estimate. These are the clock tree path and minimum
+period arcs of vcache_bank's clk, which count the SRAMs' clock pins and paths, and the arcs of
+any port that make handoff-check lists with an SRAM path.
 
-Both SRAMs have typical Liberty only, at every corner, under a 10% derate each way. Every
-figure that an SRAM sets is an estimate. In these views that is the minimum period and the
-clock tree path arcs of vcache_bank's clk pin, which include the SRAMs' clock pins and their
-paths. No port arc of either level passes through an SRAM (make handoff-check lists the ports
-that do, at every corner).
+Exceptions: no model carries the constraints' exceptions. rst_n and trst_n, which the
+constraints bound by one core period and half a tck period, have no arcs, so bound them at the
+next level. The arcs of hresetn include its path into the fabric reset synchronizer, which the
+constraints bound instead, so its hold arc is pessimistic.
 
-The SPEF files of SS, TT and FF are one extraction, as their checksums show: the kit's
+Clock paths: a model shares no clock path with the register that a port budget counts from,
+so it times such ports worse than its level does by the common clock path credit, which the
+check of the views reports.
+
+SPEF: the files of SS, TT and FF are one extraction, as their checksums show. The kit's
 extraction rules hold one RC model, which the final stage reads at every corner.
 
-The top's LEF is the box of the L. The notch is obstructed on every routing and cut layer, so
-the pins on the notch edges are reached by abutment only. VDD and VSS are pins on M8 and M9, a
-square of strap width at each bump of the sign-off bump list.
+LEF: the top's abstract is the box of the L, with the notch obstructed on every routing and
+cut layer, so the pins on the notch edges can be reached by abutment only. VDD and VSS are pins
+on M8 and M9, a square of strap width at each bump of the sign-off bump list.
 """
 
 
