@@ -429,7 +429,7 @@ handoff-check: $(HANDOFF)/MANIFEST.txt flow/handoff_check.tcl checks/handoff_vie
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_check_sessions,$(level),$(corner),$(HANDOFF_CHECK)/views,$(corner))))
 	$(PYTHON) checks/handoff_views.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK)/views --levels $(HANDOFF_LEVELS) \
-	  --corners $(HANDOFF_CORNERS) --final-logs $(BANK)/logs/6_final.log $(TOP)/logs/6_final.log \
+	  --corners $(HANDOFF_CORNERS) --final-logs $(BANK)/logs/6_final.log $(TOP)/logs/6_final.log --partition vcache_bank \
 	  --out $(HANDOFF_CHECK)/views/handoff_check.txt
 
 # The check must refuse a view from the wrong corner: the bank's slow model timed at FF

@@ -215,6 +215,42 @@ def check_layout(level, handoff, tech, bumps, corners, failures, lines):
     lines.append(f"{level}: LEF pins equal the Liberty pins of {' '.join(corners)}")
 
 
+def check_gds(level, handoff, partition, failures, lines):
+    """Each partition in the merged GDS holds its own layout and sits on its DEF box."""
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise SystemExit("check: the klayout module is needed to read the GDS")
+    folder = handoff / level
+    boxes = []
+    with open(folder / f"{level}.def") as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = re.match(rf"^\s*-\s+(\S+)\s+{partition}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                boxes.append((match.group(1), int(match.group(2)) / units, int(match.group(3)) / units))
+            if line.startswith("END COMPONENTS"):
+                break
+    size = read_lef(handoff / partition / f"{partition}.lef")["size"]
+    layout = db.Layout()
+    layout.read(str(folder / f"{level}.gds"))
+    top = layout.top_cell()
+    placed = [inst.dbbox() for inst in top.each_inst() if inst.cell.name == partition]
+    cell = layout.cell(partition)
+    if cell is None or cell.is_empty() or cell.dbbox().width() < size[0] - 0.001:
+        failures.append(f"{level}: the GDS holds no layout of {partition}")
+    missed = []
+    for name, x, y in boxes:
+        if not any(abs(box.left - x) < 0.001 and abs(box.bottom - y) < 0.001 and abs(box.width() - size[0]) < 0.001
+                   and abs(box.height() - size[1]) < 0.001 for box in placed):
+            missed.append(name)
+    if missed or len(placed) != len(boxes) or not boxes:
+        failures.append(f"{level}: {len(placed)} {partition} in the GDS, {len(boxes)} in the DEF, "
+                        f"off their DEF boxes: {missed}")
+    lines.append(f"{level}: GDS holds {len(placed)} {partition}, {len(boxes) - len(missed)} on their DEF boxes")
+
+
 def compare(level, corner, work, clocks, failures, lines, table):
     stem = work / f"{level}_{corner}"
     block = read_ports(Path(f"{stem}_block.tsv"))
@@ -294,6 +330,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--bumps", required=True, help="bump list of the level that has bumps")
     parser.add_argument("--bump-level", required=True)
+    parser.add_argument("--partition", help="partition whose places in the bump level's GDS are checked")
     parser.add_argument("--final-logs", nargs="+", required=True, help="each level's final stage log, in level order")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -309,6 +346,8 @@ def main():
         bumps = {net: [(x, y) for _, x, y in places] for net, places in tomllib.load(handle)["power"]["sources"].items()}
     for level in args.levels:
         check_layout(level, handoff, tech, bumps if level == args.bump_level else None, args.corners, failures, lines)
+    if args.partition:
+        check_gds(args.bump_level, handoff, args.partition, failures, lines)
 
     # Port timing of each corner's model against the block's own
     for level, log in zip(args.levels, args.final_logs):
