@@ -20,10 +20,12 @@ way, so every arc that an SRAM sets is an estimate. These are the clock tree pat
 period arcs of vcache_bank's clk, which count the SRAMs' clock pins and paths, and the arcs of
 any port that make handoff-check lists with an SRAM path.
 
-Exceptions: no model carries the constraints' exceptions. rst_n and trst_n, which the
-constraints bound by one core period and half a tck period, have no arcs, so bound them at the
-next level. The arcs of hresetn include its path into the fabric reset synchronizer, which the
-constraints bound instead, so its hold arc is pessimistic.
+Exceptions: no model carries the constraints' exceptions. The constraints bound rst_n and
+trst_n by one core period and half a tck period and give them no input delay, so their setup
+arcs stay untimed under the hand-off constraints: bound them at the next level. The arcs of
+hresetn include its path into the fabric reset synchronizer, which the constraints bound
+instead, so its hold arc is pessimistic. Pins that the design ties or leaves unread have no
+arcs.
 
 Clock paths: a model shares no clock path with the register that a port budget counts from,
 so it times such ports worse than its level does by the common clock path credit, which the

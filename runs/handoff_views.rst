@@ -114,10 +114,14 @@ What the views leave to their users
   top) and hold at 32 ports at FF (AXI write ports, ``dispatch_valid``, ``scan_out``
   and ``hresetn``).
   The bank's model misses nothing.
-* No model carries the constraints' exceptions. ``rst_n`` and ``trst_n`` have
-  no arcs, and ``hresetn``'s hold arc includes its path into the fabric reset
-  synchronizer: -39.4 ps at SS and -25.3 ps at FF, against +40.8 and +13.9 ps
-  in the top.
+* No model carries the constraints' exceptions (the view writer warns that it
+  leaves them out). ``rst_n`` and ``trst_n`` keep setup arcs, which the
+  constraints leave untimed, since they bound these resets instead of giving
+  them an input delay. ``hresetn``'s hold arc includes its path into the fabric
+  reset synchronizer: -39.4 ps at SS and -25.3 ps at FF, against +40.8 and
+  +13.9 ps in the top.
+* 45 pins of the top's models have no arc: the 38 AXI outputs that the block
+  ties and the 7 inputs that it does not read.
 * The top itself misses its input budgets on ``tri_out_ready`` (-27.1 ps) and
   ``dispatch_ready`` (-7.1 ps) at SS, part of its open setup.
 * No port of either level has a timing path to or from an SRAM. Inside the
