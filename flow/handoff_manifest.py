@@ -13,7 +13,8 @@ Liberty: each corner was written in a session of its own, with only that corner'
 and partition views loaded, on the routed layout's extraction, from the flow mode's constraints
 without input drivers. The test inputs are free in that mode, so the models keep the scan and
 test arcs. Delay arcs are written without the constraints' derates, and setup and hold arcs
-with them, so time the models under the hand-off constraints with their derates.
+with them (a bank model written with the derates at 1.0 showed it), so time the models under
+the hand-off constraints with their derates.
 
 Estimates: both SRAMs have typical Liberty only, used at every corner under a 10% derate each
 way, so every arc that an SRAM sets is an estimate. These are the clock tree path and minimum
