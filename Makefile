@@ -64,7 +64,10 @@ BANK_VIEW_SOURCE ?= $(if $(wildcard $(BANK)/6_final.odb),6_final,3_place)
 BANK_CORNERS := SS FF TT
 BANK_VIEWS := $(BANK)/views/vcache_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK)/views/vcache_bank_$(corner).lib)
 
-$(BANK)/views/vcache_bank_%.lib: $(BANK)/$(BANK_VIEW_SOURCE).odb $(BANK_SDC) flow/abstract.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+$(BANK)/sums/views.sum: $(BANK)/$(BANK_VIEW_SOURCE).odb $(BANK_SDC) flow/abstract.tcl $(BANK_SETTINGS) $(FLOW_COMMON) FORCE
+	$(content_sum)
+
+$(BANK)/views/vcache_bank_%.lib: $(BANK)/sums/views.sum
 	@mkdir -p $(BANK)/logs
 	LIB_CORNER=$* OUT_DIR=$(BANK) SDC=$(BANK_SDC) SETTINGS=$(BANK_SETTINGS) ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) \
 	  $(PNR_RUN) flow/abstract.tcl > $(BANK)/logs/views_$*.log 2>&1
