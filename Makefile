@@ -64,7 +64,10 @@ BANK_VIEW_SOURCE ?= $(if $(wildcard $(BANK)/6_final.odb),6_final,3_place)
 BANK_CORNERS := SS FF TT
 BANK_VIEWS := $(BANK)/views/vcache_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK)/views/vcache_bank_$(corner).lib)
 
-$(BANK)/views/vcache_bank_%.lib: $(BANK)/$(BANK_VIEW_SOURCE).odb $(BANK_SDC) flow/abstract.tcl $(BANK_SETTINGS) $(FLOW_COMMON)
+$(BANK)/sums/views.sum: $(BANK)/$(BANK_VIEW_SOURCE).odb $(BANK_SDC) flow/abstract.tcl $(BANK_SETTINGS) $(FLOW_COMMON) FORCE
+	$(content_sum)
+
+$(BANK)/views/vcache_bank_%.lib: $(BANK)/sums/views.sum
 	@mkdir -p $(BANK)/logs
 	LIB_CORNER=$* OUT_DIR=$(BANK) SDC=$(BANK_SDC) SETTINGS=$(BANK_SETTINGS) ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) \
 	  $(PNR_RUN) flow/abstract.tcl > $(BANK)/logs/views_$*.log 2>&1
@@ -352,6 +355,20 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(corner).json)
 	$(PYTHON) checks/flat_timing_sum.py --flat $(FLAT) --bank-reports $(BANK)/reports \
 	  --corners $(FLAT_CORNERS) --out $(FLAT)/flat_timing.rst
 
+# Clock arrival at the top's port registers, one session a corner
+PORT_CLOCK := $(BUILD)/port_clock
+PORT_CLOCK_CORNERS := SS TT FF
+
+$(PORT_CLOCK)/func_%.log: $(TOP)/6_final.def $(TOP)/6_final.spef $(BANK_VIEWS) $(TOP_SDC) $(TOP_SETTINGS) flow/port_clock.tcl
+	@mkdir -p $(PORT_CLOCK)
+	BANK_DIR=$(BANK) OUT_DIR=$(TOP) SDC=$(TOP_SDC) SETTINGS=$(TOP_SETTINGS) SIGNOFF_MODE=func LIB_CORNER=$* \
+	  $(PNR_RUN) flow/port_clock.tcl > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: port-clock
+port-clock: $(foreach corner,$(PORT_CLOCK_CORNERS),$(PORT_CLOCK)/func_$(corner).log)
+	grep -h '^port_clock: func .* reference' $^
+
 # Scan shift simulation through every chain of the netlists
 SCAN_DIR := $(BUILD)/scan
 SCAN_FILES := checks/scan_shift.py tb/scan/scan_shift_tb.sv tb/scan/scan_cells.sv tools/scan_sim.sh \
@@ -372,37 +389,126 @@ scan-sim-top: $(TOP)/6_final.v $(BANK)/6_final.v $(SCAN_FILES)
 	$(PYTHON) checks/scan_shift.py top --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v \
 	  --work $(SCAN_DIR)/top $(SCAN_TOP_OPTIONS)
 
-scan-sim-faults: $(BANK)/6_final.v checks/scan_shift_faults.py $(SCAN_FILES)
-	$(PYTHON) checks/scan_shift_faults.py --bank-netlist $(BANK)/6_final.v --work $(SCAN_DIR)/faults
+scan-sim-faults: $(BANK)/6_final.v $(TOP)/6_final.v checks/scan_shift_faults.py $(SCAN_FILES)
+	$(PYTHON) checks/scan_shift_faults.py --bank-netlist $(BANK)/6_final.v --top-netlist $(TOP)/6_final.v \
+	  --work $(SCAN_DIR)/faults
 
-# Hand-off views of both levels: GDS, LEF and Liberty of the partition, netlists,
-# parasitics, and the constraints of each mode as the final layouts resolve them
+# Load, one capture pulse and unload on the routed netlists, compared with the placed ones
+CAPTURE_FILES := checks/scan_capture.py tb/scan/scan_capture_tb.sv tb/scan/sram_blackbox.sv $(SCAN_FILES)
+CAPTURE_PATTERNS ?= 6
+
+.PHONY: scan-capture-bank scan-capture-top scan-capture-faults scan-order
+scan-capture-bank: $(BANK)/6_final.v $(BANK)/3_place.odb $(CAPTURE_FILES)
+	$(PYTHON) checks/scan_capture.py bank --netlist $(BANK)/6_final.v --reference-netlist $(BANK)/3_place.v \
+	  --patterns $(CAPTURE_PATTERNS) --work $(SCAN_DIR)/capture_bank
+
+scan-capture-top: $(TOP)/6_final.v $(BANK)/6_final.v $(TOP)/3_place.odb $(BANK)/3_place.odb $(CAPTURE_FILES)
+	$(PYTHON) checks/scan_capture.py top --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v \
+	  --reference-netlist $(TOP)/3_place.v --reference-bank-netlist $(BANK)/3_place.v \
+	  --patterns $(CAPTURE_PATTERNS) --work $(SCAN_DIR)/capture_top
+
+# A flipped expected bit and a changed cell must each fail the comparison
+scan-capture-faults: scan-capture-top checks/scan_capture_faults.py
+	$(PYTHON) checks/scan_capture_faults.py --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v \
+	  --reference-netlist $(TOP)/3_place.v --reference-bank-netlist $(BANK)/3_place.v \
+	  --patterns $(CAPTURE_PATTERNS) --results $(SCAN_DIR)/capture_top --work $(SCAN_DIR)/capture_faults
+
+# Chain order of the final top for the test guide
+doc/scan_chains.csv: $(TOP)/6_final.v $(BANK)/6_final.v checks/scan_order.py checks/scan_shift.py
+	$(PYTHON) checks/scan_order.py --netlist $(TOP)/6_final.v --bank-netlist $(BANK)/6_final.v --out $@
+
+scan-order: doc/scan_chains.csv
+
+# Hand-off views of both levels: GDS, DEF, netlists with and without the physical cells, LEF,
+# Liberty and parasitics at each corner, and the constraints of each mode as the final layouts resolve them
 HANDOFF := $(BUILD)/handoff
 MODES := func shift capture bist
+HANDOFF_CORNERS := SS TT FF
 
+# Top timing views, written as the bank's are, one session a corner
+TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/vcache_$(corner).lib)
+
+$(TOP)/views/vcache_%.lib: $(TOP)/6_final.odb $(TOP_SDC) flow/abstract.tcl $(TOP_SETTINGS) $(FLOW_COMMON) $(BANK_VIEWS)
+	@mkdir -p $(TOP)/logs
+	LIB_CORNER=$* BANK_DIR=$(BANK) OUT_DIR=$(TOP) SDC=$(TOP_SDC) SETTINGS=$(TOP_SETTINGS) ABSTRACT_SOURCE=6_final \
+	  $(PNR_RUN) flow/abstract.tcl > $(TOP)/logs/views_$*.log 2>&1
+
+# One level's views; arguments: level folder, design, constraints, settings, timing views, bumps
 define handoff_level
-$(HANDOFF)/$(2)/.done: $(1)/6_final.odb $(1)/6_final.gds $(3) $(4) flow/handoff_sdc.tcl
-	@mkdir -p $(HANDOFF)/$(2)
+$(HANDOFF)/$(2)/.done: $(1)/6_final.odb $(1)/6_final.def $(1)/6_final.gds $(1)/6_final.spef $(3) $(4) $(5) $(6) \
+    $(FLOW_COMMON) flow/corners.tcl flow/handoff_sdc.tcl flow/handoff_layout.tcl
+	@rm -rf $(HANDOFF)/$(2)
+	@mkdir -p $(HANDOFF)/$(2) $(HANDOFF)/logs
 	for mode in $(MODES); do \
 	  BANK_DIR=$(BANK) OUT_DIR=$(1) HANDOFF_DIR=$(HANDOFF)/$(2) SIGNOFF_MODE=$$$$mode SDC=$(3) SETTINGS=$(4) \
-	    $$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/$(2)/sdc_$$$$mode.log 2>&1 || exit 1; \
+	    $$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/logs/$(2)_sdc_$$$$mode.log 2>&1 || exit 1; \
 	done
+	$(if $(6),BUMPS=$(6)) BANK_DIR=$(BANK) OUT_DIR=$(1) HANDOFF_DIR=$(HANDOFF)/$(2) SETTINGS=$(4) \
+	  $$(PNR_RUN) flow/handoff_layout.tcl > $(HANDOFF)/logs/$(2)_layout.log 2>&1
+	$(if $(6),,cp $(1)/views/$(2).lef $(HANDOFF)/$(2)/)
 	cp $(1)/6_final.gds $(HANDOFF)/$(2)/$(2).gds
-	cp $(1)/6_final.v $(HANDOFF)/$(2)/$(2).v
-	cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2).spef
 	cp $(1)/6_final.def $(HANDOFF)/$(2)/$(2).def
-	touch $$@
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(1)/views/$(2)_$$$$corner.lib $(HANDOFF)/$(2)/$(2)_$$$$corner.lib || exit 1; \
+	  cp $(1)/6_final.spef $(HANDOFF)/$(2)/$(2)_$$$$corner.spef || exit 1; \
+	done
+	test -s $(HANDOFF)/$(2)/$(2).lef
+	{ echo "commit $$$$(git rev-parse HEAD)"; echo "describe $$$$(git describe --always --dirty)"; \
+	  echo "changed $$$$(git status --porcelain --untracked-files=no | wc -l)"; \
+	  echo "built $$$$(date -u +%Y-%m-%dT%H:%M:%SZ)"; } > $$@
 endef
 
-$(eval $(call handoff_level,$(BANK),vcache_bank,$(BANK_SDC),$(BANK_SETTINGS)))
-$(eval $(call handoff_level,$(TOP),vcache,$(TOP_SDC),$(TOP_SETTINGS)))
+# The bank hands off the abstract that the top was built on. The top writes its own, with the notch
+# obstructed and its supply pins at the bumps.
+$(eval $(call handoff_level,$(BANK),vcache_bank,$(BANK_SDC),$(BANK_SETTINGS),$(BANK_VIEWS),))
+$(eval $(call handoff_level,$(TOP),vcache,$(TOP_SDC),$(TOP_SETTINGS),$(TOP_VIEWS),signoff/vcache_bumps.toml))
 
-$(HANDOFF)/vcache_bank/.views: $(BANK_VIEWS) $(HANDOFF)/vcache_bank/.done
-	cp $(BANK_VIEWS) $(HANDOFF)/vcache_bank/
-	touch $@
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF)/vcache_bank/.done $(HANDOFF)/vcache/.done flow/handoff_manifest.py runs/layouts.csv
+	$(PYTHON) flow/handoff_manifest.py --handoff $(HANDOFF) --levels vcache_bank vcache --layouts runs/layouts.csv \
+	  --out $@
 
 .PHONY: handoff
-handoff: $(HANDOFF)/vcache_bank/.done $(HANDOFF)/vcache_bank/.views $(HANDOFF)/vcache/.done
+handoff: $(HANDOFF)/MANIFEST.txt
+
+# Check the views as a user reads them: each corner's model under the hand-off constraints against
+# the level's own netlist, SPEF and constraints, and the abstracts against the layouts and bumps
+HANDOFF_CHECK := $(BUILD)/checks/handoff
+HANDOFF_LEVELS := vcache_bank vcache
+HANDOFF_CHECK_ARGS = --handoff $(HANDOFF) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --bumps signoff/vcache_bumps.toml --bump-level vcache
+
+# Time one level at one corner on both sides; arguments: level, corner, folder, model's corner
+define handoff_check_sessions
+	@echo "handoff-check: $(1) at $(2), model of $(4)"
+	DESIGN=$(1) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(3) LIB_CORNER=$(2) CHECK_SIDE=block \
+	  $(PNR_RUN) flow/handoff_check.tcl > $(3)/logs/$(1)_$(2)_block.log 2>&1
+	DESIGN=$(1) HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(3) LIB_CORNER=$(2) CHECK_SIDE=model \
+	  MODEL_LIB=$(HANDOFF)/$(1)/$(1)_$(4).lib $(PNR_RUN) flow/handoff_check.tcl > $(3)/logs/$(1)_$(2)_model.log 2>&1
+
+endef
+
+.PHONY: handoff-check handoff-check-faults
+handoff-check: $(HANDOFF)/MANIFEST.txt flow/handoff_check.tcl checks/handoff_views.py
+	@rm -rf $(HANDOFF_CHECK)/views
+	@mkdir -p $(HANDOFF_CHECK)/views/logs
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_check_sessions,$(level),$(corner),$(HANDOFF_CHECK)/views,$(corner))))
+	$(PYTHON) checks/handoff_views.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK)/views --levels $(HANDOFF_LEVELS) \
+	  --corners $(HANDOFF_CORNERS) --final-logs $(BANK)/logs/6_final.log $(TOP)/logs/6_final.log --partition vcache_bank \
+	  --out $(HANDOFF_CHECK)/views/handoff_check.txt
+
+# The check must refuse a view from the wrong corner: the bank's slow model timed at FF
+handoff-check-faults: $(HANDOFF)/MANIFEST.txt flow/handoff_check.tcl checks/handoff_views.py
+	@rm -rf $(HANDOFF_CHECK)/faults
+	@mkdir -p $(HANDOFF_CHECK)/faults/logs
+	$(call handoff_check_sessions,vcache_bank,SS,$(HANDOFF_CHECK)/faults,SS)
+	$(call handoff_check_sessions,vcache_bank,FF,$(HANDOFF_CHECK)/faults,SS)
+	if $(PYTHON) checks/handoff_views.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_CHECK)/faults --levels vcache_bank \
+	    --corners SS FF --final-logs $(BANK)/logs/6_final.log --out $(HANDOFF_CHECK)/faults/handoff_check.txt; then \
+	  echo "handoff-check-faults: the slow model passed at FF"; exit 1; fi
+	grep -q "^FAIL vcache_bank FF" $(HANDOFF_CHECK)/faults/handoff_check.txt || \
+	  { echo "handoff-check-faults: the check failed, but not on the FF timing"; exit 1; }
+	@echo "handoff-check-faults: the slow model at FF was refused"
 
 # Supply bumps of the top, as feed points for the sign-off drop analysis
 signoff/vcache_bumps.toml: $(TOP)/2_floorplan.def flow/bumps.py
@@ -415,7 +521,8 @@ SIGNOFF_DIR := $(BUILD)/signoff
 signoff: signoff-bank signoff-top project-checks
 
 # The project's own checks of what the command does not measure
-project-checks: check-targets capture-ir flat-timing netlist-sim scan-sim-bank scan-sim-top
+project-checks: check-targets capture-ir flat-timing netlist-sim scan-sim-bank scan-sim-top scan-capture-bank \
+  scan-capture-top
 
 signoff-bank: $(BANK)/6_final.odb $(BANK)/6_final.gds $(BANK_VIEWS)
 	$(SIGNOFF) run signoff/vcache_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/vcache_bank
