@@ -336,8 +336,8 @@ def top_checks(failures, args, sizes):
     failures.check(len(banks) == 8, f"{len(banks)} bank partitions placed (eight)")
     middle = (placed["die"][1] + placed["die"][3]) / 2
     wrong = [f"{name} {orient}" for name, (_, orient, x0, y0, x1, y1) in banks.items()
-             if orient != ("FS" if y0 > middle else "N")]
-    failures.check(not wrong, "south-row banks R0 and north-row banks MX" + (f": {', '.join(wrong)}" if wrong else ""))
+             if orient not in (("FS",) if y0 > middle else ("N", "FN"))]
+    failures.check(not wrong, "south-row banks R0 or MY and north-row banks MX" + (f": {', '.join(wrong)}" if wrong else ""))
     gaps = []
     for name, (_, _, x0, y0, x1, y1) in banks.items():
         neighbours = [other for other, (_, _, a0, b0, a1, b1) in banks.items()
@@ -352,6 +352,11 @@ def top_checks(failures, args, sizes):
     die = placed["die"]
     failures.check(placed["notch"] is not None, f"the outline is an L with one notch corner at {placed['notch']}")
     notch_x, notch_y = placed["notch"] or (0.0, 0.0)
+    south = sorted((x0, x1) for _, _, x0, y0, x1, y1 in banks.values() if y0 < middle)
+    hub_low, hub_high = max(((right[0] - left[1], left[1], right[0]) for left, right in zip(south, south[1:])),
+                            default=(0.0, 0.0, 0.0))[1:]
+    failures.check(hub_low <= notch_x <= hub_high,
+                   f"the hub ({hub_low:.1f} to {hub_high:.1f} um, the south row's widest gap) lies under the notch corner")
     misplaced = []
     for name, pin in placed["pins"].items():
         if pin["use"] != "SIGNAL" or pin["x"] is None:
@@ -364,7 +369,7 @@ def top_checks(failures, args, sizes):
         elif name.startswith("tri_out_"):
             good = on_notch
         else:
-            good = edge == "south" and notch_x - 140.0 <= pin["x"] <= notch_x + 140.0
+            good = edge == "south" and hub_low <= pin["x"] <= hub_high
         if not good:
             misplaced.append(name)
     failures.check(not misplaced, f"pins by edge: {len(misplaced)} misplaced" + (f" ({', '.join(misplaced[:3])})" if misplaced else ""))

@@ -177,12 +177,12 @@ buffer the one to three results that the head names once they are all
 present, and loads them into the output stage. It returns one result credit
 for each result taken.
 
-The spine links of the far banks (0, 1, 4, 5 and 6) have one transport
+The spine links of the far banks (0, 3, 4 and 5) have one transport
 register toward the hub for results, misses and status, and one toward the
 bank for credits, the clear and the BIST broadcast. Lookups have none. They go
 from the request crossbar's launch register straight to the bank's port
 register, which the port's budget of 640 ps outside the bank allows up to about
-500 um from the hub. The near banks (2, 3 and 7) have no transport registers.
+500 um from the hub. The near banks (1, 2, 6 and 7) have no transport registers.
 The assembler can take a far bank's result straight from its transport register
 when that result is the next one the head needs and nothing waits in the back
 entries, so a far bank's result reaches the output stage on the same edge as a
@@ -259,6 +259,11 @@ each giving L = 11 + n - 1, where n is the number of lookups in that bank.
    three lookups in near bank 2                        13
    three lookups in far bank 0, or in far bank 5       13
    ==================================================  ==
+
+That run had the far banks of the earlier floorplan (0, 1, 4, 5 and 6). A far
+bank's result reaches the output stage on the same edge as a near bank's, so
+the far set does not change L, and ``+test=latency`` found 13 again with the
+far banks 0, 3, 4 and 5.
 
 The same run swept all 192 bank patterns (every bank multiset with three
 different indices, with an equal pair and a third index, and with three equal
@@ -720,16 +725,22 @@ logic apart from the input port and the transport registers: the request
 crossbar with its input queue, the window, the return buffers, the assembler
 with the output stage, the miss arbiter, the writer, the sequencer and the
 control block. Every lookup, result, miss and position passes through it. It
-sits in the south row just east of the notch corner, and touches both the
-spine and the south edge.
+sits in the south row between ``u_bank1`` and ``u_bank2``, under the notch
+corner, and touches both the spine and the south edge.
 
-The hub is 171 um wide, wider than a bank, and begins 24 um west of the notch
-corner. The 2,024 nets of the west spine then drop into the hub over the full
-56 um height of the spine before they reach the corner. With a hub one bank
-wide they could enter only through the 28 um of the east spine and the 6 um
-channel beside ``u_bank2``, about 1,600 tracks for about 2,000 nets, and the
-top's placement overflowed there (runs T1 and T2). The notch corner stays at
-W/2, as the binner's quarter requires.
+The hub is 171 um wide, wider than a bank, and ends 17 um east of the notch
+corner, so it lies near the banks' centroid (x = 351 um) with five banks west
+of it and three east. Its top edge runs 154 um under the full 56 um height of
+the west spine, so the wires of the west banks and the index input drop into
+it along a long edge. The three east banks' wires reach it along the 28 um east
+spine and drop in at its north-east corner or continue over its top edge. The
+notch corner stays at W/2, as the binner's quarter requires.
+
+Up to run T12 the hub sat east of the notch corner, from 414.7 to 585.8 um,
+with three banks on each side of it in the south row. The 2,031 wires of the
+west spine could then turn down into it only in the 30 um between the north
+row's end and the corner. Global routing filled that strip to 137% (run T8),
+and every detailed route that failed (runs T9, T10 and T12) failed there.
 
 ::
 
@@ -739,19 +750,19 @@ W/2, as the binner's quarter requires.
     174  +----+----+----+    (not part of the block)
          |   spine 56 um  +-----------------+  notch corner (432.0, 145.8)
     146  |                     spine 28 um   |
-    118  +----+----+----+-------+----+----+
-         | B0 | B1 | B2 |  hub  | B3 | B4 |
-      0  +----+----+----+-------+----+----+
-         0                 432              864   x (um)
+    118  +----+----+-------+----+----+----+
+         | B0 | B1 |  hub  | B2 | B3 | B4 |
+      0  +----+----+-------+----+----+----+
+         0            432                   864   x (um)
 
-.. table:: Regions of the top (run T7, banks of 129.8 x 112.3 um)
+.. table:: Regions of the top (run T13, banks of 129.8 x 112.3 um)
 
    ==========================  ================  ==============
    Region                      x (um)            y (um)
    ==========================  ================  ==============
-   B0, B1, B2                  5.2 to 408.0      5.4 to 117.7
-   Hub                         414.7 to 585.8    0 to 117.7
-   B3, B4                      591.0 to 857.3    5.4 to 117.7
+   B0, B1                      5.2 to 271.5      5.4 to 117.7
+   Hub                         278.2 to 449.3    0 to 117.7
+   B2, B3, B4                  454.5 to 857.3    5.4 to 117.7
    West spine                  0 to 432.0        117.7 to 173.9
    East spine                  432.0 to 864.0    117.7 to 145.8
    B5, B6, B7                  10.4 to 420.1     173.9 to 286.2
@@ -760,14 +771,22 @@ W/2, as the binner's quarter requires.
 
 Channels between banks are 12 um or less. The south row's banks are 5.2 um
 apart. The north row is spread evenly between the west edge and the notch, so
-the strips beside its banks are 10.6 um wide and none is wider than 12 um. The
-spine carries all wires between a
+the strips beside its banks are 10.6 um wide and none is wider than 12 um.
+``u_bank7`` lies right above the hub. The spine carries all wires between a
 bank and the hub on M2, M4 and M6, because the top has only vertical M7 over a
 partition. The index pins are on the west edge at spine height, with the input
-port unit next to them. The output pins are on the notch's horizontal edge above
-the hub, and on its vertical edge next to the corner. The outputs leave the hub
-northward across the east spine on vertical layers. All other pins, 578 of
-them, lie on the hub's part of the south edge, about one every 0.22 um.
+port unit next to them. The output pins are on the notch's horizontal edge
+next to the corner, over the east spine, and on its vertical edge next to the
+corner. The outputs leave the hub's north-east corner northward across the
+spine on vertical layers. All other pins, 578 of them, lie on the hub's part
+of the south edge, about one every 0.26 um.
+
+The far banks are those more than about 150 um from the hub's nearest edge:
+``u_bank0`` and ``u_bank5`` in the west, ``u_bank3`` and ``u_bank4`` in the
+east (see `Return path`_). Each side's position and release transport stage
+sits in the spine halfway between the hub and its far banks. The far banks'
+transport registers toward the hub lie in a strip along the hub's top edge,
+west banks to the west.
 
 Every bank's pin edge faces the spine. The north row's instances are mirrored
 (MX) for that reason. Inside the partition both macros are placed R0 or MY
@@ -901,32 +920,32 @@ remaining 284 are each bank's own.
    Total                                                    284  181
    =======================================================  ===  ======
 
-The cross-section just west of the hub carries the six western banks, the
-shared buses, and the hashed triangle from the input port with its flags and
-credits (146 wires), so 6 x 284 + 181 + 146 = 2,031 wires. The cross-section
-just east of the hub carries two banks and the shared buses, 2 x 284 + 181 =
-749 wires. M2, M4 and M6 give 62.4 horizontal tracks per um (7 tracks per 0.27
-um row on M2, 0.048 um pitch on M4, 0.064 um on M6). The plan counts 70% of
-them as usable, about 44 per um, for the vias of the grid and the pins of the
-repeaters and registers.
+The cross-section just west of the hub carries four banks (``u_bank0``,
+``u_bank1``, ``u_bank5`` and ``u_bank6``), the shared buses, and the hashed
+triangle from the input port with its flags and credits (146 wires), so
+4 x 284 + 181 + 146 = 1,463 wires. ``u_bank7`` lies over the hub and its wires
+drop straight into it. The cross-section just east of the hub carries three
+banks and the shared buses, 3 x 284 + 181 = 1,033 wires. M2, M4 and M6 give
+62.4 horizontal tracks per um (7 tracks per 0.27 um row on M2, 0.048 um pitch
+on M4, 0.064 um on M6). The plan counts 70% of them as usable, about 44 per
+um, for the vias of the grid and the pins of the repeaters and registers.
 
 .. table:: Spine cross-sections (estimate)
 
-   ==================  =====  ============  =============  =============
-   Cross-section       Wires  Width needed  Width planned  Use of tracks
-   ==================  =====  ============  =============  =============
-   West, shared buses  2,031  46 um         56 um          82%
-   East, shared buses  749    17 um         28 um          61%
-   West, unshared      2,936  67 um         56 um          119%
-   ==================  =====  ============  =============  =============
+   ========================  =====  ============  =============  =============
+   Cross-section             Wires  Width needed  Width planned  Use of tracks
+   ========================  =====  ============  =============  =============
+   West of the hub           1,463  33 um         56 um          59%
+   East of the hub           1,033  23 um         28 um          84%
+   West, earlier floorplan   2,031  46 um         56 um          82%
+   ========================  =====  ============  =============  =============
 
-The western spine fits only if the position, release and BIST buses are shared,
-so the top must drive them as one bus for all banks. Global routing of the top
-is to confirm both cross-sections. At the notch corner the 56 um west spine
-meets the 28 um east spine, so every wire between the west and the hub passes
-below the notch. The first placements of the top (runs T1 and T2, on the RTL
-before commit 8fb99b5) overflowed there: about 2,040 to 2,190 nets cross the
-corner's line against about 1,350 usable tracks in the east spine.
+The east spine fits only if the position, release and BIST buses are shared,
+so the top drives them as one bus for all banks, with one transport stage for
+each side's far banks. The wires turn into the hub along its 154 um top edge
+under the west spine, against 30 um in the earlier floorplan, where the
+turn overflowed in global routing (runs T1, T2 and T8). Global routing of the
+top confirms both cross-sections (see the run records).
 
 Partition size
 --------------

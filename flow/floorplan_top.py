@@ -103,10 +103,10 @@ def main():
     x_grid, y_grid = settings["block_grid"]
     hub_w = snap_up(settings["hub_width"] or bank_w, x_grid)
 
-    # Lay out the south row west to east: B0 B1 B2 hub B3 B4
+    # Lay out the south row west to east in the given order, the hub among the banks
     columns = {}
     x = edge
-    for name in ["0", "1", "2", "hub", "3", "4"]:
+    for name in settings["south_row"]:
         x = snap_up(x, x_grid)
         columns[name] = x
         x += (hub_w if name == "hub" else bank_w) + channel
@@ -118,15 +118,17 @@ def main():
 
     # Spread the north row evenly between the west edge and the notch, so that no strip beside it
     # is wider than the channels that it leaves between its banks
-    north_gap = (notch_x - 3 * bank_w) / 4
-    north_columns = [snap_down(north_gap + index * (bank_w + north_gap), x_grid) for index in range(3)]
-    north_east = north_columns[2] + bank_w
+    north_row = [name for name in settings["north_row"]]
+    north_gap = (notch_x - len(north_row) * bank_w) / (len(north_row) + 1)
+    north_columns = {name: snap_down(north_gap + index * (bank_w + north_gap), x_grid)
+                     for index, name in enumerate(north_row)}
+    north_east = max(north_columns.values()) + bank_w
     if not (north_east < notch_x and hub_x <= notch_x < hub_x + hub_w):
         raise SystemExit(f"floorplan: the notch corner at {notch_x:.3f} um must lie east of the north row "
                          f"({north_east:.3f}) and inside the hub ({hub_x:.3f} to {hub_x + hub_w:.3f})")
 
     # Stack the spine and the north row over the west half
-    south_y = snap_up(edge, y_grid)
+    south_y = snap_up(settings["south_margin"], y_grid)
     spine_y = south_y + bank_h
     north_y = snap_up(spine_y + settings["spine_west"], y_grid)
     height = snap_up(north_y + bank_h + edge, y_grid)
@@ -137,19 +139,21 @@ def main():
             (notch_x - inset, notch_y - inset), (notch_x - inset, height - inset), (inset, height - inset)]
     print(f"floorplan: outline {width:.3f} x {height:.3f} um, notch corner at ({notch_x:.3f}, {notch_y:.3f})")
     print(f"floorplan: hub {hub_w:.3f} x {spine_y:.3f} um from x = {hub_x:.3f}; the notch corner lies "
-          f"{notch_x - hub_x:.3f} um into it and {notch_x - north_east:.3f} um east of the north row")
+          f"{notch_x - hub_x:.3f} um into it, {hub_x + hub_w - notch_x:.3f} um from its east edge and "
+          f"{notch_x - north_east:.3f} um east of the north row")
     print(f"floorplan: spine {north_y - spine_y:.2f} um west of the corner, {notch_y - spine_y:.2f} um east; "
           f"channels {channel:.2f} um between the south row's banks, {north_gap:.2f} um beside the north row's")
 
     # Place the banks: north row mirrored so that every pin edge faces the spine
     places = []
     for inst in design["banks"]:
-        number = int(re.search(r"\d+", inst).group(0))
-        if number <= 4:
-            column = ["0", "1", "2", "3", "4"][number]
-            places.append((inst, columns[column], south_y, "R0"))
+        number = re.search(r"\d+", inst).group(0)
+        if number in columns:
+            places.append((inst, columns[number], south_y, "MY" if number in settings["mirrored_banks"] else "R0"))
+        elif number in north_columns:
+            places.append((inst, north_columns[number], north_y, "MX"))
         else:
-            places.append((inst, north_columns[number - 5], north_y, "MX"))
+            raise SystemExit(f"floorplan: {inst} has no place in either row")
     for inst, x, y, orient in sorted(places, key=lambda p: p[0]):
         print(f"floorplan: {inst} at ({x:.3f}, {y:.3f}) {orient}")
 
@@ -182,8 +186,9 @@ def main():
     packed = settings["notch_pin_tracks"]
     depth = settings["pin_depth"]
     top_high = notch_x + clearance + packed_length(notch_top, groups, gap, tracks[layer["vertical"]], packed)
-    if top_high > hub[2] - clearance:
-        raise SystemExit(f"floorplan: {len(notch_top)} pins do not fit on the notch's horizontal edge over the hub")
+    if top_high > notch_x + settings["notch_horizontal_span"]:
+        raise SystemExit(f"floorplan: {len(notch_top)} pins do not fit on the notch's horizontal edge "
+                         f"within {settings['notch_horizontal_span']} um of the corner")
     for port, x in spread(notch_top, groups, notch_x + clearance, top_high, gap,
                           tracks[layer["vertical"]], least, "notch's horizontal"):
         pins.append((port, layer["vertical"], x, notch_y - depth / 2, "notch"))
@@ -193,35 +198,42 @@ def main():
     for port, y in spread(notch_side, groups, notch_y + clearance, side_high, gap,
                           tracks[layer["horizontal"]], least, "notch's vertical"):
         pins.append((port, layer["horizontal"], notch_x - depth / 2, y, "notch"))
-    south_high = min(hub[2] - clearance, notch_x + settings["south_pin_reach"])
-    for port, x in spread(south, groups, hub[0] + clearance, south_high, gap,
+    for port, x in spread(south, groups, hub[0] + clearance, hub[2] - clearance, gap,
                           tracks[layer["vertical"]], least, "hub's south"):
         pins.append((port, layer["vertical"], x, 0.0, "edge"))
 
-    # Thin the cells in the hub's corner under the west spine, where its wires turn down into the hub
+    # Thin the cells in the hub's corner under the notch, where the east spine's wires turn down
     reach = settings["corner_relief_reach"]
-    relief = (hub[0], spine_y - reach, notch_x + reach, spine_y)
+    relief = (notch_x - reach, spine_y - reach, hub[2], spine_y) if reach > 0 else None
 
-    # Line the transport boxes up along the hub's top edge east of that corner, west to east in the given order
+    # Line the transport boxes up along the hub's top edge, west to east in the given order
     present = set(design["entries"]) | {str(number) for number in design["far_banks"]}
     keys = [key for key in settings["transport_order"] if key in present]
     if present - set(keys):
         raise SystemExit(f"floorplan: no place in the transport order for {', '.join(sorted(present - set(keys)))}")
     strip_low = snap_down(spine_y - settings["transport_strip_height"], y_grid)
-    step = snap_down((hub[2] - relief[2]) / max(len(keys), 1), x_grid)
-    transport = [(key, (relief[2] + index * step, strip_low, relief[2] + (index + 1) * step, spine_y))
+    step = snap_down((hub[2] - hub[0]) / max(len(keys), 1), x_grid)
+    transport = [(key, (hub[0] + index * step, strip_low, hub[0] + (index + 1) * step, spine_y))
                  for index, key in enumerate(keys)]
 
-    # Mark the input port unit's place by the index pins, and the west write stages' halfway to the far banks
+    # Mark the input port unit's place by the index pins
     port = (0.0, spine_y, settings["port_region_width"], north_y)
-    far_west = [x + bank_w / 2 for inst, x, y, orient in places
-                if int(re.search(r"\d+", inst).group(0)) in design["far_banks"] and x + bank_w / 2 < hub[0]]
-    middle = snap_down((sum(far_west) / max(len(far_west), 1) + hub[0]) / 2, x_grid)
+
+    # Put each side's position and release stages halfway between the hub and the far banks that they feed
     half = settings["write_box_width"] / 2
-    write = (middle - half, spine_y, middle + half, notch_y)
+    write_boxes = {}
+    for side in ("west", "east"):
+        centres = [x + bank_w / 2 for inst, x, y, orient in places
+                   if int(re.search(r"\d+", inst).group(0)) in design["far_banks"]
+                   and (x + bank_w / 2 < hub[0] if side == "west" else x + bank_w / 2 > hub[2])]
+        if not centres:
+            continue
+        edge_x = hub[0] if side == "west" else hub[2]
+        middle = snap_down((sum(centres) / len(centres) + edge_x) / 2, x_grid)
+        write_boxes[side] = (middle - half, spine_y, middle + half, notch_y)
 
     # Thin the spine outside the boxes that units are kept to, which need their rows whole
-    held = [port, write]
+    held = [port] + list(write_boxes.values())
     spine_thin = free_boxes(spine, held, [v for b in spine + held for v in (b[0], b[2])],
                             [v for b in spine + held for v in (b[1], b[3])])
 
@@ -232,8 +244,9 @@ def main():
         out.write(f"set notch_box {{{notch_x:.3f} {notch_y:.3f} {width:.3f} {height:.3f}}}\n")
         out.write(f"set hub_box {{{' '.join(f'{v:.3f}' for v in hub)}}}\n")
         out.write(f"set port_box {{{' '.join(f'{v:.3f}' for v in port)}}}\n")
-        out.write(f"set relief_box {{{' '.join(f'{v:.3f}' for v in relief)}}}\n")
-        out.write(f"set write_box {{{' '.join(f'{v:.3f}' for v in write)}}}\n")
+        out.write(f"set relief_box {{{' '.join(f'{v:.3f}' for v in relief) if relief else ''}}}\n")
+        for side, box in write_boxes.items():
+            out.write(f"set {side}_write_box {{{' '.join(f'{v:.3f}' for v in box)}}}\n")
         out.write("set spine_boxes {\n")
         for box in spine_thin:
             out.write(f"  {{{' '.join(f'{v:.3f}' for v in box)}}}\n")

@@ -52,17 +52,20 @@ puts $handle "\"ports\": \[[join $ports {, }]\],"
 puts $handle "\"settings\": {"
 puts $handle [format {"channel": %s, "edge_margin": %s, "core_margin": %s, "block_grid": [%s], "hub_width": %s,} \
   $channel $edge_margin $core_margin [join $block_grid {, }] $hub_width]
+puts $handle [format {"south_row": [%s], "north_row": [%s], "mirrored_banks": [%s], "south_margin": %s,} \
+  [join [lmap key $south_row {json_string $key}] {, }] [join [lmap key $north_row {json_string $key}] {, }] \
+  [join [lmap key $mirrored_banks {json_string $key}] {, }] $south_margin]
 puts $handle [format {"spine_west": %s, "spine_east": %s, "port_region_width": %s, "corner_relief_reach": %s,} \
   $spine_west $spine_east $port_region_width $corner_relief_reach]
 puts $handle [format {"pin_layers": {"horizontal": %s, "vertical": %s},} \
   [json_string [dict get $pin_layers horizontal]] [json_string [dict get $pin_layers vertical]]]
 puts $handle [format {"west_pins": %s, "notch_horizontal_pins": %s, "notch_vertical_pins": %s,} \
   [json_string $west_pins] [json_string $notch_horizontal_pins] [json_string $notch_vertical_pins]]
-puts $handle [format {"notch_vertical_span": %s, "pin_groups": [%s], "pin_group_gap": %s,} \
-  $notch_vertical_span [join $groups {, }] $pin_group_gap]
+puts $handle [format {"notch_vertical_span": %s, "notch_horizontal_span": %s, "pin_groups": [%s], "pin_group_gap": %s,} \
+  $notch_vertical_span $notch_horizontal_span [join $groups {, }] $pin_group_gap]
 puts $handle [format {"pin_corner_clearance": %s, "pin_min_tracks": %s, "notch_pin_tracks": %s, "pin_depth": %s,} \
   $pin_corner_clearance $pin_min_tracks $notch_pin_tracks $pin_depth]
-puts $handle [format {"south_pin_reach": %s, "transport_strip_height": %s,} $south_pin_reach $transport_strip_height]
+puts $handle [format {"transport_strip_height": %s,} $transport_strip_height]
 puts $handle [format {"write_box_width": %s, "transport_order": [%s]} $write_box_width \
   [join [lmap key $transport_order {json_string $key}] {, }]]
 puts $handle "}}"
@@ -103,8 +106,10 @@ foreach box $spine_boxes {
   create_blockage -region $box -max_density $spine_density
 }
 
-# Thin the cells where the west spine's wires turn down into the hub
-create_blockage -region $relief_box -max_density $corner_relief_density
+# Thin the cells where the east spine's wires turn down into the hub
+if {[llength $relief_box] == 4} {
+  create_blockage -region $relief_box -max_density $corner_relief_density
+}
 
 # Keep a unit's registers, and the logic that feeds only them, to a box
 # The placer keeps every other cell out of a region, so the unit's own logic joins it too.
@@ -206,7 +211,7 @@ foreach {name layer x y edge} $pin_places {
 # Check supplies and macros
 source flow/checks.tcl
 require_supplies
-require_legal_macros {R0 MX}
+require_legal_macros {R0 MY MX}
 
 # Report and save
 report_design_area

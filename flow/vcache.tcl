@@ -11,29 +11,42 @@ set edge_margin 5.184
 set core_margin 0.54
 set bank_row_halo {0.54 0.54}
 set block_grid {1.728 0.54}
-set spine_west 56.0
-set spine_east 28.0
+# Set the south row on the die's south edge, which has pins only under the hub, and give the
+# height won to the spine: the east spine carries three banks' wires and the shared buses.
+set south_margin 1.08
+set spine_west 60.48
+set spine_east 32.4
 # Widen the hub past a bank so that it holds the top's logic
-# The notch corner stays at half the width, which puts it 17 um inside the hub.
 set hub_width 170.0
+
+# Put the hub west of the notch corner, near the banks' centroid, under the full height of the west spine
+# With the hub east of the corner, the west spine's 2,031 wires could turn down into it only in the
+# 30 um between the north row and the corner, which global routing filled to 137%.
+set south_row {0 1 hub 2 3 4}
+set north_row {5 6 7}
+
+# Mirror the far east banks, so that their lookup pins, at the east end of a bank's pin edge, face the hub
+# Their results then travel farther, but pass a transport register at the hub's edge.
+set mirrored_banks {3 4}
 
 # Leave the spine to its wires, its repeaters and the units kept to boxes in it
 # At 30% the six west banks drew the request crossbar out of the hub, 750 um from the window and
 # sequencer that close its loops, and at 10% return buffers and writer registers still spilled into it.
 set spine_density 5
 
-# Thin the cells in the hub's corner under the west spine, where about 2,000 wires turn down into the hub
-set corner_relief_reach 24.0
+# Thin the cells in the hub's corner under the notch, where the east spine's wires turn down (0 for none)
+set corner_relief_reach 0
 set corner_relief_density 10
 
 # Keep units to their places: cell patterns, box, cells that must exist first
 # The placer keeps every other cell out of a region, so each box is small and lies in the spine.
 set port_region_width 48.0
-# The west position and release stages sit halfway to the far banks that they feed, because on their
-# own they drew the writer's valid registers 300 um into the spine.
+# Each side's position and release stages sit halfway to the far banks that they feed, because on
+# their own they drew the writer's valid registers 300 um into the spine.
 set unit_regions {
   {u_input.* u_spine_port.*} port {u_spine_input.*}
-  {u_spine_west_pos.* u_spine_west_rel.*} write {u_spine_west_pos.*}
+  {u_spine_west_pos.* u_spine_west_rel.*} west_write {u_spine_west_pos.*}
+  {u_spine_east_pos.* u_spine_east_rel.*} east_write {u_spine_east_pos.*}
 }
 set write_box_width 24.0
 
@@ -45,7 +58,7 @@ set entry_units {
   input {u_spine_input.*}
 }
 set transport_strip_height 16.2
-set transport_order {input 0 5 1 6 4}
+set transport_order {5 0 input 3 4}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -55,9 +68,12 @@ set row_min_width 14.0
 # Pins by edge, groups west to east or south to north
 set pin_layers {horizontal M4 vertical M5}
 set west_pins {^tri_in_}
-set notch_horizontal_pins {^tri_out_position}
+# Only the first vertex's position leaves over the hub's corner: the east spine beside it has no
+# tracks left for the other outputs, so they leave on the notch's vertical edge over the west spine.
+set notch_horizontal_pins {^tri_out_position0}
 set notch_vertical_pins {^tri_out_}
-set notch_vertical_span 40.0
+set notch_vertical_span 90.0
+set notch_horizontal_span 40.0
 set notch_pin_tracks 4
 # The dispatch pins come last, below the miss arbiter, which the far banks' transport registers hold
 # to the east half of the hub.
@@ -78,8 +94,6 @@ set pin_groups {
 set pin_group_gap 4
 set pin_corner_clearance 5.0
 set pin_min_tracks 3
-# Keep the south pins within this reach east of the notch corner
-set south_pin_reach 135.0
 set pin_width 0.024
 set pin_depth 0.084
 
@@ -88,7 +102,7 @@ set pdn_script flow/pdn_top.tcl
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
-set strap_m7 {width 1.056 spacing 0.544 pitch 5.4 offset 2.0}
+set strap_m7 {width 0.544 spacing 0.806 pitch 2.7 offset 2.0}
 
 # Each net's M8 and M9 straps cross under its bumps on a 50 um pitch:
 # VDD at (25 + 50i, 25 + 50j) and VSS at (50 + 50i, 50 + 50j).

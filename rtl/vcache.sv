@@ -96,11 +96,11 @@ module vcache
   // transport register, issue, credit register and return register take six cycles
   localparam int INPUT_CREDITS = 6;
 
-  // Far banks (0, 1, 5 and 6 west, bank 4 east) have a transport register toward the hub, and the
+  // Far banks (0 and 5 west, 3 and 4 east) have a transport register toward the hub, and the
   // assembler takes a far bank's result straight from it. Their lookups go from the hub's launch
   // register to the bank's port register with no stage between.
-  localparam logic [BANKS-1:0] WEST_FAR_BANKS = 8'b0110_0011;
-  localparam logic [BANKS-1:0] EAST_FAR_BANKS = 8'b0001_0000;
+  localparam logic [BANKS-1:0] WEST_FAR_BANKS = 8'b0010_0001;
+  localparam logic [BANKS-1:0] EAST_FAR_BANKS = 8'b0001_1000;
   localparam logic [BANKS-1:0] FAR_BANKS = WEST_FAR_BANKS | EAST_FAR_BANKS;
 
   // Core reset
