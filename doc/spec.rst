@@ -729,12 +729,14 @@ sits in the south row between ``u_bank1`` and ``u_bank2``, under the notch
 corner, and touches both the spine and the south edge.
 
 The hub is 171 um wide, wider than a bank, and ends 17 um east of the notch
-corner, so it lies near the banks' centroid (x = 351 um) with five banks west
-of it and three east. Its top edge runs 154 um under the full 56 um height of
-the west spine, so the wires of the west banks and the index input drop into
-it along a long edge. The three east banks' wires reach it along the 28 um east
-spine and drop in at its north-east corner or continue over its top edge. The
-notch corner stays at W/2, as the binner's quarter requires.
+corner, so its centre (x = 364 um) lies near the banks' centroid (x = 361 um),
+with five banks west of it and three east. Its top edge runs 154 um under the
+full 60 um height of the west spine, so the wires of the west banks and the
+index input drop into it along a long edge. The three east banks' wires reach
+it along the 32 um east spine and drop in at its north-east corner or continue
+over its top edge. The notch corner stays at W/2, as the binner's quarter
+requires. The south row sits 1.1 um above the south edge, which has pins only
+under the hub, and the height won goes to the spine.
 
 Up to run T12 the hub sat east of the notch corner, from 414.7 to 585.8 um,
 with three banks on each side of it in the south row. The 2,031 wires of the
@@ -748,9 +750,9 @@ and every detailed route that failed (runs T9, T10 and T12) failed there.
     292  +----+----+----+
          | B5 | B6 | B7 |    binner
     174  +----+----+----+    (not part of the block)
-         |   spine 56 um  +-----------------+  notch corner (432.0, 145.8)
-    146  |                     spine 28 um   |
-    118  +----+----+-------+----+----+----+
+         |   spine 60 um  +-----------------+  notch corner (432.0, 145.8)
+    146  |                     spine 32 um   |
+    113  +----+----+-------+----+----+----+
          | B0 | B1 |  hub  | B2 | B3 | B4 |
       0  +----+----+-------+----+----+----+
          0            432                   864   x (um)
@@ -760,19 +762,21 @@ and every detailed route that failed (runs T9, T10 and T12) failed there.
    ==========================  ================  ==============
    Region                      x (um)            y (um)
    ==========================  ================  ==============
-   B0, B1                      5.2 to 271.5      5.4 to 117.7
-   Hub                         278.2 to 449.3    0 to 117.7
-   B2, B3, B4                  454.5 to 857.3    5.4 to 117.7
-   West spine                  0 to 432.0        117.7 to 173.9
-   East spine                  432.0 to 864.0    117.7 to 145.8
+   B0, B1                      5.2 to 271.5      1.1 to 113.4
+   Hub                         278.2 to 449.3    0 to 113.4
+   B2, B3, B4                  454.5 to 857.3    1.1 to 113.4
+   West spine                  0 to 432.0        113.4 to 173.9
+   East spine                  432.0 to 864.0    113.4 to 145.8
    B5, B6, B7                  10.4 to 420.1     173.9 to 286.2
    Binner (outside the block)  432.0 to 864.0    145.8 to 291.6
    ==========================  ================  ==============
 
-Channels between banks are 12 um or less. The south row's banks are 5.2 um
-apart. The north row is spread evenly between the west edge and the notch, so
-the strips beside its banks are 10.6 um wide and none is wider than 12 um.
-``u_bank7`` lies right above the hub. The spine carries all wires between a
+Channels between banks are 12 um or less. The south row's banks are 6.7 um
+apart, and 5.2 um from the hub. The north row is spread evenly between the
+west edge and the notch, so the strips beside its banks are 10.2 to 11.9 um
+wide. ``u_bank7`` lies right above the hub. ``u_bank3`` and ``u_bank4`` are
+mirrored (MY), so that the lookup pins at the east end of a bank's pin edge
+face the hub. The spine carries all wires between a
 bank and the hub on M2, M4 and M6, because the top has only vertical M7 over a
 partition. The index pins are on the west edge at spine height, with the input
 port unit next to them. The output pins are on the notch's horizontal edge
@@ -781,12 +785,13 @@ corner. The outputs leave the hub's north-east corner northward across the
 spine on vertical layers. All other pins, 578 of them, lie on the hub's part
 of the south edge, about one every 0.26 um.
 
-The far banks are those more than about 150 um from the hub's nearest edge:
-``u_bank0`` and ``u_bank5`` in the west, ``u_bank3`` and ``u_bank4`` in the
-east (see `Return path`_). Each side's position and release transport stage
-sits in the spine halfway between the hub and its far banks. The far banks'
-transport registers toward the hub lie in a strip along the hub's top edge,
-west banks to the west.
+A near bank's result pins lie within about 130 um of the hub, so its result
+reaches a return buffer in the cycle it leaves the bank. The far banks are the
+four whose result pins lie farther away: ``u_bank0`` and ``u_bank5`` in the
+west, ``u_bank3`` and ``u_bank4`` in the east (see `Return path`_). Their
+transport registers toward the hub lie in a strip of the spine along the hub's
+top edge, west banks to the west. Each side's position and release transport
+stage sits in the spine halfway between the hub's centre and its far banks.
 
 Every bank's pin edge faces the spine. The north row's instances are mirrored
 (MX) for that reason. Inside the partition both macros are placed R0 or MY
@@ -807,7 +812,7 @@ which gives 78 VDD and 58 VSS bumps on the outline.
    M1/M2  horizontal  0.018         0.54          rails along the cell rows
    M5     vertical    0.12          5.4           straps over the hub and the spine
    M6     horizontal  0.288         5.4           straps over the hub and the spine
-   M7     vertical    1.056         5.4           straps over the whole L, joined to the
+   M7     vertical    0.544         2.7           straps over the whole L, joined to the
                                                   banks' M6 supply pins
    M8     horizontal  2.0           25            two straps of each rail every 50 um
    M9     vertical    2.0           25            two straps of each rail every 50 um
@@ -816,9 +821,16 @@ which gives 78 VDD and 58 VSS bumps on the outline.
 Each rail's M8 and M9 straps lie under its bumps and halfway between them, so
 no cell is more than about 12 um away from an M8 or M9 strap of either rail.
 The first routed top had one M8 and M9 strap of each rail every 50 um and M7
-straps half as wide and half as dense, and its capture-case drop was several
-times the limit (see *IR drop budget*). Wider M5 and M6 straps lowered the drop
-further but took the routing tracks of the spine's corner.
+straps half as wide and half as dense as the 1.056 um straps every 5.4 um that
+followed, and its capture-case drop was several times the limit (see *IR drop
+budget*). The 1.056 um straps broke the rule deck's maximum M7 width of
+0.64 um (M7.W.2), so each rail now has a
+0.544 um strap every 2.7 um, which keeps 40% of M7 for the grid, as the wide
+straps did (39%). Where a strap's edge meets a bank's edge by a few
+nanometres, the grid generator leaves out the M6 to M7 via (42 places, on the
+east edge of ``u_bank0`` and the west edge of ``u_bank3``); each bank pin is
+still joined by the other straps that cross it. Wider M5 and M6 straps lowered
+the drop further but took the routing tracks of the spine's corner.
 
 Sizes and margins
 =================
