@@ -18,13 +18,14 @@ module vcache_output_stage #(
   output logic             spare_valid
 );
 
-  // Only the valid flops, the room flop and the clock gates see ready
+  // Only the valid flops, the room flop and the main clock gate see ready
   logic             main_valid_q;
   logic             spare_valid_q;
   logic             main_valid_next;
   logic             spare_valid_next;
   logic             main_load;
   logic             spare_load;
+  logic             spare_capture;
   logic             main_clk;
   logic             spare_clk;
   logic             room_q;
@@ -36,6 +37,12 @@ module vcache_output_stage #(
   assign main_valid_next = spare_valid_q || fire || (main_valid_q && !ready);
   assign spare_valid_next = spare_load || (spare_valid_q && !ready);
 
+  // Copy every word that arrives behind a full main slot, whatever ready does
+  // The spare gate's enable is timed at the gate's own clock, which runs about 300 ps ahead of the
+  // registers' clock, so ready arrives too late for it. Since a word arrives only while the spare slot
+  // is empty, the copy is kept only when ready is low and is ignored otherwise.
+  assign spare_capture = fire && main_valid_q;
+
   vcache_clock_gate u_main_gate (
     .clk      (clk),
     .enable   (main_load),
@@ -45,7 +52,7 @@ module vcache_output_stage #(
 
   vcache_clock_gate u_spare_gate (
     .clk      (clk),
-    .enable   (spare_load),
+    .enable   (spare_capture),
     .test_mode(test_mode),
     .gated_clk(spare_clk)
   );
