@@ -789,9 +789,10 @@ A near bank's result pins lie within about 130 um of the hub, so its result
 reaches a return buffer in the cycle it leaves the bank. The far banks are the
 four whose result pins lie farther away: ``u_bank0`` and ``u_bank5`` in the
 west, ``u_bank3`` and ``u_bank4`` in the east (see `Return path`_). Their
-transport registers toward the hub lie in a strip of the spine along the hub's
-top edge, west banks to the west. Each side's position and release transport
-stage sits in the spine halfway between the hub's centre and its far banks.
+transport registers toward the hub lie in a strip along the inside of the
+hub's top edge, west banks to the west. Each side's position and release
+transport stage sits in the spine halfway between the hub's edge and its far
+banks.
 
 Every bank's pin edge faces the spine. The north row's instances are mirrored
 (MX) for that reason. Inside the partition both macros are placed R0 or MY

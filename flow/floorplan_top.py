@@ -206,20 +206,20 @@ def main():
     reach = settings["corner_relief_reach"]
     relief = (notch_x - reach, spine_y - reach, hub[2], spine_y) if reach > 0 else None
 
-    # Line the transport boxes up in the spine along the hub's top edge, west to east in the given order
+    # Line the transport boxes up along the hub's top edge, west to east in the given order
     present = set(design["entries"]) | {str(number) for number in design["far_banks"]}
     keys = [key for key in settings["transport_order"] if key in present]
     if present - set(keys):
         raise SystemExit(f"floorplan: no place in the transport order for {', '.join(sorted(present - set(keys)))}")
-    strip_high = snap_up(spine_y + settings["transport_strip_height"], y_grid)
+    strip_low = snap_down(spine_y - settings["transport_strip_height"], y_grid)
     step = snap_down((hub[2] - hub[0]) / max(len(keys), 1), x_grid)
-    transport = [(key, (hub[0] + index * step, spine_y, hub[0] + (index + 1) * step, strip_high))
+    transport = [(key, (hub[0] + index * step, strip_low, hub[0] + (index + 1) * step, spine_y))
                  for index, key in enumerate(keys)]
 
     # Mark the input port unit's place by the index pins
     port = (0.0, spine_y, settings["port_region_width"], north_y)
 
-    # Put each side's position and release stages halfway between the hub's centre and the far banks that they feed
+    # Put each side's position and release stages halfway between the hub and the far banks that they feed
     half = settings["write_box_width"] / 2
     write_boxes = {}
     for side in ("west", "east"):
@@ -228,11 +228,12 @@ def main():
                    and (x + bank_w / 2 < hub[0] if side == "west" else x + bank_w / 2 > hub[2])]
         if not centres:
             continue
-        middle = snap_down((sum(centres) / len(centres) + (hub[0] + hub[2]) / 2) / 2, x_grid)
+        edge_x = hub[0] if side == "west" else hub[2]
+        middle = snap_down((sum(centres) / len(centres) + edge_x) / 2, x_grid)
         write_boxes[side] = (middle - half, spine_y, middle + half, notch_y)
 
     # Thin the spine outside the boxes that units are kept to, which need their rows whole
-    held = [port] + list(write_boxes.values()) + [box for _, box in transport]
+    held = [port] + list(write_boxes.values())
     spine_thin = free_boxes(spine, held, [v for b in spine + held for v in (b[0], b[2])],
                             [v for b in spine + held for v in (b[1], b[3])])
 

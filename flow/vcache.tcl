@@ -50,10 +50,9 @@ set unit_regions {
 }
 set write_box_width 24.0
 
-# Hold each far bank's transport registers, and the input stage's, in the spine along the hub's top edge
+# Hold each far bank's transport registers, and the input stage's, along the hub's top edge
 # The return buffers, the miss arbiter and the request crossbar take these registers' outputs
-# through 15 to 24 levels of logic, so the long wire must lie on the far side of them. In the spine
-# they leave the hub's rows to its logic, which filled them to 65% with the strip inside.
+# through 15 to 24 levels of logic, so the long wire must lie on the far side of them.
 set transport_pattern {g_link\[%d\].g_far.*}
 set entry_units {
   input {u_spine_input.*}
