@@ -4,7 +4,10 @@ Kantele-VCache design review
 
 The plan was reviewed by reading it against the requirements, which gave
 findings R1 to R19. Findings R20 to R25 came later, from the protocol models,
-the testbench, placement and the floorplan check.
+the testbench, placement and the floorplan check. R26 came from the top's
+global routes, and R27 to R31 from a second review of the floorplan that
+moved the hub west of the notch corner, made against the requirements and the
+changed plan alone.
 
 Each row gives the failing case, its severity, the fix that
 *Kantele-VCache specification* now contains, and the run that covers it. A
@@ -168,4 +171,46 @@ Runs marked *not run* have not been made.
    |      | shared one cycle with the 480 um wire  |          | starts the wire from a flop; the | (-10.6 ps),            |
    |      | from the west port to the hub (-389.5  |          | cycle is paid as in R4.          | +test=latency          |
    |      | ps in T3).                             |          |                                  |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R26  | With the hub east of the notch         | serious  | The hub moves west of the        | top global route       |
+   |      | corner, the west spine's 2,031 wires   |          | corner, between ``u_bank1`` and  | T13a (found in the     |
+   |      | could turn down into it only in the    |          | ``u_bank2``, under 154 um of     | east spine, R27),      |
+   |      | 30 um between the north row and the    |          | the west spine. The far banks    | T13b, T13c (6 edges    |
+   |      | corner: 137% at global route (T8), and |          | become 0, 3, 4 and 5.            | short, none in the     |
+   |      | T9, T10 and T12 failed to route there. |          |                                  | spine), detailed route |
+   |      |                                        |          |                                  | of T13b (0 violations) |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R27  | The 384 position pins on the notch's   | serious  | Only ``tri_out_position0`` stays | top global route T13a  |
+   |      | horizontal edge, up to 90 um east of   |          | on the horizontal edge, over the | (341 edges short, east |
+   |      | the corner, add about 310 wires to the |          | hub. The rest go to the notch's  | spine at 140%), T13b   |
+   |      | east spine beside the hub: 3 x 284 +   |          | vertical edge. The south row     | (6 edges short, all    |
+   |      | 181 + 310 = 1,343 wires against about  |          | moves to 1.1 um from the south   | in the hub)            |
+   |      | 1,230 usable tracks in 28 um (109%).   |          | edge, so the east spine is       |                        |
+   |      |                                        |          | 32.4 um.                         |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R28  | A bank's lookup pins lie at the east   | serious  | ``u_bank3`` and ``u_bank4`` are  | top global route T13a  |
+   |      | end of its pin edge. For ``u_bank4``   |          | mirrored (MY), so their lookup   | (found, -357.6 ps),    |
+   |      | unmirrored the lookup runs about 420   |          | pins face the hub and their      | T13b, T13c             |
+   |      | um from the hub, 680 to 760 ps against |          | results, which pass a transport  |                        |
+   |      | the port's 640 ps.                     |          | register, run the long way.      |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R29  | The transport strip ordered input, 0,  | minor    | The strip is ordered 5, 0,       | T13b, T13c             |
+   |      | 5, 3, 4 puts ``u_bank5``'s register 70 |          | input, 3, 4, the west far banks  |                        |
+   |      | um from the hub's west end, so its     |          | at the hub's west end.           |                        |
+   |      | result path grows to about 400 um.     |          |                                  |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R30  | The plan's power grid table gave M7    | minor    | The table and the text give the  | specification          |
+   |      | straps of 1.056 um every 5.4 um while  |          | grid that is built, and the      |                        |
+   |      | the settings build 0.544 um every 2.7  |          | floorplan's gaps, strips,        |                        |
+   |      | um, and the floorplan text gave gaps,  |          | centroid and far-bank rule are   |                        |
+   |      | strips and a centroid that the region  |          | restated from the region table.  |                        |
+   |      | table contradicts.                     |          |                                  |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R31  | The output stages' spare-slot clock    | serious  | The spare slot copies every word | top ECO stage of T13b  |
+   |      | gate took ``dispatch_ready`` in its    |          | that arrives behind a full main  | (found, -45.5 ps),     |
+   |      | enable. The gate's clock runs about    |          | slot, so its gate's enable no    | T13f, testbench        |
+   |      | 300 ps ahead of the registers' clock   |          | longer waits for ready.          |                        |
+   |      | that the port budget counts from, so   |          |                                  |                        |
+   |      | the 500 ps input budget missed by 45.5 |          | The main slot's gate still takes |                        |
+   |      | ps (T13b).                             |          | ready (-33.8 ps in T13f).        |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
