@@ -177,8 +177,12 @@ runs/vcache_final.png: $(TOP)/6_final.odb flow/image.tcl
 	IMAGE_DEF=$(TOP)/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=800 IMAGE_LEFS=$(BANK)/views/vcache_bank.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/readme_final_image.log 2>&1
 
+runs/vcache_congestion.png: $(TOP)/5_1_grt.odb flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py --def $(TOP)/3_place.def --report $(TOP)/reports/5_1_congestion.rpt \
+	  --bank-lef $(BANK)/views/vcache_bank.lef --out $@
+
 .PHONY: pictures
-pictures: runs/vcache_bank_place.png runs/vcache_place.png runs/vcache_final.png
+pictures: runs/vcache_bank_place.png runs/vcache_place.png runs/vcache_final.png runs/vcache_congestion.png
 
 # Layout stages after placement, for either level
 # Arguments: level folder, stage, stage before, script, constraints, settings, further inputs.
