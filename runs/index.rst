@@ -7,7 +7,7 @@ wires up to placement and extracted after routing; hold, overflow and DRC
 are given once routing exists. The records
 beside this table give the paths and the diagnosis: *Bank placement* for
 runs B1 to B3, *Bank back end* for B4 to B7, *Top placement* for runs T1 to T5 and
-*Top back end* for the runs after them. *Test runs* records the scan, BIST and
+*Top back end* for T6 to T12, and *Top floorplan* for T13a to T13g. *Test runs* records the scan, BIST and
 reset simulations of the final netlists of T11 and B7, and *CI time* the time of
 each CI step.
 
@@ -45,6 +45,21 @@ each CI step.
    T12    none       detailed route,  -224.0 at   -14.1 at    -10.7 at     1,331 edges short at    --     not recorded
                      stopped          global      global      global       global route
                                       route       route       route
+   T13a   none       global route     -357.6      -92.6       -78.2        341 edges short at      --     not recorded
+                                                                            global route
+   T13b   fedfa3f    ECO stage        -45.5       -0.05       +5.3         6 edges short at        --     not recorded
+                                                                            global route
+   T13c   ecd0800    global route     -25.6 at    -1.08 at    +1.7 at      6 edges short at        --     not recorded
+                                      global      global      global       global route
+                                      route       route       route
+   T13d   cf002fe    ECO stage        -91.5       -3.8        +5.5         6 edges short at        --     not recorded
+                     with ecd0800's                                        global route
+                     floorplan
+   T13f   eb7f4f8    final, GDS,      -33.8       -0.75       +5.6         6 edges short at        0      15,510 of cells
+                     after ECO                                             global route
+   T13g   none       ECO stage,       -62.1 at    -6.9 at     -9.5 at      6 edges short at        --     not recorded
+                     stopped          ECO input   global      ECO input    global route
+                                                  route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
@@ -57,4 +72,7 @@ blockage moved off the notch edges, T10 on the flow of commit 0d91a6a with
 on a 2.7 um pitch. None of these changes was kept. T11 rebuilt T8's routes byte
 for byte and adds the ECO stage. B3 and T5 ran from clean
 clones of their commits. Overflow for placement rows is the placement stage's
-routability estimate, not a global route.
+routability estimate, not a global route. T13a to T13g move the hub west of the
+notch corner (*Top floorplan* in ``runs/``): T13a ran before the pins and
+margins of commit fedfa3f, T13g with the output stages' main slot held by
+multiplexers, which was not kept.
