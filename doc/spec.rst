@@ -757,7 +757,7 @@ and every detailed route that failed (runs T9, T10 and T12) failed there.
       0  +----+----+-------+----+----+----+
          0            432                   864   x (um)
 
-.. table:: Regions of the top (run T13, banks of 129.8 x 112.3 um)
+.. table:: Regions of the top (run T13f, banks of 129.8 x 112.3 um)
 
    ==========================  ================  ==============
    Region                      x (um)            y (um)
