@@ -22,6 +22,7 @@ case $DESIGN in
   rtl)
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json > "$list" || exit 1
     echo tb/models/asap7_cells.sv >> "$list"
+    python3 tb/netlist/lockup_hops.py --out "$WORK/netlist_lockup_hops.sv" || exit 1
     ;;
   placed | routed)
     if [ "$DESIGN" = placed ]; then top=build/vcache/3_place.v; else top=build/vcache/6_final.v; fi
@@ -34,6 +35,8 @@ case $DESIGN in
     done
     python3 tb/netlist/cell_models.py --platform "$PLATFORM_DIR" --netlist "$top" "$bank" \
       --out "$WORK/asap7_cells.v" || exit 1
+    python3 tb/netlist/lockup_hops.py --netlist "$top" --bank-netlist "$bank" \
+      --out "$WORK/netlist_lockup_hops.sv" || exit 1
     printf '%s\n' "$WORK/asap7_cells.v" "$bank" "$top" > "$list"
     ;;
   *)
@@ -41,7 +44,7 @@ case $DESIGN in
     exit 1
     ;;
 esac
-printf '%s\n' tb/vcache_tb_faults.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv \
+printf '%s\n' "$WORK/netlist_lockup_hops.sv" tb/vcache_tb_faults.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x128.sv \
   tb/netlist/netlist_tb.sv >> "$list"
 
 # Refuse to start on a missing source or simulator hook

@@ -180,6 +180,11 @@ module netlist_tb;
     .scan_out(scan_out)
   );
 
+  // Watch the scan flops behind the lockup latches
+  // No netlist run shifts, so a flop that a lockup latch feeds must never have SE high at its
+  // clock edge. The false path through the latches outside shift rests on that.
+  netlist_lockup_hops u_lockup_hops ();
+
   // Run state
   string run_name = "bist";
   int errors = 0;
@@ -198,6 +203,7 @@ module netlist_tb;
   endtask
 
   task automatic finish_run();
+    u_lockup_hops.summary();
     if (errors == 0) begin
       note($sformatf("passed after %0d core cycles", cycle));
       $display("NETLIST PASS");
