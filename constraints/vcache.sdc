@@ -242,13 +242,20 @@ set_max_delay -ignore_clock_latency -from $bist_fail_bits -to [get_clocks tck] $
 set_false_path -hold -from $bist_fail_bits -to [get_clocks tck]
 
 # Bound the scan hops between clock trees outside shift
-# A chain passes from one clock tree to another only through a lockup latch, and outside
-# shift scan_en is low, so no data takes that hop. The hop keeps a bound of one core period
-# without a hold check, as the other crossings do. The flow does the same: the latch holds its
-# data for half a shift period after the launching edge, so shift meets hold at the hop without
-# repair, while at the functional periods of clk and hclk the flow would see edges that shift
-# never has and pad the hop with a nanosecond of hold buffers. The latches exist once the
-# chains are stitched after placement.
+# No data crosses a lockup latch outside shift. Each latch's output reaches only the scan input
+# of one scan flop, or a partition's scan_in, which reaches only scan inputs inside. An SDFH flop
+# loads SI only while SE is high, and every SE follows scan_en, which func, capture and bist hold
+# low. The netlist testbench checks both on the routed netlists: no latch output reaches anything
+# but scan inputs, and no flop behind a latch has SE high at its clock edge.
+# Case analysis on scan_en leaves the hops timed, because the SDFH cell keeps an unconditional
+# setup and hold check on SI beside those conditioned on SE, and the partition's timing view
+# checks scan_in in every mode. At the functional periods the half-cycle hops into and out of the
+# partitions, which stay inside clk, miss setup, and the hops between clk, hclk and tck are
+# crossings. Every hop therefore keeps a bound of one core period without a hold check, as the
+# other crossings do. The flow does the same: the latch holds its data for half a shift period
+# after the launching edge, so shift meets hold at the hop without repair, while at the functional
+# periods of clk and hclk the flow would see edges that shift never has and pad the hop with a
+# nanosecond of hold buffers. The latches exist once the chains are stitched after placement.
 set lockups [get_cells -quiet {scan_lockup_*}]
 if {[llength $lockups] > 0 && $sdc_mode ne "shift"} {
   set lockup_outputs [get_pins -of_objects $lockups -filter {direction == output}]
