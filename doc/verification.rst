@@ -271,6 +271,16 @@ line that it cannot place. Each run writes its log and its command to
                    ``ahb_hresp`` and ``tdo``, sampled on every falling ``clk`` edge
    ==============  =================================================================
 
+Every run also checks the premise of the false path through the scan lockup
+latches, which the top's constraints set outside shift. On a placed or routed
+design the runner first traces each latch's output through buffers and
+inverters, and on into the partition where a chain enters one. It stops with an
+error unless every latch reaches the scan inputs (SI) of scan flops and nothing
+else. The bench then watches each flop so reached, and fails if its SE pin is
+not exactly 0 at any rising edge of its clock. No netlist run shifts, so the
+check holds in every run. The RTL has no latches, and its runs note that
+nothing was checked.
+
 In the reset run, all three resets are asserted from time 0 with every clock
 running and released after 200 ns. From eight ``clk`` cycles and one ``tck``
 period into reset, each control output must hold its reset value: 1 for
@@ -320,6 +330,24 @@ BIST time is counted from the update of ``MBIST_CTRL`` to ``STATUS[2]`` reading
    bad-refused       caught                           not run
    ================  ===============================  ===============================
 
+The lockup check was added later and ran on the routed top of run T11
+(``6_final.v``, SHA-256 beginning 1e435f354a26) with the same routed bank, at
+commit 537ef5b. All 124 latches reach one scan input each and nothing else, and
+in all nine runs every watched flop had SE at 0 on every edge, from 113,969
+edges in the reset run to 957,402 in bist-test-mode. Two bad inputs, in copies
+that were not kept, made it fail:
+
+.. table:: Bad inputs to the lockup check
+
+   ============================================  ==================================================
+   Input                                         Caught as
+   ============================================  ==================================================
+   ``scan_en`` held at 1 in the reset run        all 124 watched flops take their scan input, the
+                                                 first at cycle 0
+   the D pin of ``u_writer.aw_count_q[0]``       the trace stops: ``scan_lockup_0_out_q`` reaches
+   fed from ``scan_lockup_0_out``                that flop's D pin
+   ============================================  ==================================================
+
 On an earlier routed top, bist-fault also found a fault planted in bank 0's tag
 SRAM, bank 3's tag SRAM, bank 7's data SRAM, bank 6's tag SRAM at its last
 word and bit (address 63, bit 255) and bank 1's data SRAM at its last word and
@@ -353,6 +381,10 @@ These are not verified by the netlist runs:
   cycles, so this is pessimism of the simulation, but no run shows the TAP
   leaving an unknown state without ``trst_n``.
 * The bench runs in the project's simulator only, not in Verilator.
+* The lockup check watches SE on the functional, BIST and reset runs, where the
+  bench itself holds ``scan_en`` low. It shows that the netlist carries that
+  value to every flop behind a latch, not that a tester keeps it low. No
+  capture is simulated, and without delays a glitch on SE is not seen.
 
 Not verified
 ============
