@@ -163,3 +163,52 @@ Port skew misses its bar by 0.08 ps. Five registers on the input port's paths ge
 their clock 45.5 ps after the mean of 774 ps, against 5% of the period
 (45.45 ps). T11's tree comes from the same tree stage, but the ECO stage may
 have resized parts of it, and T11 has not been judged on this check.
+
+Lockup hop exceptions
+---------------------
+
+Outside shift the top's constraints bound every path through the 124 lockup
+latches by one core period and take it out of hold. The third whole run noted
+that these are paths inside ``clk`` with no proof. T11's latches were timed in
+a session of the router on ``6_final.odb`` with its SPEF and the partitions'
+timing views, once with the constraints of each mode outside shift and once
+with the section's two exceptions taken out, listing every path through each
+latch output (commit 3b7fcb1).
+
+.. table:: Worst slack through the latches in func, in ps (capture and bist within 0.5 ps)
+
+   =====================  =======  ================  ===========  ==============  ===========
+   Hops                   Latches  Setup paths (SS)  Setup, SS    Setup, SS       Hold, FF
+                                                     without      with            without
+   =====================  =======  ================  ===========  ==============  ===========
+   into the partitions    40       51                -424.6       +379.3          +489.9
+   out of the partitions  40       74                -245.2       +287.4          +473.7
+   ``clk`` to ``hclk``    18       18                -1,019.9     +637.4          +346.5
+   ``hclk`` to ``clk``    18       18                +257.0       +634.2          -379.6
+   ``clk`` to ``tck``     4        4                 +734.1       +734.1          no check
+   ``tck`` to ``clk``     4        4                 +996.8       +730.3          -343.3
+   =====================  =======  ================  ===========  ==============  ===========
+
+With the exceptions no path through a latch has a hold check. Without them every
+latch output is on a timed setup path in func, capture and bist, so case
+analysis takes no hop out of timing. ``scan_en`` at 0 reaches each capturing
+flop's SE and disables the SI checks that the SDFH cell conditions on SE, but
+the cell keeps an SI setup and hold check with no condition, and the
+partition's view checks ``scan_in`` with no condition. At
+``u_miss_arbiter.u_output.main_q[14]``, behind ``scan_lockup_35_out``, the
+unconditioned checks read +45.2 ps setup and +625.7 ps hold at SS. The 80 hops
+inside ``clk`` are half-cycle paths whose latch and capturing flop hang on
+different trees, so they miss setup at 1.1 GHz, and the other 44 are crossings.
+Every class therefore keeps the exception, and the constraints now give its
+proof. The netlist runs check the premise (*Kantele-VCache verification*,
+section *Netlist simulation*).
+
+Two findings stand. Hold on the 80 hops inside ``clk`` is met by at least
+473.7 ps at FF without the exception, so their hold false path guards nothing
+on T11 and could be dropped, leaving them the bound alone. The four ``clk`` to
+``tck`` hops get no hold check even without the exceptions, because the timer
+finds no common period for the two clocks.
+
+Only comments changed in the constraints, so every mode, the flow's included,
+reads the same exceptions as before. The file's content sum changes, though,
+so the next ``make`` of the top synthesizes and places it again.
