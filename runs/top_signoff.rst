@@ -212,3 +212,14 @@ finds no common period for the two clocks.
 Only comments changed in the constraints, so every mode, the flow's included,
 reads the same exceptions as before. The file's content sum changes, though,
 so the next ``make`` of the top synthesizes and places it again.
+
+``signoff run signoff/vcache.toml --only lock,design,sdc,constrained,exceptions
+-j 2`` on T11 at commit 3b7fcb1 had not judged the exceptions when this record
+was written. After 2 h 50 min it had timed all four modes at three corners and
+was still in the functional mode's audit of the constraints, the first of four.
+Its lines so far:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 101 s
