@@ -40,17 +40,17 @@ def main():
     parser.add_argument("--margin", type=float, default=2.0)
     args = parser.parse_args()
 
-    # Place each net's bumps on its own grid, the two grids offset by half a pitch on both axes
+    # Place each net's bumps on its own grid, the two grids offset by half a pitch across and a quarter up
     points = read_outline(args.def_file)
     width = max(x for x, _ in points)
     height = max(y for _, y in points)
-    grids = {"VDD": args.pitch / 2, "VSS": args.pitch}
+    grids = {"VDD": (args.pitch / 2, args.pitch / 4), "VSS": (args.pitch, 3 * args.pitch / 4)}
     sources = {}
-    for net, first in grids.items():
+    for net, (first_x, first_y) in grids.items():
         sources[net] = []
-        y = first
+        y = first_y
         while y < height:
-            x = first
+            x = first_x
             while x < width:
                 if clear_of_edges(points, x, y, args.margin):
                     sources[net].append((x, y))

@@ -190,8 +190,8 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 puts "capture_ir: supply $supply V at $lib_corner"
 
 # Place the bumps
-# Each rail has a bump every 50 um over the whole outline, VDD at (25 + 50i, 25 + 50j) and VSS
-# at (50 + 50i, 50 + 50j). Every bump must land on an M9 strap of its own net. A bump feeds a
+# Each rail has a bump every 50 um over the whole outline, VDD at (25 + 50i, 12.5 + 50j) and VSS
+# at (50 + 50i, 37.5 + 50j). Every bump must land on an M9 strap of its own net. A bump feeds a
 # square of its strap's width, which leaves out the spread of the real pad and errs high.
 proc inside_outline {points x y} {
   set inside 0
@@ -208,7 +208,7 @@ proc inside_outline {points x y} {
 
 set dbu [$block getDbUnitsPerMicron]
 set bump_pitch 50.0
-set bump_origins [dict create VDD 25.0 VSS 50.0]
+set bump_origins [dict create VDD {25.0 12.5} VSS {50.0 37.5}]
 set sources {}
 if {$feed eq "bumps"} {
   set points [[$block getDieAreaPolygon] getPoints]
@@ -226,9 +226,9 @@ if {$feed eq "bumps"} {
     set handle [open $vsrc w]
     set bumps 0
     set missed {}
-    set origin [dict get $bump_origins $net]
-    for {set x $origin} {$x * $dbu < [$die xMax]} {set x [expr {$x + $bump_pitch}]} {
-      for {set y $origin} {$y * $dbu < [$die yMax]} {set y [expr {$y + $bump_pitch}]} {
+    lassign [dict get $bump_origins $net] origin_x origin_y
+    for {set x $origin_x} {$x * $dbu < [$die xMax]} {set x [expr {$x + $bump_pitch}]} {
+      for {set y $origin_y} {$y * $dbu < [$die yMax]} {set y [expr {$y + $bump_pitch}]} {
         set bx [expr {round($x * $dbu)}]
         set by [expr {round($y * $dbu)}]
         if {![inside_outline $points $bx $by]} {

@@ -105,15 +105,17 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
 set strap_m7 {width 0.544 spacing 0.806 pitch 2.7 offset 2.0}
 
 # Each net's M8 and M9 straps cross under its bumps on a 50 um pitch:
-# VDD at (25 + 50i, 25 + 50j) and VSS at (50 + 50i, 50 + 50j).
-set strap_m8 {width 2.0 spacing 23.0 pitch 50.0 offset 24.0 starts_with POWER}
+# VDD at (25 + 50i, 12.5 + 50j) and VSS at (50 + 50i, 37.5 + 50j).
+# The rows give each rail three in the south arm's 145.8 um; with VDD rows at 25 + 50j and
+# VSS rows at 50 + 50j, VSS had two there and 58 bumps in all against VDD's 78.
+set strap_m8 {width 2.0 spacing 23.0 pitch 50.0 offset 11.5 starts_with POWER}
 set strap_m9 {width 2.0 spacing 23.0 pitch 50.0 offset 24.0 starts_with POWER}
 
 # Add a strap of each rail halfway between its bump rows and columns, so that no cell lies
 # more than about 12 um from an M8 or M9 strap of either rail; with straps under the bumps
 # alone, the hub's bottom rows were 49 um of M7 away from VSS.
 set straps_between {
-  M8 {VSS {width 2.0 pitch 50.0 offset 11.5} VDD {width 2.0 pitch 50.0 offset 36.5}}
+  M8 {VSS {width 2.0 pitch 50.0 offset 24.0} VDD {width 2.0 pitch 50.0 offset 49.0}}
   M9 {VSS {width 2.0 pitch 50.0 offset 11.5} VDD {width 2.0 pitch 50.0 offset 36.5}}
 }
 set cut_pitch_m6_m7 0.078
