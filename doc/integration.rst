@@ -175,10 +175,11 @@ Power
 
 The block has one supply domain with the rails ``VDD`` and ``VSS``. Its grid is
 fed from bumps on a 50 um pitch over the whole L, ``VDD`` at (25 + 50i,
-25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um, which gives 78 ``VDD`` and
-58 ``VSS`` bumps inside the outline. In every 50 um each rail has two M8 and
-two M9 straps, 2 um wide, one under its bumps and one 12.5 um from it toward
-the other rail's bumps, so every bump lands on an M9 strap of its own rail.
+12.5 + 50j) um and ``VSS`` at (50 + 50i, 37.5 + 50j) um, which gives 78 ``VDD``
+and 75 ``VSS`` bumps inside the outline. In every 50 um each rail has two M8 and
+two M9 straps, 2 um wide, one under its bumps and one 12.5 um from it, so the
+two rails' straps come in pairs that alternate every 25 um, and every bump lands
+on an M8 and an M9 strap of its own rail.
 Each strap's centre lies 0.46 um west or south of its bump column or row, and
 the strap still covers the bump place.
 

@@ -802,8 +802,11 @@ of the tag SRAM's 520 pins.
 Partitions route M1 to M6 and have their supply pins on M6. The top routes
 signals on M1 to M7, using M7 only over the partitions, and carries its grid on
 M8 and M9. The grid is fed from VDD and VSS bumps on a 50 um pitch over the
-whole L, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um,
-which gives 78 VDD and 58 VSS bumps on the outline.
+whole L, VDD at (25 + 50i, 12.5 + 50j) um and VSS at (50 + 50i, 37.5 + 50j) um,
+which gives 78 VDD and 75 VSS bumps on the outline. Each rail then has three
+bump rows in each arm. With VDD at (25 + 50i, 25 + 50j) and VSS at
+(50 + 50i, 50 + 50j), as up to run T13f, VSS had two rows in the 145.8 um arm
+and 58 bumps, and its capture-case drop read about a point worse than VDD's.
 
 .. table:: Top power grid
 
@@ -819,8 +822,10 @@ which gives 78 VDD and 58 VSS bumps on the outline.
    M9     vertical    2.0           25            two straps of each rail every 50 um
    =====  ==========  ============  ============  =====================================
 
-Each rail's M8 and M9 straps lie under its bumps and halfway between them, so
-no cell is more than about 12 um away from an M8 or M9 strap of either rail.
+Each rail has an M8 and an M9 strap under its bumps and one more 12.5 um from
+it in every 50 um, so the two rails' straps come in pairs that alternate every
+25 um, and no cell is more than about 19 um away from an M8 or M9 strap of
+either rail.
 The first routed top had one M8 and M9 strap of each rail every 50 um and M7
 straps half as wide and half as dense as the 1.056 um straps every 5.4 um that
 followed, and its capture-case drop was several times the limit (see *IR drop
