@@ -794,6 +794,13 @@ hub's top edge, west banks to the west. Each side's position and release
 transport stage sits in the spine halfway between the hub's edge and its far
 banks.
 
+The per-bank units stay in the hub, beside the shared units that they feed. A
+return buffer beside its bank would send its three head slots to the
+assembler, 3 x 152 wires against the 155 of one result, and a request queue
+beside its bank would take up to three lookups a cycle from the crossbar,
+3 x 54 wires against 54. Either would add about 100 to 300 wires to each bank's
+share of the spine.
+
 Every bank's pin edge faces the spine. The north row's instances are mirrored
 (MX) for that reason. Inside the partition both macros are placed R0 or MY
 only, with their pin edge (west, M4) facing the logic and a halo for the escape
