@@ -394,7 +394,15 @@ SIGNOFF_DIR := $(BUILD)/signoff
 signoff: signoff-bank signoff-top project-checks
 
 # The project's own checks of what the command does not measure
-project-checks: check-targets capture-ir flat-timing netlist-sim scan-sim-bank scan-sim-top
+project-checks: check-targets capture-ir flat-timing netlist-sim scan-sim-bank scan-sim-top bench-seeds
+
+# Random runs of the testbench on seeds other than the sign-off command's
+BENCH_SEEDS ?= 2 3 4 5
+BENCH_RANDOM_RUNS ?= workload eviction exhaustion conflicts backpressure axi_error registers invalidate draws resets bist
+
+.PHONY: bench-seeds
+bench-seeds:
+	BUILD_DIR=$(BUILD)/tb/seeds SEEDS="$(BENCH_SEEDS)" tb/run.sh $(BENCH_RANDOM_RUNS)
 
 signoff-bank: $(BANK)/6_final.odb $(BANK)/6_final.gds $(BANK_VIEWS)
 	$(SIGNOFF) run signoff/vcache_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/vcache_bank

@@ -3,11 +3,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Settings: source list, build folder, core clock period, compile jobs
+# Settings: source list, build folder, core clock period, compile jobs, seeds
+# With SEEDS empty every run takes the simulator's default seed, otherwise each run is repeated
+# once for each seed given (SEEDS="2 3 4 5").
 FILELIST=${FILELIST:-tb/vcache_tb.f}
 BUILD_DIR=${BUILD_DIR:-build/tb/sim}
 PERIOD_NS=${PERIOD_NS:-0.909}
 JOBS=${JOBS:-3}
+SEEDS=${SEEDS:-}
 ALL_RUNS="workload latency eviction exhaustion conflicts backpressure axi_error registers invalidate draws resets bist"
 RUNS=${*:-$ALL_RUNS}
 
@@ -39,22 +42,31 @@ echo "build: done in $(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)") s
 passed=0
 failed=0
 total=0
-for run in $RUNS; do
-  log="$BUILD_DIR/logs/$run.log"
-  start=$(date +%s.%N)
-  bench_run "+test=$run" "+period_ns=$PERIOD_NS" > "$log" 2>&1
-  status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  total=$(echo "$total + $seconds" | bc)
-  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
-  figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^%Error' "$log"; then
-    printf 'PASS %-13s %6.2f s  %s\n' "$run" "$seconds" "$figures"
-    passed=$((passed + 1))
-  else
-    printf 'FAIL %-13s %6.2f s  %s\n' "$run" "$seconds" "$(grep -m1 'ERROR\|%Error' "$log")"
-    failed=$((failed + 1))
-  fi
+for seed in ${SEEDS:-default}; do
+  for run in $RUNS; do
+    if [ "$seed" = default ]; then
+      name=$run
+      seed_args=()
+    else
+      name=$run.seed$seed
+      seed_args=("+seed=$seed")
+    fi
+    log="$BUILD_DIR/logs/$name.log"
+    start=$(date +%s.%N)
+    bench_run "+test=$run" "${seed_args[@]}" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+    figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^%Error' "$log"; then
+      printf 'PASS %-20s %6.2f s  %s\n' "$name" "$seconds" "$figures"
+      passed=$((passed + 1))
+    else
+      printf 'FAIL %-20s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 'ERROR\|%Error' "$log")"
+      failed=$((failed + 1))
+    fi
+  done
 done
 printf 'runs took %.1f s together\n' "$total"
 echo "$passed passed, $failed failed"

@@ -185,6 +185,7 @@ module vcache_tb;
   // Run state and reporting
 
   string test_name = "workload";
+  int seed = 0;
   longint cycle = 0;
   longint hcycle = 0;
   int errors = 0;
@@ -201,6 +202,15 @@ module vcache_tb;
   task automatic note(input string message);
     $display("[%0t] %s: %s", $time, test_name, message);
   endtask
+
+  // Seed the calling process from +seed, where a run gives one
+  // Every process that draws numbers seeds itself, so the runs repeat in a simulator that keeps one
+  // generator a process as in one that keeps one for all.
+  function automatic bit seed_process();
+    if (!$value$plusargs("seed=%d", seed)) return 1'b0;
+    void'($urandom(seed));
+    return 1'b1;
+  endfunction
 
   task automatic finish_run();
     if (errors == 0) begin
@@ -1000,6 +1010,7 @@ module vcache_tb;
   endtask
 
   initial begin : core_partners
+    void'(seed_process());
     forever begin
       @(negedge clk);
       cycle++;
@@ -2600,6 +2611,7 @@ module vcache_tb;
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    if (seed_process()) note($sformatf("seed %0d", seed));
     note($sformatf("core clock %0.3f ns, fabric clock %0.3f ns, TCK %0.1f ns", clk_period_ns, 2.0 * HCLK_HALF_NS, 2.0 * TCK_HALF_NS));
     case (test_name)
       "workload": run_workload();
