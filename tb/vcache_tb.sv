@@ -14,9 +14,16 @@ module vcache_tb;
   logic tck = 1'b0;
   bit tck_running = 1'b0;
 
+  bit clk_running = 1'b1;
+
+  // Core clock, which a run may stop while it is low
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.909;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk_running || clk) clk = ~clk;
+      else wait (clk_running);
+    end
   end
 
   bit hclk_running = 1'b1;
@@ -329,6 +336,9 @@ module vcache_tb;
   longint last_drain_margin = 0;
   longint clear_latest[int];
   int epoch_ref[int][longint];
+  int epoch_misses[int][longint];
+  longint drain_last_cycle = -1;
+  string drain_last_port = "";
 
   // Shader model
   shader_job_t shader_q[$];
@@ -472,7 +482,9 @@ module vcache_tb;
     prev_w_stall = 1'b0;
     invalidate_watch = 1'b0;
     epoch_ref.delete();
+    epoch_misses.delete();
     epoch_last_delivery = -1;
+    drain_last_cycle = -1;
     events_tri_in = 0;
     events_tri_out = 0;
     events_lookups = 0;
@@ -493,9 +505,38 @@ module vcache_tb;
     return base_ok && cache_ok && prot_ok;
   endfunction
 
+  // Check that every vertex looked up in an epoch missed exactly once in it
+  // With no eviction, a vertex without a miss hit contents from before the clear that opened the epoch,
+  // and a second miss is a lookup that found the clear of the next one.
+  task automatic check_epoch_misses(input int number);
+    if (!epoch_ref.exists(number)) return;
+    foreach (epoch_ref[number][key]) begin
+      int misses;
+      misses = epoch_misses.exists(number) && epoch_misses[number].exists(key) ? epoch_misses[number][key] : 0;
+      if (misses != 1)
+        fail($sformatf("vertex %08x missed %0d times in epoch %0d, expected once", key[31:0], misses, number));
+    end
+  endtask
+
+  // Record the last handshake of the old contents while an invalidate drains
+  task automatic record_drain_activity();
+    string port;
+    port = "";
+    if (tri_out_valid && tri_out_ready) port = "a triangle out";
+    if (dispatch_valid && dispatch_ready) port = "a dispatch";
+    if (shaded_valid && shaded_ready) port = "a shaded result";
+    if ((m_axi_awvalid && m_axi_awready) || (m_axi_wvalid && m_axi_wready)) port = "a write";
+    if (m_axi_bvalid && m_axi_bready) port = "a write response";
+    if (port == "") return;
+    drain_last_cycle = cycle;
+    drain_last_port = port;
+  endtask
+
   // End the epoch where tri_in_ready rises after an invalidate. Every triangle of the epoch was accepted
   // before it fell and must be out before the tag clear. The clear writes one set a cycle and ends before
-  // the hub opens, which tri_in_ready follows after READY_LAG cycles, so it began by clear_latest.
+  // the hub opens, which tri_in_ready follows after READY_LAG cycles, so it began by clear_latest. It
+  // starts only once the block has drained, so it lies after the last handshake of the old contents on
+  // the output and the miss path, and that handshake must come by clear_latest too.
   task automatic close_epoch();
     clear_latest[epoch] = cycle - READY_LAG - SETS;
     if (outstanding() != 0)
@@ -504,9 +545,14 @@ module vcache_tb;
     if (epoch_last_delivery > clear_latest[epoch])
       fail($sformatf("a triangle accepted before tri_in_ready fell for the invalidate left %0d cycles before it rose, inside the %0d-cycle tag clear",
                      cycle - epoch_last_delivery, SETS));
-    last_drain_margin = clear_latest[epoch] - epoch_last_delivery;
+    if (drain_last_cycle > clear_latest[epoch])
+      fail($sformatf("%s of the old contents came %0d cycles before tri_in_ready rose, so the block had not drained before the %0d-cycle tag clear",
+                     drain_last_port, cycle - drain_last_cycle, SETS));
+    last_drain_margin = clear_latest[epoch] - drain_last_cycle;
+    if (old_contents_check) check_epoch_misses(epoch);
     epoch++;
     epoch_last_delivery = -1;
+    drain_last_cycle = -1;
   endtask
 
   // Accepted triangle
@@ -627,6 +673,11 @@ module vcache_tb;
       key = -1;
     end
     if (found) key_pending[key] = 1'b1;
+    if (found && old_contents_check) begin
+      epoch_misses[epoch][key] = epoch_misses[epoch].exists(key) ? epoch_misses[epoch][key] + 1 : 1;
+      if (epoch_misses[epoch][key] > 1)
+        fail($sformatf("index %08x missed again in epoch %0d, so a lookup of the old contents found the clear", dispatch_index, epoch));
+    end
     tag_busy[tag] = 1'b1;
     tag_key[tag] = key;
     bank_busy[bank]++;
@@ -813,8 +864,12 @@ module vcache_tb;
         fail($sformatf("triangle %0d vertex %0d: reference %06x comes from a miss dispatched after the clear that ended its epoch",
                        entry.number, v, ref_number));
       if (old_contents_check) begin
-        if (!epoch_ref.exists(entry.epoch) || !epoch_ref[entry.epoch].exists(key)) epoch_ref[entry.epoch][key] = ref_number;
-        else if (epoch_ref[entry.epoch][key] != ref_number)
+        if (!epoch_ref.exists(entry.epoch) || !epoch_ref[entry.epoch].exists(key)) begin
+          epoch_ref[entry.epoch][key] = ref_number;
+          if (ref_dispatch_cycle[ref_number] <= entry.accept_cycle)
+            fail($sformatf("triangle %0d vertex %0d index %08x: first lookup in its epoch took reference %06x, dispatched %0d cycles before the triangle was accepted",
+                           entry.number, v, indices[v], ref_number, entry.accept_cycle - ref_dispatch_cycle[ref_number]));
+        end else if (epoch_ref[entry.epoch][key] != ref_number)
           fail($sformatf("triangle %0d vertex %0d index %08x: reference %06x replaces %06x within one epoch, so it was looked up after a clear",
                          entry.number, v, indices[v], ref_number, epoch_ref[entry.epoch][key]));
       end
@@ -917,6 +972,7 @@ module vcache_tb;
     monitor_shaded();
     monitor_axi();
     monitor_output();
+    if (invalidate_watch) record_drain_activity();
     if (tri_in_valid && tri_in_ready) in_stall_run = 0;
     if (tag_busy.num() != 0) miss_quiet = 1'b0;
     else if (!miss_quiet) begin
@@ -1358,7 +1414,7 @@ module vcache_tb;
   // Wait for a configuration transfer, then allow only the programmed values
   task automatic settle_configuration();
     ahb_poll(REG_STATUS, 32'h1 << STATUS_CFG_VALID, 32'h1 << STATUS_CFG_VALID, 100, "configuration landed");
-    repeat (200) @(posedge hclk);
+    repeat (60) @(posedge hclk);
     allowed_base.delete();
     allowed_cache.delete();
     allowed_prot.delete();
@@ -1645,6 +1701,8 @@ module vcache_tb;
   localparam int DEEP_LOOKUPS = 7;
   localparam int SHALLOW_LOOKUPS = 3;
   localparam int HELD_SETS = SETS / BANKS;
+  localparam int BINNER_FILLERS = 10;
+  localparam int BINNER_FIRST = 2 * WAYS + 1;
 
   int sweep_seq;
   int blocker_count = 0;
@@ -1664,6 +1722,53 @@ module vcache_tb;
     blocker_count++;
     return index_for(bank, (bank + 1) % BANKS, 23'(32'h0D_0000 + blocker_count), sweep_seq);
   endfunction
+
+  // Let a number of write responses through, then hold the rest again
+  task automatic release_responses(input int count);
+    int target;
+    target = response_count + count;
+    b_hold = 1'b0;
+    wait (response_count >= target);
+    b_hold = 1'b1;
+  endtask
+
+  // Hold all four ways of set k in every bank behind a held binner while a new vertex waits
+  // Lookups of a vertex in another set first take the output stage and the return buffers, so the
+  // results of four new vertices of set k stay in the bank's result queue once their misses are
+  // answered. The fifth vertex finds every way pending or in use, and it retries after each release
+  // of the four, by which time its own failed compare has passed over the counts of the set.
+  task automatic hold_set_behind_binner(input int k, input logic [31:0] fillers[BANKS]);
+    int dispatches_before;
+    int responses_before;
+    longint start;
+    logic [31:0] newcomers[BANKS];
+    dispatches_before = dispatch_count;
+    responses_before = response_count;
+    dispatched_index.delete();
+    out_hold_low = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int n = 0; n < BINNER_FILLERS; n++) lanes[b].push_back(fillers[b]);
+      for (int v = 0; v < WAYS; v++) lanes[b].push_back(sweep_vertex(b, k, BINNER_FIRST + v));
+      newcomers[b] = sweep_vertex(b, k, BINNER_FIRST + WAYS);
+      lanes[b].push_back(newcomers[b]);
+    end
+    send_lanes(8'h52, 1'b0);
+    wait_input_sent();
+    start = cycle;
+    wait_dispatches(dispatches_before + WAYS * BANKS, 400);
+    while (response_count < responses_before + WAYS * BANKS && cycle - start < 400) @(negedge clk);
+    wait_cycles(8);
+    for (int b = 0; b < BANKS; b++)
+      if (dispatched_index.exists(newcomers[b]))
+        fail($sformatf("count sweep: bank %0d set %0d evicted a way with a result held behind the binner", b, k));
+    if (dispatch_count - dispatches_before != WAYS * BANKS)
+      fail($sformatf("count sweep: %0d dispatches with the binner held in set %0d, expected %0d", dispatch_count - dispatches_before,
+                     k, WAYS * BANKS));
+    out_hold_low = 1'b0;
+    wait_quiet("count sweep behind the binner");
+    if (dispatch_count - dispatches_before != (WAYS + 1) * BANKS)
+      fail($sformatf("count sweep: %0d dispatches in set %0d, expected %0d", dispatch_count - dispatches_before, k, (WAYS + 1) * BANKS));
+  endtask
 
   task automatic wait_dispatches(input int target, input int limit);
     longint start;
@@ -1701,6 +1806,7 @@ module vcache_tb;
     logic [31:0] second_blockers[BANKS];
     logic [31:0] retry_misses[BANKS];
     logic [31:0] newcomers[BANKS];
+    logic [31:0] binner_fillers[BANKS];
     wait_quiet("before the count sweep");
     sweep_seq = next_seq();
     shader_jitter = 0;
@@ -1765,6 +1871,16 @@ module vcache_tb;
       wait_quiet("count sweep with every way held");
       note($sformatf("count sweep: sets %0d to %0d held full while a new vertex waited", held_set(0, k), held_set(BANKS - 1, k)));
     end
+
+    // Hold every set of every bank behind the binner in turn
+    // The first round takes its fillers from the new vertex of a held set, and each later round from
+    // the new vertex of the round before, which is the last vertex to have entered its set.
+    for (int b = 0; b < BANKS; b++) binner_fillers[b] = sweep_vertex(b, held_set(b, 1), 2 * WAYS);
+    for (int k = 0; k < SETS; k++) begin
+      hold_set_behind_binner(k, binner_fillers);
+      for (int b = 0; b < BANKS; b++) binner_fillers[b] = sweep_vertex(b, k, BINNER_FIRST + WAYS);
+      if (k % 16 == 15) note($sformatf("count sweep: sets %0d to %0d held behind the binner in every bank", k - 15, k));
+    end
   endtask
 
   // Run exhaustion: five draws on index 0, five misses into one set with four pending ways, every pending
@@ -1775,6 +1891,7 @@ module vcache_tb;
   // all of their releases are done. In both only a result leaving can restart the waiting lookup.
   task automatic run_exhaustion();
     logic [31:0] same_set[$];
+    logic [31:0] behind[2];
     int dispatches_before;
     int held;
     logic [31:0] pool[$];
@@ -1791,22 +1908,46 @@ module vcache_tb;
     wait_quiet("five draws on index 0");
     if (dispatch_count != 5) fail($sformatf("five draws on index 0 made %0d dispatches", dispatch_count));
 
-    // Five draws whose index lands in one set: the fifth miss finds four pending ways
+    // Five draws whose index lands in one set: the fifth miss finds four pending ways, and two misses in
+    // other sets of its triangle follow it into the replay queue
     b_hold = 1'b1;
     dispatches_before = dispatch_per_bank[2];
     for (int d = 0; d < 5; d++) begin
       int seq;
       seq = next_seq() + d;
       same_set.push_back(index_for(2, 9, 23'd5, seq));
-      send(same_set[d], same_set[d], same_set[d], 8'(8'h70 + d), 1'b1);
+      if (d < 4) begin
+        send(same_set[d], same_set[d], same_set[d], 8'(8'h70 + d), 1'b1);
+      end else begin
+        behind[0] = index_for(2, 40, 23'd6, seq);
+        behind[1] = index_for(2, 41, 23'd6, seq);
+        send(same_set[d], behind[0], behind[1], 8'(8'h70 + d), 1'b1);
+      end
     end
     wait_cycles(400);
     held = dispatch_per_bank[2] - dispatches_before;
     note($sformatf("with responses held, %0d of five misses into one set dispatched", held));
     if (held != 4) fail($sformatf("%0d misses dispatched into one set of four pending ways", held));
+
+    // Answer the first write alone: once its way is free the fifth miss takes it, and the queue must
+    // reissue both misses behind it at once rather than wait for another release or result
+    release_responses(1);
+    begin
+      longint start;
+      longint fifth_cycle;
+      start = cycle;
+      while (!dispatched_index.exists(same_set[4]) && cycle - start < 400) @(negedge clk);
+      fifth_cycle = cycle;
+      while (!dispatched_index.exists(behind[1]) && cycle - fifth_cycle < 3 * REPLAY_REISSUE_CYCLES) @(negedge clk);
+      note($sformatf("one write answered: fifth miss dispatched after %0d cycles, the last miss behind it %0d cycles later",
+                     fifth_cycle - start, cycle - fifth_cycle));
+      if (!dispatched_index.exists(same_set[4])) fail("fifth miss into the full set was not dispatched after its way was freed");
+      else if (!dispatched_index.exists(behind[0]) || !dispatched_index.exists(behind[1]) || cycle - fifth_cycle > REPLAY_REISSUE_CYCLES)
+        fail($sformatf("the misses behind the fifth waited %0d cycles in the replay queue with no release waiting", cycle - fifth_cycle));
+    end
     b_hold = 1'b0;
     wait_quiet("five misses into one set");
-    if (dispatch_per_bank[2] - dispatches_before != 5) fail("fifth miss into the full set was not dispatched after the releases");
+    if (dispatch_per_bank[2] - dispatches_before != 7) fail("fifth miss into the full set was not dispatched after the releases");
 
     // Stream without reuse: pending entries run out in every bank while responses are held
     b_hold = 1'b1;
@@ -2198,10 +2339,10 @@ module vcache_tb;
   // Run invalidate: three invalidate commands under traffic. Every triangle accepted before tri_in_ready
   // falls for the clear, including those in the lag after the command, must be out before the clear and
   // take only references of the old contents. Every triangle accepted after the pause must take only
-  // references from misses dispatched after the clear, so every vertex then misses once. The pool holds
-  // at most WAYS vertices a set, so no vertex is evicted and a second reference within one epoch can come
-  // only from a lookup after a clear. In the last round the binner holds the final two triangles of the
-  // drain for longer than the clear.
+  // references from misses dispatched after the clear, and the first lookup of each vertex must miss. The
+  // pool holds at most WAYS vertices a set, so no vertex is evicted, and each vertex must miss exactly once
+  // between two clears. In the last round the binner holds the final two triangles of the drain for
+  // longer than the clear.
   task automatic run_invalidate();
     logic [31:0] pool[$];
     int set_load[int];
@@ -2254,13 +2395,14 @@ module vcache_tb;
         fail("invalidate did not pause the triangle input for the tag clear");
         invalidate_watch = 1'b0;
       end
-      note($sformatf("invalidate %0d: input open again %0d cycles after the command, last triangle from before out %0d cycles before the latest clear start",
+      note($sformatf("invalidate %0d: input open again %0d cycles after the command, clear placed in the %0d cycles from the end of the drain to its latest start",
                      round, invalidate_drain_cycle - command_cycle, last_drain_margin));
       wait_quiet("invalidate");
       ahb_poll(REG_STATUS, 32'h3, 32'h1, 60, "STATUS after invalidate");
       ahb_expect(REG_CMD, 32'h0, "CMD after invalidate");
       if (dispatch_count - dispatches_before < 40) fail($sformatf("only %0d misses after an invalidate of 40 cached vertices", dispatch_count - dispatches_before));
     end
+    check_epoch_misses(epoch);
     old_contents_check = 1'b0;
     check_counters("invalidate");
   endtask
@@ -2408,6 +2550,27 @@ module vcache_tb;
       note($sformatf("after it: %0d stale triangles and %0d stale dispatches came out", stale_outputs, stale_dispatches));
     end
 
+    // Core resets of a single cycle while every bank sends results
+    // The units and the banks then stay in reset for the fewest edges, so a result that a bank sent
+    // just before its reset must not reach a return buffer that has already left reset.
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      int out_before;
+      out_before = output_count;
+      send(pool[0], pool[1], pool[2], 8'(8'hD8 + pulse), 1'b1);
+      send_random(pool, 200, 8'(8'hD8 + pulse), 10);
+      while (output_count < out_before + 100) @(negedge clk);
+      wait_cycles(pulse);
+      note($sformatf("core reset of one cycle with %0d triangles in flight", window_q.size()));
+      core_reset_request = 1'b1;
+      in_queue.delete();
+      wait (!rst_n);
+      core_reset_request = 1'b0;
+    end
+    send(pool[11], pool[12], pool[13], 8'hDB, 1'b1);
+    send_random(pool, 200, 8'hDB, 10);
+    wait_quiet("after core resets of one cycle");
+    note($sformatf("after them: %0d stale triangles and %0d stale dispatches came out", stale_outputs, stale_dispatches));
+
     // Fabric reset alone, with an access in the first cycle after it
     send_random(pool, 300, 8'hD3, 10);
     wait_cycles(100);
@@ -2463,7 +2626,7 @@ module vcache_tb;
     int accepted_before;
     ahb_write(REG_CTRL, ctrl_value & ~32'h1);
     ahb_poll(REG_STATUS, 32'h1, 32'h1, 60, {what, ": idle before BIST"});
-    repeat (150) @(posedge hclk);
+    repeat (60) @(posedge hclk);
     send(32'h000F_0000, 32'h000F_0001, 32'h000F_0002, 8'hE9, 1'b1);
     accepted_before = accepted_count;
     start = cycle;
@@ -2504,7 +2667,7 @@ module vcache_tb;
     last_progress_cycle = cycle;
     epoch_cycle = cycle;
     ahb_write(REG_CTRL, ctrl_value);
-    repeat (100) @(posedge hclk);
+    repeat (40) @(posedge hclk);
     ahb_read(REG_STATUS, data);
     note($sformatf("%s: STATUS %08x after the run", what, data));
     wait_quiet({what, ": triangle held during BIST"});
@@ -2549,6 +2712,8 @@ module vcache_tb;
     note($sformatf("TCK stopped: %0d triangles, STATUS %08x", output_count, data));
 
     // IDCODE and BYPASS
+    // The core is idle until the refused start, so its clock is stopped to cut the simulator's work
+    clk_running = 1'b0;
     tck_running = 1'b1;
     tap_reset();
     tap_check_idcode("IDCODE after Test-Logic-Reset");
@@ -2576,6 +2741,7 @@ module vcache_tb;
     if (bypass_out[8:1] != 8'h5A || bypass_out[0] != 1'b0)
       fail($sformatf("BYPASS after the captured instruction was updated shifted %03x", bypass_out[8:0]));
     note("Pause-IR walks and skipped shifts done");
+    clk_running = 1'b1;
 
     // Start refused while the cache is enabled and busy
     send_random(pool, 250, 8'hE1, 10);
@@ -2587,7 +2753,7 @@ module vcache_tb;
     end
     wait_quiet("traffic after a refused start");
     ahb_write(REG_CTRL, ctrl_value & ~32'h1);
-    wait_cycles(600);
+    wait_cycles(300);
     ahb_read(REG_STATUS, data);
     if (data[STATUS_BIST]) fail("refused BIST start ran later");
     tap_bist_status(status);

@@ -49,6 +49,9 @@ package vcache_tb_pkg;
   // Cycles from the hub opening or closing to tri_in_ready following it
   localparam int READY_LAG = 3;
 
+  // Most cycles from a miss's dispatch to that of a miss reissued behind it from the bank's replay queue
+  localparam int REPLAY_REISSUE_CYCLES = 12;
+
   // Must equal the default of PENDING_ENTRIES in vcache_bank, which the top does not override
   localparam int PENDING_ENTRIES = 21;
   localparam int SEQ_MODULUS = 32768;
