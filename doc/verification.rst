@@ -20,51 +20,60 @@ and can answer with errors, an AHB-Lite master and a TAP driver. Its scoreboard
 checks every triangle in input order against the shader function, that each
 reference reached the binner only after its write response, and that the
 parameter buffer holds the right position at ``PB_BASE + 16 * ref``. Each run
-ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. You run all
-twelve with ``tb/run.sh``, or one by name. Set ``BUILD_DIR`` to build
-somewhere other than ``build/tb/sim``.
+ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. Its random
+choices come from the simulator's seed, or from ``+seed=N`` where a run gives
+one. You run all twelve with ``tb/run.sh``, or one by name. Set ``BUILD_DIR``
+to build somewhere other than ``build/tb/sim``, and ``SEEDS`` to repeat each
+run once for each seed listed (``SEEDS="2 3"``).
 
-.. table:: Runs (times from the bench check of ``signoff run signoff/vcache.toml --only bench,mutants -j 4`` on the RTL of commit dae0afa)
+.. table:: Runs (core cycles and times from the bench check of ``signoff run signoff/vcache.toml --only lock,design,bench,mutants -j 2`` on the bench of commit 15c67fe)
 
-   ================  ===========================================================  ============  =======
-   Run               What it shows                                                Review rows   Time
-   ================  ===========================================================  ============  =======
-   workload          grid mesh, 0.55 new vertices a triangle; prints              R13, R21      1.3 s
+   ================  ===========================================================  ============  ======  =======
+   Run               What it shows                                                Review rows   Cycles  Time
+   ================  ===========================================================  ============  ======  =======
+   workload          grid mesh, 0.55 new vertices a triangle; prints              R13, R21      2,950   1.3 s
                      ``FIGURE triangles_per_cycle``; outputs against the
                      reference model's case files
-   latency           worst all-hit latency over all 512 bank patterns, equal      R4, R12       3.2 s
+   latency           worst all-hit latency over all 512 bank patterns, equal      R4, R12       9,018   2.4 s
                      indices in every position; prints
                      ``FIGURE hit_latency_cycles``
-   eviction          victims chosen while other ways are held by triangles in     R14           5.3 s
-                     flight, and the count sweep of every set and way
-   exhaustion        five draws on index 0, a fifth miss into four pending ways,  R1, R18, R20  2.6 s
-                     all 21 pending entries of every bank taken at once, a
-                     result queue full of hits
-   conflicts         two or three vertices in one bank, equal indices             R2            1.3 s
-   backpressure      every port stalled, exactly 136 triangles taken with the     R5, R6, R18   2.5 s
+   eviction          victims chosen while other ways are held by triangles in     R14           22,369  8.7 s
+                     flight, the count sweep of every set and way, every set of
+                     every bank held behind the binner
+   exhaustion        five draws on index 0, a fifth miss into four pending ways   R1, R18, R20  5,727   2.3 s
+                     and the misses behind it, all 21 pending entries of every
+                     bank taken at once, a result queue full of hits
+   conflicts         two or three vertices in one bank, equal indices             R2            2,616   1.1 s
+   backpressure      every port stalled, exactly 136 triangles taken with the     R5, R6, R18   5,083   1.9 s
                      binner held, fast write responses, a release storm
-   axi_error         SLVERR and DECERR, ``AXI_ERR`` capture and clear                            0.5 s
-   registers         every register, ERROR responses, a ``PB_BASE`` whose         R17           2.4 s
+   axi_error         SLVERR and DECERR, ``AXI_ERR`` capture and clear                           914     0.4 s
+   registers         every register, ERROR responses, a ``PB_BASE`` whose         R17           3,979   1.8 s
                      addresses carry across every block of the writer's adder,
                      ``NEXT_REF`` under traffic, a fabric reset alone in traffic
-   invalidate        three invalidates under traffic                                             1.5 s
-   draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       15.7 s
+   invalidate        three invalidates under traffic, each vertex missing                       2,870   1.3 s
+                     exactly once between two clears
+   draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       33,460  17.3 s
                      with one ID told apart by ``tri_in_first``
-   resets            each reset alone in traffic with an access in the first      R7, R8, R16,  1.6 s
+   resets            each reset alone in traffic with an access in the first      R7, R8, R16,  4,897   1.8 s
                      cycle after it; a core reset with triangles held on the      R19
-                     output and misses held on dispatch
-   bist              TAP reset with TCK stopped, Pause-IR walks and skipped       R9            7.9 s
+                     output and misses held on dispatch; three core resets of
+                     a single cycle
+   bist              TAP reset with TCK stopped, Pause-IR walks and skipped       R9            14,777  5.9 s
                      shifts, a start refused in traffic, a passing March C- run,
                      one faulty data SRAM reported
-   ================  ===========================================================  ============  =======
+   ================  ===========================================================  ============  ======  =======
 
-The twelve runs take 108,862 core cycles in that check. Before the count sweep,
-the Pause-IR walks and the carrying ``PB_BASE`` were added they took 100,485
-(``tb/run.sh`` on the bench of commit dae0afa). On the
-loaded build machine of that check they took 45.8 s together, which is over the
-40 s that the sign-off command asks for. The check still passes and notes that
-mutants and gate-level simulation will be slow. The draws run alone takes a
-third of the time.
+The twelve runs take 108,660 core cycles, against 108,862 on the bench of
+commit 2820349. The binner hold adds 8,351 cycles to the eviction run. To pay
+for it, the core clock is stopped during the TAP steps of ``+test=bist`` that
+need no core (4,873 cycles), and the waits after each configuration and around
+BIST are shortened. The times are the simulator's own CPU seconds. They add up
+to 46.3 s in this check, against 39.4 s for the bench of commit 2820349 in the
+same check, because two sign-off runs shared the machine. The draws run took
+11.1 s then and 17.3 s now for the same cycles. By cycles the bench is as fast
+as before, but this check reported it over the 40 s that the sign-off command
+asks for, and the bank's check of the same bench, run beside it, reported
+43.4 s.
 
 The faulty SRAM is made by the bench's fault package, whose stuck bit the SRAM
 models OR into their read data for the selected bank and macro.
@@ -91,6 +100,9 @@ bank's order and lets all eight banks work side by side.
    Held set      in one set of each bank at a time, every way    the new vertex is not dispatched while every
                  with results held, one of them leaving from a   way has a result in flight
                  count of two or more, then a new vertex
+   Binner hold   in set k of every bank, k from 0 to 63, with    the fifth vertex is not dispatched while
+                 the binner held: ten hits in another set, then  every way has a result in the bank
+                 four new vertices of set k and a fifth
    ============  ==============================================  ============================================
 
 The deep sets and the held sets of bank b are b, b + 8 and so on up to b + 56,
@@ -113,10 +125,85 @@ the new vertex's position is written before the held results read their way.
 With the sweep the eviction run takes 14,018 core cycles, against 8,353
 before.
 
+The binner hold gives a round to every set of each of the eight instances,
+where the held round reaches one instance only. The ten hits fill the output
+stage and the return buffers, so the results of the four new vertices stay in
+the bank's result queue once their misses are answered. The fifth vertex finds
+every way pending or in use, and retries after each of the four releases. Its
+failed compare has passed over the counts of the set by then, so a count that
+a lookup of another way clears, in whichever way it lies, gives it a victim.
+The hits of each round are on the fifth vertex of the round before, the last
+vertex to enter its set, so no round depends on the bank's choice of victim.
+The 64 rounds add 8,351 core cycles to the eviction run.
+
 Each of the six count mutants named under `Mutants`_, planted in a copy of the
 RTL, makes ``+test=eviction`` fail. So do a ``PAUSE_IR`` state that leaves for
 ``SHIFT_IR`` on ``+test=bist``, and a writer address that drops the carry
 between blocks on ``+test=registers``.
+
+The new checks were run against copies of the RTL with faults planted in
+every bank, built and run with ``tb/run.sh`` without assertions. A count of
+set 39 way 0 that a lookup of another way clears fails the binner hold in
+every bank, and a lost reset of ``res_valid`` fails ``+test=resets`` on a
+wrong position after the first short reset. In ``+test=invalidate``, a clear
+that starts at set 32 fails the first-lookup check, and a sequencer that leaves
+its settle state without waiting for the banks' clear fails the drain check.
+The exactly-once check of ``+test=invalidate`` and the reissue check of
+``+test=exhaustion`` have not been seen to fail. On a copy whose sequencer
+clears without waiting for the drain, the lookups that found the clear were
+dispatched after ``tri_in_ready`` rose, which the check counts in the new
+epoch, and the older checks caught that copy.
+
+Invalidate
+----------
+
+The tag clear cannot be seen at the pins, so ``+test=invalidate`` places it
+from them. The block drains before it clears, so the clear starts after the
+last handshake of the old contents on the output and the miss path: a triangle
+out, a dispatch, a shaded result, a write or a write response. The clear writes
+one set a cycle, and ``tri_in_ready`` rises 3 cycles after the hub opens, so
+the clear starts at least 67 cycles before the rise. The run checks that the
+drain ends by then and prints the window that is left for the clear, which was
+12, 12 and 8 cycles wide in the three rounds.
+
+The clear itself is checked by its effect on each vertex. The pool never
+overfills a set, so no vertex is evicted, and between two clears each vertex
+that is looked up must miss exactly once. A vertex with no miss hit contents
+from before the clear that opened its epoch, and a vertex with two misses was
+looked up after a clear that started too early. The first lookup of each vertex
+after the rise must also take its reference from a miss dispatched after its
+triangle was accepted.
+
+Seeds
+-----
+
+The sign-off command runs every run on one seed of its own. ``make
+bench-seeds``, one of the project's checks in ``make signoff``, repeats the
+eleven runs that draw random choices, all but ``latency``, on the seeds 2, 3, 4
+and 5 through ``tb/run.sh``. A seed that fails is listed below and in
+``signoff/pending`` as ``bench_seeds``.
+
+.. table:: Seed runs of the bench of commit 15c67fe
+
+   ====  ===============================  ==========
+   Seed  Runs                             Result
+   ====  ===============================  ==========
+   2     the eleven random runs           all pass
+   3     the eleven random runs           all pass
+   4     the eleven random runs           all pass
+   5     the eleven random runs           all pass
+   ====  ===============================  ==========
+
+No seed failed, so ``signoff/pending`` has no ``bench_seeds`` row. The seeds
+change the stimulus, for example ``+test=conflicts`` took 2,570, 2,579 and
+2,618 core cycles on seeds 2, 3 and 4 against 2,616 on the sign-off command's
+seed. These runs were made with ``tb/run.sh`` and ``SEEDS``, but ``make
+bench-seeds`` itself has not been run end to end. The default build of
+``tb/run.sh`` had not finished after 40 minutes on the loaded build machine,
+so ``BENCH_SIM_HOOK`` gave the runs the bench binary that the sign-off
+command's bench check had built from the same commit. That binary prints the
+check's own lines after ``BENCH PASS``, so each log was judged with them left
+out.
 
 Mutants
 =======
@@ -127,70 +214,110 @@ twelve runs, so a mutant of the bank's draw is present in all eight instances.
 The top's draw takes its mutants from the whole top, and a mutant there sits in
 one instance only.
 
-.. table:: Mutants caught (RTL of commit dae0afa)
+.. table:: Mutants caught, with the RTL frozen at commit 5197fe4
 
-   ========================  ===========  ===============  ==============
-   Draw                      Bar          Earlier bench    This bench
-   ========================  ===========  ===============  ==============
-   bank, all modules         26 of 30     21               27
-   bank, control logic       14 of 20     19               19
-   top, all modules          26 of 30     26               26
-   top, control logic        14 of 20     19               19
-   ========================  ===========  ===============  ==============
+   ========================  ===========  =================  ==================
+   Draw                      Bar          Bench of 2820349   This bench
+   ========================  ===========  =================  ==================
+   bank, all modules         26 of 30     27                 27
+   bank, control logic       14 of 20     19                 19
+   top, all modules          26 of 30     26                 27
+   top, control logic        14 of 20     19                 19
+   ========================  ===========  =================  ==================
 
-The bank's figures come from ``signoff run signoff/vcache_bank.toml --only
-mutants -j 4`` and the top's from ``signoff run signoff/vcache.toml --only
-bench,mutants -j 4``. The earlier bank figures were taken on the bench of
-commit dae0afa and the earlier top figures on commit 7fe7e49. In the bank's
-draw the count sweep catches the six mutants that survived before, in the
-counts of set 59 way 2, set 34 ways 1 and 2, set 49 way 2, set 9 way 3 and set
-27 way 3. One further mutant there, the gate enable of set 52's counts held
-open, was proved equivalent. The top's draw is unchanged and still meets both
-bars. These survive:
+The figures come from ``signoff run signoff/vcache.toml --only
+lock,design,bench,mutants`` and the same on ``signoff/vcache_bank.toml``, each
+with its own ``--out`` folder, with ``-j 3`` on the bench of commit 2820349 and
+with ``-j 2`` for the top and ``-j 1`` for the bank on the bench of commit
+15c67fe. The draw is the same in both columns, because the RTL is unchanged. Mutants that a proof showed to change no output
+are left out of the counts (one in the bank's draw, four in the top's).
+
+Two better tests were added for survivors of the earlier bench in the top's
+draw. The binner hold of the count sweep is meant for the fault in bank 2's
+count of set 39 way 0, which cleared that count whenever another way of the set
+was looked up. The core resets of a single cycle in ``+test=resets`` are meant
+for the lost reset of ``res_valid`` in bank 2's data path, which lets a result
+sent just before a short reset reach a return buffer that has already left it.
+The binner hold catches the fault in bank 2. The short resets catch the lost
+reset when it is planted in every bank of a copy of the RTL, but in bank 2
+alone it survives, so that reason stands below.
+
+The reissue check in ``+test=exhaustion`` was meant for the bank's replay
+queue that sets its waiting bit after every lookup. It does not separate it:
+on the RTL and on a copy with that fault, the last of the two misses behind
+the fifth was dispatched 5 cycles after it, inside the bound of 12. The check
+has not been seen to fail on a bad input, and the mutant still survives.
 
 .. table:: Surviving mutants
 
    ===========================================  ===============================================
    Place                                        Reason
    ===========================================  ===============================================
-   bank, pending table, the condition that      The written bit matters only if an entry's
-   sets entry 14's written bit inverted         release is written before its position. At the
-                                                bank a position is written two cycles after
-                                                ``pos_valid``, and a release's tag write comes
-                                                at least six cycles after ``rel_valid``. The
-                                                writer sends every position before the write
-                                                that carries it can be answered, so no input at
-                                                the top's pins can show the fault.
-   bank, pending table, entry 1 ready without   For the same reason. The term counts only when
-   the position written in the same cycle       the position is written in the cycle in which
-                                                the release is already done.
-   bank, tag pipeline, issue allowed during     The top sends ``clear_req`` only after draining
-   the tag clear                                the block and keeps the hub closed until every
-                                                bank raises ``bank_ready``, so nothing waits to
-                                                issue while a bank clears.
-   bank, replay queue, the waiting bit set      Only the first waiting lookup is reissued after
-   when no lookup fails (control)               each retry event. Each reissued lookup makes a
-                                                later retry event of its own, its result leaving
-                                                or its release being written, so the queue still
-                                                empties and only timing changes. No run measures
+   bank, pending table, the condition that      Equivalent in the block. The bit matters only
+   sets an entry's written bit inverted         while the entry's release is done and its
+                                                position is not yet written. The writer raises
+                                                ``pos_valid`` when it takes the shaded result
+                                                and ``rel_valid`` only after the write response
+                                                to the write that carries that position, at
+                                                least two cycles later, and both reach the bank
+                                                through the same spine stages. The bank writes
+                                                the position two cycles after ``pos_valid`` and
+                                                the release at least six cycles after
+                                                ``rel_valid``, so the bit is set in both
+                                                designs before the release is done.
+   bank, pending table, an entry ready without  Equivalent in the block, for the same reason.
+   the position written in the same cycle       The term counts only when the position is
+                                                written in a cycle in which the release is
+                                                already done.
+   bank, replay queue, the waiting bit set      Not equivalent. It makes the queue wait for a
+   whenever no lookup fails (control)           release or a result before each reissue
+                                                instead of once after a failure, which
+                                                changes only timing. The reissue check of
+                                                ``+test=exhaustion`` saw the same timing with
+                                                and without it, and no other run measures
                                                 replay timing.
-   top, bank 2's in-flight count of set 39      The fault clears that count whenever another
-   way 0, hold term inverted                    way of the set is looked up, so it reads zero
-                                                while results are still in flight. Only the held
-                                                round shows an early zero, and it holds set 39
-                                                in bank 7 alone. Holding every set of every bank
-                                                would take 64 rounds of about 250 cycles.
-   top, bank 0's pending table, entry match in  A busy entry's last-result slot always holds its
-   the free condition stuck at 1                own result, so the match cannot differ. The
-                                                prover did not finish.
-   top, bank 2's data path, lost reset of       It differs only in the second cycle of a core
-   ``res_valid``                                reset, when the return buffer is itself in
-                                                reset.
-   top, configuration crossing, lost reset of   The value is loaded in the same cycle as
-   the core's ``PB_BASE``                       ``cfg_valid``, and nothing reads it before that.
-   top, bank 3's miss queue, ``full`` stuck at  Unreachable. Two entries are always held at the
-   0 (control)                                  top by the miss credits, so at most 19 misses
-                                                wait.
+   bank, tag pipeline, issue allowed during     Equivalent in the block. The sequencer raises
+   the tag clear                                ``clear_req`` only once the block has drained,
+                                                with every bank idle (no request, replay, entry
+                                                in use or result) and the input queue and the
+                                                request path empty, and issues nothing more
+                                                until every bank has raised ``bank_ready``
+                                                again. After a core reset the request FIFO,
+                                                the replay queue and the entries start empty.
+                                                No lookup or release is ever waiting while a
+                                                bank clears.
+   top, bank 0's pending table, entry match in  Equivalent. An entry's last-result slot is
+   the free condition stuck at 1                written by every lookup that joins the entry,
+                                                and the result in it leaves only by the send
+                                                that frees the entry, so while the entry is
+                                                busy a miss result sent from that slot is its
+                                                own. A free entry has its written and released
+                                                bits clear, so freeing it again changes
+                                                nothing. The prover did not finish.
+   top, bank 2's data path, lost reset of       Not equivalent. After a core reset of a single
+   ``res_valid``                                cycle, a result that the bank sent just before
+                                                its reset reaches a return buffer that has
+                                                already left reset. The three short resets of
+                                                ``+test=resets`` catch the fault when every
+                                                bank has it, in a copy of the RTL, but not in
+                                                bank 2 alone, which did not send at that edge.
+   top, configuration crossing, lost reset of   Equivalent under the interface, which the
+   the core's ``PB_BASE``                       prover does not assume. The value feeds only
+                                                the writer's address adder, whose sum is
+                                                stored only when a shaded result is taken.
+                                                After a core reset the shader answers only
+                                                dispatched misses, a miss needs an accepted
+                                                triangle, and a triangle is accepted only once
+                                                ``cfg_valid`` is set, in the cycle that also
+                                                loads the value.
+   top, bank 3's miss queue, ``full`` stuck at  Equivalent in the block. The queue sends
+   0 (control)                                  whenever it holds a credit, so it grows past
+                                                one miss only with both credits out. Each
+                                                credit comes back when its miss leaves the
+                                                top's miss queue, before that miss is
+                                                dispatched, and the miss holds its pending
+                                                entry until it is answered, so at most 19 of
+                                                the 21 entries can belong to queued misses.
    ===========================================  ===============================================
 
 Coverage
@@ -357,26 +484,33 @@ These are not verified by the netlist runs:
 Not verified
 ============
 
-* ``+test=invalidate`` places the tag clear from the pins, since it cannot be
-  seen there: no earlier than 67 cycles before ``tri_in_ready`` rises. A
-  triangle from before the pause that is looked up after the clear is caught
-  only if it takes a second reference, is still in flight at the rise, or
-  dispatches its miss inside those 67 cycles.
+* The tag clear is not seen at the pins. ``+test=invalidate`` places it between
+  the end of the drain and 67 cycles before ``tri_in_ready`` rises, and checks
+  it through each vertex's misses. The exactly-once check counts a miss in the
+  epoch in which it is dispatched, so a lookup of the old contents that found
+  an early clear and was dispatched after the rise is left to the older
+  reference checks, and the check has not been seen to fail.
 * A mixed configuration word after a fabric reset cannot appear in a
   zero-delay simulation. The fix is structural, and the sign-off crossing
   check, which has not been run yet, judges the qualified handshake.
-* The count sweep fills and replaces every set and way of every bank, but
-  gives seven lookups in flight and a held round to each set in one bank only.
-  A count that reads zero too early in a single instance passes unless that
-  set is held in that bank, as the top's surviving mutant in bank 2 shows.
+* The count sweep holds every set of every bank behind the binner, but gives
+  seven lookups in flight and the held round, in which counts step down from
+  two or more while every way is held, to each set in one bank only.
 * The written bit of the pending-miss entries and its same-cycle term cannot be
   tested from the pins, because the top never lets a release overtake its
   position. The RTL's bit is not tested at all. The tag pipeline model checks
   the rule on its own abstraction, with releases sent ahead of positions.
-* No run measures how quickly the replay queue reissues, so a fault that only
-  slows reissue passes.
-* The twelve runs take longer than the 40 s that the sign-off command asks for
-  on a loaded machine.
+* Replay timing is checked in one case only, the misses that follow the fifth
+  miss into one set in ``+test=exhaustion``, which must be dispatched within
+  12 cycles of it once it has taken its way. That check has not been seen to
+  fail on a bad input, and a fault that slows reissue passes it.
+* A lost reset of ``res_valid`` in a single bank passes the short core resets
+  unless that bank sends a result in the cycle before its reset.
+* The twelve runs took 46.3 s and 43.4 s in the two checks of this
+  bench, over the 40 s that the sign-off command asks for, on a machine that
+  the two checks shared with other work. By core cycles the bench is no slower
+  than the earlier one, which took 39.4 s in a check on a lighter load.
+* ``make bench-seeds`` has not been run end to end through the default build
+  of ``tb/run.sh`` (see `Seeds`_).
 * Gate-level simulation, the scan shift simulation and BIST on the routed
   netlist come with the routed design.
-* All runs use one seed.
