@@ -136,8 +136,10 @@ The hits of each round are on the fifth vertex of the round before, the last
 vertex to enter its set, so no round depends on the bank's choice of victim.
 The 64 rounds add 8,351 core cycles to the eviction run.
 
-Each of the six count mutants named under `Mutants`_, planted in a copy of the
-RTL, makes ``+test=eviction`` fail. So do a ``PAUSE_IR`` state that leaves for
+Each of the six count mutants that the bench of commit dae0afa let through, in
+the bank's counts of set 59 way 2, set 34 ways 1 and 2, set 49 way 2, set 9 way
+3 and set 27 way 3, planted in a copy of the RTL, makes ``+test=eviction``
+fail. So do a ``PAUSE_IR`` state that leaves for
 ``SHIFT_IR`` on ``+test=bist``, and a writer address that drops the carry
 between blocks on ``+test=registers``.
 
@@ -245,8 +247,10 @@ alone it survives, so that reason stands below.
 The reissue check in ``+test=exhaustion`` was meant for the bank's replay
 queue that sets its waiting bit after every lookup. It does not separate it:
 on the RTL and on a copy with that fault, the last of the two misses behind
-the fifth was dispatched 5 cycles after it, inside the bound of 12. The check
-has not been seen to fail on a bad input, and the mutant still survives.
+the fifth was dispatched 5 cycles after it, inside the bound of 12. A copy
+whose replays retry only after releases gave the same 5 cycles there and hung
+later in the run. The check has not been seen to fail on a bad input, and the
+mutant still survives.
 
 .. table:: Surviving mutants
 
