@@ -133,6 +133,47 @@ registers, so the port registers' balance decides them.
      - 1.056 um (breaks M7.W.2)
      - 0.544 um
 
-Not done here: the sign-off command on T13f, the project's checks on T13f
-(targets, flat timing, capture IR, scan and BIST on its netlists), and the
-port registers' balance.
+Capture-case drop and the bump rows (T13h)
+------------------------------------------
+
+On T13f the capture-case drop of both levels read VDD 3.96% and VSS 4.53%
+(``make capture-ir``), with VSS's worst point at (323, 10) um in the hub's
+bottom rows and VDD's at the hub's west edge. VSS had bump rows at y = 50 and
+100 um in the south arm and VDD at 25, 75 and 125 um, so VSS had 58 bumps
+against VDD's 78 and none within 40 um of the hub's bottom rows. Run T13h
+(commit 685910d) moves the rows to 12.5 + 50j for VDD and 37.5 + 50j for VSS,
+three of each in the south arm, 78 VDD and 75 VSS bumps, with the M8 straps
+under and beside them. Only M8 and its vias change, yet placement moved a
+little (HPWL 1,314,487 um against 1,314,486 um), since repair moves cells off
+the rails that sag most, and the layout after it differs.
+
+.. code-block:: text
+
+   T13h, make top-final on 8 threads, 22 min 15 s from synthesis to GDS
+   global route  6 edges short (81 tracks over), tightest 112% in the hub's core
+                 setup -75.8 ps, hold +8.6 ps
+   eco input     setup -22.0 ps (TNS -0.88 ns), hold -5.4 ps
+   eco           setup -22.1 ps (TNS -0.17 ns), hold +6.1 ps, no pin over a slew limit
+   final         router check 0 violations; hold buffers 3.76%, SLVT 0.04%
+                 setup -26.8 ps (TNS -3.8 ns, input ports shaded_position), hold +4.8 ps
+
+.. code-block:: text
+
+   capture drop, both levels   bank %   top %   sum %   limit %
+   T11  VDD                    0.497    3.048   3.544   3.00
+        VSS                    0.529    4.048   4.576   3.00
+   T13f VDD                    0.497    3.460   3.957   3.00
+        VSS                    0.529    4.000   4.529   3.00
+   T13h VDD                    0.497    2.730   3.227   3.00
+        VSS                    0.529    3.127   3.656   3.00
+
+The drop is still over its limit. Its worst points in T13h lie in the hub's
+core, x = 275 to 375 um and y = 0 to 75 um, where the return buffers and their
+clock gates are densest.
+
+The ECO stage's worst ends in T13h are the far bank 4's transport register
+into the return buffers' head-slot clock gates (-22.1 ps). The rebuild of
+commit 685910d in the main build gave a DEF byte-identical to T13h's.
+
+Not done here: the project's checks and the sign-off command on T13h are
+recorded below as they finish.
