@@ -15,9 +15,12 @@ ALL_RUNS="workload latency eviction exhaustion conflicts backpressure axi_error 
 RUNS=${*:-$ALL_RUNS}
 
 # Build and run with Verilator, as sign-off does
+# Compile without optimization: the bench's own initial process becomes one generated file of
+# about 60 MB, which took over 45 minutes at Verilator's default and over 10 at -O1.
 bench_build() {
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module vcache_tb \
-    -j "$JOBS" --Mdir "$BUILD_DIR" -o vcache_tb $(grep -v '^#' "$FILELIST")
+    -j "$JOBS" --Mdir "$BUILD_DIR" -o vcache_tb --output-split-cfuncs 1000 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(grep -v '^#' "$FILELIST")
 }
 
 bench_run() {
