@@ -59,8 +59,9 @@ bank-place: $(BANK)/3_place.odb $(BANK)/reports/3_place.png
 
 
 # Bank views for the top: the layout view and one timing view per corner, each written
-# in a session that holds its corner alone, from the routed partition once there is one
-BANK_VIEW_SOURCE ?= $(if $(wildcard $(BANK)/6_final.odb),6_final,3_place)
+# in a session that holds its corner alone, from the routed partition, so that a clean
+# build of the top always sees the same views (set BANK_VIEW_SOURCE=3_place for an early look)
+BANK_VIEW_SOURCE ?= 6_final
 BANK_CORNERS := SS FF TT
 BANK_VIEWS := $(BANK)/views/vcache_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK)/views/vcache_bank_$(corner).lib)
 
