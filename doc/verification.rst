@@ -185,7 +185,7 @@ eleven runs that draw random choices, all but ``latency``, on the seeds 2, 3, 4
 and 5 through ``tb/run.sh``. A seed that fails is listed below and in
 ``signoff/pending`` as ``bench_seeds``.
 
-.. table:: Seed runs of the bench of commit 15c67fe
+.. table:: Seed runs of ``make bench-seeds`` at commit d5203cb
 
    ====  ===============================  ==========
    Seed  Runs                             Result
@@ -196,16 +196,12 @@ and 5 through ``tb/run.sh``. A seed that fails is listed below and in
    5     the eleven random runs           all pass
    ====  ===============================  ==========
 
-No seed failed, so ``signoff/pending`` has no ``bench_seeds`` row. The seeds
-change the stimulus, for example ``+test=conflicts`` took 2,570, 2,579 and
-2,618 core cycles on seeds 2, 3 and 4 against 2,616 on the sign-off command's
-seed. These runs were made with ``tb/run.sh`` and ``SEEDS``, but ``make
-bench-seeds`` itself has not been run end to end. The default build of
-``tb/run.sh`` had not finished after 40 minutes on the loaded build machine,
-so ``BENCH_SIM_HOOK`` gave the runs the bench binary that the sign-off
-command's bench check had built from the same commit. That binary prints the
-check's own lines after ``BENCH PASS``, so each log was judged with them left
-out.
+No seed failed, so ``signoff/pending`` has no ``bench_seeds`` row. ``make
+bench-seeds`` ran end to end at commit d5203cb, with ``tb/run.sh`` building the
+bench without optimization: 44 runs passed, the runs took 355 s and the whole
+target 5 min 57 s. The seeds change the stimulus, for example at
+commit 15c67fe ``+test=conflicts`` took 2,570, 2,579 and 2,618 core cycles on seeds 2, 3 and 4
+against 2,616 on the sign-off command's seed.
 
 Mutants
 =======
@@ -547,8 +543,6 @@ Not verified
   bench, over the 40 s that the sign-off command asks for, on a machine that
   the two checks shared with other work. By core cycles the bench is no slower
   than the earlier one, which took 39.4 s in a check on a lighter load.
-* ``make bench-seeds`` has not been run end to end through the default build
-  of ``tb/run.sh`` (see `Seeds`_).
 * Gate-level simulation of the bench's own runs comes with the routed design.
   The scan shift and capture simulations are described in *Kantele-VCache
   test*.
