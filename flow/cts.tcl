@@ -38,7 +38,74 @@ foreach inst [macro_insts] {
   $pin disconnect
 }
 
-# Build the tree
+# Split the clock gates that drive many registers into copies, each over a group of them by place
+# A gate sits above its own tree, so its enable meets an early clock. Above 456 registers that tree
+# was six levels deep, 246 ps, and the output stage's enable from tri_out_ready missed by 28 ps
+# (run T14c). Lockup latches, which must not be touched, stay on the first gate.
+set block [ord::get_db_block]
+if {[info exists cts_gate_sinks]} {
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![[$iterm getInst] isDoNotTouch]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $x $y $iterm]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set count [llength $sinks]
+    if {$count <= $cts_gate_split_above} {
+      continue
+    }
+
+    # Cut the registers along the longer side of their spread
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set parts [expr {($count + $cts_gate_sinks - 1) / $cts_gate_sinks}]
+    for {set part 1} {$part < $parts} {incr part} {
+      set group [lrange $sinks [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$part"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$part"]
+      [$copy findITerm GCLK] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "cts: $copies clock gate copies added"
+}
+
+# Build the whole tree in one threshold voltage
+# Sized from the whole library, the gated trees came out in LVT and the rest in RVT. The two
+# scale apart between corners, so in run T13h gated port registers ran 96 ps ahead of the others
+# at SS and 59 ps behind them at FF, and hold repair padded their inputs.
+if {[info exists cts_dont_use]} {
+  set_dont_use $cts_dont_use
+}
+
 if {$cts_gated_first} {
   # Build the trees behind the clock gates first
   # Built in one pass, a gate landed high in the tree with several levels of padding below
@@ -58,6 +125,10 @@ if {$cts_gated_first} {
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 }
 puts "cts: tree built"
+if {[info exists cts_dont_use]} {
+  unset_dont_use $cts_dont_use
+  set_dont_use $dont_use
+}
 
 # Find the nets of the ungated tree that drive registers, from a given net down
 proc register_leaf_nets {net} {
@@ -87,7 +158,6 @@ proc register_leaf_nets {net} {
 # Hang each SRAM on a leaf of its own beside the nearest register leaf
 # A copy of that leaf's buffer drives the SRAM alone, so that the SRAM's load and wire
 # leave the slew at the leaf's flops as the tree built it.
-set block [ord::get_db_block]
 set index 0
 foreach {pin net_name} $sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -121,6 +191,43 @@ foreach {pin net_name} $sram_clock_pins {
   puts "cts: [[$pin getInst] getName] hung on [$buffer getName], beside [$leaf_buffer getName]"
   incr index
 }
+
+# Clock the named registers from a net a few levels up their branch of the tree
+# A buffer of the tree's own kind, placed at the registers, takes them off their leaf.
+if {[info exists early_clock_registers] && [llength $early_clock_registers] > 0} {
+  set index 0
+  foreach pattern $early_clock_registers {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+      error "cts: no register matches $pattern"
+    }
+    foreach cell $cells {
+      set inst [$block findInst [get_full_name $cell]]
+      set pin [$inst findITerm $early_clock_pin]
+      set net [$pin getNet]
+      for {set level 0} {$level < $early_clock_levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          error "cts: [$inst getName] has no buffer $early_clock_levels levels up its clock"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      set buffer [odb::dbInst_create $block [[$block getDb] findMaster $early_clock_buffer] clkbuf_early_$index]
+      set early_net [odb::dbNet_create $block clknet_early_$index]
+      $early_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $early_net
+      $pin disconnect
+      $pin connect $early_net
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "cts: [$inst getName] clocked from [$net getName] through [$buffer getName]"
+      incr index
+    }
+  }
+}
+
 global_connect
 detailed_placement
 

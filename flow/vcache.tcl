@@ -147,10 +147,29 @@ set asynchronous_inputs {rst_n trst_n}
 set clock_wire_layer M5
 set sram_masters {}
 set sram_clock_pin {}
-set cts_root_buffer BUFx12_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_max_skew 30
 set cts_gated_first 1
+
+# Keep every clock cell in LVT, the threshold voltage that the gated trees chose
+# An RVT tree throughout (run T14b) slowed the gated trees, and the gates' enables missed by 78 ps.
+set cts_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# Split the triangle output stage's two gates, which drive 456 registers each, into copies of at most 128
+# Splitting every gate above 128 registers (run T14e) and copies of 64 (run T14g) both ended worse.
+set cts_gate_split_above 300
+set cts_gate_sinks 128
+
+# Clock the far banks' result valids ahead of the other registers
+# Their paths from the bank had 230 to 350 ps in hand in run T13h, while the paths on from them
+# into the return buffers' head-slot clock gates, whose enables meet the gates' early clock, missed
+# by up to 22 ps. Hung three levels up the tree in run T14f, they are clocked 63 to 123 ps ahead of
+# the other flags of their stage at SS, and their paths from the bank keep 120 ps in hand.
+set early_clock_registers {g_link\[*\].g_far.u_spine_result.flag\[6\]$_DFF_P_}
+set early_clock_pin CLK
+set early_clock_buffer BUFx4_ASAP7_75t_L
+set early_clock_levels 3
 
 # Timing repair after the tree, in ps
 set setup_margin 10
