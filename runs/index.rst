@@ -7,9 +7,9 @@ wires up to placement and extracted after routing; hold, overflow and DRC
 are given once routing exists. The records
 beside this table give the paths and the diagnosis: *Bank placement* for
 runs B1 to B3, *Bank back end* for B4 to B7, *Top placement* for runs T1 to T5 and
-*Top back end* for T6 to T12, and *Top floorplan* for T13a to T13g. *Test runs* records the scan, BIST and
-reset simulations of the final netlists of T11 and B7, and *CI time* the time of
-each CI step.
+*Top back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock
+tree* for T14a to T14g. *Test runs* records the scan, BIST and reset
+simulations of the final netlists, and *CI time* the time of each CI step.
 
 .. table::
 
@@ -60,6 +60,22 @@ each CI step.
    T13g   none       ECO stage,       -62.1 at    -6.9 at     -9.5 at      6 edges short at        --     not recorded
                      stopped          ECO input   global      ECO input    global route
                                                   route
+   T13h   685910d    final, GDS,      -22.1       -0.17       +6.1         6 edges short at        0      not recorded
+                     after ECO                                             global route
+   T14a   none       final, after     -9.8        -0.033      +5.8         see *Top clock tree*    0      not recorded
+                     ECO
+   T14b   none       final, after     -78.3       -1.58       +1.5         see *Top clock tree*    0      not recorded
+                     ECO
+   T14c   none       final, after     -28.7       -0.045      +6.6         see *Top clock tree*    0      not recorded
+                     ECO
+   T14d   none       clock tree,      --          --          --           --                      --     not recorded
+                     stopped
+   T14e   none       final, after     -28.5       -0.36       +10.4        see *Top clock tree*    0      not recorded
+                     ECO
+   T14f   2d626cf    final, after     -5.6        -0.006      +5.9         see *Top clock tree*    0      not recorded
+                     ECO
+   T14g   none       final, after     -4.4        -0.004      +5.4         see *Top clock tree*    0      not recorded
+                     ECO
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
@@ -75,4 +91,7 @@ clones of their commits. Overflow for placement rows is the placement stage's
 routability estimate, not a global route. T13a to T13g move the hub west of the
 notch corner (*Top floorplan* in ``runs/``): T13a ran before the pins and
 margins of commit fedfa3f, T13g with the output stages' main slot held by
-multiplexers, which was not kept.
+multiplexers, which was not kept. T14a to T14g change only the clock tree
+stage on T13h's placement; their WNS and TNS are the ECO stage's, which times
+both corners in one session, and *Top clock tree* gives each at SS alone. Only
+T14f's settings were kept.

@@ -175,5 +175,17 @@ The ECO stage's worst ends in T13h are the far bank 4's transport register
 into the return buffers' head-slot clock gates (-22.1 ps). The rebuild of
 commit 685910d in the main build gave a DEF byte-identical to T13h's.
 
-Not done here: the project's checks and the sign-off command on T13h are
-recorded below as they finish.
+A second rebuild of the same flow from an empty build folder, with the bank's
+views now always taken from the routed bank, gave T13h's DEF byte for byte
+again. On it, ``make flat-timing`` read setup -22.1 ps at SS in func, capture
+and bist (TNS -0.80 ns) with hold met at FF, and ``flow/port_clock.tcl`` put
+the 1,308 port registers of ``clk`` from 695.2 to 773.6 ps against a reference
+of 730.0 ps at SS, 43.6 ps at most from it. The functional mode timed at SS
+alone, on the bank's timing views as the sign-off command times it, read
+-25.8 ps over 279 endpoints (TNS -3.56 ns), most of them the writer's port
+registers behind ``shaded_position``. *Top clock tree* follows that up.
+
+The sign-off command's DRC check ran on T13h with 4 jobs and was stopped after
+102 of its 522 windows, to free the cores for the clock tree runs. Those
+windows hold no M7.W.2 marker (T8 had 310 in 522 windows); the check as a
+whole has not judged T13h.

@@ -1,0 +1,158 @@
+=====================================
+Top clock tree: one threshold voltage
+=====================================
+
+Run T13h missed setup in two places, and both came from the clock tree rather
+than from the floorplan. Runs T14a to T14g keep T13h's floorplan and placement
+and change only the tree stage. Each ran from T13h's placement to the final
+stage on 8 threads, about 14 minutes a run. The figures below come from the
+flow's own reports (the ECO stage, which times both corners in one session)
+and from the functional mode timed at one corner alone with the bank's timing
+views, which is how the sign-off command times the top.
+
+Causes in T13h
+--------------
+
+The return buffers' head-slot clock gates missed by up to 22.1 ps. Their
+enables depend on whether the whole triangle is ready, so a far bank's result
+valid, which the assembler can take straight from the transport register,
+reaches every return buffer. The path starts at the transport register's
+clock, 707 ps into the tree at SS, and ends at a gate whose clock is at
+472 ps, because each gate sits above its own 152 registers. The same paths
+from the near banks, which do not pass the bypass, had 111 to 139 ps in hand,
+and the paths from the far banks into their transport registers had 233 to
+350 ps.
+
+The writer's port registers behind ``shaded_position`` missed by up to 25.8 ps
+at SS, over 253 registers, with eleven hold buffers on each input. The tree
+stage builds the gated trees first from RVT buffers, but the second pass over
+the clock roots re-sizes them from the whole library: the tree held 3,389 LVT
+buffers behind the gates and 482 RVT buffers above them. The two threshold
+voltages scale apart between corners, so the gated port registers arrived
+96 ps ahead of the reference register at SS and 59 ps behind it at FF. Hold
+repair at FF padded the inputs, and setup at SS then missed.
+
+.. code-block:: text
+
+   T13h, SS alone, shaded_position[86] into the writer's port register
+   reference register clock (input delay starts)    779.8 ps
+   port register clock                               683.1 ps
+   hold buffers on the input                         11, 262 ps
+   slack                                             -25.8 ps
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change, each on T13h's placement
+     - ECO stage WNS / TNS (ps / ns)
+     - SS alone WNS / TNS / endpoints (ps / ns)
+     - FF hold (ps)
+     - Global route edges over adjusted capacity
+   * - T13h
+     - none
+     - -22.1 / -0.17
+     - -25.8 / -3.56 / 279
+     - +4.8
+     - 749
+   * - T14a
+     - far banks' result valids clocked three levels up the tree
+     - -9.8 / -0.033
+     - -26.1 / -4.11 / 285
+     - not timed
+     - 2,233
+   * - T14b
+     - T14a, every clock cell RVT
+     - -78.3 / -1.58
+     - not timed
+     - not timed
+     - 664
+   * - T14c
+     - T14a, every clock cell LVT
+     - -28.7 / -0.045
+     - -28.4 / -0.044 / 4
+     - +6.6
+     - 621
+   * - T14d
+     - T14c, the tree builder's own gate copying on the gated pass
+     - stopped after the tree stage, no gate copied
+     -
+     -
+     -
+   * - T14e
+     - T14c, every gate above 128 registers split into copies
+     - -28.5 / -0.36
+     - -15.3 / -0.27 / 63
+     - -8.5 (scan inputs)
+     - 351
+   * - T14f
+     - T14c, the output stage's two gates of 456 registers split in four
+     - -5.6 / -0.006
+     - -5.4 / -0.005 / 1
+     - +5.9
+     - 946
+   * - T14g
+     - T14f with copies of 64 registers
+     - -4.4 / -0.004
+     - -15.2 / -0.015 / 1
+     - +5.4
+     - 1,489
+
+Every edge over its adjusted capacity still had free tracks, and each run's
+detailed route ended with no violation other than the notch pins' markers that
+the final stage removes.
+
+T14a moved the head-slot misses off the far valids: its ECO stage read -9.8 ps,
+and ``make flat-timing``, with the banks' netlists flat, read -9.8 ps at SS
+(TNS -0.06 ns). With the bank views, which is the sign-off command's model, the
+writer's port registers still missed. Flat timing takes the reference register
+from among the banks' flops as well, so it does not show port registers that
+are out of step with the top's own.
+
+T14b built the whole tree from RVT. The gated trees became slower, each gate
+moved further ahead of its registers, and the window's head pointer into the
+head-slot gates missed by 78.3 ps. T14c built it from LVT alone. The writer's
+ports then met, with no hold padding at their inputs, and four endpoints were
+left, worst the triangle output stage's main gate: its enable depends on
+``tri_out_ready``, and its 456 registers put it six levels, 246 ps, above them
+(-28.4 ps).
+
+The tree builder's own option to copy gates does nothing on the gated pass,
+whose nets start below the gates (T14d). ``flow/cts.tcl`` therefore splits the
+large gates itself before the tree is built: each copy takes the same clock,
+enable and test enable, and a group of the registers cut along the longer side
+of their spread. Splitting every gate above 128 registers (T14e, 89 copies)
+fixed the output gate but moved placement enough that the assembler's data
+paths into ``main_q`` missed by 15.3 ps at 46 registers. Splitting only the
+output stage's two gates into four copies each (T14f, 6 copies) left one
+endpoint at -5.4 ps. Copies of 64 registers (T14g) read -15.2 ps at the same
+endpoint, so the difference between T14f and T14g is within the spread of the
+layout, and T14f's setting was kept.
+
+.. code-block:: text
+
+   T14f, port registers of clk against the reference register (flow/port_clock.tcl)
+   SS   reference 550.7 ps, 1,308 registers from 530.5 to 566.2 ps, 20.2 ps at most from it
+   TT   reference 410.4 ps, from 394.8 to 422.7 ps
+   FF   reference 331.1 ps, from 312.6 to 342.9 ps
+   T13h SS reference 730.0 ps, from 695.2 to 773.6 ps, 43.6 ps at most from it
+
+The far banks' result valids in T14f are clocked 63 to 123 ps ahead of the
+other flags of their transport stage at SS, and the paths into them from the
+banks keep 120 to 204 ps.
+
+What is left
+------------
+
+T14f's last endpoint is ``tri_out_ready`` into ``u_assembler.u_output.u_main_gate``
+(-5.4 ps at SS): the port's budget of 365 ps, two buffers and one gate to the
+enable, and the gate's setup of 61.7 ps against its early clock. The ECO stage
+could not mend it, since the clock gates are not resized. The specification's
+aim of +10 ps at the flow's extracted timing is not met.
+
+The tree is now faster (reference register at 550.7 ps at SS against 730.0 ps
+in T13h), and its clock cells are all LVT. The bank partition keeps its own
+tree as signed off in B7.
