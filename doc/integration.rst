@@ -11,7 +11,7 @@ the test ports to its edges. How the block works is given in *Kantele-VCache
 specification*, and its ports and registers in *Kantele-VCache interface*.
 
 The block is not signed off yet. Read `Known limits`_ before you rely on a
-figure here. Every figure that depends on the layout names its run, T11 for
+figure here. Every figure that depends on the layout names its run, T14f for
 the top and B7 for the bank partition. The tables of the outline, the pins and
 the supply straps are generated from the routed top by
 ``flow/integration_tables.py``, and are generated again when the top's layout
@@ -21,7 +21,7 @@ Outline and notch
 =================
 
 The die is an L. Its northeast quarter, from the notch corner to the die's
-northeast corner, is the binner's, and no cell, wire or supply strap of run T11
+northeast corner, is the binner's, and no cell, wire or supply strap of run T14f
 lies in it. In the block's LEF the notch is an obstruction on every layer, so
 your router keeps out of it too. The triangle output pins sit on both notch
 edges next to the corner, facing the binner.
@@ -115,26 +115,29 @@ mean.
 Balance your tree so that the registers on the far side of each interface get
 their clock at that reference.
 
-.. table:: Insertion delay in ps (run T11, func)
+.. table:: Insertion delay in ps (run T14f, func)
 
    ============================================  ===============  ===============  ===============
    Registers                                     SS               TT               FF
    ============================================  ===============  ===============  ===============
-   ``clk``, mean of all registers                773.6            556.9            433.1
-   ``clk``, 1,318 port registers                 739.0 to 811.6   528.5 to 585.5   402.9 to 456.3
-   ``hclk``, mean of all registers               124.6            87.3             65.9
-   ``hclk``, 258 port registers                  123.2 to 126.8   86.1 to 89.2     64.5 to 68.1
-   ``tck``, mean of all registers                175.3            126.5            98.1
-   ``tck``, 10 port registers                    174.1 to 203.4   125.5 to 142.1   96.9 to 108.0
+   ``clk``, reference register                   550.7            410.4            331.1
+   ``clk``, 1,308 port registers                 530.5 to 566.2   394.8 to 422.7   312.6 to 342.9
+   ``hclk``, reference register                  85.3             61.8             48.8
+   ``hclk``, 258 port registers                  84.4 to 86.3     60.7 to 62.7     47.5 to 49.7
+   ``tck``, reference register                   122.1            88.6             69.6
+   ``tck``, 10 port registers                    121.5 to 138.3   88.1 to 96.7     69.1 to 74.3
    ``clk`` inside ``vcache_bank``, mean behind   285.8            200.2            151.8
    its pin (run B7)
    ============================================  ===============  ===============  ===============
 
-You get these figures again with ``make port-clock``, which runs
-``flow/port_clock.tcl`` in one timing session a corner on the routed top and
-its extracted parasitics. The bank's figures come from its sign-off run B7. At SS the
-latest ``clk`` port register (``u_input.peek_draw_q[4]``) gets its clock
-38.0 ps after the mean.
+The reference register is the register whose clock arrives nearest the mean
+over all of the clock's registers. You get these figures again with ``make
+port-clock``, which runs ``flow/port_clock.tcl`` in one timing session a corner
+on the routed top and its extracted parasitics. The bank's figures come from
+its sign-off run B7. At SS the farthest ``clk`` port register
+(``u_assembler.u_output.main_q[427]``) gets its clock 20.2 ps before the
+reference. Every clock cell of the top's tree is LVT, so the tree scales
+alike between corners (*Top clock tree* in ``runs/``).
 
 Resets
 ======
@@ -210,7 +213,7 @@ budget*). The drop above the bumps is yours to budget.
    ========================  ===========  ==========================  ==============================
    Bank, sustained run       0.6% a rail  VDD 0.31%, VSS 0.31%        B7, sign-off
    Top, sustained run        1.8% a rail  VDD 1.27%, VSS 1.39%        T8, third whole sign-off run
-   Both levels, capture      3.0% a rail  VDD 3.54%, VSS 4.58%        T11, capture drop
+   Both levels, capture      3.0% a rail  VDD 3.28%, VSS 3.97%        T14f, capture drop
    ========================  ===========  ==========================  ==============================
 
 The sustained-run figures are each level's worst drop at the workload's power
@@ -284,35 +287,39 @@ antenna rules, so sign-off traced the GDS's metal and vias to the cells' pins
 without extracting devices, and checked no antenna rule (third whole sign-off
 run, T8).
 
-.. table:: Open items (from the README's open items and the pending list)
+.. list-table:: Open items (from the README's open items and the pending list)
+   :header-rows: 1
 
-   ===================  ====================================================  ==============================
-   Item                 As it stands                                          Run
-   ===================  ====================================================  ==============================
-   Top setup            -64.3 ps at SS in func, capture and bist, at 148 of   T11, sign-off with ``--only
-                        44,615 endpoints, on bank 5's result path and in the  slack,electrical,routing``
-                        request crossbar. The flow's extraction reads
-                        -60.2 ps.
-   Flat timing          Setup -62.2 ps at SS in func and hold -1.4 ps at FF   T11, flat timing
-                        in capture, on the top's own paths.
-   DRC                  The M7 straps are 1.056 um wide against the deck's    T8, second and third whole
-                        maximum of 0.64 um (M7.W.2, 310 markers in the        sign-off runs. T10 and T12
-                        sampled windows). Two layouts with narrower straps    for the narrower straps.
-                        did not converge in detailed routing.
-   Port skew            45.5 ps against 45.45 ps at 5 of 1,318 port           T8, third whole sign-off run.
-                        registers of ``clk`` at SS. ``make port-clock``       T11 is not judged.
-                        reads 38.0 ps on T11, outside sign-off.
-   Capture drop         VDD 3.54% and VSS 4.58% against 3%.                   T11, capture drop
-   Sign-off of the top  SIGNOFF FAIL. The run's exceptions result is not      T8, third whole sign-off run.
-                        valid. T11 has had only the timing, electrical,       T11, partial runs.
-                        routing, equivalence and structure checks, so its
-                        GDS has not been through DRC or LVS.
-   Lockup exceptions    The hold false path through the scan lockup latches   T8, third whole sign-off run
-                        outside shift has no proof or testbench assertion.
-   All-hit latency      13 cycles, exactly at its bound.                      bench check, ``+test=latency``
-   ===================  ====================================================  ==============================
+   * - Item
+     - As it stands
+     - Run
+   * - Top setup
+     - -5.4 ps at SS at one endpoint, ``tri_out_ready`` into the triangle output
+       stage's main clock gate, in the flow's extraction with the bank's timing
+       views
+     - T14f, *Top clock tree*
+   * - Flat timing
+     - Setup -10.2 ps at SS in func, capture and bist (``shaded_valid`` into the
+       writer's port gate), and hold -1.5 ps at FF in capture in the request
+       crossbar
+     - T14f, flat timing
+   * - Capture drop
+     - VDD 3.28% and VSS 3.97% against 3%, worst at the west end of the hub's
+       rows
+     - T14f, capture drop
+   * - DRC
+     - The M7 straps are now 0.544 um wide. The sign-off DRC check was stopped
+       after 102 of its 522 windows on T13h, which has the same grid, with no
+       M7.W.2 marker in them. T14f has not been through DRC or LVS.
+     - T13h, partial DRC run
+   * - Sign-off of the top
+     - Not yet run whole on T14f. Its structure, equivalence and RTL checks pass.
+     - T14f, partial runs
+   * - All-hit latency
+     - 13 cycles, exactly at its bound.
+     - bench check, ``+test=latency``
 
-A fix of the M7 straps or of top setup needs a new top layout. The outline,
+A fix of top setup or of the capture drop needs a new top layout. The outline,
 the bump grid and the pin order are fixed by the specification, but the pin
 places, the straps and the insertion delays can move, so take this document's
 tables again from the run that you receive.
