@@ -1,5 +1,5 @@
-Hand-off views of B7 and T11
-============================
+Hand-off views of B7 and T11, and of T14f
+=========================================
 
 ``make handoff`` on commit 623f55e built the views of the bank (B4's layout, as
 B7 signed it off) and of the top (T11) into ``build/handoff/``, on two threads in
@@ -138,3 +138,34 @@ constraints of shift, capture and bist, which were written but not timed; TT
 against the final stage, which times SS and FF only; and the LEFs in a placer or
 router of a parent design. The derates of the models were seen on one bank
 model at SS only.
+
+Views of T14f
+-------------
+
+``make handoff`` and ``make handoff-check`` ran again on the top of run T14f
+and the bank of run B7, on two threads, in 5.1 minutes together. The working
+tree then held uncommitted changes to documents and pictures only, which the
+manifest marks as dirty:
+
+.. code-block:: text
+
+   vcache_bank: layout run B7 (Bank back end), views built 2026-12-21T15:29:50Z
+     from commit 2d626cf6f46ed2f1f96e68ef606a7621ddcf7fdc (2d626cf-dirty, dirty, 7 tracked files changed)
+   vcache: layout run T14f (Top clock tree), views built 2026-12-21T15:32:28Z
+     from commit 4d762b9978129627c01df46e6762a70613b081ed (4d762b9-dirty, dirty, 3 tracked files changed)
+
+Every view passed. On T13h the top's SS model had read ``m_axi_awready`` 6.1 ps
+better than the block, against the bound of 5.0 ps; on T14f no port of either
+level is outside its bounds:
+
+.. code-block:: text
+
+   vcache: final stage setup -5.3 ps, hold +5.9 ps; hand-off netlist, SPEF and constraints setup -5.3 (SS), hold +5.9 (SS and FF)
+   Level   Corner  Check  Ports  Model minus block, derated, without credit  Least at          Most at
+   vcache  SS      setup  1090   -2.4 to +3.7                                tri_in_index0[4]  m_axi_wready
+   vcache  SS      hold   1090   -0.7 to +1.9                                tri_out_position2[56]  tri_in_index0[4]
+   vcache  FF      setup  1090   -2.0 to +0.4                                tri_in_index0[4]  tdi
+   vcache  FF      hold   1090   -0.5 to +2.0                                tms               tri_in_index0[4]
+   vcache: VDD M8 pins 78, bumps 78, 78 covered
+   vcache: VSS M9 pins 75, bumps 75, 75 covered
+   PASS every view

@@ -62,20 +62,20 @@ simulations of the final netlists, and *CI time* the time of each CI step.
                                                   route
    T13h   685910d    final, GDS,      -22.1       -0.17       +6.1         6 edges short at        0      not recorded
                      after ECO                                             global route
-   T14a   none       final, after     -9.8        -0.033      +5.8         see *Top clock tree*    0      not recorded
-                     ECO
-   T14b   none       final, after     -78.3       -1.58       +1.5         see *Top clock tree*    0      not recorded
-                     ECO
-   T14c   none       final, after     -28.7       -0.045      +6.6         see *Top clock tree*    0      not recorded
-                     ECO
+   T14a   none       final, after     -9.8        -0.033      +5.8         6 edges short at        0      not recorded
+                     ECO                                                   global route
+   T14b   none       final, after     -78.3       -1.58       +1.5         6 edges short at        0      not recorded
+                     ECO                                                   global route
+   T14c   none       final, after     -28.7       -0.045      +6.6         6 edges short at        0      not recorded
+                     ECO                                                   global route
    T14d   none       clock tree,      --          --          --           --                      --     not recorded
                      stopped
-   T14e   none       final, after     -28.5       -0.36       +10.4        see *Top clock tree*    0      not recorded
-                     ECO
-   T14f   2d626cf    final, after     -5.6        -0.006      +5.9         see *Top clock tree*    0      not recorded
-                     ECO
-   T14g   none       final, after     -4.4        -0.004      +5.4         see *Top clock tree*    0      not recorded
-                     ECO
+   T14e   none       final, after     -28.5       -0.36       +10.4        6 edges short at        0      not recorded
+                     ECO                                                   global route
+   T14f   2d626cf    final, after     -5.6        -0.006      +5.9         6 edges short at        0      not recorded
+                     ECO                                                   global route
+   T14g   none       final, after     -4.4        -0.004      +5.4         6 edges short at        0      not recorded
+                     ECO                                                   global route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never

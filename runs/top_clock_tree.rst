@@ -51,31 +51,31 @@ Runs
      - ECO stage WNS / TNS (ps / ns)
      - SS alone WNS / TNS / endpoints (ps / ns)
      - FF hold (ps)
-     - Global route edges over adjusted capacity
+     - Global route: edges short of tracks (tracks over)
    * - T13h
      - none
      - -22.1 / -0.17
      - -25.8 / -3.56 / 279
      - +4.8
-     - 749
+     - 6 (81)
    * - T14a
      - far banks' result valids clocked three levels up the tree
      - -9.8 / -0.033
      - -26.1 / -4.11 / 285
      - not timed
-     - 2,233
+     - 6 (203)
    * - T14b
      - T14a, every clock cell RVT
      - -78.3 / -1.58
      - not timed
      - not timed
-     - 664
+     - 6 (186)
    * - T14c
      - T14a, every clock cell LVT
      - -28.7 / -0.045
      - -28.4 / -0.044 / 4
      - +6.6
-     - 621
+     - 6 (173)
    * - T14d
      - T14c, the tree builder's own gate copying on the gated pass
      - stopped after the tree stage, no gate copied
@@ -87,23 +87,24 @@ Runs
      - -28.5 / -0.36
      - -15.3 / -0.27 / 63
      - -8.5 (scan inputs)
-     - 351
+     - 6 (137)
    * - T14f
      - T14c, the output stage's two gates of 456 registers split in four
      - -5.6 / -0.006
      - -5.4 / -0.005 / 1
      - +5.9
-     - 946
+     - 6 (158)
    * - T14g
      - T14f with copies of 64 registers
      - -4.4 / -0.004
      - -15.2 / -0.015 / 1
      - +5.4
-     - 1,489
+     - 6 (119)
 
-Every edge over its adjusted capacity still had free tracks, and each run's
-detailed route ended with no violation other than the notch pins' markers that
-the final stage removes.
+Every run's global route left 6 edges short of tracks, with its tightest area
+in the hub's core at 110 to 112% of what detailed routing can fill, and each
+detailed route ended with no violation other than the notch
+pins' markers that the final stage removes.
 
 T14a moved the head-slot misses off the far valids: its ECO stage read -9.8 ps,
 and ``make flat-timing``, with the banks' netlists flat, read -9.8 ps at SS
@@ -143,6 +144,47 @@ layout, and T14f's setting was kept.
 The far banks' result valids in T14f are clocked 63 to 123 ps ahead of the
 other flags of their transport stage at SS, and the paths into them from the
 banks keep 120 to 204 ps.
+
+Checks of T14f
+--------------
+
+.. figure:: vcache_congestion.png
+
+   Global route of T14f, drawn by ``flow/congestion_map.py``: gcell edges at or
+   over capacity, red for horizontal, yellow for vertical.
+
+``make top-final`` at commit 2d626cf rebuilt T14f from the sources byte for
+byte (DEF SHA-256 beginning 4f1ea99b1c5f) in 16.5 minutes, the bank's stages
+included, and gave the bank's B7 DEF again. On that build:
+
+.. code-block:: text
+
+   check-targets     bank PASS, top PASS (hold buffers 2.45%, SLVT 0.03%, 40 chains 0.1% from the mean)
+   check-floorplan   PASS
+   netlist-sim       BIST 5,149 cycles, fault in bank 5's data SRAM named, reset PASS
+   scan-sim          bank 5 chains PASS, top 40 chains PASS
+   handoff-check     PASS every view (*Hand-off views*)
+   flat-timing       SS setup -10.2 ps (TNS -10.7 ps), FF hold -1.5 ps in capture
+   capture-ir        top VDD 2.78%, VSS 3.44%; with the bank's 0.50% and 0.53%, 3.28% and 3.97%
+
+The first bank target check failed on its hold item: the bank's tree stage
+had run again, since the tree script changed, and gave the same database, so
+the later stages stayed as they were and the tree stage's log was newer than
+the DEF. The check refuses such a log. The bank's later stages were then run
+again on 8 threads and gave the same DEF, and the check passed. A build from
+an empty folder does not meet this.
+
+Flat timing, with the banks' netlists, names other ends than the bank views do:
+``shaded_valid`` into the writer's port gate at SS, and in capture at FF a
+request crossbar queue entry into a bank slot register. Its reference
+registers for the port budgets come from all registers, the banks' flops
+among them.
+
+The capture-case drop read VDD 3.23% and VSS 3.66% on T13h, which has the same
+grid. The worst VSS point of T14f lies at (278.8, 5.4) um and the worst VDD
+point at (279.1, 74.8) um, at the west end of the hub's rows next to bank 1,
+under the root buffers of gated trees. T14f's tree is the only change, so it
+raised the drop there.
 
 What is left
 ------------

@@ -26,9 +26,9 @@ Congestion before and after
    Global route of T11 (T8's routes): gcell edges at or over capacity, red for
    horizontal, yellow for vertical, over the banks (blue) and the top's rows.
 
-.. figure:: vcache_congestion.png
+.. figure:: vcache_congestion_t13h.png
 
-   Global route of T13f, drawn the same way by ``flow/congestion_map.py``.
+   Global route of T13h, drawn the same way by ``flow/congestion_map.py``.
 
 T13a (not committed) had the new row but the old pins and margins. Global
 routing left 341 edges short of tracks (13,680 tracks in all), nearly all in
