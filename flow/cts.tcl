@@ -192,39 +192,54 @@ foreach {pin net_name} $sram_clock_pins {
   incr index
 }
 
+# Hang a cell's clock pin on a new buffer, placed at the cell, that a given clock net feeds
+proc hang_clock_pin {pin net master name} {
+  set block [ord::get_db_block]
+  set inst [$pin getInst]
+  set buffer [odb::dbInst_create $block [[$block getDb] findMaster $master] clkbuf_$name]
+  set buffer_net [odb::dbNet_create $block clknet_$name]
+  $buffer_net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $pin connect $buffer_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked from [$net getName] through [$buffer getName]"
+}
+
 # Clock the named registers from a net a few levels up their branch of the tree
-# A buffer of the tree's own kind, placed at the registers, takes them off their leaf.
-if {[info exists early_clock_registers] && [llength $early_clock_registers] > 0} {
+if {[info exists early_clock_registers]} {
   set index 0
-  foreach pattern $early_clock_registers {
-    set cells [get_cells -quiet $pattern]
-    if {[llength $cells] == 0} {
-      error "cts: no register matches $pattern"
-    }
-    foreach cell $cells {
-      set inst [$block findInst [get_full_name $cell]]
-      set pin [$inst findITerm $early_clock_pin]
-      set net [$pin getNet]
-      for {set level 0} {$level < $early_clock_levels} {incr level} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-          error "cts: [$inst getName] has no buffer $early_clock_levels levels up its clock"
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
+  foreach cell [get_cells $early_clock_registers] {
+    set pin [[$block findInst [get_full_name $cell]] findITerm $early_clock_pin]
+    set net [$pin getNet]
+    for {set level 0} {$level < $early_clock_levels} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "cts: [get_full_name $cell] has no buffer $early_clock_levels levels up its clock"
       }
-      set buffer [odb::dbInst_create $block [[$block getDb] findMaster $early_clock_buffer] clkbuf_early_$index]
-      set early_net [odb::dbNet_create $block clknet_early_$index]
-      $early_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $early_net
-      $pin disconnect
-      $pin connect $early_net
-      lassign [$inst getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      puts "cts: [$inst getName] clocked from [$net getName] through [$buffer getName]"
-      incr index
+      set net [[[$driver getInst] findITerm A] getNet]
     }
+    hang_clock_pin $pin $net $early_clock_buffer early_$index
+    incr index
+  }
+  if {$index == 0} {
+    error "cts: no register matches $early_clock_registers"
+  }
+}
+
+# Put a buffer ahead of the clock pins of the named cells, to clock them later
+if {[info exists late_clock_cells]} {
+  set index 0
+  foreach cell [get_cells $late_clock_cells] {
+    set pin [[$block findInst [get_full_name $cell]] findITerm $late_clock_pin]
+    hang_clock_pin $pin [$pin getNet] $late_clock_buffer late_$index
+    incr index
+  }
+  if {$index == 0} {
+    error "cts: no cell matches $late_clock_cells"
   }
 }
 

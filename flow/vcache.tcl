@@ -171,6 +171,14 @@ set early_clock_pin CLK
 set early_clock_buffer BUFx4_ASAP7_75t_L
 set early_clock_levels 3
 
+# Clock the triangle output stage's main gates one buffer later
+# Their enable from tri_out_ready still missed by 5.4 ps at SS in run T14f, 9.0 ps at sign-off.
+# The buffer moves the gates and their registers later, toward the reference register that the
+# port budgets count from, and the paths into and out of those registers had room for it (run T14h).
+set late_clock_cells {u_assembler.u_output.u_main_gate.u_icg*}
+set late_clock_pin CLK
+set late_clock_buffer BUFx2_ASAP7_75t_L
+
 # Timing repair after the tree, in ps
 set setup_margin 10
 set hold_margin 10
