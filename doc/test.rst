@@ -13,8 +13,8 @@ top, which you start and read through the IEEE 1149.1 TAP.
 The functional ports and the TAP's registers are specified in
 *Kantele-VCache interface*, and the test structures in *Kantele-VCache
 specification*, section *Modes and test*. The figures here are read from the
-final netlists, those of run T11 for the top and run B7 for the partition
-(*Top back end* and *Bank back end*), unless a run is named.
+final netlists, those of run T14f for the top and run B7 for the partition
+(*Top clock tree* and *Bank back end*), unless a run is named.
 
 Test ports
 ==========
@@ -68,14 +68,17 @@ scan port 40% of the 10 ns period outside the block. Change ``scan_in``
 between a rising edge and 4 ns after it, and the next rising edge takes it.
 Strobe ``scan_out`` from 6 ns after a rising edge up to the next one.
 Sign-off times shift with these budgets, and every shift item of run T11
-passed.
+passed. The sign-off command's own check of T14f had not reported when this
+was written. The flow's extracted timing of T14f at SS misses setup at one
+endpoint alone, in func, capture and bist (*Top clock tree*, run T14f, and
+`Capture`_ below).
 
-Chains 20 to 23 also hold the eight flops of the BIST status synchronizer
+Chains 15 to 18 also hold the eight flops of the BIST status synchronizer
 (``u_control.u_bist_sync.u_status_sync``), which run on ``tck``. ``tck`` is
 therefore one of the scan clocks, and you drive it with ``clk`` and ``hclk``
 from the same source in shift. The shift constraints time it at 10 ns with the
 other two. Driven at 50 MHz instead, these four chains lose about half of their
-bits (run S9 below).
+bits (run S13 below).
 
 Hold ``trst_n`` low through scan test. The TAP is not scanned, and in
 Test-Logic-Reset its outputs into the core stay constant, so no BIST start or
@@ -87,9 +90,13 @@ Capture
 For a capture you hold ``test_mode`` high, so every clock gate stays open,
 keep ``rst_n`` and ``hresetn`` high and ``trst_n`` low, and bring ``scan_en``
 low for the capture pulse. Sign-off times capture at speed, with ``clk`` at
-1.1 GHz and ``hclk`` at 533 MHz. Run T11 misses setup there by 64.3 ps at the
-SS corner on 148 endpoints, as in the functional mode (*Top back end*, run
-T11), so an at-speed capture on ``clk`` is not yet met at SS.
+1.1 GHz and ``hclk`` at 533 MHz. The flow's extracted timing of run T14f at
+the SS corner alone, with the partition's views, misses setup in capture by
+5.4 ps at one endpoint, ``tri_out_ready`` into the gate
+``u_assembler.u_output.u_main_gate``, as in the functional and BIST modes
+(*Top clock tree*, run T14f), so an at-speed capture on ``clk`` is not yet met
+at SS. The sign-off command's own slack check of T14f had not reported when
+this was written.
 
 The constraints hold ``scan_en`` constant within each mode, so its change
 between shift and capture is not timed. Change it only while the clocks are
@@ -110,9 +117,10 @@ The power grid and the bumps were sized for capture, where both levels
 together must keep their static drop within 3% of the supply on each rail
 (*Kantele-VCache specification*, section *IR drop budget*). The case assumes
 every clock gate open and every flop toggling with a probability of 0.5 in
-each 0.909 ns cycle. The capture simulation changed 41% to 44% of the flops
-in each pattern, so random fill stays below that case, but a pattern that
-toggles more than half of the flops goes beyond what the grid was checked for.
+each 0.909 ns cycle. The capture simulation changed 39% to 44% of the flops
+in each pattern (run C4), so random fill stays below that case, but a pattern
+that toggles more than half of the flops goes beyond what the grid was checked
+for.
 
 .. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T11, ``make capture-ir``)
 
@@ -126,7 +134,9 @@ toggles more than half of the flops goes beyond what the grid was checked for.
 
 The partition's power is 29.8 mW of cells and 4.5 mW of SRAMs, and the top's
 is 150.3 mW of its own cells and 274.4 mW of the banks. Both rails are over
-the 3% limit, so the capture case is still open.
+the 3% limit, so the capture case is still open. These are the figures of the
+layouts that the table names, B7 and T11; the capture case has not been judged
+on T14f.
 
 Resets in test
 --------------
@@ -190,11 +200,13 @@ then its ``hclk`` and ``tck`` flops, then the rest of its ``clk`` flops.
 A lockup latch (``DLLx1_ASAP7_75t_R``, resized in places by the flow's
 repair) is placed wherever a chain passes from one clock tree to another. Each chain has
 one at the entry of its partition and one at the exit. A chain that holds
-``hclk`` or ``tck`` flops has two more, one into that domain and one out of it.
+``hclk`` flops has two more, one into that domain and one out of it. Chains 15
+to 18 hold the ``tck`` flops right after their ``hclk`` flops and have three
+more: ``clk`` to ``hclk``, ``hclk`` to ``tck`` and ``tck`` to ``clk``.
 The latch is clocked by the launching side and is open while that clock is
 low, so it adds no cycle to the chain.
 
-.. table:: Lockup latches of the top (run T11)
+.. table:: Lockup latches of the top (run T14f)
 
    ===================================  =====  ========================================
    Trees joined                         Count  Chains
@@ -203,9 +215,9 @@ low, so it adds no cycle to the chain.
                                                ``scan_in``
    partition ``clk`` to ``clk``         40     every chain, at the partition's
                                                ``scan_out``
-   ``clk`` to ``hclk``                  18     10 to 19, 30 to 32 and 35 to 39
-   ``hclk`` to ``clk``                  18     the same
-   ``clk`` to ``tck``                   4      20 to 23
+   ``clk`` to ``hclk``                  10     10 to 19
+   ``hclk`` to ``clk``                  6      10 to 14 and 19
+   ``hclk`` to ``tck``                  4      15 to 18
    ``tck`` to ``clk``                   4      the same
    ===================================  =====  ========================================
 
@@ -222,57 +234,58 @@ chain's output is its input delayed by the chain's length in cycles, and
 inverted when the length is odd. The bit that ends in the ``k``-th flop from
 ``scan_in`` is stored inverted ``k - 1`` times.
 
-.. table:: Top chains (run T11)
+.. table:: Top chains (run T14f)
 
-   =====  ===================  =========  ===============  ======  =======  ==============  ========
-   Chain  Partition chain      Top flops  Partition flops  Length  Lockups  Not on ``clk``  Inverted
-   =====  ===================  =========  ===============  ======  =======  ==============  ========
-   0      ``u_bank0`` chain 0  528        1,591            2,119   2                        yes
-   1      ``u_bank0`` chain 1  527        1,591            2,118   2                        no
-   2      ``u_bank0`` chain 2  528        1,590            2,118   2                        no
-   3      ``u_bank0`` chain 3  527        1,590            2,117   2                        yes
-   4      ``u_bank0`` chain 4  528        1,590            2,118   2                        no
-   5      ``u_bank1`` chain 0  528        1,591            2,119   2                        yes
-   6      ``u_bank1`` chain 1  527        1,591            2,118   2                        no
-   7      ``u_bank1`` chain 2  528        1,590            2,118   2                        no
-   8      ``u_bank1`` chain 3  527        1,590            2,117   2                        yes
-   9      ``u_bank1`` chain 4  528        1,590            2,118   2                        no
-   10     ``u_bank2`` chain 0  528        1,591            2,119   4        28 ``hclk``     yes
-   11     ``u_bank2`` chain 1  527        1,591            2,118   4        27 ``hclk``     no
-   12     ``u_bank2`` chain 2  526        1,590            2,116   4        27 ``hclk``     no
-   13     ``u_bank2`` chain 3  528        1,590            2,118   4        28 ``hclk``     no
-   14     ``u_bank2`` chain 4  527        1,590            2,117   4        27 ``hclk``     yes
-   15     ``u_bank3`` chain 0  527        1,591            2,118   4        11 ``hclk``     no
-   16     ``u_bank3`` chain 1  527        1,591            2,118   4        11 ``hclk``     no
-   17     ``u_bank3`` chain 2  529        1,590            2,119   4        12 ``hclk``     yes
-   18     ``u_bank3`` chain 3  527        1,590            2,117   4        11 ``hclk``     yes
-   19     ``u_bank3`` chain 4  527        1,590            2,117   4        11 ``hclk``     yes
-   20     ``u_bank4`` chain 0  528        1,591            2,119   4        2 ``tck``       yes
-   21     ``u_bank4`` chain 1  528        1,591            2,119   4        2 ``tck``       yes
-   22     ``u_bank4`` chain 2  527        1,590            2,117   4        2 ``tck``       yes
-   23     ``u_bank4`` chain 3  528        1,590            2,118   4        2 ``tck``       no
-   24     ``u_bank4`` chain 4  526        1,590            2,116   2                        no
-   25     ``u_bank5`` chain 0  528        1,591            2,119   2                        yes
-   26     ``u_bank5`` chain 1  527        1,591            2,118   2                        no
-   27     ``u_bank5`` chain 2  528        1,590            2,118   2                        no
-   28     ``u_bank5`` chain 3  527        1,590            2,117   2                        yes
-   29     ``u_bank5`` chain 4  528        1,590            2,118   2                        no
-   30     ``u_bank6`` chain 0  528        1,591            2,119   4        1 ``hclk``      yes
-   31     ``u_bank6`` chain 1  528        1,591            2,119   4        1 ``hclk``      yes
-   32     ``u_bank6`` chain 2  528        1,590            2,118   4        1 ``hclk``      no
-   33     ``u_bank6`` chain 3  527        1,590            2,117   2                        yes
-   34     ``u_bank6`` chain 4  527        1,590            2,117   2                        yes
-   35     ``u_bank7`` chain 0  528        1,591            2,119   4        34 ``hclk``     yes
-   36     ``u_bank7`` chain 1  527        1,591            2,118   4        33 ``hclk``     no
-   37     ``u_bank7`` chain 2  527        1,590            2,117   4        34 ``hclk``     yes
-   38     ``u_bank7`` chain 3  527        1,590            2,117   4        33 ``hclk``     yes
-   39     ``u_bank7`` chain 4  528        1,590            2,118   4        34 ``hclk``     no
-   =====  ===================  =========  ===============  ======  =======  ==============  ========
+   =====  ===================  =========  ===============  ======  =======  ======================  ========
+   Chain  Partition chain      Top flops  Partition flops  Length  Lockups  Not on ``clk``          Inverted
+   =====  ===================  =========  ===============  ======  =======  ======================  ========
+   0      ``u_bank0`` chain 0  522        1,591            2,113   2                                yes
+   1      ``u_bank0`` chain 1  522        1,591            2,113   2                                yes
+   2      ``u_bank0`` chain 2  521        1,590            2,111   2                                yes
+   3      ``u_bank0`` chain 3  522        1,590            2,112   2                                no
+   4      ``u_bank0`` chain 4  522        1,590            2,112   2                                no
+   5      ``u_bank1`` chain 0  522        1,591            2,113   2                                yes
+   6      ``u_bank1`` chain 1  521        1,591            2,112   2                                no
+   7      ``u_bank1`` chain 2  522        1,590            2,112   2                                no
+   8      ``u_bank1`` chain 3  521        1,590            2,111   2                                yes
+   9      ``u_bank1`` chain 4  522        1,590            2,112   2                                no
+   10     ``u_bank2`` chain 0  521        1,591            2,112   4        34 ``hclk``             no
+   11     ``u_bank2`` chain 1  522        1,591            2,113   4        35 ``hclk``             yes
+   12     ``u_bank2`` chain 2  522        1,590            2,112   4        34 ``hclk``             no
+   13     ``u_bank2`` chain 3  522        1,590            2,112   4        35 ``hclk``             no
+   14     ``u_bank2`` chain 4  521        1,590            2,111   4        34 ``hclk``             yes
+   15     ``u_bank3`` chain 0  522        1,591            2,113   5        38 ``hclk``, 2 ``tck``  yes
+   16     ``u_bank3`` chain 1  523        1,591            2,114   5        39 ``hclk``, 2 ``tck``  no
+   17     ``u_bank3`` chain 2  521        1,590            2,111   5        38 ``hclk``, 2 ``tck``  yes
+   18     ``u_bank3`` chain 3  523        1,590            2,113   5        39 ``hclk``, 2 ``tck``  yes
+   19     ``u_bank3`` chain 4  520        1,590            2,110   4        38 ``hclk``             no
+   20     ``u_bank4`` chain 0  521        1,591            2,112   2                                no
+   21     ``u_bank4`` chain 1  522        1,591            2,113   2                                yes
+   22     ``u_bank4`` chain 2  521        1,590            2,111   2                                yes
+   23     ``u_bank4`` chain 3  522        1,590            2,112   2                                no
+   24     ``u_bank4`` chain 4  521        1,590            2,111   2                                yes
+   25     ``u_bank5`` chain 0  522        1,591            2,113   2                                yes
+   26     ``u_bank5`` chain 1  522        1,591            2,113   2                                yes
+   27     ``u_bank5`` chain 2  521        1,590            2,111   2                                yes
+   28     ``u_bank5`` chain 3  522        1,590            2,112   2                                no
+   29     ``u_bank5`` chain 4  522        1,590            2,112   2                                no
+   30     ``u_bank6`` chain 0  522        1,591            2,113   2                                yes
+   31     ``u_bank6`` chain 1  521        1,591            2,112   2                                no
+   32     ``u_bank6`` chain 2  522        1,590            2,112   2                                no
+   33     ``u_bank6`` chain 3  521        1,590            2,111   2                                yes
+   34     ``u_bank6`` chain 4  522        1,590            2,112   2                                no
+   35     ``u_bank7`` chain 0  522        1,591            2,113   2                                yes
+   36     ``u_bank7`` chain 1  521        1,591            2,112   2                                no
+   37     ``u_bank7`` chain 2  522        1,590            2,112   2                                no
+   38     ``u_bank7`` chain 3  521        1,590            2,111   2                                yes
+   39     ``u_bank7`` chain 4  522        1,590            2,112   2                                no
+   =====  ===================  =========  ===============  ======  =======  ======================  ========
 
-In all, the chains hold 84,715 flops, of which 21,099 are at the top (20,727
+In all, the chains hold 84,482 flops, of which 20,866 are at the top (20,494
 on ``clk``, 364 on ``hclk`` and 8 on ``tck``) and 7,952 in each partition. The chains are
-2,116 to 2,119 flops long, against a mean of 2,117.9, so the longest needs
-2,119 shift cycles (21.2 us at 100 MHz) for one load.
+2,110 to 2,114 flops long, against a mean of 2,112.1, so the longest needs
+2,114 shift cycles (21.1 us at 100 MHz) for one load. There are 104 lockup
+latches.
 
 Memory BIST through the TAP
 ===========================
@@ -306,14 +319,14 @@ To run a BIST you follow these steps:
    only while ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1.
 4. Wait for the run. Both backgrounds take 5,149 ``clk`` cycles, about 4.7 us
    at 1.1 GHz, from Update-DR to the end of the run as the AHB ``STATUS``
-   register shows it, with ``test_mode`` low or high (T11's netlists). The
+   register shows it, with ``test_mode`` low or high (T14f's netlists). The
    specification's estimate is 5,120 cycles.
 5. Load ``MBIST_STATUS`` and read its 19 bits. Bit 16 must be 1 and bits 15 to
    0 must be 0. Bit 18 set means that the start was refused. If bit 16 is
    still 0, read again.
 
 Fail bit ``2b`` belongs to bank ``b``'s tag SRAM and bit ``2b + 1`` to its
-data SRAM. On T11's netlists, a run with every macro good reads 0x10000, and a
+data SRAM. On T14f's netlists, a run with every macro good reads 0x10000, and a
 run with one read bit of bank 5's data SRAM stuck at 1 reads 0x10800, which is
 bit 11.
 
@@ -374,8 +387,8 @@ gets the generated wrapper, cell models and file list, ``chains.json`` and
 Results
 -------
 
-The runs below read T11's top and the B7 partition in all eight instances,
-with seed 1 and three simulator threads (*Test runs*). Times are wall-clock on
+The runs below read T14f's top and the B7 partition in all eight instances,
+with seed 1 and two simulator threads (*Test runs*). Times are wall-clock on
 a shared machine.
 
 .. table:: Shift simulation runs on the final netlists
@@ -383,25 +396,25 @@ a shared machine.
    ====  ===========  ===========  ======  =============================  ==========
    Run   Top          ``tck``      Chains  Result                         Simulation
    ====  ===========  ===========  ======  =============================  ==========
-   S6    none (bank)  not used     5       pass, 3,198 cycles             3 s
-   S7    routed       with shift   40      pass, 4,254 cycles             94 s
-   S8    placed       with shift   40      pass, 4,254 cycles             94 s
-   S9    routed       50 MHz       40      **fail**, chains 20 to 23      109 s
-                                           differ in 1,055 to 1,078 of
-                                           about 2,136 bits, 36 pass
+   S10   none (bank)  not used     5       pass, 3,198 cycles             3 s
+   S11   routed       with shift   40      pass, 4,244 cycles             81 s
+   S12   placed       with shift   40      pass, 4,244 cycles             86 s
+   S13   routed       50 MHz       40      **fail**, chains 15 to 18      89 s
+                                           differ in 1,010 to 1,096 of
+                                           about 2,131 bits, 36 pass
    ====  ===========  ===========  ======  =============================  ==========
 
-S9 drives ``tck`` at its functional 50 MHz, which is not the shift mode, and
+S13 drives ``tck`` at its functional 50 MHz, which is not the shift mode, and
 shows what a tester that leaves ``tck`` slow would read. The placed and the
-routed top have the same chains, flop for flop. Runs S1 to S5 on earlier
-netlists gave the same results.
+routed top have the same chains, flop for flop. Runs S1 to S9 on earlier
+netlists gave the same results on their own chains.
 
 ``checks/scan_shift_faults.py`` shows that the check fails on broken
 netlists. It breaks copies of the routed bank, and with ``--top-netlist`` of
 the top, and runs the check on each copy. ``make scan-sim-faults`` breaks the
 routed partition and the routed top.
 
-.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T11)
+.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T14f)
 
    ================  ==============================================  =====================================
    Fault             Change in the copy                              Reported by the check
@@ -424,7 +437,7 @@ routed partition and the routed top.
                      ``hclk``                                        from ``clk``
    ================  ==============================================  =====================================
 
-All eight faults were caught, in 60 s. The ``clock_gate`` and ``clock_edge``
+All eight faults were caught, in 50 s. The ``clock_gate`` and ``clock_edge``
 faults pass the trace and are caught by the simulation alone.
 
 Capture simulation
@@ -438,7 +451,7 @@ the shift simulation, and both must have the same chains, flop for flop in the
 same order. Hold buffers and resizing add cells and change cell types, but
 they add or remove no flop, so the chains must agree.
 
-The sequence loads a pseudo-random pattern into every chain (2,119 shift
+The sequence loads a pseudo-random pattern into every chain (2,114 shift
 cycles, seed 1), brings ``scan_en`` low for one rising edge of ``clk`` and
 raises it again, and unloads while it loads the next pattern. ``test_mode``
 is high throughout, so every clock gate is open, ``rst_n``, ``hresetn`` and
@@ -481,30 +494,31 @@ that the capture changed against a plain shift.
    ====  ==============================  =========  =======  ========  ======  ======
    Run   Routed against placed           Bits       Unknown  Changed   Result  Time
    ====  ==============================  =========  =======  ========  ======  ======
-   C1    B7 partition alone              47,712     2,304    19,156    pass    22 s
-   C2    T11 top with the B7 partition   508,290    18,432   214,135   pass    516 s
+   C3    B7 partition alone              47,712     2,304    19,156    pass    22 s
+   C4    T14f top with the B7 partition  506,892    18,432   210,288   pass    590 s
    ====  ==============================  =========  =======  ========  ======  ======
 
-In C2 the placed side is T11's placed top with the partition's placed
+In C4 the placed side is T14f's placed top with the partition's placed
 netlist, so neither level's clock tree, repair or ECO is in the reference. The
-capture changed 42.1% of the unloaded bits. ``make scan-capture-faults`` shows
-that the comparison fails on bad inputs. It runs C2 first and then two more
-comparisons against C2's placed run.
+capture changed 41.5% of the unloaded bits. C1 and C2, the same runs on B7 and
+on T11's top, passed as well. ``make scan-capture-faults`` shows
+that the comparison fails on bad inputs. It runs C4 first and then two more
+comparisons against C4's placed run.
 
-.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T11)
+.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T14f)
 
    ========  ==============================================  ==========================================
    Input     Change                                          Reported
    ========  ==============================================  ==========================================
-   ``flip``  bit 0 of chain 0 in pattern 0 flipped in the    pattern 0, chain 0: 1 of 2,119 bits
+   ``flip``  bit 0 of chain 0 in pattern 0 flipped in the    pattern 0, chain 0: 1 of 2,113 bits
              placed run's unload                             differs, bit 0
-                                                             (``u_control.u_event_counters.lookups[26]``)
-   ``cell``  the inverter before ``u_input.hashed_q[139]``   chain 0 differs in bit 1,620
-             made a buffer (``INVx1`` to ``BUFx2``) in a     (``u_input.hashed_q[139]``) in each of
+                                                             (``u_control.u_event_counters.lookups[24]``)
+   ``cell``  the inverter before ``u_input.hashed_q[125]``   chain 1 differs in bit 1,973
+             made a buffer (``INVx1`` to ``BUFx2``) in a     (``u_input.hashed_q[125]``) in each of
              copy of the routed top                          the six patterns
    ========  ==============================================  ==========================================
 
-Both were caught. The target took 779 s, C2 included.
+Both were caught. The target took 975 s, C4 included.
 
 What the simulations do not cover
 =================================
