@@ -8,7 +8,7 @@ are given once routing exists. The records
 beside this table give the paths and the diagnosis: *Bank placement* for
 runs B1 to B3, *Bank back end* for B4 to B7, *Top placement* for runs T1 to T5 and
 *Top back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock
-tree* for T14a to T14g. *Test runs* records the scan, BIST and reset
+tree* for T14a to T14h. *Test runs* records the scan, BIST and reset
 simulations of the final netlists, and *CI time* the time of each CI step.
 
 .. table::
@@ -76,6 +76,8 @@ simulations of the final netlists, and *CI time* the time of each CI step.
                      ECO                                                   global route
    T14g   none       final, after     -4.4        -0.004      +5.4         6 edges short at        0      not recorded
                      ECO                                                   global route
+   T14h   1e01ba2    final, after     0.0         0           +6.1         6 edges short at        0      not recorded
+                     ECO                                                   global route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
@@ -91,7 +93,8 @@ clones of their commits. Overflow for placement rows is the placement stage's
 routability estimate, not a global route. T13a to T13g move the hub west of the
 notch corner (*Top floorplan* in ``runs/``): T13a ran before the pins and
 margins of commit fedfa3f, T13g with the output stages' main slot held by
-multiplexers, which was not kept. T14a to T14g change only the clock tree
+multiplexers, which was not kept. T14a to T14h change only the clock tree
 stage on T13h's placement; their WNS and TNS are the ECO stage's, which times
-both corners in one session, and *Top clock tree* gives each at SS alone. Only
-T14f's settings were kept.
+both corners in one session, and *Top clock tree* gives each at SS alone.
+T14h, T14f's settings with one buffer more, is the top's current layout. A
+WNS of 0.0 is a lockup latch's borrowed time.

@@ -3,7 +3,7 @@ Top clock tree: one threshold voltage
 =====================================
 
 Run T13h missed setup in two places, and both came from the clock tree rather
-than from the floorplan. Runs T14a to T14g keep T13h's floorplan and placement
+than from the floorplan. Runs T14a to T14h keep T13h's floorplan and placement
 and change only the tree stage. Each ran from T13h's placement to the final
 stage on 8 threads, about 14 minutes a run. The figures below come from the
 flow's own reports (the ECO stage, which times both corners in one session)
@@ -100,6 +100,12 @@ Runs
      - -15.2 / -0.015 / 1
      - +5.4
      - 6 (119)
+   * - T14h
+     - T14f, a buffer ahead of the output stage's four main gates
+     - 0.0 / 0 (a lockup latch's borrowed time)
+     - +5.5 / 0 / 0
+     - +6.1
+     - 6 (166)
 
 Every run's global route left 6 edges short of tracks, with its tightest area
 in the hub's core at 110 to 112% of what detailed routing can fill, and each
@@ -132,6 +138,15 @@ output stage's two gates into four copies each (T14f, 6 copies) left one
 endpoint at -5.4 ps. Copies of 64 registers (T14g) read -15.2 ps at the same
 endpoint, so the difference between T14f and T14g is within the spread of the
 layout, and T14f's setting was kept.
+
+The sign-off command's slack check (``--only slack``, on T14f's DEF) read the
+same single endpoint at -9.0 ps at SS in func and in capture, 3.6 ps worse than
+the flow, and met every other setup and hold check that it had finished (func
+at SS, TT and FF, capture and shift at SS, shift at TT; hold +5.7 ps at FF).
+T14h therefore puts one buffer ahead of the clock pins of the four main gates,
+which moves them and their 456 registers later. The gate's enable then has
++15.7 ps at SS alone, and the worst endpoint at SS alone is a request crossbar
+launch register at +5.5 ps. T14h is the layout that was kept.
 
 .. code-block:: text
 
