@@ -215,13 +215,14 @@ Runs marked *not run* have not been made.
    |      | ps (T13b).                             |          | ready (-33.8 ps in T13f).        |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
    | R32  | The tree stage built the gated trees   | serious  | Every clock cell of the top's    | top runs T14b, T14c,   |
-   |      | in RVT and re-sized them in LVT on its |          | tree is LVT, the far banks'      | T14f, ``make           |
+   |      | in RVT and re-sized them in LVT on its |          | tree is LVT, the far banks'      | T14f, T14h, ``make     |
    |      | second pass, above an RVT tree. The    |          | result valids are clocked three  | port-clock``           |
    |      | two scale apart between corners: the   |          | levels up the tree, and the      |                        |
    |      | writer's gated port registers arrived  |          | triangle output stage's two      |                        |
    |      | 96 ps ahead of the reference at SS and |          | gates of 456 registers are split |                        |
-   |      | 59 ps behind it at FF, so hold repair  |          | into four copies each. T14f      |                        |
-   |      | padded their inputs and setup missed   |          | misses by 5.4 ps at one endpoint |                        |
-   |      | by 25.8 ps at 253 registers (T13h).    |          | and its port registers lie       |                        |
-   |      |                                        |          | within 20.2 ps of the reference. |                        |
+   |      | 59 ps behind it at FF, so hold repair  |          | into four copies each, clocked   |                        |
+   |      | padded their inputs and setup missed   |          | one buffer later. T14h meets     |                        |
+   |      | by 25.8 ps at 253 registers (T13h).    |          | setup at SS by 5.5 ps in the     |                        |
+   |      |                                        |          | flow, and its port registers lie |                        |
+   |      |                                        |          | within 35.9 ps of the reference. |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+

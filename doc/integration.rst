@@ -11,7 +11,7 @@ the test ports to its edges. How the block works is given in *Kantele-VCache
 specification*, and its ports and registers in *Kantele-VCache interface*.
 
 The block is not signed off yet. Read `Known limits`_ before you rely on a
-figure here. Every figure that depends on the layout names its run, T14f for
+figure here. Every figure that depends on the layout names its run, T14h for
 the top and B7 for the bank partition. The tables of the outline, the pins and
 the supply straps are generated from the routed top by
 ``flow/integration_tables.py``, and are generated again when the top's layout
@@ -21,7 +21,7 @@ Outline and notch
 =================
 
 The die is an L. Its northeast quarter, from the notch corner to the die's
-northeast corner, is the binner's, and no cell, wire or supply strap of run T14f
+northeast corner, is the binner's, and no cell, wire or supply strap of run T14h
 lies in it. In the block's LEF the notch is an obstruction on every layer, so
 your router keeps out of it too. The triangle output pins sit on both notch
 edges next to the corner, facing the binner.
@@ -115,17 +115,17 @@ mean.
 Balance your tree so that the registers on the far side of each interface get
 their clock at that reference.
 
-.. table:: Insertion delay in ps (run T14f, func)
+.. table:: Insertion delay in ps (run T14h, func)
 
    ============================================  ===============  ===============  ===============
    Registers                                     SS               TT               FF
    ============================================  ===============  ===============  ===============
-   ``clk``, reference register                   550.7            410.4            331.1
-   ``clk``, 1,308 port registers                 530.5 to 566.2   394.8 to 422.7   312.6 to 342.9
-   ``hclk``, reference register                  85.3             61.8             48.8
-   ``hclk``, 258 port registers                  84.4 to 86.3     60.7 to 62.7     47.5 to 49.7
-   ``tck``, reference register                   122.1            88.6             69.6
-   ``tck``, 10 port registers                    121.5 to 138.3   88.1 to 96.7     69.1 to 74.3
+   ``clk``, reference register                   549.2            409.0            329.5
+   ``clk``, 1,308 port registers                 532.8 to 585.1   391.1 to 433.1   308.8 to 347.3
+   ``hclk``, reference register                  85.0             61.6             48.6
+   ``hclk``, 258 port registers                  84.0 to 85.9     60.6 to 62.3     47.4 to 49.3
+   ``tck``, reference register                   122.4            88.8             69.8
+   ``tck``, 10 port registers                    121.7 to 138.7   88.2 to 97.0     69.1 to 74.5
    ``clk`` inside ``vcache_bank``, mean behind   285.8            200.2            151.8
    its pin (run B7)
    ============================================  ===============  ===============  ===============
@@ -135,7 +135,7 @@ over all of the clock's registers. You get these figures again with ``make
 port-clock``, which runs ``flow/port_clock.tcl`` in one timing session a corner
 on the routed top and its extracted parasitics. The bank's figures come from
 its sign-off run B7. At SS the farthest ``clk`` port register
-(``u_assembler.u_output.main_q[427]``) gets its clock 20.2 ps before the
+(``u_assembler.u_output.main_q[376]``) gets its clock 35.9 ps after the
 reference. Every clock cell of the top's tree is LVT, so the tree scales
 alike between corners (*Top clock tree* in ``runs/``).
 
@@ -213,7 +213,7 @@ budget*). The drop above the bumps is yours to budget.
    ========================  ===========  ==========================  ==============================
    Bank, sustained run       0.6% a rail  VDD 0.31%, VSS 0.31%        B7, sign-off
    Top, sustained run        1.8% a rail  VDD 1.27%, VSS 1.39%        T8, third whole sign-off run
-   Both levels, capture      3.0% a rail  VDD 3.28%, VSS 3.97%        T14f, capture drop
+   Both levels, capture      3.0% a rail  VDD 3.26%, VSS 3.93%        T14h, capture drop
    ========================  ===========  ==========================  ==============================
 
 The sustained-run figures are each level's worst drop at the workload's power
@@ -294,27 +294,23 @@ run, T8).
      - As it stands
      - Run
    * - Top setup
-     - -5.4 ps at SS at one endpoint, ``tri_out_ready`` into the triangle output
-       stage's main clock gate, in the flow's extraction with the bank's timing
-       views
-     - T14f, *Top clock tree*
-   * - Flat timing
-     - Setup -10.2 ps at SS in func, capture and bist (``shaded_valid`` into the
-       writer's port gate), and hold -1.5 ps at FF in capture in the request
-       crossbar
-     - T14f, flat timing
+     - Met in the flow's extraction at SS alone (+5.5 ps) and in flat timing.
+       The sign-off slack check read the layout before it, T14f, at -9.0 ps at
+       one endpoint (``tri_out_ready`` into the triangle output stage's main
+       clock gate), which T14h moves.
+     - T14h, T14f, *Top clock tree*
    * - Capture drop
-     - VDD 3.28% and VSS 3.97% against 3%, worst at the west end of the hub's
+     - VDD 3.26% and VSS 3.93% against 3%, worst at the west end of the hub's
        rows
-     - T14f, capture drop
+     - T14h, capture drop
    * - DRC
      - The M7 straps are now 0.544 um wide. The sign-off DRC check was stopped
        after 102 of its 522 windows on T13h, which has the same grid, with no
-       M7.W.2 marker in them. T14f has not been through DRC or LVS.
+       M7.W.2 marker in them. T14h has not been through DRC or LVS.
      - T13h, partial DRC run
    * - Sign-off of the top
-     - Not yet run whole on T14f. Its structure, equivalence and RTL checks pass.
-     - T14f, partial runs
+     - Not yet run whole on T14h.
+     - T14h, partial runs
    * - All-hit latency
      - 13 cycles, exactly at its bound.
      - bench check, ``+test=latency``

@@ -567,9 +567,9 @@ Clock distribution
 ``clk`` enters on the south edge under the hub. A trunk runs along the spine
 and feeds each partition's ``clk`` pin and the top's registers on the way. The
 top's registers are balanced against the partition's clock latency from its
-timing view, about 230 to 300 ps at SS behind the ``clk`` pin. In run T14f the
-register nearest the mean gets its clock at 550.7 ps at SS, and the port
-registers of ``clk`` from 530.5 to 566.2 ps.
+timing view, about 230 to 300 ps at SS behind the ``clk`` pin. In run T14h the
+register nearest the mean gets its clock at 549.2 ps at SS, and the port
+registers of ``clk`` from 532.8 to 585.1 ps.
 
 The trees behind the clock gates are built first and the trees that feed them
 afterwards, so each gate sits just above its own registers. Built in one pass,
@@ -577,8 +577,9 @@ the gates landed high in the tree with up to five levels of padding below
 them, and their enables lost up to 450 ps to the early gate clock. The triangle
 output stage's two gates, which drive 456 registers each, are split into four
 copies of the same gate before the tree is built, each over a group of the
-registers by place, so that their enable from ``tri_out_ready`` meets a later
-clock. Every clock cell of the top's tree is LVT, so that gated and ungated
+registers by place, and one buffer ahead of the four copies moves their
+clock later, so that their enable from ``tri_out_ready`` meets a later clock.
+Every clock cell of the top's tree is LVT, so that gated and ungated
 branches scale alike between corners. The far banks' result valid registers
 are clocked from three levels up their branch, 63 to 123 ps ahead of the rest
 of their transport stage at SS, because their paths on into the return

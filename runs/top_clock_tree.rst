@@ -163,11 +163,6 @@ banks keep 120 to 204 ps.
 Checks of T14f
 --------------
 
-.. figure:: vcache_congestion.png
-
-   Global route of T14f, drawn by ``flow/congestion_map.py``: gcell edges at or
-   over capacity, red for horizontal, yellow for vertical.
-
 ``make top-final`` at commit 2d626cf rebuilt T14f from the sources byte for
 byte (DEF SHA-256 beginning 4f1ea99b1c5f) in 16.5 minutes, the bank's stages
 included, and gave the bank's B7 DEF again. On that build:
@@ -201,15 +196,46 @@ point at (279.1, 74.8) um, at the west end of the hub's rows next to bank 1,
 under the root buffers of gated trees. T14f's tree is the only change, so it
 raised the drop there.
 
+Checks of T14h
+--------------
+
+.. figure:: vcache_congestion.png
+
+   Global route of T14h, drawn by ``flow/congestion_map.py``: gcell edges at or
+   over capacity, red for horizontal, yellow for vertical.
+
+``make top-final`` at commit 1e01ba2 rebuilt T14h byte for byte (DEF SHA-256
+beginning 52ace33bbddb) in 18.7 minutes. The bank's later stages were run
+again, as for T14f, and gave B7's DEF. On that build:
+
+.. code-block:: text
+
+   check-targets     bank PASS, top PASS (hold buffers 2.49%, SLVT 0.04%)
+   check-floorplan   PASS
+   flat-timing       PASS: setup at SS 0.0 ps in func, capture and bist (a lockup
+                     latch's borrowed time, TNS 0), hold +6.1 ps at FF in all four modes
+   port-clock        clk port registers 532.8 to 585.1 ps against a reference of
+                     549.2 ps at SS, 35.9 ps at most from it (308.8 to 347.3 ps
+                     against 329.5 ps at FF)
+   capture-ir        top VDD 2.76%, VSS 3.40%; with the bank's 0.50% and 0.53%, 3.26% and 3.93%
+
+The buffer ahead of the main gates clocks the output stage's main slot later.
+In T14f its ``main_q[427]`` was the farthest port register, 20.2 ps before the
+reference at SS. In T14h ``main_q[376]`` is, 35.9 ps after it, within the 5% of
+the period (45.45 ps) that the specification allows.
+
 What is left
 ------------
 
-T14f's last endpoint is ``tri_out_ready`` into ``u_assembler.u_output.u_main_gate``
-(-5.4 ps at SS): the port's budget of 365 ps, two buffers and one gate to the
-enable, and the gate's setup of 61.7 ps against its early clock. The ECO stage
-could not mend it, since the clock gates are not resized. The specification's
-aim of +10 ps at the flow's extracted timing is not met.
+The sign-off command's slack, clock and electrical checks and its equivalence,
+RTL and structure checks were started on T14h at commit 6e46870; their results
+are in *Top sign-off* when they finish, and ``signoff/pending`` holds the last
+figure of each open check. T14h's worst endpoint at SS alone is a request
+crossbar launch register at +5.5 ps in the flow; sign-off read T14f 3.6 ps
+worse than the flow, so T14h has about 2 ps in hand there, short of the
+specification's aim of +10 ps.
 
-The tree is now faster (reference register at 550.7 ps at SS against 730.0 ps
-in T13h), and its clock cells are all LVT. The bank partition keeps its own
-tree as signed off in B7.
+The capture-case drop is over its limit, worst where the roots of the gated
+trees sit at the west end of the hub's rows. The tree is now faster (reference
+register at 549.2 ps at SS against 730.0 ps in T13h), and its clock cells are
+all LVT. The bank partition keeps its own tree as signed off in B7.

@@ -223,3 +223,33 @@ Its lines so far:
 
    N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 101 s
+
+Partial runs on T14f and T14h
+-----------------------------
+
+Each run below read its layout in a worktree of its own at a fixed commit,
+with the partition of run B7.
+
+``signoff run signoff/vcache.toml --only slack -j 4`` on T14f's DEF (SHA-256
+beginning 4f1ea99b1c5f) was stopped once T14h had replaced T14f, after it had
+timed func at SS, TT and FF, capture and shift at SS, and shift at TT. Setup
+missed at one endpoint in func and capture at SS, the flow's own worst end,
+3.6 ps worse than the flow read it at SS alone:
+
+.. code-block:: text
+
+   Startpoint: tri_out_ready (input port clocked by clk)
+   Endpoint: u_assembler.u_output.u_main_gate.u_icg
+                                          -0.0090   slack (VIOLATED)
+   func SS setup -9.0 ps (1 endpoint), hold +32.1 ps; TT setup met, hold +18.1 ps;
+   FF setup met, hold +5.7 ps; capture SS setup -9.0 ps (1 endpoint), hold +34.5 ps
+
+On T14f (commit 2d626cf) and on T14h (commit 6e46870), ``--only
+equiv,rtl,structure`` passed. The copies of the output stage's clock gates
+are proved equal to the synthesized netlist and to the RTL:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 302 s
+   PASS  rtl          6 of 6 items passed, 352 s
