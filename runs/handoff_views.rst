@@ -1,5 +1,5 @@
-Hand-off views of B7 and T11, and of T14f
-=========================================
+Hand-off views of B7 with T11, T14f and T14h
+============================================
 
 ``make handoff`` on commit 623f55e built the views of the bank (B4's layout, as
 B7 signed it off) and of the top (T11) into ``build/handoff/``, on two threads in
@@ -168,4 +168,25 @@ level is outside its bounds:
    vcache  FF      hold   1090   -0.5 to +2.0                                tms               tri_in_index0[4]
    vcache: VDD M8 pins 78, bumps 78, 78 covered
    vcache: VSS M9 pins 75, bumps 75, 75 covered
+   PASS every view
+
+Views of T14h
+-------------
+
+The views of T14h and B7 were built and checked the same way, in 6.9 minutes
+together with the layout pictures, from a working tree whose uncommitted
+changes were documents, pictures and the pending list. Every view passed:
+
+.. code-block:: text
+
+   vcache_bank: layout run B7 (Bank back end), views built 2026-12-21T16:32:24Z
+     from commit 6e468703f69fde5180e46ded8087420818a47770 (6e46870-dirty, dirty, 3 tracked files changed)
+   vcache: layout run T14h (Top clock tree), views built 2026-12-21T16:36:16Z
+     from commit 6e468703f69fde5180e46ded8087420818a47770 (6e46870-dirty, dirty, 10 tracked files changed)
+   vcache: final stage setup +0.0 ps, hold +6.1 ps; hand-off netlist, SPEF and constraints setup -0.0 (SS), hold +6.1 (SS and FF)
+   Level   Corner  Check  Ports  Model minus block, derated, without credit  Least at               Most at
+   vcache  SS      setup  1090   -2.2 to +0.4                                tri_in_index2[29]      tdi
+   vcache  SS      hold   1090   -0.7 to +1.9                                tri_out_position0[25]  tri_in_index0[3]
+   vcache  FF      setup  1090   -1.8 to +0.4                                tri_in_index0[3]       tms
+   vcache  FF      hold   1090   -0.5 to +1.8                                tms                    tri_in_index0[3]
    PASS every view
