@@ -13,7 +13,7 @@ top, which you start and read through the IEEE 1149.1 TAP.
 The functional ports and the TAP's registers are specified in
 *Kantele-VCache interface*, and the test structures in *Kantele-VCache
 specification*, section *Modes and test*. The figures here are read from the
-final netlists, those of run T14f for the top and run B7 for the partition
+final netlists, those of run T14h for the top and run B7 for the partition
 (*Top clock tree* and *Bank back end*), unless a run is named.
 
 Test ports
@@ -67,18 +67,17 @@ A chain moves one bit on each rising edge. The shift constraints give each
 scan port 40% of the 10 ns period outside the block. Change ``scan_in``
 between a rising edge and 4 ns after it, and the next rising edge takes it.
 Strobe ``scan_out`` from 6 ns after a rising edge up to the next one.
-Sign-off times shift with these budgets, and every shift item of run T11
-passed. The sign-off command's own check of T14f had not reported when this
-was written. The flow's extracted timing of T14f at SS misses setup at one
-endpoint alone, in func, capture and bist (*Top clock tree*, run T14f, and
-`Capture`_ below).
+Sign-off times shift with these budgets. Every shift item of run T11 passed,
+and the sign-off command's slack check of run T14f met shift at SS and TT
+(*Top clock tree*). Its run on T14h, the current layout, had not reported when
+this was written.
 
 Chains 15 to 18 also hold the eight flops of the BIST status synchronizer
 (``u_control.u_bist_sync.u_status_sync``), which run on ``tck``. ``tck`` is
 therefore one of the scan clocks, and you drive it with ``clk`` and ``hclk``
 from the same source in shift. The shift constraints time it at 10 ns with the
 other two. Driven at 50 MHz instead, these four chains lose about half of their
-bits (run S13 below).
+bits (run S17 below).
 
 Hold ``trst_n`` low through scan test. The TAP is not scanned, and in
 Test-Logic-Reset its outputs into the core stay constant, so no BIST start or
@@ -90,13 +89,15 @@ Capture
 For a capture you hold ``test_mode`` high, so every clock gate stays open,
 keep ``rst_n`` and ``hresetn`` high and ``trst_n`` low, and bring ``scan_en``
 low for the capture pulse. Sign-off times capture at speed, with ``clk`` at
-1.1 GHz and ``hclk`` at 533 MHz. The flow's extracted timing of run T14f at
-the SS corner alone, with the partition's views, misses setup in capture by
-5.4 ps at one endpoint, ``tri_out_ready`` into the gate
-``u_assembler.u_output.u_main_gate``, as in the functional and BIST modes
-(*Top clock tree*, run T14f), so an at-speed capture on ``clk`` is not yet met
-at SS. The sign-off command's own slack check of T14f had not reported when
-this was written.
+1.1 GHz and ``hclk`` at 533 MHz. The flow's extracted timing of run T14h at
+the SS corner alone, with the partition's views, has no setup miss, and its
+worst endpoint is a request crossbar launch register at +5.5 ps (*Top clock
+tree*, run T14h). The sign-off command's slack check read run T14f at -9.0 ps
+at SS in func and in capture, at one endpoint, ``tri_out_ready`` into the gate
+``u_assembler.u_output.u_main_gate``. T14h clocks that gate one buffer later,
+and its enable has +15.7 ps at SS alone. The slack check's run on T14h had not
+reported when this was written, so an at-speed capture on ``clk`` is not yet
+signed off at SS.
 
 The constraints hold ``scan_en`` constant within each mode, so its change
 between shift and capture is not timed. Change it only while the clocks are
@@ -118,7 +119,7 @@ together must keep their static drop within 3% of the supply on each rail
 (*Kantele-VCache specification*, section *IR drop budget*). The case assumes
 every clock gate open and every flop toggling with a probability of 0.5 in
 each 0.909 ns cycle. The capture simulation changed 39% to 44% of the flops
-in each pattern (run C4), so random fill stays below that case, but a pattern
+in each pattern (run C6), so random fill stays below that case, but a pattern
 that toggles more than half of the flops goes beyond what the grid was checked
 for.
 
@@ -134,9 +135,9 @@ for.
 
 The partition's power is 29.8 mW of cells and 4.5 mW of SRAMs, and the top's
 is 150.3 mW of its own cells and 274.4 mW of the banks. Both rails are over
-the 3% limit, so the capture case is still open. These are the figures of the
-layouts that the table names, B7 and T11; the capture case has not been judged
-on T14f.
+the 3% limit, so the capture case is still open. The table keeps the figures
+of B7 and T11. *Top clock tree* gives the drop of run T14f, and none has been
+recorded for T14h.
 
 Resets in test
 --------------
@@ -206,7 +207,7 @@ more: ``clk`` to ``hclk``, ``hclk`` to ``tck`` and ``tck`` to ``clk``.
 The latch is clocked by the launching side and is open while that clock is
 low, so it adds no cycle to the chain.
 
-.. table:: Lockup latches of the top (run T14f)
+.. table:: Lockup latches of the top (run T14h)
 
    ===================================  =====  ========================================
    Trees joined                         Count  Chains
@@ -234,7 +235,7 @@ chain's output is its input delayed by the chain's length in cycles, and
 inverted when the length is odd. The bit that ends in the ``k``-th flop from
 ``scan_in`` is stored inverted ``k - 1`` times.
 
-.. table:: Top chains (run T14f)
+.. table:: Top chains (run T14h)
 
    =====  ===================  =========  ===============  ======  =======  ======================  ========
    Chain  Partition chain      Top flops  Partition flops  Length  Lockups  Not on ``clk``          Inverted
@@ -319,14 +320,14 @@ To run a BIST you follow these steps:
    only while ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1.
 4. Wait for the run. Both backgrounds take 5,149 ``clk`` cycles, about 4.7 us
    at 1.1 GHz, from Update-DR to the end of the run as the AHB ``STATUS``
-   register shows it, with ``test_mode`` low or high (T14f's netlists). The
+   register shows it, with ``test_mode`` low or high (T14h's netlists). The
    specification's estimate is 5,120 cycles.
 5. Load ``MBIST_STATUS`` and read its 19 bits. Bit 16 must be 1 and bits 15 to
    0 must be 0. Bit 18 set means that the start was refused. If bit 16 is
    still 0, read again.
 
 Fail bit ``2b`` belongs to bank ``b``'s tag SRAM and bit ``2b + 1`` to its
-data SRAM. On T14f's netlists, a run with every macro good reads 0x10000, and a
+data SRAM. On T14h's netlists, a run with every macro good reads 0x10000, and a
 run with one read bit of bank 5's data SRAM stuck at 1 reads 0x10800, which is
 bit 11.
 
@@ -387,7 +388,7 @@ gets the generated wrapper, cell models and file list, ``chains.json`` and
 Results
 -------
 
-The runs below read T14f's top and the B7 partition in all eight instances,
+The runs below read T14h's top and the B7 partition in all eight instances,
 with seed 1 and two simulator threads (*Test runs*). Times are wall-clock on
 a shared machine.
 
@@ -396,25 +397,26 @@ a shared machine.
    ====  ===========  ===========  ======  =============================  ==========
    Run   Top          ``tck``      Chains  Result                         Simulation
    ====  ===========  ===========  ======  =============================  ==========
-   S10   none (bank)  not used     5       pass, 3,198 cycles             3 s
-   S11   routed       with shift   40      pass, 4,244 cycles             81 s
-   S12   placed       with shift   40      pass, 4,244 cycles             86 s
-   S13   routed       50 MHz       40      **fail**, chains 15 to 18      89 s
+   S14   none (bank)  not used     5       pass, 3,198 cycles             4 s
+   S15   routed       with shift   40      pass, 4,244 cycles             100 s
+   S16   placed       with shift   40      pass, 4,244 cycles             112 s
+   S17   routed       50 MHz       40      **fail**, chains 15 to 18      86 s
                                            differ in 1,010 to 1,096 of
                                            about 2,131 bits, 36 pass
    ====  ===========  ===========  ======  =============================  ==========
 
-S13 drives ``tck`` at its functional 50 MHz, which is not the shift mode, and
+S17 drives ``tck`` at its functional 50 MHz, which is not the shift mode, and
 shows what a tester that leaves ``tck`` slow would read. The placed and the
-routed top have the same chains, flop for flop. Runs S1 to S9 on earlier
-netlists gave the same results on their own chains.
+routed top have the same chains, flop for flop. Runs S10 to S13 on T14f's
+netlists gave the same figures, and runs S1 to S9 on earlier netlists the same
+results on their own chains.
 
 ``checks/scan_shift_faults.py`` shows that the check fails on broken
 netlists. It breaks copies of the routed bank, and with ``--top-netlist`` of
 the top, and runs the check on each copy. ``make scan-sim-faults`` breaks the
 routed partition and the routed top.
 
-.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T14f)
+.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T14h)
 
    ================  ==============================================  =====================================
    Fault             Change in the copy                              Reported by the check
@@ -437,7 +439,7 @@ routed partition and the routed top.
                      ``hclk``                                        from ``clk``
    ================  ==============================================  =====================================
 
-All eight faults were caught, in 50 s. The ``clock_gate`` and ``clock_edge``
+All eight faults were caught, in 73 s. The ``clock_gate`` and ``clock_edge``
 faults pass the trace and are caught by the simulation alone.
 
 Capture simulation
@@ -494,18 +496,19 @@ that the capture changed against a plain shift.
    ====  ==============================  =========  =======  ========  ======  ======
    Run   Routed against placed           Bits       Unknown  Changed   Result  Time
    ====  ==============================  =========  =======  ========  ======  ======
-   C3    B7 partition alone              47,712     2,304    19,156    pass    22 s
-   C4    T14f top with the B7 partition  506,892    18,432   210,288   pass    590 s
+   C5    B7 partition alone              47,712     2,304    19,156    pass    23 s
+   C6    T14h top with the B7 partition  506,892    18,432   210,288   pass    663 s
    ====  ==============================  =========  =======  ========  ======  ======
 
-In C4 the placed side is T14f's placed top with the partition's placed
-netlist, so neither level's clock tree, repair or ECO is in the reference. The
-capture changed 41.5% of the unloaded bits. C1 and C2, the same runs on B7 and
-on T11's top, passed as well. ``make scan-capture-faults`` shows
-that the comparison fails on bad inputs. It runs C4 first and then two more
-comparisons against C4's placed run.
+In C6 the placed side is T14h's placed top with the partition's placed
+netlist, so neither level's clock tree, repair or ECO is in the reference.
+T14h changes only the clock tree stage, so its placed top is T14f's. The
+capture changed 41.5% of the unloaded bits. C3 and C4 on T14f's top, and C1
+and C2 on T11's, passed as well. ``make scan-capture-faults`` shows that the
+comparison fails on bad inputs. It runs C6 first and then two more
+comparisons against C6's placed run.
 
-.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T14f)
+.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T14h)
 
    ========  ==============================================  ==========================================
    Input     Change                                          Reported
@@ -518,7 +521,7 @@ comparisons against C4's placed run.
              copy of the routed top                          the six patterns
    ========  ==============================================  ==========================================
 
-Both were caught. The target took 975 s, C4 included.
+Both were caught. The target took 1,088 s, C6 included.
 
 What the simulations do not cover
 =================================

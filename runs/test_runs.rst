@@ -2,58 +2,64 @@ Test runs on the final netlists
 ===============================
 
 The scan, BIST and reset simulations were run on the final netlists, the top
-of run T14f and the partition of run B7, with seed 1 and two simulator
-threads, all with the checks and runners of commit 2d626cf. C3, C4, the
-broken netlists and the bad capture inputs ran in one make run with two jobs
-side by side (``make -j2``), so C3, C4 and ``make scan-sim-faults``
-overlapped. S10 to S13 and the BIST and reset runs followed one after the
-other, from two minutes before the bad capture inputs ended. Times are
-wall-clock on a shared machine whose load average stood between 9 and 11 on
-its 15 cores during the capture runs. The simulations have no cell delays.
-The runs on T11's netlists, S6 to S9, C1 and C2, are given under each
-heading.
+of run T14h and the partition of run B7, with seed 1 and two simulator
+threads, all with the checks and runners of commit 6e46870, which are those
+of commit 2d626cf. Every run except S17 ran in one make run with two jobs side
+by side (``make -j2``). They started in this order: the BIST and reset runs,
+S14, C5, S16, the chain order, S15, the broken netlists, C6 and the bad
+capture inputs. S17 followed alone. Times are wall-clock on a shared machine whose load average
+stood at about 3 on its 15 cores when the make run started and at 10 to 15
+during C6 and the bad capture inputs. The simulations have no cell delays.
+
+T14h keeps T14f's placement and scan chains and adds one clock buffer. The
+runs on T14f keep their names, S10 to S13, C3 and C4, and the runs on T14h go
+on from them as S14 to S17, C5 and C6, so that each name stands for one
+netlist. The runs on T14f's netlists and those on T11's, S6 to S9, C1 and C2,
+are given under each heading.
 
 .. table:: Netlists
 
    ===========================  ===============================  ================
    Netlist                      File                             SHA-256 begins
    ===========================  ===============================  ================
-   T14f top, final              ``build/vcache/6_final.v``       df262dfc6b08
-   T14f top, placed             ``build/vcache/3_place.v``       a5000ce0e339
+   T14h top, final              ``build/vcache/6_final.v``       8defcd515bc3
+   T14h top, placed             ``build/vcache/3_place.v``       a5000ce0e339
    B7 partition, final          ``build/vcache_bank/6_final.v``  226f81630f53
    Partition, placed            ``build/vcache_bank/3_place.v``  a2fce0617f7a
    ===========================  ===============================  ================
 
 The final netlists were written with the layouts whose DEF files' SHA-256
-begins 4f1ea99b1c5f (T14f) and de5115404c45 (B7). The partition's netlists are
-those that the runs on T11 read.
+begins 52ace33bbddb (T14h) and de5115404c45 (B7). T14h's placed netlist is
+T14f's, byte for byte, and T14f's final netlist began df262dfc6b08. The
+partition's netlists are those that the runs on T11 and T14f read.
 
 .. table:: Runs
 
    ====  ==================================  ======================================  ======
    Run   Command                             Result                                  Time
    ====  ==================================  ======================================  ======
-   S10   ``make scan-sim-bank``              pass, 5 chains, 3,198 cycles            8 s
-   S11   ``make scan-sim-top``               pass, 40 chains, 4,244 cycles           99 s
-   S12   ``make scan-sim-top-place``         pass, 40 chains, 4,244 cycles           98 s
-   S13   ``checks/scan_shift.py top``        fail as expected, chains 15 to 18       100 s
+   S14   ``make scan-sim-bank``              pass, 5 chains, 3,198 cycles            8 s
+   S15   ``make scan-sim-top``               pass, 40 chains, 4,244 cycles           113 s
+   S16   ``make scan-sim-top-place``         pass, 40 chains, 4,244 cycles           122 s
+   S17   ``checks/scan_shift.py top``        fail as expected, chains 15 to 18       98 s
          without ``--tck-with-shift``
-   --    ``make scan-sim-faults``            8 of 8 broken copies caught             50 s
-   C3    ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     22 s
-   C4    ``make scan-capture-top``           pass, 6 patterns, 506,892 bits equal    590 s
-   --    ``make scan-capture-faults``        C4, then 2 of 2 bad inputs caught       975 s
-   --    ``make scan-order``                 40 chains and 104 lockup latches        18 s
+   --    ``make scan-sim-faults``            8 of 8 broken copies caught             73 s
+   C5    ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     23 s
+   C6    ``make scan-capture-top``           pass, 6 patterns, 506,892 bits equal    663 s
+   --    ``make scan-capture-faults``        C6, then 2 of 2 bad inputs caught       1,088 s
+   --    ``make scan-order``                 40 chains and 104 lockup latches        15 s
                                              written to the chain order file
-   --    ``make bist-sim``                   pass, 5,149 cycles, 16 macros good      38 s
-   --    ``make bist-sim-fault``             pass, bank 5's data SRAM named          25 s
-   --    ``make reset-sim``                  pass, no unknown control output         18 s
-   --    ``make netlist-sim-faults``         4 of 4 bad inputs caught                43 s
+   --    ``make bist-sim``                   pass, 5,149 cycles, 16 macros good      44 s
+   --    ``make bist-sim-fault``             pass, bank 5's data SRAM named          29 s
+   --    ``make reset-sim``                  pass, no unknown control output         19 s
+   --    ``make netlist-sim-faults``         4 of 4 bad inputs caught                62 s
    ====  ==================================  ======================================  ======
 
-The first ``make scan-order``, in the same make run as C3 and C4, wrote
-nothing: make found the chain order file newer than the netlists, as it is in
-a fresh checkout, and took it for up to date. The file was removed and the
-target run again, which is the run above.
+The last four rows ran as ``make netlist-sim``. Make judges the chain order
+file by its date, and a freshly checked-out file looks newer than the
+netlists, so the file was removed before the make run. The target then wrote
+it again from T14h's netlists, and it differs from T14f's in its first line
+alone, which names the netlists. The make run took 1,329 s in all.
 
 Scan shift
 ----------
@@ -61,46 +67,51 @@ Scan shift
 The chains of the routed and the placed top are the same, and so are their
 figures: 40 chains of 2,110 to 2,114 flops, 84,482 flops and 104 lockup
 latches. The top's 364 ``hclk`` flops are in chains 10 to 19 and its eight
-``tck`` flops in chains 15 to 18. Driven at 50 MHz, ``tck`` loses about half
-of the bits of the four chains that hold its flops, as on the earlier
-netlists. S13 fails on those four chains, with 1,010 to 1,096 wrong bits
-each, and the other 36 pass.
+``tck`` flops in chains 15 to 18. Each chain's length, lockup count and
+inversion are those of T14f. Driven at 50 MHz, ``tck`` loses about half of
+the bits of the four chains that hold its flops, as on the earlier netlists.
+S17 fails on those four chains, with 1,010 to 1,096 wrong bits each, the same
+counts as S13, and the other 36 pass.
 
 .. code-block:: text
 
    top: 40 chains, 2110 to 2114 flops, mean 2112.1, 84482 flops and 104 lockup latches in all
    top: 8 of its own flops on tck, in chains 15, 16, 17, 18
-   scan: simulation took 81 s, 92 s in all                                      (S11)
+   scan: simulation took 100 s, 113 s in all                                    (S15)
    scan: PASS top, 40 chains
-   scan: simulation took 86 s, 95 s in all                                      (S12)
+   scan: simulation took 112 s, 122 s in all                                    (S16)
    scan: PASS top, 40 chains
-   scan: FAIL chain 15 failed: unknown 2 wrong 1049 first 2113                  (S13)
+   scan: FAIL the simulator exited with 1                                       (S17)
+   scan: FAIL no SCAN PASS line
+   scan: FAIL chain 15 failed: unknown 2 wrong 1049 first 2113
    scan: FAIL chain 16 failed: unknown 1 wrong 1010 first 2114
    scan: FAIL chain 17 failed: unknown 2 wrong 1096 first 2111
    scan: FAIL chain 18 failed: unknown 1 wrong 1055 first 2113
    scan faults: lockup_clock: caught, FAIL chain 0: lockup latch scan_lockup_0_in runs on hclk, launched from clk
    scan faults: 8 of 8 faults caught
 
-The broken partition copies report the same figures as on T11, since the
-partition's netlist is the same.
+The broken partition copies report the same figures as on T11 and T14f,
+since the partition's netlist is the same.
 
 Earlier shift runs read the same partition netlist. S1 was the partition
 alone, S2 and S3 a placed top (SHA-256 beginning 653041af) with ``tck`` at
 50 MHz and with the shift clock, and S4 and S5 the routed top of T8
-(941c726b). S6 to S9 repeated S10 to S13 on T11's routed and placed tops
-(1e435f35 and 5cf62652), with three simulator threads: 40 chains of 2,116 to
-2,119 flops, 84,715 flops and 124 lockup latches, and ``make scan-sim-top``
-in 115 s. S1, S3, S5, S6, S7 and S8 passed, and S2, S4 and S9 failed on
-chains 20 to 23, which held the ``tck`` flops on those netlists, as S13 does
-on chains 15 to 18.
+(941c726b). S10 to S13 were the same runs on T14f's routed and placed tops
+(df262dfc and a5000ce0) and gave S14 to S17's figures, with
+``make scan-sim-top`` in 99 s and ``make scan-sim-faults`` in 50 s. S6 to S9
+repeated them on T11's tops (1e435f35 and 5cf62652), with three simulator
+threads: 40 chains of 2,116 to 2,119 flops, 84,715 flops and 124 lockup
+latches, and ``make scan-sim-top`` in 115 s. S1, S3, S5 to S8, S10 to S12
+passed, and S2, S4 and S9 failed on chains 20 to 23, which held the ``tck``
+flops on those netlists, as S13 and S17 do on chains 15 to 18.
 
 Scan capture
 ------------
 
-C4 loads six patterns, pulses ``clk`` once with ``scan_en`` low, and unloads,
-on T14f's routed netlists and on its placed ones. It ran once, as the first
-step of ``make scan-capture-faults``, in 590 s (placed side 219 s, routed side
-350 s). The unloaded bits agree in every pattern, unknown bits included, and
+C6 loads six patterns, pulses ``clk`` once with ``scan_en`` low, and unloads,
+on T14h's routed netlists and on its placed ones. It ran once, as the first
+step of ``make scan-capture-faults``, in 663 s (placed side 245 s, routed side
+390 s). The unloaded bits agree in every pattern, unknown bits included, and
 the capture changed 39% to 44% of the bits of each pattern:
 
 .. code-block:: text
@@ -115,8 +126,14 @@ the capture changed 39% to 44% of the bits of each pattern:
 The unknown bits are those of the SRAM black boxes' read data, taken by the
 BIST checks' ``read_data`` flops, and no other. The 2,232 known bits of the
 ``hclk`` and ``tck`` flops, which the pulse does not clock, count no change.
-C3 gave the same figures as C1, 47,712 bits of which 2,304 unknown and 19,156
-changed, since the partition's netlists are the same.
+C5 gave the same figures as C1 and C3, 47,712 bits of which 2,304 unknown and
+19,156 changed, since the partition's netlists are the same.
+
+C3 and C4 were the same runs on T14f's netlists. C3 gave C5's figures, and
+C4 gave C6's totals and the same 34,321 changed bits in pattern 0, the one
+pattern whose line was kept. C4 ran once, in 590 s (placed side 219 s, routed
+side 350 s). Its placed side read the same netlists as C6's, so only the
+routed top differs between the two runs.
 
 C1 and C2 were the same runs on B7 and on T11's netlists. C2 gave 508,290
 bits, 18,432 unknown and 214,135 changed (41% to 44% a pattern). It ran three
@@ -141,8 +158,9 @@ with four patterns, and also passed (364 s). It was changed to a pulse on
 crossing's first stage is not timed there.
 
 Both bad inputs were caught, the cell fault in each of the six patterns. The
-two comparisons took 383 s after C4, most of it the simulation of the changed
-copy:
+two comparisons took 426 s after C6, most of it the simulation of the changed
+copy. T14f's run printed the same lines, the changed cell included, and its
+comparisons took 383 s after C4:
 
 .. code-block:: text
 
@@ -159,39 +177,42 @@ with C2.
 BIST and reset
 --------------
 
-The runs repeat the figures of T8's and T11's netlists on T14f's. Since
-commit 537ef5b each run also watches the flops that the lockup latches feed,
-104 on T14f, and fails if one of them has its scan enable high at a clock
-edge. ``lockup_hop_edges`` counts the clock edges that it watched, and no
+The runs repeat the figures of T8's, T11's and T14f's netlists on T14h's.
+Since commit 537ef5b each run also watches the flops that the lockup latches
+feed, 104 on T14f and T14h, and fails if one of them has its scan enable high
+at a clock edge. ``lockup_hop_edges`` counts the clock edges that it watched, and no
 flop took its scan input in any run.
 
 .. code-block:: text
 
-   PASS bist                 11.2 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=400696
-   PASS bist-test-mode        7.7 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=820322
-   PASS bist-refused          7.2 s  status=40000 lockup_hop_edges=174095
-   PASS bist-fault            9.2 s  bist_cycles=5149 fail_bits=0800 lockup_hop_edges=400696
+   PASS bist                 13.7 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=400696
+   PASS bist-test-mode        8.6 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=820322
+   PASS bist-refused          7.1 s  status=40000 lockup_hop_edges=174095
+   PASS bist-fault           14.9 s  bist_cycles=5149 fail_bits=0800 lockup_hop_edges=400696
    [7855000] bist: MBIST_STATUS 10800 after 1 reads, cycle 8632
    [7855000] bist: fail bit 11: u_bank5 data SRAM (u_data_path.u_data_ram.u_ram, fakeram_256x128)
    [1175000] bist: after Test-Logic-Reset: IDCODE 14b56001
-   PASS reset                 4.4 s  lockup_hop_edges=83790
+   PASS reset                 5.1 s  lockup_hop_edges=83790
    [1729000] reset: data outputs: 644 unknown bits (not judged)
    [1729000] reset: lockup hops: 104 of 104 flops clocked on 83790 edges, 0 took SI
-   PASS bad-reset             9.9 s  caught: tdo is x at cycle 246 lockup_hop_edges=178667
+   PASS bad-reset            27.3 s  caught: tdo is x at cycle 246 lockup_hop_edges=178667
 
 Not checked
 -----------
 
-* Timing of any kind. In the flow's extracted timing of T14f at SS
-  (*Top clock tree*, run T14f), the capture at speed misses setup by 5.4 ps at
-  one endpoint, as in the functional and BIST modes; the sign-off command's
-  own slack check of T14f had not reported when this was written. The switch
-  of ``scan_en`` between shift and capture is timed by no mode.
+* Timing of any kind. The flow's extracted timing of T14h at SS alone, with
+  the partition's views, has no setup miss, its worst endpoint a request
+  crossbar launch register at +5.5 ps (*Top clock tree*, run T14h). The
+  sign-off command's slack check read T14f at -9.0 ps at SS in func and in
+  capture, at one endpoint, and its run on T14h had not reported when this
+  was written. The switch of ``scan_en`` between shift and capture is timed by
+  no mode.
 * A capture on ``hclk`` or ``tck``, launch and capture pulse pairs, and fault
   coverage. The patterns are random.
 * The flops that capture SRAM read data, 3,072 of every pattern at the top,
   which are unknown and masked.
 * The reset run leaves 644 data output bits unknown, which it does not judge.
 * Seeds other than 1.
-* C4 took 590 s, and C2 454 to 572 s, near the 10 minutes that a project
-  check may take. It runs its two simulations one after the other.
+* C6 took 663 s, over the 10 minutes that a project check may take, with the
+  machine's load at 10 to 15. C4 took 590 s and C2 454 to 572 s. The check
+  runs its two simulations one after the other.
