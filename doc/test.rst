@@ -123,21 +123,20 @@ in each pattern (run C6), so random fill stays below that case, but a pattern
 that toggles more than half of the flops goes beyond what the grid was checked
 for.
 
-.. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T11, ``make capture-ir``)
+.. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T14h, ``make capture-ir``)
 
    ============================  ============  ============  ============
    Level                         Power         VDD drop      VSS drop
    ============================  ============  ============  ============
    Partition, each               34.3 mW       0.50%         0.53%
-   Top, with its eight banks     424.7 mW      3.05%         4.05%
-   Both levels together                        **3.54%**     **4.58%**
+   Top, with its eight banks     408.8 mW      2.76%         3.40%
+   Both levels together                        **3.26%**     **3.93%**
    ============================  ============  ============  ============
 
 The partition's power is 29.8 mW of cells and 4.5 mW of SRAMs, and the top's
-is 150.3 mW of its own cells and 274.4 mW of the banks. Both rails are over
-the 3% limit, so the capture case is still open. The table keeps the figures
-of B7 and T11. *Top clock tree* gives the drop of run T14f, and none has been
-recorded for T14h.
+is 134.4 mW of its own cells and 274.4 mW of the banks. Both rails are over
+the 3% limit, so the capture case is still open (T11 read 3.54% and 4.58%,
+T13h 3.23% and 3.66%).
 
 Resets in test
 --------------
