@@ -217,11 +217,11 @@ so the next ``make`` of the top synthesizes and places it again.
 -j 2`` on T11 at commit 3b7fcb1 had not judged the exceptions when this record
 was written. After 2 h 50 min it had timed all four modes at three corners and
 was still in the functional mode's audit of the constraints, the first of four.
-Its lines so far:
+The lock check found no locked limits beside that worktree to compare, and
+was not applicable. Its other lines so far:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 101 s
 
 Partial runs on T14f and T14h
