@@ -295,9 +295,11 @@ run, T8).
      - Run
    * - Top setup
      - Met in the flow's extraction at SS alone (+5.5 ps) and in flat timing.
-       The sign-off slack check read the layout before it, T14f, at -9.0 ps at
-       one endpoint (``tri_out_ready`` into the triangle output stage's main
-       clock gate), which T14h moves.
+       The sign-off slack check found no violation in func at SS and FF and
+       in shift at SS and TT on T14h, and had not reached capture, bist and
+       the other corners. It read the layout before, T14f, at -9.0 ps at one
+       endpoint (``tri_out_ready`` into the triangle output stage's main clock
+       gate), which T14h moves.
      - T14h, T14f, *Top clock tree*
    * - Capture drop
      - VDD 3.26% and VSS 3.93% against 3%, worst at the west end of the hub's
