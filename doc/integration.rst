@@ -295,9 +295,9 @@ run, T8).
      - Run
    * - Top setup
      - Met in the flow's extraction at SS alone (+5.5 ps) and in flat timing.
-       The sign-off slack check found no violation in func at SS and FF and
-       in shift at SS and TT on T14h, and had not reached capture, bist and
-       the other corners. It read the layout before, T14f, at -9.0 ps at one
+       The sign-off slack check found no violation in func at SS and FF, bist
+       at SS and shift at every corner on T14h, and had not reached capture
+       and the other corners. It read the layout before, T14f, at -9.0 ps at one
        endpoint (``tri_out_ready`` into the triangle output stage's main clock
        gate), which T14h moves.
      - T14h, T14f, *Top clock tree*

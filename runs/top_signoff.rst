@@ -256,19 +256,21 @@ are proved equal to the synthesized netlist and to the RTL:
 
 ``signoff run signoff/vcache.toml --only slack,clocks,electrical -j 6`` on T14h
 at commit 6e46870 ran its timing sessions one after another, about ten minutes
-each. When this record was written it had finished five of its twelve, and
+each. When this record was written it had finished seven of its twelve, and
 found no setup or hold violation in them:
 
 .. code-block:: text
 
    func    SS  setup 0 violations, worst 0.0 ps (lockup latches' borrowed time), hold +28.8 ps
    func    FF  setup 0 violations, hold +2.9 ps
+   bist    SS  setup 0 violations, worst 0.0 ps (lockup latches' borrowed time), hold +28.8 ps
    shift   SS  setup +733.1 ps, hold +28.8 ps
    shift   TT  setup +821.1 ps, hold +18.0 ps
+   shift   FF  setup 0 violations, hold +2.9 ps
    reference register of clk at SS: g_return[7].u_return_buffer.g_head[1].slot_q[125], 550.3 ps
 
 The endpoint that failed on T14f, ``tri_out_ready`` into the output stage's
-main gate, meets at SS in func. Capture, bist, func at TT, shift at FF and the
-clock and electrical checks had not reported, and neither had the layout group
+main gate, meets at SS in func and bist. Capture at every corner, func and
+bist at TT and FF (bist) and the clock and electrical checks had not reported, and neither had the layout group
 (routing, placement, grid, macros, power, IR drop, corners, parasitics) started
 beside it with three jobs.
