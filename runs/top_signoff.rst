@@ -270,7 +270,7 @@ found no setup or hold violation in them:
    reference register of clk at SS: g_return[7].u_return_buffer.g_head[1].slot_q[125], 550.3 ps
 
 The endpoint that failed on T14f, ``tri_out_ready`` into the output stage's
-main gate, meets at SS in func and bist. Capture at every corner, func and
-bist at TT and FF (bist) and the clock and electrical checks had not reported, and neither had the layout group
+main gate, meets at SS in func and bist. Capture at every corner, func at TT,
+bist at TT and FF, and the clock and electrical checks had not reported, and neither had the layout group
 (routing, placement, grid, macros, power, IR drop, corners, parasitics) started
 beside it with three jobs.
