@@ -132,3 +132,8 @@ min = 0.85
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 13
+
+# Frozen top outline, 864.0 x 291.6 um bounding box of the L with the binner's notch
+[[goal]]
+figure = "die_area_um2"
+max = 251943

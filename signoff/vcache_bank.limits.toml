@@ -33,3 +33,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Frozen partition rectangle, 129.816 x 112.320 um from 54% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 14581
