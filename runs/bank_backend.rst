@@ -113,3 +113,23 @@ Run B6, the same run at commit 0b82fb6, was stopped after its first 17 checks
 had passed, when the top's gate-level run showed that waiting for any reset
 was not enough.
 
+
+Run B8
+------
+
+The locked limits gained the frozen rectangle as an area goal (at most
+14,581 um2). Run B8 is a whole run with ``--record`` on eight jobs at commit
+ba33c9a, on the layout and GDS of B7, ahead of the top's whole run at the same
+commit. It passed in 43 min 26 s:
+
+.. code-block:: text
+
+   PASS  slack        setup +23.4 ps (SS), hold +9.7 ps (FF)
+   PASS  drc          3 of 3 items passed       36 of the die's 156 windows
+   PASS  mutants      2 of 2 items passed       survivors as in B5
+   PASS  goals        1 of 1 items passed       die_area_um2 = 14581
+   SIGNOFF PASS vcache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench's steady window moved with the bench of later commits, so the
+recorded throughput reads 0.999 triangles a cycle over 640.8 to 2,551.6 ns
+(1.000 in B7), and the recorded power 13.91 mW.

@@ -6,7 +6,7 @@ functional mode at SS with 5% derates and 27 ps uncertainty on estimated
 wires up to placement and extracted after routing; hold, overflow and DRC
 are given once routing exists. The records
 beside this table give the paths and the diagnosis: *Bank placement* for
-runs B1 to B3, *Bank back end* for B4 to B7, *Top placement* for runs T1 to T5 and
+runs B1 to B3, *Bank back end* for B4 to B8, *Top placement* for runs T1 to T5 and
 *Top back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock
 tree* for T14a to T14h. *Test runs* records the scan, BIST and reset
 simulations of the final netlists, and *CI time* the time of each CI step.
@@ -24,6 +24,7 @@ simulations of the final netlists, and *CI time* the time of each CI step.
    B6     0b82fb6    sign-off,        --          --          --           --                      --     5,176 of cells
                      stopped
    B7     cadf8ca    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
+   B8     ba33c9a    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    T1     none       placement        -739.8      -392        --           332% peak, 1% of die    --     not recorded
    T2     none       placement        -639.9      -264        --           406% peak, 1% of die    --     not recorded
    T3     da2b50c    placement        -389.5      -27.4       --           113% peak, none over    --     not recorded
