@@ -10,7 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap_m5]
+
+# Put an M5 pair just inside the west end of the hub's rows
+# The rails are fed only where an M5 strap crosses them. On the die's own pitch the first pair
+# lay 4.4 um into the hub, beside bank 1, and the clock tree roots at the row ends drew their
+# capture current along rails fed from one side.
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m5_pitch [dict get $strap_m5 pitch]
+set m5_offset [expr {fmod([lindex $hub_box 0] + $m5_hub_inset - $core_x, $m5_pitch)}]
+add_pdn_stripe -grid core -layer M5 {*}[dict_options $strap_m5] -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 {*}[dict_options $strap_m6]
 
 # Run straps over everything up to the bumps

@@ -100,7 +100,8 @@ set pin_depth 0.084
 # Power grid
 set pdn_script flow/pdn_top.tcl
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.3}
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4}
+set m5_hub_inset 0.3
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
 set strap_m7 {width 0.544 spacing 0.806 pitch 2.7 offset 2.0}
 
@@ -111,12 +112,17 @@ set strap_m7 {width 0.544 spacing 0.806 pitch 2.7 offset 2.0}
 set strap_m8 {width 2.0 spacing 23.0 pitch 50.0 offset 11.5 starts_with POWER}
 set strap_m9 {width 2.0 spacing 23.0 pitch 50.0 offset 24.0 starts_with POWER}
 
-# Add a strap of each rail halfway between its bump rows and columns, so that no cell lies
-# more than about 12 um from an M8 or M9 strap of either rail; with straps under the bumps
-# alone, the hub's bottom rows were 49 um of M7 away from VSS.
+# Add three straps of each rail between its bump rows and columns, so that M8 and M9 carry a
+# strap every 6.25 um, each rail one every 12.5 um on average. Both layers are about 0.35 ohm a
+# square and at most 2 um wide, and with one strap of each rail between the rows most of the
+# capture-case drop lay in them; the hub's bottom rows now have VSS 1.3 um above them on M8.
 set straps_between {
-  M8 {VSS {width 2.0 pitch 50.0 offset 24.0} VDD {width 2.0 pitch 50.0 offset 49.0}}
-  M9 {VSS {width 2.0 pitch 50.0 offset 11.5} VDD {width 2.0 pitch 50.0 offset 36.5}}
+  M8 {VSS {width 2.0 pitch 50.0 offset 24.0} VDD {width 2.0 pitch 50.0 offset 49.0}
+      VSS {width 2.0 pitch 50.0 offset 5.25} VDD {width 2.0 pitch 50.0 offset 17.75}
+      VDD {width 2.0 pitch 50.0 offset 30.25} VSS {width 2.0 pitch 50.0 offset 42.75}}
+  M9 {VSS {width 2.0 pitch 50.0 offset 11.5} VDD {width 2.0 pitch 50.0 offset 36.5}
+      VDD {width 2.0 pitch 50.0 offset 5.25} VDD {width 2.0 pitch 50.0 offset 17.75}
+      VSS {width 2.0 pitch 50.0 offset 30.25} VSS {width 2.0 pitch 50.0 offset 42.75}}
 }
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
