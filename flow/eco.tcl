@@ -54,6 +54,20 @@ proc mend_violations {report_dir} {
   reroute_shorts $report_dir/5_3_eco_drc.rpt 2 eco
 }
 
+# Swap each clock gate whose enable misses for the LVT gate
+# An enable meets the gate's own clock, which runs ahead of its registers by the depth of the
+# tree below it. The LVT gate needs about 15 ps less setup at SS than the RVT gate that the
+# wrapper names, and shares its footprint, so no cell moves and no wire changes.
+set gate_swaps 0
+foreach gate [get_cells -quiet -filter "ref_name == $eco_gate_master"] {
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  if {[get_property $enable slack_max] < 0.0} {
+    replace_cell $gate $eco_gate_swap
+    incr gate_swaps
+  }
+}
+puts "eco: $gate_swaps clock gates swapped for $eco_gate_swap"
+
 # Repair slew, setup and hold on the extracted wires
 # The router's own repair takes over where a hook names it. Otherwise only the nets that the
 # repairs change lose their wires and are routed again.

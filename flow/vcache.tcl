@@ -196,6 +196,8 @@ set rebuild_repair_buffers 1
 # Timing ECO on the extracted routes, in ps
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_gate_master ICGx1_ASAP7_75t_R
+set eco_gate_swap ICGx1_ASAP7_75t_L
 set slew_buffer BUFx6f_ASAP7_75t_R
 
 # Detailed routing

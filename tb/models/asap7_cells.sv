@@ -17,6 +17,23 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
+// The LVT gate, which the timing ECO swaps in, behaves as the RVT one
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (
+    .GCLK(GCLK),
+    .ENA(ENA),
+    .SE(SE),
+    .CLK(CLK)
+  );
+
+endmodule
+
 module DFFASRHQNx1_ASAP7_75t_R (
   output logic QN,
   input  logic D,
