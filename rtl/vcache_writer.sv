@@ -137,19 +137,16 @@ module vcache_writer
   end
 
   // Capture shaded results straight from the pins
+  // The port registers hold their value through a multiplexer rather than a clock gate. A gate
+  // is clocked ahead of its registers by the tree below it, and its enable from shaded_valid
+  // then had no margin against the port budget.
   for (genvar i = 0; i < 2; i++) begin : g_port
-    logic    port_clk;
     shaded_t port_q;
 
-    vcache_clock_gate u_gate (
-      .clk      (clk),
-      .enable   (port_take && port_write_q == 1'(i)),
-      .test_mode(test_mode),
-      .gated_clk(port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
-      port_q <= '{tag: shaded_tag, position: shaded_position};
+    always_ff @(posedge clk) begin
+      if (port_take && port_write_q == 1'(i)) begin
+        port_q <= '{tag: shaded_tag, position: shaded_position};
+      end
     end
 
     assign port_word[i] = port_q;
