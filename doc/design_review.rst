@@ -226,3 +226,21 @@ Runs marked *not run* have not been made.
    |      |                                        |          | flow, and its port registers lie |                        |
    |      |                                        |          | within 35.9 ps of the reference. |                        |
    +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R33  | The top's capture-case drop of both    | serious  | Four M8 and M9 straps of each    | top runs T15a, T16a,   |
+   |      | levels read VDD 3.26% and VSS 3.93%    |          | rail in 50 um, and M5 straps     | ``make capture-ir``    |
+   |      | (T14h). M8 and M9, about 0.35 ohm a    |          | laid from the hub's west edge.   |                        |
+   |      | square and at most 2 um wide, had two  |          | T15a reads 2.56% and 2.85%, and  |                        |
+   |      | straps of each rail in 50 um, and the  |          | T16a 2.86% and 3.05%, with VSS   |                        |
+   |      | hub's rows began 4.4 um west of their  |          | along the hub's bottom rows      |                        |
+   |      | first M5 pair, so the gated-tree roots |          | still over by 0.05%.             |                        |
+   |      | at the row ends drew current along     |          |                                  |                        |
+   |      | rails fed from one side.               |          |                                  |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+
+   | R34  | The writer's port gate took its enable | serious  | The two port registers hold      | top runs T15a, T15c,   |
+   |      | from ``shaded_valid``. The gate's      |          | their value through a            | T16a, testbench        |
+   |      | clock runs about 277 ps ahead of the   |          | multiplexer on the core clock.   |                        |
+   |      | port registers' mean clock, which the  |          | The timing ECO swaps a gate      |                        |
+   |      | 500 ps budget counts from, so 46 ps    |          | whose enable still misses for    |                        |
+   |      | were left for two cells that take 62   |          | the LVT gate.                    |                        |
+   |      | ps: -16.3 ps in T15a.                  |          |                                  |                        |
+   +------+----------------------------------------+----------+----------------------------------+------------------------+

@@ -567,9 +567,9 @@ Clock distribution
 ``clk`` enters on the south edge under the hub. A trunk runs along the spine
 and feeds each partition's ``clk`` pin and the top's registers on the way. The
 top's registers are balanced against the partition's clock latency from its
-timing view, about 230 to 300 ps at SS behind the ``clk`` pin. In run T14h the
-register nearest the mean gets its clock at 549.2 ps at SS, and the port
-registers of ``clk`` from 532.8 to 585.1 ps.
+timing view, about 230 to 300 ps at SS behind the ``clk`` pin. In run T16a the
+register nearest the mean gets its clock at 615.7 ps at SS, and the port
+registers of ``clk`` from 584.5 to 651.6 ps.
 
 The trees behind the clock gates are built first and the trees that feed them
 afterwards, so each gate sits just above its own registers. Built in one pass,
@@ -585,7 +585,13 @@ are clocked from three levels up their branch, 63 to 123 ps ahead of the rest
 of their transport stage at SS, because their paths on into the return
 buffers' head-slot gates are the tight ones. ``hclk`` and ``tck`` stay inside the hub. Clock
 gates are ``ICGx1_ASAP7_75t_R`` cells behind ``vcache_clock_gate``, whose test
-enable is ``test_mode``.
+enable is ``test_mode``. The timing ECO swaps a gate whose enable still misses
+for ``ICGx1_ASAP7_75t_L``, the same gate in LVT, which needs about 15 ps less
+setup at SS. A gate's enable meets the gate's own clock, which runs ahead of its
+registers by the depth of the tree below it. The writer's shaded-result port
+registers hold their value through a multiplexer instead of a gate, because
+that gate's enable came from ``shaded_valid`` and missed by 16.3 ps in run
+T15a.
 
 Resets
 ------
@@ -831,18 +837,28 @@ and 58 bumps, and its capture-case drop read about a point worse than VDD's.
    Layer  Direction   Width (um)    Pitch (um)    Role
    =====  ==========  ============  ============  =====================================
    M1/M2  horizontal  0.018         0.54          rails along the cell rows
-   M5     vertical    0.12          5.4           straps over the hub and the spine
+   M5     vertical    0.12          5.4           straps over the hub and the spine,
+                                                  laid from the hub's west edge
    M6     horizontal  0.288         5.4           straps over the hub and the spine
    M7     vertical    0.544         2.7           straps over the whole L, joined to the
                                                   banks' M6 supply pins
-   M8     horizontal  2.0           25            two straps of each rail every 50 um
-   M9     vertical    2.0           25            two straps of each rail every 50 um
+   M8     horizontal  2.0           12.5          four straps of each rail every 50 um
+   M9     vertical    2.0           12.5          four straps of each rail every 50 um
    =====  ==========  ============  ============  =====================================
 
-Each rail has an M8 and an M9 strap under its bumps and one more 12.5 um from
-it in every 50 um, so the two rails' straps come in pairs that alternate every
-25 um, and no cell is more than about 19 um away from an M8 or M9 strap of
-either rail.
+Each rail has an M8 and an M9 strap under its bumps and three more in every
+50 um, so that on each layer a strap of one rail or the other comes every
+6.25 um, and no cell is more than about 10 um away from an M8 or M9 strap of
+either rail. M8 and M9 are about 0.35 ohm a square and at most 2 um wide
+(M8.W.5, M9.W.5), and with two straps of each rail in 50 um most of the
+capture-case drop lay along them. The M5 straps are laid from the hub's west
+edge, so that a pair stands 0.3 um inside the west end of the hub's rows; on
+the die's own pitch the first pair lay 4.4 um inside, and the clock tree roots
+at the row ends drew their current along rails fed from one side. The two
+changes took the capture-case drop of both levels from VDD 3.26% and VSS 3.93%
+(run T14h) to 2.86% and 3.05% (run T16a, whose placement differs), with VSS
+still worst along the hub's bottom rows, 25 to 37 um from the nearest VSS bump
+row.
 The first routed top had one M8 and M9 strap of each rail every 50 um and M7
 straps half as wide and half as dense as the 1.056 um straps every 5.4 um that
 followed, and its capture-case drop was several times the limit (see *IR drop

@@ -1,5 +1,5 @@
-Hand-off views of B7 with T11, T14f and T14h
-============================================
+Hand-off views of B7 with T11, T14f, T14h and T16a
+==================================================
 
 ``make handoff`` on commit 623f55e built the views of the bank (B4's layout, as
 B7 signed it off) and of the top (T11) into ``build/handoff/``, on two threads in
@@ -189,4 +189,27 @@ changes were documents, pictures and the pending list. Every view passed:
    vcache  SS      hold   1090   -0.7 to +1.9                                tri_out_position0[25]  tri_in_index0[3]
    vcache  FF      setup  1090   -1.8 to +0.4                                tri_in_index0[3]       tms
    vcache  FF      hold   1090   -0.5 to +1.8                                tms                    tri_in_index0[3]
+   PASS every view
+
+Views of T16a
+-------------
+
+The views of T16a and B7 were built with ``make handoff`` and checked with
+``make handoff-check`` on two threads, in 12.3 minutes together, beside the
+sign-off run of T14h. They came from a second working tree at commit e0e053e,
+whose flow, RTL and test files are those of commit 5e72760, with the layout
+table (``runs/layouts.csv``) as its one uncommitted change. Every view passed:
+
+.. code-block:: text
+
+   vcache_bank: layout run B7 (Bank back end), views built 2026-12-21T21:54:29Z
+   vcache: layout run T16a (Top power grid), views built 2026-12-21T21:58:56Z
+   vcache: VDD M9 pins 78, bumps 78, 78 covered
+   vcache: VSS M9 pins 75, bumps 75, 75 covered
+   vcache: final stage setup +0.0 ps, hold +5.0 ps; hand-off netlist, SPEF and constraints setup -0.0 (SS), hold +5.0 (SS and FF)
+   Level   Corner  Check  Ports  Model minus block, without credit  Least at           Most at
+   vcache  SS      setup  1090   -1.3 to +51.7                      tri_in_index1[1]   tri_out_position1[20]
+   vcache  SS      hold   1090    0.0 to +49.6                      ahb_hwdata[28]     tri_out_position1[20]
+   vcache  FF      setup  1090   -1.4 to +28.5                      tri_in_index0[3]   tri_out_position1[20]
+   vcache  FF      hold   1090   -0.2 to +28.2                      tdi                tri_out_position1[20]
    PASS every view

@@ -8,7 +8,7 @@ are given once routing exists. The records
 beside this table give the paths and the diagnosis: *Bank placement* for
 runs B1 to B3, *Bank back end* for B4 to B8, *Top placement* for runs T1 to T5 and
 *Top back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock
-tree* for T14a to T14h, *Top power grid* for T15a to T15c. *Test runs* records the scan, BIST and reset
+tree* for T14a to T14h, *Top power grid* for T15a to T16a. *Test runs* records the scan, BIST and reset
 simulations of the final netlists, and *CI time* the time of each CI step.
 
 .. table::
@@ -79,10 +79,12 @@ simulations of the final netlists, and *CI time* the time of each CI step.
                      ECO                                                   global route
    T14h   1e01ba2    final, after     0.0         0           +6.1         6 edges short at        0      not recorded
                      ECO                                                   global route
-   T15a   none       final            -18.3       -0.063      +6.1         6 edges short at        0      not recorded
+   T15a   5fb5904    final            -18.3       -0.063      +6.1         6 edges short at        0      not recorded
                                                                             global route
    T15b   none       final            -16.0       -0.43       -20.8        not recorded            --     not recorded
-   T15c   none       final, after     -0.4        -0.0004     +6.1         6 edges short at        0      15,143 of cells
+   T15c   2555bc2    final, after     -0.4        -0.0004     +6.1         6 edges short at        0      15,143 of cells
+                     ECO                                                   global route
+   T16a   5e72760    final, after     0.0         0           +5.0         6 edges short at        0      15,266 of cells
                      ECO                                                   global route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 

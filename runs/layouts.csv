@@ -4,3 +4,4 @@ T11,vcache,0e1e87fee19c4d3fcde85c6fccbec7943a28975667fa17cfd43ab139db7574a2,Top 
 T13h,vcache,d237f089fa59419441cb6fd2e9f6b32d4571df6c5d0bdbd15d46349642325dc3,Top floorplan
 T14f,vcache,4f1ea99b1c5f08ebbfe6b223cfbd6dc9dbba0fd0ec6885b57f404b86cf71bfa7,Top clock tree
 T14h,vcache,52ace33bbddbb886bf23053874fa0a16cab817a1401b670a88246f0fdfbb4f58,Top clock tree
+T16a,vcache,f430f4352ec265e4b0bf8ffe5fdb9f2475e3608a3f77ead8ecf65f7bc2ad4025,Top power grid

@@ -199,7 +199,7 @@ raised the drop there.
 Checks of T14h
 --------------
 
-.. figure:: vcache_congestion.png
+.. figure:: vcache_congestion_t14h.png
 
    Global route of T14h, drawn by ``flow/congestion_map.py``: gcell edges at or
    over capacity, red for horizontal, yellow for vertical.

@@ -6,7 +6,8 @@ Run T14h met timing but its capture-case drop, both levels together, read
 3.26% on VDD and 3.93% on VSS (``make capture-ir``), against the
 specification's 3%. The bank's own share is 0.50% and 0.53%, so the top's
 grid had to come down from 2.76% and 3.40% to about 2.4%. Runs T15a to T15c
-change the top's grid and keep everything else of T14h.
+change the top's grid and keep everything else of T14h, and run T16a then
+changes the writer's RTL.
 
 Causes in T14h
 --------------
@@ -136,14 +137,84 @@ two gates whose enables miss, and no cell moves. The final stage then reads
 such paths 3.6 to 8 ps worse than the flow. Hold buffers are 2.67% of cell area and SLVT
 cells 0.04%.
 
+The writer's port gate
+----------------------
+
+The gate's enable comes from a pin and meets the gate's own clock, which runs
+ahead of the gate's registers by the depth of the tree below it, so the path
+has no margin by construction and each new draw moves it by tens of
+picoseconds. Run T16a takes the gate out: the writer's two port registers are
+clocked with the other port registers and hold their value through a
+multiplexer, whose select has the whole port budget. This changes the frozen
+RTL, with this record as its reason. The testbench's twelve runs pass on the
+new RTL.
+
+.. code-block:: text
+
+   T16a, SS alone with the bank's timing views, extracted routes
+   func      setup: no endpoint but the scan lockup latches within 15 ps (latches 0.0, borrowing)
+             TNS 0
+   capture   setup TNS 0, worst 0.0 (the same latches)
+   func, FF  hold +5.0 ps
+   final stage: setup 0.0, hold +5.0 ps, hold buffers 2.22%, SLVT 0.04%,
+                cell area 15,265.6 um2, router check 0 violations
+
+.. figure:: vcache_congestion.png
+
+   Global route of T16a, drawn by ``flow/congestion_map.py``: gcell edges at or
+   over capacity, red for horizontal, yellow for vertical. Global routing ended
+   with 6 edges short of tracks, as in T14h.
+
+The new draw moved the capture drop, and VSS is again over its limit by a
+little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Final VDD / VSS, top alone (%)
+     - Both levels VDD / VSS (%)
+     - Worst VSS point
+   * - T15a
+     - 2.06 / 2.32
+     - 2.56 / 2.85
+     - gated-tree buffers at (335, 55) um
+   * - T16a
+     - 2.37 / 2.52
+     - 2.86 / 3.05
+     - the hub's bottom rows at x = 310 to 340 um, under the writer
+
+VSS's bump rows lie at y = 37.5 + 50j, so the hub's bottom rows are 25 to
+37 um from the nearest VSS bump and 0 to 12 um from a VDD bump, and the
+writer's registers and their clock buffers sit there. A further M8 and M9
+strap of each rail in each 6.25 um gap (a strap every 3.125 um, 1.125 um
+apart) was tried as run T16b. The grid generator left every one of the new
+straps out without a message, the layout came out byte for byte as T16a's,
+and the attempt is not counted.
+
 Open
 ----
 
-T15c is not committed to the main line. The grid change is needed for the
-capture case, but each new draw of this design moves the writer's gate by
-tens of picoseconds. The enable path of a gate whose enable comes from a pin
-has no margin by construction, so the lasting fix is in the writer's RTL: a
-hold multiplexer on the two port registers, clocked with the other port
-registers, instead of the clock gate. That is a change to the frozen RTL,
-with this record as its reason, and it gives a new layout that needs the
-project's checks and a whole sign-off run.
+T16a is the top's layout on the main line. Its capture-case drop misses by
+0.05% on VSS at the hub's bottom edge, and flat timing (``make flat-timing``)
+misses hold by 1.0 ps at FF in capture mode at one register, a return
+buffer's back entry into its head slot. Func and bist hold +4.6 ps at FF
+there, and setup is met in every mode at SS and FF. The other project checks
+pass on T16a: the layout targets, the floorplan check, port skew (35.9 ps at
+SS, 22.6 ps at FF), the BIST and reset runs on the routed netlist, scan shift
+through all 40 chains and capture against the placed top (*Test runs*), and
+the hand-off views (*Hand-off views*).
+
+.. code-block:: text
+
+   T16a, make flat-timing, FF, capture
+   Startpoint: g_return[2].u_return_buffer.g_back[0].entry_q[141]$_DFF_P_
+   Endpoint:   g_return[2].u_return_buffer.g_head[1].slot_q[141]$_DFF_P_
+   clock network delay, launch 347.0 ps, capture 431.4 ps
+   slack -1.0 ps (VIOLATED)
+
+Next for the drop is the VSS path from the hub's bottom rows to the bumps at
+y = 37.5 um, either by straps in the gaps above (the grid generator dropped
+them, and the cause is not yet known) or by a VSS bump row nearer the south
+edge, agreed with the chip team. Next for the hold miss is a hold repair in
+capture mode in the timing ECO, which keeps the layout.
