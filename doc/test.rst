@@ -13,8 +13,8 @@ top, which you start and read through the IEEE 1149.1 TAP.
 The functional ports and the TAP's registers are specified in
 *Kantele-VCache interface*, and the test structures in *Kantele-VCache
 specification*, section *Modes and test*. The figures here are read from the
-final netlists, those of run T14h for the top and run B7 for the partition
-(*Top clock tree* and *Bank back end*), unless a run is named.
+final netlists, those of run T16a for the top and run B7 for the partition
+(*Top power grid* and *Bank back end*), unless a run is named.
 
 Test ports
 ==========
@@ -69,15 +69,15 @@ between a rising edge and 4 ns after it, and the next rising edge takes it.
 Strobe ``scan_out`` from 6 ns after a rising edge up to the next one.
 Sign-off times shift with these budgets. Every shift item of run T11 passed,
 and the sign-off command's slack check of run T14f met shift at SS and TT
-(*Top clock tree*). Its run on T14h, the current layout, had not reported when
-this was written.
+(*Top clock tree*). The sign-off command has not yet judged T16a, the current
+layout, as a whole.
 
 Chains 15 to 18 also hold the eight flops of the BIST status synchronizer
 (``u_control.u_bist_sync.u_status_sync``), which run on ``tck``. ``tck`` is
 therefore one of the scan clocks, and you drive it with ``clk`` and ``hclk``
 from the same source in shift. The shift constraints time it at 10 ns with the
 other two. Driven at 50 MHz instead, these four chains lose about half of their
-bits (run S17 below).
+bits (run S21 below).
 
 Hold ``trst_n`` low through scan test. The TAP is not scanned, and in
 Test-Logic-Reset its outputs into the core stay constant, so no BIST start or
@@ -89,15 +89,9 @@ Capture
 For a capture you hold ``test_mode`` high, so every clock gate stays open,
 keep ``rst_n`` and ``hresetn`` high and ``trst_n`` low, and bring ``scan_en``
 low for the capture pulse. Sign-off times capture at speed, with ``clk`` at
-1.1 GHz and ``hclk`` at 533 MHz. The flow's extracted timing of run T14h at
-the SS corner alone, with the partition's views, has no setup miss, and its
-worst endpoint is a request crossbar launch register at +5.5 ps (*Top clock
-tree*, run T14h). The sign-off command's slack check read run T14f at -9.0 ps
-at SS in func and in capture, at one endpoint, ``tri_out_ready`` into the gate
-``u_assembler.u_output.u_main_gate``. T14h clocks that gate one buffer later,
-and its enable has +15.7 ps at SS alone. The slack check's run on T14h had not
-reported when this was written, so an at-speed capture on ``clk`` is not yet
-signed off at SS.
+1.1 GHz and ``hclk`` at 533 MHz. The flow's own timing of run T16a is given in
+*Top power grid*. The sign-off command has not yet judged T16a as a whole, so
+an at-speed capture on ``clk`` is not yet signed off.
 
 The constraints hold ``scan_en`` constant within each mode, so its change
 between shift and capture is not timed. Change it only while the clocks are
@@ -118,25 +112,27 @@ The power grid and the bumps were sized for capture, where both levels
 together must keep their static drop within 3% of the supply on each rail
 (*Kantele-VCache specification*, section *IR drop budget*). The case assumes
 every clock gate open and every flop toggling with a probability of 0.5 in
-each 0.909 ns cycle. The capture simulation changed 39% to 44% of the flops
-in each pattern (run C6), so random fill stays below that case, but a pattern
+each 0.909 ns cycle. The capture simulation changed 38% to 43% of the flops
+in each pattern (run C8), so random fill stays below that case, but a pattern
 that toggles more than half of the flops goes beyond what the grid was checked
 for.
 
-.. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T14h, ``make capture-ir``)
+.. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T16a, ``make capture-ir``)
 
    ============================  ============  ============  ============
    Level                         Power         VDD drop      VSS drop
    ============================  ============  ============  ============
-   Partition, each               34.3 mW       0.50%         0.53%
-   Top, with its eight banks     408.8 mW      2.76%         3.40%
-   Both levels together                        **3.26%**     **3.93%**
+   Partition, each               34.3 mW       0.497%        0.529%
+   Top, with its eight banks     411.9 mW      2.365%        2.524%
+   Both levels together                        2.862%        **3.052%**
    ============================  ============  ============  ============
 
 The partition's power is 29.8 mW of cells and 4.5 mW of SRAMs, and the top's
-is 134.4 mW of its own cells and 274.4 mW of the banks. Both rails are over
-the 3% limit, so the capture case is still open (T11 read 3.54% and 4.58%,
-T13h 3.23% and 3.66%).
+is 137.5 mW of its own cells and 274.4 mW of the banks. VDD is within the 3%
+limit, but VSS is over it, so ``make capture-ir`` fails on T16a and the
+capture case is still open. *Top power grid* gives the worst VSS point.
+Earlier layouts read 3.54% and 4.58% (T11), 3.23% and 3.66% (T13h) and 3.26%
+and 3.93% (T14h).
 
 Resets in test
 --------------
@@ -197,16 +193,16 @@ top's flops are cut into eight parts by x position, one for each bank column,
 and each part into five segments. A segment holds half of its ``clk`` flops,
 then its ``hclk`` and ``tck`` flops, then the rest of its ``clk`` flops.
 
-A lockup latch (``DLLx1_ASAP7_75t_R``, resized in places by the flow's
-repair) is placed wherever a chain passes from one clock tree to another. Each chain has
-one at the entry of its partition and one at the exit. A chain that holds
-``hclk`` flops has two more, one into that domain and one out of it. Chains 15
-to 18 hold the ``tck`` flops right after their ``hclk`` flops and have three
-more: ``clk`` to ``hclk``, ``hclk`` to ``tck`` and ``tck`` to ``clk``.
-The latch is clocked by the launching side and is open while that clock is
+A lockup latch (``DLLx1_ASAP7_75t_R``, which the flow's repair can resize,
+though it resized none in T16a) is placed wherever a chain passes from one
+clock tree to another. Each chain has one at the entry of its partition and
+one at the exit. A chain that holds ``hclk`` flops has two more, one into that
+domain and one out of it. Chains 15 to 18 hold the ``tck`` flops right after
+their ``hclk`` flops and have three more: ``clk`` to ``hclk``, ``hclk`` to
+``tck`` and ``tck`` to ``clk``. The latch is clocked by the launching side and is open while that clock is
 low, so it adds no cycle to the chain.
 
-.. table:: Lockup latches of the top (run T14h)
+.. table:: Lockup latches of the top (run T16a)
 
    ===================================  =====  ========================================
    Trees joined                         Count  Chains
@@ -215,8 +211,8 @@ low, so it adds no cycle to the chain.
                                                ``scan_in``
    partition ``clk`` to ``clk``         40     every chain, at the partition's
                                                ``scan_out``
-   ``clk`` to ``hclk``                  10     10 to 19
-   ``hclk`` to ``clk``                  6      10 to 14 and 19
+   ``clk`` to ``hclk``                  15     10 to 19 and 35 to 39
+   ``hclk`` to ``clk``                  11     10 to 14, 19 and 35 to 39
    ``hclk`` to ``tck``                  4      15 to 18
    ``tck`` to ``clk``                   4      the same
    ===================================  =====  ========================================
@@ -234,7 +230,7 @@ chain's output is its input delayed by the chain's length in cycles, and
 inverted when the length is odd. The bit that ends in the ``k``-th flop from
 ``scan_in`` is stored inverted ``k - 1`` times.
 
-.. table:: Top chains (run T14h)
+.. table:: Top chains (run T16a)
 
    =====  ===================  =========  ===============  ======  =======  ======================  ========
    Chain  Partition chain      Top flops  Partition flops  Length  Lockups  Not on ``clk``          Inverted
@@ -249,21 +245,21 @@ inverted when the length is odd. The bit that ends in the ``k``-th flop from
    7      ``u_bank1`` chain 2  522        1,590            2,112   2                                no
    8      ``u_bank1`` chain 3  521        1,590            2,111   2                                yes
    9      ``u_bank1`` chain 4  522        1,590            2,112   2                                no
-   10     ``u_bank2`` chain 0  521        1,591            2,112   4        34 ``hclk``             no
-   11     ``u_bank2`` chain 1  522        1,591            2,113   4        35 ``hclk``             yes
-   12     ``u_bank2`` chain 2  522        1,590            2,112   4        34 ``hclk``             no
-   13     ``u_bank2`` chain 3  522        1,590            2,112   4        35 ``hclk``             no
-   14     ``u_bank2`` chain 4  521        1,590            2,111   4        34 ``hclk``             yes
-   15     ``u_bank3`` chain 0  522        1,591            2,113   5        38 ``hclk``, 2 ``tck``  yes
-   16     ``u_bank3`` chain 1  523        1,591            2,114   5        39 ``hclk``, 2 ``tck``  no
-   17     ``u_bank3`` chain 2  521        1,590            2,111   5        38 ``hclk``, 2 ``tck``  yes
-   18     ``u_bank3`` chain 3  523        1,590            2,113   5        39 ``hclk``, 2 ``tck``  yes
-   19     ``u_bank3`` chain 4  520        1,590            2,110   4        38 ``hclk``             no
-   20     ``u_bank4`` chain 0  521        1,591            2,112   2                                no
-   21     ``u_bank4`` chain 1  522        1,591            2,113   2                                yes
-   22     ``u_bank4`` chain 2  521        1,590            2,111   2                                yes
-   23     ``u_bank4`` chain 3  522        1,590            2,112   2                                no
-   24     ``u_bank4`` chain 4  521        1,590            2,111   2                                yes
+   10     ``u_bank2`` chain 0  522        1,591            2,113   4        51 ``hclk``             yes
+   11     ``u_bank2`` chain 1  521        1,591            2,112   4        50 ``hclk``             no
+   12     ``u_bank2`` chain 2  523        1,590            2,113   4        51 ``hclk``             yes
+   13     ``u_bank2`` chain 3  521        1,590            2,111   4        50 ``hclk``             yes
+   14     ``u_bank2`` chain 4  522        1,590            2,112   4        51 ``hclk``             no
+   15     ``u_bank3`` chain 0  521        1,591            2,112   5        1 ``hclk``, 2 ``tck``   no
+   16     ``u_bank3`` chain 1  523        1,591            2,114   5        2 ``hclk``, 2 ``tck``   no
+   17     ``u_bank3`` chain 2  521        1,590            2,111   5        1 ``hclk``, 2 ``tck``   yes
+   18     ``u_bank3`` chain 3  523        1,590            2,113   5        2 ``hclk``, 2 ``tck``   yes
+   19     ``u_bank3`` chain 4  519        1,590            2,109   4        1 ``hclk``              yes
+   20     ``u_bank4`` chain 0  522        1,591            2,113   2                                yes
+   21     ``u_bank4`` chain 1  521        1,591            2,112   2                                no
+   22     ``u_bank4`` chain 2  522        1,590            2,112   2                                no
+   23     ``u_bank4`` chain 3  521        1,590            2,111   2                                yes
+   24     ``u_bank4`` chain 4  522        1,590            2,112   2                                no
    25     ``u_bank5`` chain 0  522        1,591            2,113   2                                yes
    26     ``u_bank5`` chain 1  522        1,591            2,113   2                                yes
    27     ``u_bank5`` chain 2  521        1,590            2,111   2                                yes
@@ -274,18 +270,18 @@ inverted when the length is odd. The bit that ends in the ``k``-th flop from
    32     ``u_bank6`` chain 2  522        1,590            2,112   2                                no
    33     ``u_bank6`` chain 3  521        1,590            2,111   2                                yes
    34     ``u_bank6`` chain 4  522        1,590            2,112   2                                no
-   35     ``u_bank7`` chain 0  522        1,591            2,113   2                                yes
-   36     ``u_bank7`` chain 1  521        1,591            2,112   2                                no
-   37     ``u_bank7`` chain 2  522        1,590            2,112   2                                no
-   38     ``u_bank7`` chain 3  521        1,590            2,111   2                                yes
-   39     ``u_bank7`` chain 4  522        1,590            2,112   2                                no
+   35     ``u_bank7`` chain 0  522        1,591            2,113   4        21 ``hclk``             yes
+   36     ``u_bank7`` chain 1  522        1,591            2,113   4        21 ``hclk``             yes
+   37     ``u_bank7`` chain 2  520        1,590            2,110   4        20 ``hclk``             no
+   38     ``u_bank7`` chain 3  522        1,590            2,112   4        21 ``hclk``             no
+   39     ``u_bank7`` chain 4  522        1,590            2,112   4        21 ``hclk``             no
    =====  ===================  =========  ===============  ======  =======  ======================  ========
 
 In all, the chains hold 84,482 flops, of which 20,866 are at the top (20,494
-on ``clk``, 364 on ``hclk`` and 8 on ``tck``) and 7,952 in each partition. The chains are
-2,110 to 2,114 flops long, against a mean of 2,112.1, so the longest needs
-2,114 shift cycles (21.1 us at 100 MHz) for one load. There are 104 lockup
-latches.
+on ``clk``, 364 on ``hclk`` and 8 on ``tck``) and 7,952 in each partition. The
+chains are 2,109 to 2,114 flops long, against a mean of 2,112.1, so the
+longest needs 2,114 shift cycles (21.1 us at 100 MHz) for one load. There are
+114 lockup latches.
 
 Memory BIST through the TAP
 ===========================
@@ -319,14 +315,14 @@ To run a BIST you follow these steps:
    only while ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1.
 4. Wait for the run. Both backgrounds take 5,149 ``clk`` cycles, about 4.7 us
    at 1.1 GHz, from Update-DR to the end of the run as the AHB ``STATUS``
-   register shows it, with ``test_mode`` low or high (T14h's netlists). The
+   register shows it, with ``test_mode`` low or high (T16a's netlists). The
    specification's estimate is 5,120 cycles.
 5. Load ``MBIST_STATUS`` and read its 19 bits. Bit 16 must be 1 and bits 15 to
    0 must be 0. Bit 18 set means that the start was refused. If bit 16 is
    still 0, read again.
 
 Fail bit ``2b`` belongs to bank ``b``'s tag SRAM and bit ``2b + 1`` to its
-data SRAM. On T14h's netlists, a run with every macro good reads 0x10000, and a
+data SRAM. On T16a's netlists, a run with every macro good reads 0x10000, and a
 run with one read bit of bank 5's data SRAM stuck at 1 reads 0x10800, which is
 bit 11.
 
@@ -387,27 +383,27 @@ gets the generated wrapper, cell models and file list, ``chains.json`` and
 Results
 -------
 
-The runs below read T14h's top and the B7 partition in all eight instances,
-with seed 1 and two simulator threads (*Test runs*). Times are wall-clock on
-a shared machine.
+The runs below read T16a's top and the B7 partition in all eight instances,
+with seed 1 (*Test runs*). S18 and S19 used four simulator threads, S20 and
+S21 two. Times are wall-clock on a shared machine.
 
 .. table:: Shift simulation runs on the final netlists
 
    ====  ===========  ===========  ======  =============================  ==========
    Run   Top          ``tck``      Chains  Result                         Simulation
    ====  ===========  ===========  ======  =============================  ==========
-   S14   none (bank)  not used     5       pass, 3,198 cycles             4 s
-   S15   routed       with shift   40      pass, 4,244 cycles             100 s
-   S16   placed       with shift   40      pass, 4,244 cycles             112 s
-   S17   routed       50 MHz       40      **fail**, chains 15 to 18      86 s
-                                           differ in 1,010 to 1,096 of
+   S18   none (bank)  not used     5       pass, 3,198 cycles             5 s
+   S19   routed       with shift   40      pass, 4,244 cycles             107 s
+   S20   placed       with shift   40      pass, 4,244 cycles             99 s
+   S21   routed       50 MHz       40      **fail**, chains 15 to 18      118 s
+                                           differ in 1,002 to 1,055 of
                                            about 2,131 bits, 36 pass
    ====  ===========  ===========  ======  =============================  ==========
 
-S17 drives ``tck`` at its functional 50 MHz, which is not the shift mode, and
+S21 drives ``tck`` at its functional 50 MHz, which is not the shift mode, and
 shows what a tester that leaves ``tck`` slow would read. The placed and the
-routed top have the same chains, flop for flop. Runs S10 to S13 on T14f's
-netlists gave the same figures, and runs S1 to S9 on earlier netlists the same
+routed top have the same chains, flop for flop. Runs S14 to S17 on T14h's
+netlists, S10 to S13 on T14f's and S1 to S9 on earlier ones gave the same
 results on their own chains.
 
 ``checks/scan_shift_faults.py`` shows that the check fails on broken
@@ -415,7 +411,7 @@ netlists. It breaks copies of the routed bank, and with ``--top-netlist`` of
 the top, and runs the check on each copy. ``make scan-sim-faults`` breaks the
 routed partition and the routed top.
 
-.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T14h)
+.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T16a)
 
    ================  ==============================================  =====================================
    Fault             Change in the copy                              Reported by the check
@@ -438,7 +434,7 @@ routed partition and the routed top.
                      ``hclk``                                        from ``clk``
    ================  ==============================================  =====================================
 
-All eight faults were caught, in 73 s. The ``clock_gate`` and ``clock_edge``
+All eight faults were caught, in 54 s. The ``clock_gate`` and ``clock_edge``
 faults pass the trace and are caught by the simulation alone.
 
 Capture simulation
@@ -495,32 +491,32 @@ that the capture changed against a plain shift.
    ====  ==============================  =========  =======  ========  ======  ======
    Run   Routed against placed           Bits       Unknown  Changed   Result  Time
    ====  ==============================  =========  =======  ========  ======  ======
-   C5    B7 partition alone              47,712     2,304    19,156    pass    23 s
-   C6    T14h top with the B7 partition  506,892    18,432   210,288   pass    663 s
+   C7    B7 partition alone              47,712     2,304    19,156    pass    27 s
+   C8    T16a top with the B7 partition  506,892    18,432   208,017   pass    729 s
    ====  ==============================  =========  =======  ========  ======  ======
 
-In C6 the placed side is T14h's placed top with the partition's placed
+In C8 the placed side is T16a's placed top with the partition's placed
 netlist, so neither level's clock tree, repair or ECO is in the reference.
-T14h changes only the clock tree stage, so its placed top is T14f's. The
-capture changed 41.5% of the unloaded bits. C3 and C4 on T14f's top, and C1
-and C2 on T11's, passed as well. ``make scan-capture-faults`` shows that the
-comparison fails on bad inputs. It runs C6 first and then two more
-comparisons against C6's placed run.
+T16a has a placement of its own, so the reference is new as well. The
+capture changed 41.0% of the unloaded bits. C5 and C6 on T14h's top, C3 and
+C4 on T14f's, and C1 and C2 on T11's passed as well.
+``make scan-capture-faults`` shows that the comparison fails on bad inputs.
+It runs C8 first and then two more comparisons against C8's placed run.
 
-.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T14h)
+.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T16a)
 
    ========  ==============================================  ==========================================
    Input     Change                                          Reported
    ========  ==============================================  ==========================================
    ``flip``  bit 0 of chain 0 in pattern 0 flipped in the    pattern 0, chain 0: 1 of 2,113 bits
              placed run's unload                             differs, bit 0
-                                                             (``u_control.u_event_counters.lookups[24]``)
-   ``cell``  the inverter before ``u_input.hashed_q[125]``   chain 1 differs in bit 1,973
-             made a buffer (``INVx1`` to ``BUFx2``) in a     (``u_input.hashed_q[125]``) in each of
+                                                             (``u_window.g_entry[4].entry_q[5]``)
+   ``cell``  the inverter before ``u_input.hashed_q[130]``   chain 1 differs in bit 1,821
+             made a buffer (``INVx1`` to ``BUFx2``) in a     (``u_input.hashed_q[130]``) in each of
              copy of the routed top                          the six patterns
    ========  ==============================================  ==========================================
 
-Both were caught. The target took 1,088 s, C6 included.
+Both were caught. The target took 1,212 s, C8 included.
 
 What the simulations do not cover
 =================================

@@ -2,123 +2,146 @@ Test runs on the final netlists
 ===============================
 
 The scan, BIST and reset simulations were run on the final netlists, the top
-of run T14h and the partition of run B7, with seed 1 and two simulator
-threads, all with the checks and runners of commit 6e46870, which are those
-of commit 2d626cf. Every run except S17 ran in one make run with two jobs side
-by side (``make -j2``). They started in this order: the BIST and reset runs,
-S14, C5, S16, the chain order, S15, the broken netlists, C6 and the bad
-capture inputs. S17 followed alone. Times are wall-clock on a shared machine whose load average
-stood at about 3 on its 15 cores when the make run started and at 10 to 15
-during C6 and the bad capture inputs. The simulations have no cell delays.
+of run T16a and the partition of run B7, with seed 1, all with the checks and
+runners of commit 5e72760. These differ from those of commit 6e46870, which
+the runs on T14h used, only in the simulation model of the LVT clock gate, a
+cell that T16a does not contain. The runs were separate make calls in two
+sequences side by side, beside a third sequence of layout and timing checks.
+One sequence ran the BIST and reset runs with their bad inputs, then S18 and
+S19. The other ran C7, C8, the bad capture inputs (which run C8 again first),
+the broken netlists and the chain order. S20 and S21 ran one after the other,
+with two simulator threads, while the bad capture inputs' target ran C8 again.
+Every other simulation used the simulator hook's default of four threads. Times are wall-clock on a shared machine
+with 15 cores, whose one-minute load average ranged from about 4 to 22 from
+the end of S19 on. The simulations have no cell delays.
 
-T14h keeps T14f's placement and scan chains and adds one clock buffer. The
-runs on T14f keep their names, S10 to S13, C3 and C4, and the runs on T14h go
-on from them as S14 to S17, C5 and C6, so that each name stands for one
-netlist. The runs on T14f's netlists and those on T11's, S6 to S9, C1 and C2,
-are given under each heading.
+T16a has a denser top grid, a placement of its own and new scan chains, and
+its top has two clock gates fewer than T14h's, so none of T14h's netlist
+figures carry over to it. The runs on T16a go on from the earlier names as
+S18 to S21, C7 and C8, so that each name stands for one netlist. The runs on
+T14h's netlists (S14 to S17, C5 and C6), on T14f's (S10 to S13, C3 and C4)
+and on T11's (S6 to S9, C1 and C2) are given under each heading.
 
 .. table:: Netlists
 
    ===========================  ===============================  ================
    Netlist                      File                             SHA-256 begins
    ===========================  ===============================  ================
-   T14h top, final              ``build/vcache/6_final.v``       8defcd515bc3
-   T14h top, placed             ``build/vcache/3_place.v``       a5000ce0e339
+   T16a top, final              ``build/vcache/6_final.v``       2603cc9b2291
+   T16a top, placed             ``build/vcache/3_place.v``       225aa4d62a01
    B7 partition, final          ``build/vcache_bank/6_final.v``  226f81630f53
    Partition, placed            ``build/vcache_bank/3_place.v``  a2fce0617f7a
    ===========================  ===============================  ================
 
 The final netlists were written with the layouts whose DEF files' SHA-256
-begins 52ace33bbddb (T14h) and de5115404c45 (B7). T14h's placed netlist is
-T14f's, byte for byte, and T14f's final netlist began df262dfc6b08. The
-partition's netlists are those that the runs on T11 and T14f read.
+begins f430f4352ec2 (T16a) and de5115404c45 (B7). T14h's final and placed
+netlists began 8defcd515bc3 and a5000ce0e339. The partition's netlists are
+those that the runs on T11, T14f and T14h read.
 
 .. table:: Runs
 
    ====  ==================================  ======================================  ======
    Run   Command                             Result                                  Time
    ====  ==================================  ======================================  ======
-   S14   ``make scan-sim-bank``              pass, 5 chains, 3,198 cycles            8 s
-   S15   ``make scan-sim-top``               pass, 40 chains, 4,244 cycles           113 s
-   S16   ``make scan-sim-top-place``         pass, 40 chains, 4,244 cycles           122 s
-   S17   ``checks/scan_shift.py top``        fail as expected, chains 15 to 18       98 s
+   S18   ``make scan-sim-bank``              pass, 5 chains, 3,198 cycles            8 s
+   S19   ``make scan-sim-top``               pass, 40 chains, 4,244 cycles           118 s
+   S20   ``checks/scan_shift.py top`` on     pass, 40 chains, 4,244 cycles           111 s
+         the placed top, as
+         ``make scan-sim-top-place``
+   S21   ``checks/scan_shift.py top``        fail as expected, chains 15 to 18       129 s
          without ``--tck-with-shift``
-   --    ``make scan-sim-faults``            8 of 8 broken copies caught             73 s
-   C5    ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     23 s
-   C6    ``make scan-capture-top``           pass, 6 patterns, 506,892 bits equal    663 s
-   --    ``make scan-capture-faults``        C6, then 2 of 2 bad inputs caught       1,088 s
-   --    ``make scan-order``                 40 chains and 104 lockup latches        15 s
+   --    ``make scan-sim-faults``            8 of 8 broken copies caught             54 s
+   C7    ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     27 s
+   C8    ``make scan-capture-top``           pass, 6 patterns, 506,892 bits equal    729 s
+   --    ``make scan-capture-faults``        C8, then 2 of 2 bad inputs caught       1,212 s
+   --    ``make scan-order``                 40 chains and 114 lockup latches        21 s
                                              written to the chain order file
-   --    ``make bist-sim``                   pass, 5,149 cycles, 16 macros good      44 s
-   --    ``make bist-sim-fault``             pass, bank 5's data SRAM named          29 s
-   --    ``make reset-sim``                  pass, no unknown control output         19 s
-   --    ``make netlist-sim-faults``         4 of 4 bad inputs caught                62 s
+   --    ``make bist-sim``                   pass, 5,149 cycles, 16 macros good      --
+   --    ``make bist-sim-fault``             pass, bank 5's data SRAM named          --
+   --    ``make reset-sim``                  pass, no unknown control output         --
+   --    ``make netlist-sim-faults``         4 of 4 bad inputs caught                --
+   --    ``make capture-ir``                 **fail**, VSS 3.052% of both levels     61 s
+                                             against 3%
    ====  ==================================  ======================================  ======
 
-The last four rows ran as ``make netlist-sim``. Make judges the chain order
-file by its date, and a freshly checked-out file looks newer than the
-netlists, so the file was removed before the make run. The target then wrote
-it again from T14h's netlists, and it differs from T14f's in its first line
-alone, which names the netlists. The make run took 1,329 s in all.
+The times are the totals that the checks print where they print one, and the
+make call's otherwise. The four rows from ``make bist-sim`` on ran as
+``make netlist-sim``, in 179 s together, and the log gives only the
+simulator's time of each run (see `BIST and reset`_). Before C7, make
+synthesized the partition again (``sum: 1_synth.sum changed``) but did not
+place or route it again, so C7 and every other run read the partition's
+netlists in the table above. The chain order file of the checkout was older
+than T16a's netlists, so ``make scan-order`` wrote it again from them, with
+348 segment rows against T14h's 328.
 
 Scan shift
 ----------
 
 The chains of the routed and the placed top are the same, and so are their
-figures: 40 chains of 2,110 to 2,114 flops, 84,482 flops and 104 lockup
-latches. The top's 364 ``hclk`` flops are in chains 10 to 19 and its eight
-``tck`` flops in chains 15 to 18. Each chain's length, lockup count and
-inversion are those of T14f. Driven at 50 MHz, ``tck`` loses about half of
-the bits of the four chains that hold its flops, as on the earlier netlists.
-S17 fails on those four chains, with 1,010 to 1,096 wrong bits each, the same
-counts as S13, and the other 36 pass.
+figures: 40 chains of 2,109 to 2,114 flops, 84,482 flops and 114 lockup
+latches. The top's 364 ``hclk`` flops are in chains 10 to 19 and 35 to 39,
+and its eight ``tck`` flops in chains 15 to 18. The new placement put
+``hclk`` flops into chains 35 to 39 as well, which adds ten lockup latches,
+and 15 chains differ in length from T14h's. Driven at 50 MHz, ``tck`` loses
+about half of the bits of the four chains that hold its flops, as on the
+earlier netlists. S21 fails on those four chains, with 1,002 to 1,055 wrong
+bits each, and the other 36 pass.
 
 .. code-block:: text
 
-   top: 40 chains, 2110 to 2114 flops, mean 2112.1, 84482 flops and 104 lockup latches in all
+   top: 40 chains, 2109 to 2114 flops, mean 2112.1, 84482 flops and 114 lockup latches in all
+   top: 364 of its own flops on hclk, in chains 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 35, 36, 37, 38, 39
    top: 8 of its own flops on tck, in chains 15, 16, 17, 18
-   scan: simulation took 100 s, 113 s in all                                    (S15)
+   scan: simulation took 107 s, 118 s in all                                    (S19)
    scan: PASS top, 40 chains
-   scan: simulation took 112 s, 122 s in all                                    (S16)
+   scan: simulation took 99 s, 111 s in all                                     (S20)
    scan: PASS top, 40 chains
-   scan: FAIL the simulator exited with 1                                       (S17)
+   scan: FAIL the simulator exited with 1                                       (S21)
    scan: FAIL no SCAN PASS line
-   scan: FAIL chain 15 failed: unknown 2 wrong 1049 first 2113
+   scan: FAIL chain 15 failed: unknown 1 wrong 1002 first 2112
    scan: FAIL chain 16 failed: unknown 1 wrong 1010 first 2114
-   scan: FAIL chain 17 failed: unknown 2 wrong 1096 first 2111
+   scan: FAIL chain 17 failed: unknown 1 wrong 1050 first 2111
    scan: FAIL chain 18 failed: unknown 1 wrong 1055 first 2113
    scan faults: lockup_clock: caught, FAIL chain 0: lockup latch scan_lockup_0_in runs on hclk, launched from clk
    scan faults: 8 of 8 faults caught
 
-The broken partition copies report the same figures as on T11 and T14f,
-since the partition's netlist is the same.
+The broken partition copies report the same figures as on T11, T14f and
+T14h, since the partition's netlist is the same.
 
 Earlier shift runs read the same partition netlist. S1 was the partition
 alone, S2 and S3 a placed top (SHA-256 beginning 653041af) with ``tck`` at
 50 MHz and with the shift clock, and S4 and S5 the routed top of T8
-(941c726b). S10 to S13 were the same runs on T14f's routed and placed tops
-(df262dfc and a5000ce0) and gave S14 to S17's figures, with
-``make scan-sim-top`` in 99 s and ``make scan-sim-faults`` in 50 s. S6 to S9
-repeated them on T11's tops (1e435f35 and 5cf62652), with three simulator
-threads: 40 chains of 2,116 to 2,119 flops, 84,715 flops and 124 lockup
-latches, and ``make scan-sim-top`` in 115 s. S1, S3, S5 to S8, S10 to S12
-passed, and S2, S4 and S9 failed on chains 20 to 23, which held the ``tck``
-flops on those netlists, as S13 and S17 do on chains 15 to 18.
+(941c726b). S14 to S17 were the same runs on T14h's routed and placed tops
+(8defcd51 and a5000ce0), with two simulator threads: 40 chains of 2,110 to
+2,114 flops, 84,482 flops and 104 lockup latches, ``make scan-sim-top`` in
+113 s and ``make scan-sim-faults`` in 73 s, and S17 failed on chains 15 to 18
+with 1,010 to 1,096 wrong bits each. S10 to S13 on T14f's tops (df262dfc and
+a5000ce0) gave S14 to S17's figures, with ``make scan-sim-top`` in 99 s and
+``make scan-sim-faults`` in 50 s. S6 to S9 repeated them on T11's tops
+(1e435f35 and 5cf62652), with three simulator threads: 40 chains of 2,116 to
+2,119 flops, 84,715 flops and 124 lockup latches, and ``make scan-sim-top``
+in 115 s. S1, S3, S5 to S8, S10 to S12 and S14 to S16 passed, and S2, S4 and
+S9 failed on chains 20 to 23, which held the ``tck`` flops on those netlists,
+as S13 and S17 did on chains 15 to 18.
 
 Scan capture
 ------------
 
-C6 loads six patterns, pulses ``clk`` once with ``scan_en`` low, and unloads,
-on T14h's routed netlists and on its placed ones. It ran once, as the first
-step of ``make scan-capture-faults``, in 663 s (placed side 245 s, routed side
-390 s). The unloaded bits agree in every pattern, unknown bits included, and
-the capture changed 39% to 44% of the bits of each pattern:
+C8 loads six patterns, pulses ``clk`` once with ``scan_en`` low, and unloads,
+on T16a's routed netlists and on its placed ones. It ran twice with the same
+counts: alone as ``make scan-capture-top``, in 729 s (placed side 301 s,
+routed side 407 s), and as the first step of ``make scan-capture-faults``, in
+775 s (345 s and 409 s), while S20 and S21 ran beside it. The unloaded bits
+agree in every pattern, unknown bits included, and the capture changed 38% to
+43% of the bits of each pattern:
 
 .. code-block:: text
 
    capture: both netlists have the same 40 chains, 84482 flops in the same order
-   capture: pattern 0: 84482 bits unloaded, 3072 unknown, 34321 changed by the capture, 0 differ from the reference
-   capture: 6 patterns: 506892 bits, 18432 unknown in both runs, 210288 changed by the capture
+   capture: pattern 0: 84482 bits unloaded, 3072 unknown, 35425 changed by the capture, 0 differ from the reference
+   capture: pattern 3: 84482 bits unloaded, 3072 unknown, 32532 changed by the capture, 0 differ from the reference
+   capture: pattern 5: 84482 bits unloaded, 3072 unknown, 32034 changed by the capture, 0 differ from the reference
+   capture: 6 patterns: 506892 bits, 18432 unknown in both runs, 208017 changed by the capture
    capture: pattern 0: 2048 unknown bits in u_bank*/u_tag_pipeline.u_tag_ram.u_check.read_data$_DFF_P_
    capture: pattern 0: 1024 unknown bits in u_bank*/u_data_path.u_data_ram.u_check.read_data$_DFF_P_
    capture: PASS top, 6 patterns, unloaded bits equal to the reference's
@@ -126,8 +149,15 @@ the capture changed 39% to 44% of the bits of each pattern:
 The unknown bits are those of the SRAM black boxes' read data, taken by the
 BIST checks' ``read_data`` flops, and no other. The 2,232 known bits of the
 ``hclk`` and ``tck`` flops, which the pulse does not clock, count no change.
-C5 gave the same figures as C1 and C3, 47,712 bits of which 2,304 unknown and
-19,156 changed, since the partition's netlists are the same.
+This was counted from C8's unload and order files, with the flops of each
+tree taken from the chain order file. C7 gave the same figures as C1, C3 and
+C5, 47,712 bits of which 2,304 unknown and 19,156 changed, since the
+partition's netlists are the same.
+
+C5 and C6 were the same runs on T14h's netlists. C5 gave C7's figures, and C6
+gave 506,892 bits, 18,432 unknown and 210,288 changed (39% to 44% a pattern).
+C6 ran once, as the first step of ``make scan-capture-faults``, in 663 s
+(placed side 245 s, routed side 390 s).
 
 C3 and C4 were the same runs on T14f's netlists. C3 gave C5's figures, and
 C4 gave C6's totals and the same 34,321 changed bits in pattern 0, the one
@@ -157,17 +187,21 @@ with four patterns, and also passed (364 s). It was changed to a pulse on
 ``clk`` alone, because the clocks are asynchronous in capture and a
 crossing's first stage is not timed there.
 
-Both bad inputs were caught, the cell fault in each of the six patterns. The
-two comparisons took 426 s after C6, most of it the simulation of the changed
-copy. T14f's run printed the same lines, the changed cell included, and its
-comparisons took 383 s after C4:
+Both bad inputs were caught on T16a, the cell fault in each of the six
+patterns. The target took 1,212 s, of which C8 took 775 s, the flipped bit
+22 s and the changed copy 386 s:
 
 .. code-block:: text
 
-   capture faults: flip: caught, FAIL pattern 0 chain 0: 1 of 2113 unloaded bits differ, first bit 0 (u_control.u_event_counters.lookups[24]$_DFF_P_) is 0, expected 1
-   capture faults: cell: _059224_ (INVx1_ASAP7_75t_R) before u_input.hashed_q[125]$_DFF_P_ (chain 1, bit 1973) made a BUFx2_ASAP7_75t_R
-   capture faults: cell: caught, FAIL pattern 0 chain 1: 1 of 2113 unloaded bits differ, first bit 1973 (u_input.hashed_q[125]$_DFF_P_) is 1, expected 0
+   capture faults: flip: caught, FAIL pattern 0 chain 0: 1 of 2113 unloaded bits differ, first bit 0 (u_window.g_entry[4].entry_q[5]$_DFF_P_) is 0, expected 1
+   capture faults: cell: _060608_ (INVx1_ASAP7_75t_R) before u_input.hashed_q[130]$_DFF_P_ (chain 1, bit 1821) made a BUFx2_ASAP7_75t_R
+   capture faults: cell: caught, FAIL pattern 0 chain 1: 1 of 2113 unloaded bits differ, first bit 1821 (u_input.hashed_q[130]$_DFF_P_) is 1, expected 0
    capture faults: 2 of 2 bad inputs caught
+
+On T14h the flipped bit was that of ``u_control.u_event_counters.lookups[24]``
+and the changed cell the inverter before ``u_input.hashed_q[125]`` (chain 1,
+bit 1,973), and both were caught. Its comparisons took 426 s after C6. T14f's
+run printed the same lines as T14h's, and its comparisons took 383 s after C4.
 
 On T11, the first run of ``make scan-capture-faults`` stopped on the cell
 fault, because it looked for the changed cell among chain 1's flops, which
@@ -177,42 +211,59 @@ with C2.
 BIST and reset
 --------------
 
-The runs repeat the figures of T8's, T11's and T14f's netlists on T14h's.
-Since commit 537ef5b each run also watches the flops that the lockup latches
-feed, 104 on T14f and T14h, and fails if one of them has its scan enable high
-at a clock edge. ``lockup_hop_edges`` counts the clock edges that it watched, and no
-flop took its scan input in any run.
+The runs repeat the figures of T8's, T11's, T14f's and T14h's netlists on
+T16a's. Since commit 537ef5b each run also watches the flops that the lockup
+latches feed, 104 on T14f and T14h and 114 on T16a, and fails if one of them
+has its scan enable high at a clock edge. ``lockup_hop_edges`` counts the
+clock edges that it watched, and no flop took its scan input in any run.
 
 .. code-block:: text
 
-   PASS bist                 13.7 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=400696
-   PASS bist-test-mode        8.6 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=820322
-   PASS bist-refused          7.1 s  status=40000 lockup_hop_edges=174095
-   PASS bist-fault           14.9 s  bist_cycles=5149 fail_bits=0800 lockup_hop_edges=400696
+   PASS bist                 13.4 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=257671
+   PASS bist-test-mode       12.3 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=884417
+   PASS bist-refused          5.3 s  status=40000 lockup_hop_edges=108654
+   PASS bist-fault           11.8 s  bist_cycles=5149 fail_bits=0800 lockup_hop_edges=257671
    [7855000] bist: MBIST_STATUS 10800 after 1 reads, cycle 8632
    [7855000] bist: fail bit 11: u_bank5 data SRAM (u_data_path.u_data_ram.u_ram, fakeram_256x128)
    [1175000] bist: after Test-Logic-Reset: IDCODE 14b56001
-   PASS reset                 5.1 s  lockup_hop_edges=83790
+   PASS reset                12.3 s  lockup_hop_edges=52348
    [1729000] reset: data outputs: 644 unknown bits (not judged)
-   [1729000] reset: lockup hops: 104 of 104 flops clocked on 83790 edges, 0 took SI
-   PASS bad-reset            27.3 s  caught: tdo is x at cycle 246 lockup_hop_edges=178667
+   [1729000] reset: lockup hops: 114 of 114 flops clocked on 52348 edges, 0 took SI
+   PASS bad-reset            42.0 s  caught: tdo is x at cycle 246 lockup_hop_edges=190880
+
+The other three bad inputs (``bad-expect``, ``bad-reset-values`` and
+``bad-refused``) were caught as well.
+
+Capture-case drop
+-----------------
+
+``make capture-ir`` read the final layouts of T16a and B7 and failed,
+because VSS is over the specification's 3% for both levels together. VDD is
+within it. *Kantele-VCache test*, section *Capture power*, gives the power of
+each level.
+
+.. code-block:: text
+
+   capture power: bank 34.3 mW, top with its banks 411.9 mW
+   rail     bank %    top %    sum %  limit %
+   VDD       0.497    2.365    2.862     3.00
+   VSS       0.529    2.524    3.052     3.00
+   capture IR: FAIL, VSS 3.052% over 3.0%
 
 Not checked
 -----------
 
-* Timing of any kind. The flow's extracted timing of T14h at SS alone, with
-  the partition's views, has no setup miss, its worst endpoint a request
-  crossbar launch register at +5.5 ps (*Top clock tree*, run T14h). The
-  sign-off command's slack check read T14f at -9.0 ps at SS in func and in
-  capture, at one endpoint, and its run on T14h had not reported when this
-  was written. The switch of ``scan_en`` between shift and capture is timed by
-  no mode.
+* Timing of any kind. The sign-off command has not yet judged T16a as a
+  whole, and the flow's own timing of T16a is given in *Top power grid*. The
+  switch of ``scan_en`` between shift and capture is timed by no mode.
 * A capture on ``hclk`` or ``tck``, launch and capture pulse pairs, and fault
   coverage. The patterns are random.
 * The flops that capture SRAM read data, 3,072 of every pattern at the top,
   which are unknown and masked.
 * The reset run leaves 644 data output bits unknown, which it does not judge.
 * Seeds other than 1.
-* C6 took 663 s, over the 10 minutes that a project check may take, with the
-  machine's load at 10 to 15. C4 took 590 s and C2 454 to 572 s. The check
-  runs its two simulations one after the other.
+* C8 took 729 s alone and 775 s within ``make scan-capture-faults``, over the
+  10 minutes that a project check may take. C6 took 663 s, C4 590 s and C2
+  454 to 572 s. The check runs its two simulations one after the other.
+* The capture-case drop misses on VSS, 3.052% against 3% (see
+  `Capture-case drop`_).
