@@ -8,7 +8,7 @@ are given once routing exists. The records
 beside this table give the paths and the diagnosis: *Bank placement* for
 runs B1 to B3, *Bank back end* for B4 to B8, *Top placement* for runs T1 to T5 and
 *Top back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock
-tree* for T14a to T14h, *Top power grid* for T15a to T16a. *Test runs* records the scan, BIST and reset
+tree* for T14a to T14h, *Top power grid* for T15a to T16c. *Test runs* records the scan, BIST and reset
 simulations of the final netlists, and *CI time* the time of each CI step.
 
 .. table::
@@ -85,6 +85,8 @@ simulations of the final netlists, and *CI time* the time of each CI step.
    T15c   2555bc2    final, after     -0.4        -0.0004     +6.1         6 edges short at        0      15,143 of cells
                      ECO                                                   global route
    T16a   5e72760    final, after     0.0         0           +5.0         6 edges short at        0      15,266 of cells
+                     ECO                                                   global route
+   T16c   none       final, after     0.0         0           +11.0        6 edges short at        0      15,360 of cells
                      ECO                                                   global route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 

@@ -213,8 +213,25 @@ the hand-off views (*Hand-off views*).
    clock network delay, launch 347.0 ps, capture 431.4 ps
    slack -1.0 ps (VIOLATED)
 
+Run T16c tried a fix of the hold miss on T16a's routes, with the flow of commit 5e72760
+and one more step in the timing ECO: hold repair with ``test_mode`` held at 1
+and ``scan_en`` at 0, as in capture. It found 57 endpoints under the 5 ps
+margin, the one above among them, and inserted 1,219 buffers. Flat timing
+then passes in every mode at SS and FF, with hold +3.8 ps at FF, and hold
+buffers grow from 2.22% to 2.82% of cell area. T16c is not on the main line,
+because its netlist differs from the one that the test runs and hand-off
+views of T16a read.
+
+.. code-block:: text
+
+   T16c, timing ECO, hold repair in capture
+   Found 57 endpoints with hold violations.
+   iteration 0: WNS -1.004 ps at g_return[2].u_return_buffer.g_head[1].slot_q[141]/D
+   final: 76 cells resized, 1219 hold buffers, WNS +11.092 ps
+   final stage: setup 0.0, hold +11.0 ps, router check 0 violations, cell area 15,360.3 um2
+   make flat-timing: passed, hold +3.8 ps at FF in func, shift, capture and bist
+
 Next for the drop is the VSS path from the hub's bottom rows to the bumps at
 y = 37.5 um, either by straps in the gaps above (the grid generator dropped
 them, and the cause is not yet known) or by a VSS bump row nearer the south
-edge, agreed with the chip team. Next for the hold miss is a hold repair in
-capture mode in the timing ECO, which keeps the layout.
+edge, agreed with the chip team.
