@@ -11,7 +11,7 @@ the test ports to its edges. How the block works is given in *Kantele-VCache
 specification*, and its ports and registers in *Kantele-VCache interface*.
 
 The block is not signed off yet. Read `Known limits`_ before you rely on a
-figure here. Every figure that depends on the layout names its run, T14h for
+figure here. Every figure that depends on the layout names its run, T16a for
 the top and B7 for the bank partition. The tables of the outline, the pins and
 the supply straps are generated from the routed top by
 ``flow/integration_tables.py``, and are generated again when the top's layout
@@ -21,7 +21,7 @@ Outline and notch
 =================
 
 The die is an L. Its northeast quarter, from the notch corner to the die's
-northeast corner, is the binner's, and no cell, wire or supply strap of run T14h
+northeast corner, is the binner's, and no cell, wire or supply strap of run T16a
 lies in it. In the block's LEF the notch is an obstruction on every layer, so
 your router keeps out of it too. The triangle output pins sit on both notch
 edges next to the corner, facing the binner.
@@ -115,17 +115,17 @@ mean.
 Balance your tree so that the registers on the far side of each interface get
 their clock at that reference.
 
-.. table:: Insertion delay in ps (run T14h, func)
+.. table:: Insertion delay in ps (run T16a, func)
 
    ============================================  ===============  ===============  ===============
    Registers                                     SS               TT               FF
    ============================================  ===============  ===============  ===============
-   ``clk``, reference register                   549.2            409.0            329.5
-   ``clk``, 1,308 port registers                 532.8 to 585.1   391.1 to 433.1   308.8 to 347.3
-   ``hclk``, reference register                  85.0             61.6             48.6
-   ``hclk``, 258 port registers                  84.0 to 85.9     60.6 to 62.3     47.4 to 49.3
-   ``tck``, reference register                   122.4            88.8             69.8
-   ``tck``, 10 port registers                    121.7 to 138.7   88.2 to 97.0     69.1 to 74.5
+   ``clk``, reference register                   615.7            461.9            374.5
+   ``clk``, 1,306 port registers                 584.5 to 651.6   437.9 to 483.6   351.9 to 388.8
+   ``hclk``, reference register                  88.8             64.0             50.4
+   ``hclk``, 258 port registers                  87.5 to 89.9     62.8 to 64.9     49.1 to 51.2
+   ``tck``, reference register                   116.5            84.7             66.8
+   ``tck``, 10 port registers                    115.1 to 116.9   81.0 to 85.0     62.4 to 67.4
    ``clk`` inside ``vcache_bank``, mean behind   285.8            200.2            151.8
    its pin (run B7)
    ============================================  ===============  ===============  ===============
@@ -179,10 +179,10 @@ Power
 The block has one supply domain with the rails ``VDD`` and ``VSS``. Its grid is
 fed from bumps on a 50 um pitch over the whole L, ``VDD`` at (25 + 50i,
 12.5 + 50j) um and ``VSS`` at (50 + 50i, 37.5 + 50j) um, which gives 78 ``VDD``
-and 75 ``VSS`` bumps inside the outline. In every 50 um each rail has two M8 and
-two M9 straps, 2 um wide, one under its bumps and one 12.5 um from it, so the
-two rails' straps come in pairs that alternate every 25 um, and every bump lands
-on an M8 and an M9 strap of its own rail.
+and 75 ``VSS`` bumps inside the outline. In every 50 um each rail has four M8
+and four M9 straps, 2 um wide, one under its bumps and three between them, so
+that on each layer a strap of one rail or the other comes every 6.25 um, and
+every bump lands on an M8 and an M9 strap of its own rail.
 Each strap's centre lies 0.46 um west or south of its bump column or row, and
 the strap still covers the bump place.
 
@@ -212,14 +212,14 @@ budget*). The drop above the bumps is yours to budget.
    Case                      Budget       Result                      Run
    ========================  ===========  ==========================  ==============================
    Bank, sustained run       0.6% a rail  VDD 0.31%, VSS 0.31%        B7, sign-off
-   Top, sustained run        1.8% a rail  VDD 1.27%, VSS 1.39%        T8, third whole sign-off run
-   Both levels, capture      3.0% a rail  VDD 3.26%, VSS 3.93%        T14h, capture drop
+   Top, sustained run        1.8% a rail  VDD 1.26%, VSS 1.33%        T14h, fourth whole run
+   Both levels, capture      3.0% a rail  VDD 2.86%, VSS 3.05%        T16a, capture drop
    ========================  ===========  ==========================  ==============================
 
 The sustained-run figures are each level's worst drop at the workload's power
-(128.6 mW for the top with its banks and 13.8 mW a bank, at SS). A static drop
+(130 mW for the top with its banks and 13.9 mW a bank, at SS). A static drop
 scales with current, so at 1.25 times that power the two runs above give about
-1.25 x (0.31% + 1.39%) = 2.1% on VSS for both levels together, within the 3%
+1.25 x (0.31% + 1.33%) = 2.1% on VSS for both levels together, within the 3%
 budget. The capture
 case is over its budget (see `Known limits`_). Dynamic drop and
 electromigration were not checked.
@@ -293,31 +293,27 @@ run, T8).
    * - Item
      - As it stands
      - Run
-   * - Top setup
-     - Met in the flow's extraction at SS alone (+5.5 ps) and in flat timing.
-       The sign-off slack check found no violation in func at SS and FF, bist
-       at SS and shift at every corner on T14h, and had not reached capture
-       and the other corners. It read the layout before, T14f, at -9.0 ps at one
-       endpoint (``tri_out_ready`` into the triangle output stage's main clock
-       gate), which T14h moves.
-     - T14h, T14f, *Top clock tree*
+   * - Top timing
+     - Setup met in the flow's extraction at SS alone, with no endpoint but the
+       scan lockup latches within 15 ps. Flat timing meets setup in every mode
+       and misses hold by 1.0 ps at FF in capture mode at one return buffer
+       register; func and bist hold +4.6 ps at FF.
+     - T16a, *Top power grid*
    * - Capture drop
-     - VDD 3.26% and VSS 3.93% against 3%, worst at the west end of the hub's
+     - VDD 2.86% and VSS 3.05% against 3%, VSS worst along the hub's bottom
        rows
-     - T14h, capture drop
-   * - DRC
-     - The M7 straps are now 0.544 um wide. The sign-off DRC check was stopped
-       after 102 of its 522 windows on T13h, which has the same grid, with no
-       M7.W.2 marker in them. T14h has not been through DRC or LVS.
-     - T13h, partial DRC run
+     - T16a, capture drop
    * - Sign-off of the top
-     - Not yet run whole on T14h.
-     - T14h, partial runs
+     - The fourth whole run, on T14h, passed slack, DRC and LVS and failed one
+       electrical item (``trst_n`` meets logic with no buffer at the port). Its
+       clock, constraint, routing and levels checks had not reported when this
+       was written. T16a has not been run whole.
+     - T14h, fourth whole run; T16a
    * - All-hit latency
      - 13 cycles, exactly at its bound.
      - bench check, ``+test=latency``
 
-A fix of top setup or of the capture drop needs a new top layout. The outline,
+A fix of the capture drop or of the top's hold needs a new top layout or ECO. The outline,
 the bump grid and the pin order are fixed by the specification, but the pin
 places, the straps and the insertion delays can move, so take this document's
 tables again from the run that you receive.

@@ -274,3 +274,41 @@ main gate, meets at SS in func and bist. Capture at every corner, func at TT,
 bist at TT and FF, and the clock and electrical checks had not reported, and neither had the layout group
 (routing, placement, grid, macros, power, IR drop, corners, parasitics) started
 beside it with three jobs.
+
+Fourth whole run (T14h)
+-----------------------
+
+The fourth whole run, ``signoff run signoff/vcache.toml --record -j 12``, read
+T14h with the partition of run B7 at commit ba33c9a, in a worktree of its
+own, right after the partition's whole run B8 had passed at the same commit.
+It started with DRC, LVS and slack no longer on the pending list, so that each
+would be judged. When this record was written, 3 h 57 min into the run, these
+checks had reported:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, equiv, rtl, coverage, gatesim (24 of 24),
+         mutants, placement, lvs (7 of 7), grid, crossings (16 of 16), macros,
+         power, ir, parasitics, corners (17 of 17)
+   PASS  drc          3 of 3 items passed, 5087 s     the deck ran on 522 of the die's 2610 windows
+   PASS  slack        84 of 84 items passed, 13845 s
+   FAIL  electrical   24 of 25 items passed, 13835 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: trst_n
+   ir    VDD 1.26%, VSS 1.33% at 130 mW (the top with its banks, workload at SS)
+
+Slack met in every mode at SS, TT and FF. Setup's worst endpoints are the
+scan lockup latches, which borrow (0.0 ps), and hold is +2.9 ps at FF in
+func, capture, bist and shift, +28.8 ps at SS. The M7 straps of 0.544 um pass
+DRC, where T8's straps of 1.056 um had 310 markers in the same windows.
+
+The electrical failure did not appear on T8. In T14h's final netlist
+``trst_n`` drives four of the TAP's reset flops, a slew buffer
+(``load_slew41527``) and a repair buffer (``rebuffer52308``) directly, so the
+port's own input buffer is gone. In T16a's netlist ``trst_n`` drives one
+input buffer alone, so T16a should pass this item. The flow does not check
+it, so another draw can lose the buffer again.
+
+The clock, constraint (sdc, constrained, exceptions), routing and levels
+checks had not reported when this record was written, so the run's verdict is
+not recorded here. With electrical failing, it cannot end better than
+SIGNOFF FAIL.
