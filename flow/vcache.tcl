@@ -115,7 +115,7 @@ set strap_m9 {width 2.0 spacing 23.0 pitch 50.0 offset 24.0 starts_with POWER}
 # Add three straps of each rail between its bump rows and columns, so that M8 and M9 carry a
 # strap every 6.25 um, each rail one every 12.5 um on average. Both layers are about 0.35 ohm a
 # square and at most 2 um wide, and with one strap of each rail between the rows most of the
-# capture-case drop lay in them; the hub's bottom rows now have VSS 1.3 um above them on M8.
+# capture-case drop lay in them. The hub's bottom rows now have VSS on M8 about 5 um above.
 set straps_between {
   M8 {VSS {width 2.0 pitch 50.0 offset 24.0} VDD {width 2.0 pitch 50.0 offset 49.0}
       VSS {width 2.0 pitch 50.0 offset 5.25} VDD {width 2.0 pitch 50.0 offset 17.75}

@@ -43,7 +43,7 @@ Fix
   and each rail one every 12.5 um on average. The straps under the bumps
   stay where they were, so the bump map, the sign-off configuration's
   supply sources and the block's supply pins keep their places. The hub's
-  bottom rows now have a VSS strap 1.3 um above them on M8.
+  bottom rows now have a VSS strap about 5 um above them on M8.
 * The M5 straps are laid from the hub's west edge, so that a pair stands
   0.3 um inside the west end of the hub's rows.
 
