@@ -195,7 +195,7 @@ Views of T16a
 -------------
 
 The views of T16a and B7 were built with ``make handoff`` and checked with
-``make handoff-check`` on two threads, in 12.3 minutes together, beside the
+``make handoff-check`` on two threads, in 7.1 minutes together, beside the
 sign-off run of T14h. They came from a second working tree at commit e0e053e,
 whose flow, RTL and test files are those of commit 5e72760, with the layout
 table (``runs/layouts.csv``) as its one uncommitted change. Every view passed:

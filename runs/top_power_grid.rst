@@ -158,6 +158,7 @@ new RTL.
    func, FF  hold +5.0 ps
    final stage: setup 0.0, hold +5.0 ps, hold buffers 2.22%, SLVT 0.04%,
                 cell area 15,265.6 um2, router check 0 violations
+   synthesis:   48,509 cells, 48,429 without buffers and ties
 
 .. figure:: vcache_congestion.png
 
@@ -198,8 +199,8 @@ Open
 T16a is the top's layout on the main line. Its capture-case drop misses by
 0.05% on VSS at the hub's bottom edge, and flat timing (``make flat-timing``)
 misses hold by 1.0 ps at FF in capture mode at one register, a return
-buffer's back entry into its head slot. Func and bist hold +4.6 ps at FF
-there, and setup is met in every mode at SS and FF. The other project checks
+buffer's back entry into its head slot. In func and bist the worst hold at
+FF is +4.6 ps, and setup is met in every mode at SS and FF. The other project checks
 pass on T16a: the layout targets, the floorplan check, port skew (35.9 ps at
 SS, 22.6 ps at FF), the BIST and reset runs on the routed netlist, scan shift
 through all 40 chains and capture against the placed top (*Test runs*), and
