@@ -60,32 +60,39 @@ hand-off constraints of each mode carry these values.
 
 .. table:: Port budgets by mode
 
-   =================================  =========  ==============  ================  ===========
-   Ports                              Clock      func, bist      capture           shift
-   =================================  =========  ==============  ================  ===========
-   Triangle input                     ``clk``    320 ps          320 ps            4.0 ns
-   Triangle output                    ``clk``    365 ps          365 ps            4.0 ns
-   Shader dispatch and shaded result  ``clk``    500 ps          500 ps            4.0 ns
-   AXI4 write master                  ``clk``    455 ps          455 ps            4.0 ns
-   AHB-Lite slave                     ``hclk``   940 ps          940 ps            4.0 ns
-   ``tms``, ``tdi``, ``tdo``          ``tck``    8.0 ns          8.0 ns            4.0 ns
-   ``scan_in``, ``scan_out``          ``clk``    363.6 ps        363.6 ps          4.0 ns
-   ``hresetn``                        ``hclk``   940 ps          held high         held high
-   ``rst_n``                          none       at most 909 ps  held high         held high
-   ``trst_n``                         none       at most 10 ns   at most 10 ns     at most 5 ns
-   ``test_mode``                      none       held low        held high         held high
-   ``scan_en``                        none       held low        held low          held high
-   =================================  =========  ==============  ================  ===========
+   =================================  =========  ========================  ================  ===========
+   Ports                              Clock      func, bist                capture           shift
+   =================================  =========  ========================  ================  ===========
+   Triangle input                     ``clk``    320 ps                    320 ps            4.0 ns
+   Triangle output                    ``clk``    365 ps                    365 ps            4.0 ns
+   Shader dispatch and shaded result  ``clk``    500 ps                    500 ps            4.0 ns
+   AXI4 write master                  ``clk``    455 ps                    455 ps            4.0 ns
+   AHB-Lite slave                     ``hclk``   940 ps                    940 ps            4.0 ns
+   ``tms``, ``tdi``, ``tdo``          ``tck``    8.0 ns                    8.0 ns            4.0 ns
+   ``scan_in``, ``scan_out``          ``clk``    363.6 ps                  363.6 ps          4.0 ns
+   ``hresetn``                        ``hclk``   940 ps                    held high         held high
+   ``rst_n``                          none       at most 909 ps            held high         held high
+   ``trst_n``                         none       at most 10 ns             at most 10 ns     at most 5 ns
+   ``test_mode``                      none       low, or high in bist      held high         held high
+   ``scan_en``                        none       held low                  held low          held high
+   =================================  =========  ========================  ================  ===========
 
 Shift runs every clock at 10 ns and gives each port 40% of that period. The
 ``tck`` ports get 40% of the ``tck`` period in every mode, and the scan ports
 40% of the ``clk`` period. ``rst_n`` and ``trst_n`` are asynchronous and have
 no budget. Their paths to the registers are bounded by a maximum delay without
-a hold check, because both are released through reset synchronizers.
+a hold check. ``rst_n`` is released through a reset synchronizer. ``trst_n``
+clears and releases the TAP's flops directly, and its release needs no hold
+check because ``tms`` must be high while it rises, which holds every TAP flop
+at its reset value.
 ``hresetn`` has the AHB budget, since AMBA releases it synchronously to
 ``hclk``, and only its path into its synchronizer is bounded as an asynchronous
-one. Capture and shift hold both ``rst_n`` and ``hresetn`` released. The modes
-are defined in *Kantele-VCache specification*, section *Modes and test*.
+one. Capture and shift hold both ``rst_n`` and ``hresetn`` released. With
+``test_mode`` high the reset synchronizers pass ``rst_n`` and ``hresetn``
+straight through, and no mode times their release, so while ``test_mode`` is
+high, change ``rst_n`` and ``hresetn`` only while ``clk`` and ``hclk`` are
+stopped. The modes are defined in *Kantele-VCache specification*, section
+*Modes and test*.
 
 Clocks
 ======
@@ -142,9 +149,10 @@ alike between corners (*Top clock tree* in ``runs/``).
 Resets
 ======
 
-``rst_n`` (core), ``hresetn`` (fabric) and ``trst_n`` (TAP) are active low,
-asserted asynchronously and released through a synchronizer in their own
-domain. Apart from the TAP and the reset synchronizers, every flop is reset
+``rst_n`` (core), ``hresetn`` (fabric) and ``trst_n`` (TAP) are active low and
+asserted asynchronously. ``rst_n`` and ``hresetn`` are released through a
+synchronizer in their own domain, and ``trst_n`` clears and releases the TAP's
+flops directly. Apart from the TAP and the reset synchronizers, every flop is reset
 synchronously, so keep each clock running while its reset is low. The banks
 enter reset on the third ``clk`` edge after ``rst_n`` falls, so hold ``rst_n``
 low for at least three ``clk`` cycles. ``trst_n`` acts with ``tck`` stopped,

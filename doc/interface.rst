@@ -134,7 +134,10 @@ No output of the block depends combinationally on an input.
    ``tdo``           out  1       data out, driven low outside Shift-IR and Shift-DR
    ``scan_en``       in   1       selects shift in the scan flops
    ``test_mode``     in   1       opens every clock gate and passes the core and fabric
-                                  resets straight through
+                                  resets straight through. Keep it low for functional
+                                  traffic. While it is high, hold ``tri_in_valid``,
+                                  ``shaded_valid`` and ``m_axi_bvalid`` low. Only
+                                  shift, capture and BIST are defined then
    ``scan_in``       in   40      scan chain inputs
    ``scan_out``      out  40      scan chain outputs
    ================  ===  ======  ======================================================
@@ -191,23 +194,31 @@ shader must return exactly one shaded result for each dispatch, carrying its
 tag, in any order. A result with a tag that is not outstanding is outside this
 specification.
 
-The writer gives references in the order in which shaded results are accepted.
-Counting from 0, the n-th result accepted after the counter was last set takes
-reference ``(start + n) mod 2**24``, where ``start`` is 0 after a core reset
-and the written value after a ``NEXT_REF`` write. Each result becomes one
-single-beat write of the position to ``PB_BASE + 16 * ref``.
+The writer takes accepted results in order from a two-entry input register.
+Counting from 0, the n-th result that it takes after the counter was last set
+gets reference ``(start + n) mod 2**24``, where ``start`` is 0 after a core
+reset and the written value after a ``NEXT_REF`` write. Each result becomes
+one single-beat write of the position to ``PB_BASE + 16 * ref``, and the
+writes leave in the order of their references.
 
-The writer raises ``m_axi_awvalid`` and ``m_axi_wvalid`` together for each
-write. Each stays high until its own transfer, and AW and W keep the same
-order. The slave may take them in either order. Every write uses ID 0, so
-responses return in order. Up to 32 writes can be outstanding, and
-``shaded_ready`` falls while the writer cannot take another result.
+The writer offers AW and W of each write separately, each in write order, and
+either can run up to two writes ahead of the other. Each stays high until its
+own transfer. Every write uses ID 0, so responses return in order. Up to 32
+writes can be outstanding, and ``shaded_ready`` falls while the writer cannot
+take another result.
+
+A load of ``NEXT_REF`` does not clear the tags, so a vertex cached before it
+keeps its reference, and a later miss can get the same reference and rewrite
+that parameter-buffer entry. The same happens after 2**24 misses without a
+clear. Invalidate with ``CMD`` whenever you load ``NEXT_REF``, and before the
+count can come round to a reference that is still cached.
 
 A response other than OKAY is treated as follows. The reference is still
 released to the bank, and the triangle that uses it still leaves. The error
 sets ``AXI_ERR[0]`` and ``STATUS[4]``, and if ``AXI_ERR[0]`` was 0 it also
 records the response in ``AXI_ERR[2:1]`` and the reference in
-``AXI_ERR[31:8]``.
+``AXI_ERR[31:8]``. Those fields keep the last recorded error until the next
+one is recorded, also after ``AXI_ERR[0]`` is cleared.
 
 AHB-Lite behaviour
 ==================
@@ -248,15 +259,17 @@ writes.
                                                  read as 0
    0x00C   ``NEXT_REF``     RW      0x0000_0000  [23:0] a write loads the writer's
                                                  reference counter, and a read returns
-                                                 the core's next reference
+                                                 the reference of the next result that
+                                                 the writer takes
    0x010   ``CMD``          WO      0x0000_0000  [0] write 1 to invalidate (drain, then
                                                  clear every tag), reads 0
    0x014   ``STATUS``       RO      0x0000_0000  [0] idle, [1] invalidate in progress,
                                                  [2] BIST running, [3] configuration
                                                  landed, [4] AXI error seen
-   0x018   ``AXI_ERR``      RW1C    0x0000_0000  [0] error seen (write 1 to clear),
-                                                 [2:1] first error's BRESP, [31:8] first
-                                                 error's reference
+   0x018   ``AXI_ERR``      RW1C    0x0000_0000  [0] error seen, write 1 to clear it.
+                                                 [2:1] BRESP and [31:8] reference of
+                                                 the last recorded error, kept until
+                                                 the next one
    0x020   ``EVT_TRI_IN``   RO      0x0000_0000  triangles accepted
    0x024   ``EVT_TRI_OUT``  RO      0x0000_0000  triangles sent to the binner
    0x028   ``EVT_LOOKUPS``  RO      0x0000_0000  lookups sent to the banks, after equal
@@ -265,21 +278,30 @@ writes.
    ======  ===============  ======  ===========  =======================================
 
 The registers live in the ``hclk`` domain, and the core works on a copy that
-reaches it by a transfer. A transfer starts when you write a register, and when
-the core asks for one after its own reset. It carries every configuration
-register as it reads at that moment, so write ``PB_BASE`` before the ``CTRL``
-write that sets the enable. You should change ``PB_BASE``, ``awcache`` and
-``awprot`` only while ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1. A change
-under traffic applies to every AXI write issued after it lands, including
-writes of misses that were already pending.
+reaches it by a transfer. A write to ``CTRL``, ``PB_BASE``, ``NEXT_REF`` or
+``CMD`` starts a transfer, and so does the core when it asks for one after its
+own reset. Writes to other offsets do not. A transfer carries every
+configuration register as it reads at that moment, so write ``PB_BASE``
+before the ``CTRL`` write that sets the enable. You should change
+``PB_BASE``, ``awcache`` and ``awprot`` only while ``CTRL.enable`` is 0 and
+``STATUS[0]`` is 1. A change under traffic applies to every write whose
+result the writer takes after it lands, including writes of misses that were
+already pending. Up to two writes already queued in the writer keep the
+earlier values.
 
 ``STATUS``, the ``NEXT_REF`` read value and the counters are copies of core
 state, taken by the status transfer. The counters are 32-bit, wrap, and are
-cleared by a core reset. ``STATUS[0]`` means that the window, every queue and
-every bank are empty and no AXI write is outstanding. ``STATUS[3]`` follows
-``cfg_valid``. ``STATUS[4]`` is a copy of ``AXI_ERR[0]``. After a fabric reset
-these copies read 0 until the first status transfer lands, within 32 ``hclk``
-cycles (planned).
+cleared by a core reset. ``STATUS[0]`` means that the window, every queue, the
+output stage and every bank are empty and no AXI write is outstanding. It
+stays 1 during a BIST run started from an idle block and is 0 while the tags
+are cleared after the run. ``STATUS[3]`` follows ``cfg_valid``. ``STATUS[4]``
+is a copy of ``AXI_ERR[0]``.
+
+While the core is in reset the copies keep their last values, and they show
+the reset values within 32 ``hclk`` cycles after it ends. After a fabric reset
+they read 0 until the first status transfer lands. That transfer can carry
+copies taken before the reset ended, and the copies are current from 64
+``hclk`` cycles after it ends.
 
 Clearing ``CTRL.enable`` stops the block from accepting triangles once the
 write lands. Triangles already accepted are completed.
@@ -287,8 +309,12 @@ write lands. Triangles already accepted are completed.
 JTAG TAP
 ========
 
-The TAP follows IEEE 1149.1. Its flops are cleared by ``trst_n`` without
-``tck``, and it then sits in Test-Logic-Reset with ``IDCODE`` selected.
+The TAP's state machine, instruction register and ``tdo`` timing follow IEEE
+1149.1. It has no boundary-scan register, so EXTEST, SAMPLE and PRELOAD are
+not provided. ``trst_n`` clears and releases the TAP's flops directly, without
+``tck``, and the TAP then sits in Test-Logic-Reset with ``IDCODE`` selected.
+Its release needs no synchronizer because ``tms`` must be high while it rises,
+which holds every TAP flop at its reset value.
 ``tdo`` changes on the falling edge of ``tck``. The instruction register is 4
 bits long and captures 4'b0001. Every code that the table does not list
 selects ``BYPASS``.
@@ -312,14 +338,16 @@ selects ``BYPASS``.
 
 To start a run, update ``MBIST_CTRL`` with bit 0 set and the skip bits that
 you want. Bit 0 reads 1 until the core has taken the request, and an update of
-``MBIST_CTRL`` in that time is ignored. A start is taken only while
+``MBIST_CTRL`` in that time is ignored. A capture reads bit 0 as the pending
+start and bits [2:1] as last written. A start is taken only while
 ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1, or while ``test_mode`` is 1. A
 start at any other time is refused. No run starts, and ``MBIST_STATUS[18]`` is
 set. A start that is taken clears done and refused and sets running. During a
 run ``STATUS[2]`` is 1 and ``tri_in_ready`` is low. At the end of the run done
 is set, the fail bits are captured and every tag is cleared. The fail bits
 read 0 while done is 0. Done and the fail bits stay readable until the next
-start is taken. A start request still pending at a core reset is dropped.
+start is taken or a core reset. A core reset drops a pending start, as
+`Requests that meet`_ gives.
 
 Requests that meet
 ==================
@@ -362,13 +390,15 @@ resource, or says that the order is free.
    * - Shaded results in any order
      - References are given in the order of acceptance.
    * - A ``NEXT_REF`` write and a reference allocation
-     - The write lands on one ``clk`` edge. A result accepted on that edge
-       takes the old counter value, and the next result takes the written
-       value. A read of ``NEXT_REF`` shows the written value only after the
-       following status transfer.
+     - The write lands on one ``clk`` edge. A result that the writer takes on
+       that edge gets the old value, so up to two results accepted before the
+       write can get the written one. A read of ``NEXT_REF`` shows the
+       written value only after the following status transfer.
    * - An ``AXI_ERR`` clear and a new error in one ``hclk`` cycle
-     - The clear removes the errors recorded before it. The new error sets
-       ``AXI_ERR[0]`` again and records its response and reference.
+     - The clear removes the errors seen before it. The new error sets
+       ``AXI_ERR[0]`` again and records its response and reference in
+       ``AXI_ERR[2:1]`` and ``AXI_ERR[31:8]``, which until then keep the last
+       recorded error.
    * - Invalidate under traffic
      - ``tri_in_ready`` falls 3 cycles after the command lands in the core.
        Every triangle accepted before it falls, including those in the lag,
@@ -394,11 +424,23 @@ resource, or says that the order is free.
        writes`_.
    * - BIST start during traffic
      - Refused, with ``MBIST_STATUS[18]`` set, unless ``test_mode`` is 1.
+       With ``test_mode`` 1 a start is taken whatever the block holds.
    * - ``NEXT_REF`` write or invalidate at a core reset
      - A write made while the core is in reset waits, and its command takes
        effect after the reset. A command already on its way when the reset
        comes takes effect before the reset, which then undoes it, or is
-       dropped. Read ``NEXT_REF`` to see the outcome.
+       dropped. A write made within 4 ``hclk`` cycles after ``rst_n`` falls
+       can still be on its way. Read ``NEXT_REF`` to see the outcome.
+   * - An AXI error response and a reset
+     - An error whose response arrives within 24 ``clk`` cycles before
+       ``rst_n`` falls can be lost, because the core holds it until a status
+       transfer carries it. One that arrives during a fabric reset is recorded
+       when the reset ends.
+   * - BIST start and a core reset
+     - A start made while the core is in reset, or still pending when it
+       comes, is dropped without a refusal, and ``MBIST_CTRL[0]`` reads 0. A
+       run taken just before the reset is cut by it, and ``MBIST_STATUS``
+       reads 0.
 
 Reset of one domain
 ===================

@@ -561,6 +561,19 @@ Clocks, resets and crossings
 The three clocks are mutually asynchronous. Uncertainty is 27 ps for setup and
 8 ps for hold. The bank partition receives only ``clk``.
 
+The frequencies may differ from the table within limits set by the crossings
+between ``clk`` and ``hclk``. After a reset of one side, each handshake keeps
+its request quiet for four ``hclk`` cycles on the fabric side and for eight
+``clk`` cycles on the core side, and that quiet time must outlast the three
+cycles that the other side's synchronizer needs after its own reset. So
+4 / f(``hclk``) must exceed 3 / f(``clk``), and 8 / f(``clk``) must exceed
+3 / f(``hclk``):
+
+* f(``clk``) must exceed 0.75 f(``hclk``), so ``clk`` above 400 MHz with
+  ``hclk`` at 533 MHz.
+* f(``hclk``) must exceed 0.375 f(``clk``), so ``hclk`` above 413 MHz with
+  ``clk`` at 1.1 GHz.
+
 Clock distribution
 ------------------
 
@@ -596,16 +609,20 @@ T15a.
 Resets
 ------
 
-``rst_n`` (core), ``hresetn`` (fabric) and ``trst_n`` (TAP) are active low,
-asserted asynchronously, and released through a two-stage reset synchronizer in
-their own domain. Every flop uses a synchronous reset from its domain's
-synchronized reset, because no ASAP7 scan flop has an asynchronous reset. The
-exceptions are the holding registers, which have no reset, the reset
-synchronizers themselves, and the TAP controller and its registers.
+``rst_n`` (core), ``hresetn`` (fabric) and ``trst_n`` (TAP) are active low and
+asserted asynchronously. ``rst_n`` and ``hresetn`` are released through a
+two-stage reset synchronizer in their own domain. Every flop uses a synchronous
+reset from its domain's synchronized reset, because no ASAP7 scan flop has an
+asynchronous reset. The exceptions are the holding registers, which have no
+reset, the reset synchronizers themselves, and the TAP controller and its
+registers.
 
 The TAP's flops are ``DFFASRHQNx1_ASAP7_75t_R`` cells, instantiated through the
-wrapper ``vcache_tap_flop`` and cleared or preset asynchronously by ``trst_n``,
-because IEEE 1149.1 requires the reset to act with ``tck`` stopped. They are
+wrapper ``vcache_tap_flop``, because IEEE 1149.1 requires the reset to act with
+``tck`` stopped. ``trst_n`` clears and releases them directly. Its release
+needs no synchronizer because ``tms`` must be high while it rises, which holds
+every TAP flop at its reset value. Only the eight ``tck`` flops of the BIST
+status synchronizer use a synchronized copy of ``trst_n``. The TAP's flops are
 not scanned, so the TAP keeps control during test.
 
 The synchronized core reset reaches every top unit, spine stage and bank
@@ -653,7 +670,8 @@ Crossings
                                                                       held skip bits
    ``clk`` to ``tck``   BIST done, running, refused and fail bits     held fail bits,
                                                                       synchronized levels
-   outside to domain    ``rst_n``, ``hresetn``, ``trst_n``            reset synchronizer
+   outside to domain    ``rst_n``, ``hresetn``, and ``trst_n`` for    reset synchronizer
+                        the BIST status synchronizer
    ===================  ============================================  ======================
 
 Every signal that crosses goes through ``vcache_sync`` or is held data
@@ -680,6 +698,10 @@ the BIST status synchronizer's eight ``tck`` flops are on the chains, and
 ``test_mode`` opens every clock gate and makes the reset
 synchronizers pass ``rst_n`` and ``hresetn`` straight through, so that the
 tester controls the resets.
+
+Keep ``test_mode`` low for functional traffic. While it is high, hold
+``tri_in_valid``, ``shaded_valid`` and ``m_axi_bvalid`` low. Only shift,
+capture and BIST are defined then.
 
 Scan
 ----

@@ -8,7 +8,7 @@ from the TAP and the reset synchronizers, and the scan flops are stitched into
 40 chains, one for each tester channel.
 Each top chain runs through one of the five chains of one partition. The 16
 SRAM macros are not scanned. They are tested by the MBIST controller at the
-top, which you start and read through the IEEE 1149.1 TAP.
+top, which you start and read through the JTAG TAP.
 
 The functional ports and the TAP's registers are specified in
 *Kantele-VCache interface*, and the test structures in *Kantele-VCache
@@ -24,8 +24,8 @@ Test ports
    =============  ===  =====  =========================================================
    Port           Dir  Width  Use in test
    =============  ===  =====  =========================================================
-   ``test_mode``  in   1      opens every clock gate and passes ``rst_n``, ``hresetn``
-                              and ``trst_n`` around their reset synchronizers
+   ``test_mode``  in   1      opens every clock gate and passes ``rst_n`` and
+                              ``hresetn`` around their reset synchronizers
    ``scan_en``    in   1      selects the scan input of every scan flop
    ``scan_in``    in   40     chain inputs, bit ``i`` feeds chain ``i``
    ``scan_out``   out  40     chain outputs, bit ``i`` ends chain ``i``
@@ -137,10 +137,12 @@ and 3.93% (T14h).
 Resets in test
 --------------
 
-Outside test, each of ``rst_n``, ``hresetn`` and ``trst_n`` is released
-through a two-stage synchronizer in its own domain. With ``test_mode`` high
-each synchronizer passes its reset pin straight through, so the tester
-controls every reset directly. Every other flop with a reset has a
+Outside test, ``rst_n`` and ``hresetn`` are released through a two-stage
+synchronizer in their own domain. With ``test_mode`` high each synchronizer
+passes its reset pin straight through, so the tester controls both resets
+directly. ``trst_n`` clears and releases the TAP's flops directly. Only the
+eight ``tck`` flops of the BIST status synchronizer take it through a
+synchronizer, which ``test_mode`` bypasses too. Every other flop with a reset has a
 synchronous one, which acts only on a capture edge, so a reset pin never
 disturbs a shift.
 
@@ -286,8 +288,9 @@ longest needs 2,114 shift cycles (21.1 us at 100 MHz) for one load. There are
 Memory BIST through the TAP
 ===========================
 
-The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures
-4'b0001. After ``trst_n`` it sits in Test-Logic-Reset with ``IDCODE``
+The TAP's state machine, instruction register and ``tdo`` timing follow IEEE
+1149.1. It has no boundary-scan register, so EXTEST, SAMPLE and PRELOAD are
+not provided. The instruction register is 4 bits long and captures 4'b0001. After ``trst_n`` it sits in Test-Logic-Reset with ``IDCODE``
 selected. Every code that the table does not list selects ``BYPASS``. Drive
 ``tck`` at 50 MHz or less, the rate that the constraints time outside shift,
 and run ``clk`` at 1.1 GHz and ``hclk`` at 533 MHz.
@@ -311,12 +314,13 @@ To run a BIST you follow these steps:
 1. Reset the TAP with ``trst_n``, holding ``tms`` high while ``trst_n`` rises.
 2. Load ``MBIST_CTRL`` into the instruction register.
 3. Shift 3'b001 into the data register and pass Update-DR. A start is taken
-   at any time while ``test_mode`` is high. With ``test_mode`` low it is taken
-   only while ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1.
-4. Wait for the run. Both backgrounds take 5,149 ``clk`` cycles, about 4.7 us
-   at 1.1 GHz, from Update-DR to the end of the run as the AHB ``STATUS``
-   register shows it, with ``test_mode`` low or high (T16a's netlists). The
-   specification's estimate is 5,120 cycles.
+   at any time while ``test_mode`` is high, and a run taken during a tag clear
+   begins when the clear ends. With ``test_mode`` low it is taken only while
+   ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1.
+4. Wait for the run. From the falling ``tck`` edge in Update-DR to done, a run
+   of both backgrounds takes 5,143 or 5,144 ``clk`` cycles, about 4.7 us at
+   1.1 GHz, and a run of one background 2,583 or 2,584. ``STATUS[2]`` shows
+   the end within 32 ``hclk`` cycles after done.
 5. Load ``MBIST_STATUS`` and read its 19 bits. Bit 16 must be 1 and bits 15 to
    0 must be 0. Bit 18 set means that the start was refused. If bit 16 is
    still 0, read again.
