@@ -2688,9 +2688,220 @@ module vcache_tb;
       fail($sformatf("sweep of every set made %0d dispatches, expected %0d", dispatch_count - dispatches_before, BANKS * SETS));
   endtask
 
+  // Stop clk and hclk low
+  task automatic stop_core_clocks();
+    clk_running = 1'b0;
+    hclk_running = 1'b0;
+    #(clk_period_ns + 2.0 * HCLK_HALF_NS);
+  endtask
+
+  task automatic start_core_clocks();
+    clk_running = 1'b1;
+    hclk_running = 1'b1;
+  endtask
+
+  // Hold rst_n low over the given number of rising clk edges
+  // With test_mode high the reset synchronizers pass rst_n straight through, so rst_n is then changed
+  // only while clk and hclk are stopped.
+  task automatic core_reset_cycles(input int length);
+    if (test_mode) begin
+      stop_core_clocks();
+      core_reset_request = 1'b1;
+      rst_n = 1'b0;
+      start_core_clocks();
+      repeat (length) @(posedge clk);
+      stop_core_clocks();
+      core_reset_request = 1'b0;
+      rst_n = 1'b1;
+      start_core_clocks();
+    end else begin
+      core_reset_request = 1'b1;
+      wait (!rst_n);
+      repeat (length) @(posedge clk);
+      core_reset_request = 1'b0;
+      wait (rst_n);
+    end
+  endtask
+
+  // BIST start dropped by a short core reset
+  // The reset falls offset rising clk edges after the falling TCK edge that updates MBIST_CTRL, and must
+  // rise before the TAP can see the acknowledge through its two flops, 1.5 TCK periods after the update.
+  task automatic bist_start_cut_by_reset(input int offset, input int length, input int settle, input bit solid_only);
+    // Falling TCK edge of Update-DR within tap_bist_start
+    localparam int UPDATE_EDGE = TAP_IR_LENGTH + MBIST_CTRL_LENGTH + 11;
+    string label;
+    logic [31:0] data;
+    logic [63:0] status;
+    realtime update_time;
+    realtime release_time;
+    label = $sformatf("test_mode %0d, reset of %0d cycles from %0d cycles after the update", test_mode, length, offset);
+    ahb_poll(REG_STATUS, 32'h1 << STATUS_IDLE | 32'h1 << STATUS_BIST, 32'h1 << STATUS_IDLE, 60, {label, ": idle before the start"});
+
+    // Start, with the core clocks stopped until half a TCK period before the update
+    stop_core_clocks();
+    fork
+      tap_bist_start(solid_only);
+      begin
+        repeat (UPDATE_EDGE - 1) @(negedge tck);
+        @(posedge tck);
+        start_core_clocks();
+        @(negedge tck);
+        update_time = $realtime;
+        repeat (offset) @(posedge clk);
+        core_reset_cycles(length);
+        release_time = $realtime;
+      end
+    join
+    if (release_time - update_time >= 3.0 * TCK_HALF_NS)
+      fail($sformatf("%s: reset ended %0.1f ns after the update, too late to meet the pending start", label,
+                     release_time - update_time));
+
+    // Settle, without the fabric clock over a long wait
+    if (settle > 1000) begin
+      hclk_running = 1'b0;
+      wait_cycles(settle - 150);
+      hclk_running = 1'b1;
+      wait_cycles(150);
+    end else begin
+      wait_cycles(settle);
+    end
+
+    // Read both status registers
+    // The core clock is stopped first. STATUS then keeps the copy of the last status transfer, which
+    // is well after the reset.
+    clk_running = 1'b0;
+    ahb_read(REG_STATUS, data);
+    stop_core_clocks();
+    tap_bist_status(status);
+    start_core_clocks();
+    note($sformatf("%s: reset ended %0.1f ns after the update, MBIST_STATUS %05x and STATUS %08x after %0d cycles",
+                   label, release_time - update_time, status[MBIST_STATUS_LENGTH-1:0], data, settle));
+    if (status[MBIST_STATUS_LENGTH-1:0] != '0 || data[STATUS_BIST]) begin
+      fail($sformatf("%s: MBIST_STATUS %05x and STATUS[2] %0d, expected 00000 and 0", label,
+                     status[MBIST_STATUS_LENGTH-1:0], data[STATUS_BIST]));
+
+      // Cut the unwanted run, so that the next case starts idle
+      core_reset_cycles(20);
+      wait_cycles(150);
+    end
+  endtask
+
+  // Shift MBIST_CTRL with the start bit and stop in Pause-DR, short of Update-DR
+  task automatic tap_bist_start_paused(input bit solid_only);
+    bit unused;
+    tap_instruction(TAP_MBIST_CTRL);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    for (int i = 0; i < MBIST_CTRL_LENGTH; i++)
+      tap_cycle(i == MBIST_CTRL_LENGTH - 1, i == MBIST_CTRL_START || (solid_only && i == MBIST_CTRL_SKIP_CHECKERBOARD), unused);
+    tap_cycle(1'b0, 1'b0, unused);
+  endtask
+
+  // Test-mode start during a tag clear
+  // The clear follows a core reset of the given length, or an invalidate for length 0, and the start
+  // leaves Pause-DR as it begins. With CTRL.enable set, tri_in_ready is low from the reset or the
+  // invalidate until the hub opens after the clear, which places the update from the pins. Only the
+  // bank's assertion sees bist_en reach a bank that is still clearing.
+  task automatic bist_start_in_clear(input int length, input bit full_run);
+    string label;
+    string cause;
+    string marker;
+    logic [31:0] data;
+    logic [63:0] status;
+    longint begin_cycle;
+    longint update_cycle;
+    longint closed_cycle;
+    bit reopened;
+    bit seen_running;
+    if (length > 0) begin
+      cause = $sformatf("a core reset of %0d cycles", length);
+      marker = "the release";
+    end else begin
+      cause = "an invalidate";
+      marker = "the CMD write";
+    end
+    label = {"test-mode start in the clear after ", cause};
+
+    // Stop in Pause-DR, then reset or invalidate
+    ahb_poll(REG_STATUS, 32'h1 << STATUS_IDLE | 32'h1 << STATUS_BIST, 32'h1 << STATUS_IDLE, 60, {label, ": idle before the start"});
+    stop_core_clocks();
+    tap_bist_start_paused(full_run);
+    start_core_clocks();
+    if (length > 0) core_reset_cycles(length);
+    else ahb_write(REG_CMD, 32'h1);
+
+    // Update at the third falling TCK edge, watching tri_in_ready
+    begin_cycle = cycle;
+    update_cycle = -1;
+    closed_cycle = -1;
+    reopened = 1'b0;
+    fork
+      begin
+        bit unused;
+        tap_cycle(1'b1, 1'b0, unused);
+        tap_cycle(1'b1, 1'b0, unused);
+        tap_cycle(1'b0, 1'b0, unused);
+      end
+      begin
+        repeat (3) @(negedge tck);
+        update_cycle = cycle;
+      end
+      while (update_cycle < 0) begin
+        @(negedge clk);
+        if (!tri_in_ready && closed_cycle < 0) closed_cycle = cycle;
+        if (tri_in_ready && closed_cycle >= 0) reopened = 1'b1;
+      end
+    join
+    note($sformatf("%s: update landed %0d cycles after %s and %0d after tri_in_ready fell", label,
+                   update_cycle - begin_cycle, marker, update_cycle - closed_cycle));
+    if (closed_cycle < 0 || reopened)
+      fail($sformatf("%s: update landed %s, not in the clear", label, closed_cycle < 0 ? "before tri_in_ready fell"
+                                                                                      : "after tri_in_ready rose again"));
+
+    // Check that the start was taken, then cut the run
+    if (!full_run) begin
+      wait_cycles(150);
+      clk_running = 1'b0;
+      ahb_read(REG_STATUS, data);
+      stop_core_clocks();
+      tap_bist_status(status);
+      start_core_clocks();
+      note($sformatf("%s: MBIST_STATUS %05x and STATUS %08x", label, status[MBIST_STATUS_LENGTH-1:0], data));
+      if (status[MBIST_STATUS_LENGTH-1:0] != 19'h20000 || !data[STATUS_BIST])
+        fail($sformatf("%s: MBIST_STATUS %05x and STATUS[2] %0d 150 cycles after the update, expected 20000 and 1",
+                       label, status[MBIST_STATUS_LENGTH-1:0], data[STATUS_BIST]));
+      core_reset_cycles(20);
+      wait_cycles(150);
+      return;
+    end
+
+    // Wait for the end of the run
+    // This run skips the checkerboard to halve its length, and hclk is stopped for most of it.
+    hclk_running = 1'b0;
+    while (cycle - update_cycle < 10 * 256 - 200) @(negedge clk);
+    hclk_running = 1'b1;
+    seen_running = 1'b0;
+    while (cycle - update_cycle < 4000) begin
+      ahb_read(REG_STATUS, data);
+      if (data[STATUS_BIST]) seen_running = 1'b1;
+      else if (seen_running) break;
+      repeat (4) @(posedge hclk);
+    end
+    stop_core_clocks();
+    tap_bist_status(status);
+    start_core_clocks();
+    note($sformatf("%s: MBIST_STATUS %05x after %0d cycles", label, status[MBIST_STATUS_LENGTH-1:0], cycle - update_cycle));
+    if (!seen_running) fail({label, ": STATUS never showed BIST running"});
+    if (status[MBIST_STATUS_LENGTH-1:0] != 19'h10000)
+      fail($sformatf("%s: MBIST_STATUS %05x after the run, expected 10000", label, status[MBIST_STATUS_LENGTH-1:0]));
+  endtask
+
   // Run bist: TAP reset with TCK stopped leaves BIST off, a start during traffic is ignored (R9), then a
   // passing run of both backgrounds followed by a sweep of every set that hangs or fails on any tag left
-  // behind, and a run of the solid background alone with one faulty data SRAM.
+  // behind, and a run of the solid background alone with one faulty data SRAM. Then, in both modes, a
+  // start that a short core reset follows must be dropped, and in test mode a start during a tag clear
+  // must be taken and pass.
   task automatic run_bist();
     logic [31:0] pool[$];
     logic [31:0] data;
@@ -2770,6 +2981,32 @@ module vcache_tb;
     vcache_tb_faults::faulty_bank = 5;
     vcache_tb_faults::faulty_macro = 1;
     bist_run("BIST with a faulty data SRAM in bank 5", 16'h0800, 1'b1);
+
+    // Starts dropped by short core resets
+    // Each mode takes every offset from 0 to 8 and every length from 3 to 10, paired. The last case asks
+    // for the solid background alone and waits past the end of such a run.
+    ahb_write(REG_CTRL, ctrl_value & ~32'h1);
+    for (int offset = 0; offset <= 8; offset++) bist_start_cut_by_reset(offset, 3 + offset % 8, 150, 1'b0);
+    note("starts cut by core resets with test_mode low done");
+
+    // Raise test_mode, then reset the core in it
+    stop_core_clocks();
+    test_mode = 1'b1;
+    start_core_clocks();
+    core_reset_cycles(20);
+    wait_cycles(150);
+
+    // Same cases in test mode
+    for (int offset = 0; offset < 8; offset++) bist_start_cut_by_reset(offset, 10 - offset, 150, 1'b0);
+    bist_start_cut_by_reset(8, 10, 10 * 256 + 300, 1'b1);
+    note("starts cut by core resets with test_mode high done");
+
+    // Test-mode starts during the tag clear after an invalidate and after core resets
+    ahb_write(REG_CTRL, ctrl_value);
+    bist_start_in_clear(0, 1'b0);
+    bist_start_in_clear(10, 1'b0);
+    bist_start_in_clear(20, 1'b0);
+    bist_start_in_clear(60, 1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
