@@ -186,8 +186,10 @@ if {$sdc_mode in {flow func bist}} {
 }
 
 # Bound the TAP reset
-# trst_n clears the TAP with tck stopped and is released through the TAP's reset synchronizer,
-# so it is bounded by half a tck period instead of a budget.
+# trst_n clears and releases the TAP's flops directly, and only the eight tck flops of the BIST
+# status synchronizer take a synchronized copy. Its release needs no hold check because tms must be
+# high while it rises, so every TAP flop's D input then equals its reset value. It is bounded by
+# half a tck period instead of a budget.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] [expr {0.5 * $tck_period}]
 set_false_path -hold -from [get_ports trst_n]
 

@@ -752,6 +752,15 @@ either background. The fail bits are cleared at the start of each run.
 ``tri_in_ready`` stays low during the run, and the sequencer clears every tag
 after it.
 
+The start crosses from ``tck`` as a level that the core acknowledges, and the
+TAP drops it once it sees the acknowledge. After a core reset the acknowledge
+stays high until the synchronized start has been seen low once, so that a
+start still pending at the reset is dropped rather than taken. A start that is
+taken waits before its first broadcast until every bank is idle and ready and
+no tag clear is under way. Only a test-mode start can meet such a clear, for
+example after a core reset, an invalidate or an earlier run, because an
+ordinary start needs an idle block.
+
 Floorplan
 =========
 

@@ -140,6 +140,7 @@ module vcache
   logic                  bist_clear;
   logic [15:0]           bist_fail;
   logic                  core_idle;
+  logic                  banks_quiet;
   logic                  axi_error_valid;
   logic [1:0]            axi_error_resp;
   logic [REF_BITS-1:0]   axi_error_ref;
@@ -170,6 +171,7 @@ module vcache
     .ahb_hresp         (ahb_hresp),
     .ahb_hrdata        (ahb_hrdata),
     .core_idle         (core_idle),
+    .banks_quiet       (banks_quiet),
     .next_ref          (next_ref),
     .axi_error_valid   (axi_error_valid),
     .axi_error_resp    (axi_error_resp),
@@ -229,6 +231,7 @@ module vcache
     .bist_running      (bist_running),
     .bist_done         (bist_done),
     .core_idle         (core_idle),
+    .banks_quiet       (banks_quiet),
     .wrap_request      (wrap_request),
     .input_empty       (input_empty),
     .units_empty       (units_empty),

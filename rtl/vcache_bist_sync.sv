@@ -37,12 +37,22 @@ module vcache_bist_sync (
   );
 
   // Acknowledge each request once
-  // The acknowledge comes out of reset high, so that a request pending across a core reset is dropped
-  // rather than starting a run by itself.
+  // The acknowledge comes out of reset high and stays high until the synchronized request has been
+  // seen low once, so that a request pending across a core reset is dropped rather than starting a
+  // run by itself. The synchronizer output is valid from started_q[1] on.
+  logic [1:0] started_q;
+  logic req_low_seen_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) start_ack_q <= 1'b1;
-    else if (start_req_sync) start_ack_q <= 1'b1;
-    else start_ack_q <= 1'b0;
+    if (!rst_n) begin
+      started_q <= '0;
+      req_low_seen_q <= 1'b0;
+      start_ack_q <= 1'b1;
+    end else begin
+      started_q <= {started_q[0], 1'b1};
+      if (started_q[1] && !start_req_sync) req_low_seen_q <= 1'b1;
+      start_ack_q <= start_req_sync || !req_low_seen_q;
+    end
   end
 
   assign core_start = start_req_sync && !start_ack_q;

@@ -33,6 +33,7 @@ module vcache_control #(
 
   // Core status and events
   input  logic         core_idle,
+  input  logic         banks_quiet,
   input  logic [23:0]  next_ref,
   input  logic         axi_error_valid,
   input  logic [1:0]   axi_error_resp,
@@ -292,6 +293,7 @@ module vcache_control #(
     .test_mode(test_mode),
     .cfg_enable(cfg_enable),
     .core_idle(core_idle),
+    .banks_quiet(banks_quiet),
     .bist_en(bist_en),
     .bist_valid(bist_valid),
     .bist_write(bist_write),

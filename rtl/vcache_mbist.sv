@@ -13,6 +13,7 @@ module vcache_mbist #(
   input  logic        test_mode,
   input  logic        cfg_enable,
   input  logic        core_idle,
+  input  logic        banks_quiet,
 
   // Broadcast to the memory wrappers
   output logic        bist_en,
@@ -32,8 +33,9 @@ module vcache_mbist #(
   output logic [15:0] fail
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    HOLD,
     PREAMBLE,
     MARCH,
     DRAIN
@@ -54,6 +56,7 @@ module vcache_mbist #(
   logic       second_op_q;
 
   logic accept;
+  logic launch;
   logic two_ops;
   logic descending;
   logic op_write;
@@ -64,6 +67,11 @@ module vcache_mbist #(
 
   // Take a start only while disabled and drained, or in test mode
   assign accept = start && phase_q == IDLE && (test_mode || (!cfg_enable && core_idle));
+
+  // Launch only into quiet banks
+  // A test-mode start can arrive during a tag clear, so the broadcast waits in HOLD until every bank
+  // is idle and ready. The end of a run starts a clear one cycle before banks_quiet falls.
+  assign launch = banks_quiet && !done_pulse;
 
   // Element table: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0)
   assign two_ops = element_q != 3'd0 && element_q != LAST_ELEMENT;
@@ -90,7 +98,7 @@ module vcache_mbist #(
       unique case (phase_q)
         IDLE: begin
           if (accept) begin
-            phase_q <= PREAMBLE;
+            phase_q <= launch ? PREAMBLE : HOLD;
             wait_q <= WAIT_BITS'(PREAMBLE_CYCLES - 1);
             background_q <= skip_solid;
             run_solid_q <= !skip_solid;
@@ -99,6 +107,10 @@ module vcache_mbist #(
             address_q <= '0;
             second_op_q <= 1'b0;
           end
+        end
+
+        HOLD: begin
+          if (launch) phase_q <= PREAMBLE;
         end
 
         PREAMBLE: begin
@@ -149,7 +161,7 @@ module vcache_mbist #(
       bist_invert <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
-      bist_en <= phase_q != IDLE && !(phase_q == DRAIN && wait_q == '0);
+      bist_en <= phase_q != IDLE && phase_q != HOLD && !(phase_q == DRAIN && wait_q == '0);
       bist_clear <= phase_q == PREAMBLE && wait_q == WAIT_BITS'(PREAMBLE_CYCLES - 1);
       bist_valid <= phase_q == MARCH;
       bist_write <= phase_q == MARCH && op_write;

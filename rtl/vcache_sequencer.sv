@@ -12,6 +12,7 @@ module vcache_sequencer
   input  logic             bist_running,
   input  logic             bist_done,
   output logic             core_idle,
+  output logic             banks_quiet,
 
   // Units
   input  logic             wrap_request,
@@ -51,6 +52,7 @@ module vcache_sequencer
   logic             drained;
   logic             clear_done_q;
   logic             core_idle_q;
+  logic             banks_quiet_q;
   logic             reset_n_q;
 
   // Local copy of the core reset
@@ -95,6 +97,7 @@ module vcache_sequencer
       clear_done_q <= 1'b0;
       bist_drain_q <= 1'b0;
       core_idle_q <= 1'b0;
+      banks_quiet_q <= 1'b0;
     end else begin
       state_q <= state_next;
       if (state_q == CLEAR) cleared_q <= '0;
@@ -103,12 +106,14 @@ module vcache_sequencer
       if (bist_done) bist_drain_q <= 1'b1;
       else if (state_q == CLEAR) bist_drain_q <= 1'b0;
       core_idle_q <= (state_next == START || state_next == RUN) && drained && input_empty && (&bank_ready);
+      banks_quiet_q <= (state_next == START || state_next == RUN) && (&bank_idle) && (&bank_ready);
     end
   end
 
   assign clear_req = state_q == CLEAR;
   assign clear_done = clear_done_q;
   assign core_idle = core_idle_q;
+  assign banks_quiet = banks_quiet_q;
 
   // Accept only in the running state with a landed and enabled configuration
   assign accept_enable = state_next == RUN && cfg_valid && cfg_enable && !bist_running;
