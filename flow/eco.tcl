@@ -80,6 +80,17 @@ if {[info exists ::env(PNR_ECO_HOOK)]} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   route_changes $report_dir
 }
+
+# Repair hold with the capture mode's pins held
+# With test_mode high the reset synchronizers pass rst_n and hresetn straight through and every
+# clock gate is open, so capture times short paths that the functional constraints above do not.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports {rst_n hresetn}]
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+route_changes $report_dir
+unset_case_analysis [get_ports {test_mode scan_en rst_n hresetn}]
 mend_violations $report_dir
 time_extracted $out_dir $report_dir 5_3_eco_repair
 
