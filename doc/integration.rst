@@ -11,7 +11,7 @@ the test ports to its edges. How the block works is given in *Kantele-VCache
 specification*, and its ports and registers in *Kantele-VCache interface*.
 
 The block is not signed off yet. Read `Known limits`_ before you rely on a
-figure here. Every figure that depends on the layout names its run, T16a for
+figure here. Every figure that depends on the layout names its run, T17a for
 the top and B7 for the bank partition. The tables of the outline, the pins and
 the supply straps are generated from the routed top by
 ``flow/integration_tables.py``, and are generated again when the top's layout
@@ -21,7 +21,7 @@ Outline and notch
 =================
 
 The die is an L. Its northeast quarter, from the notch corner to the die's
-northeast corner, is the binner's, and no cell, wire or supply strap of run T16a
+northeast corner, is the binner's, and no cell, wire or supply strap of run T17a
 lies in it. In the block's LEF the notch is an obstruction on every layer, so
 your router keeps out of it too. The triangle output pins sit on both notch
 edges next to the corner, facing the binner.
@@ -122,17 +122,17 @@ mean.
 Balance your tree so that the registers on the far side of each interface get
 their clock at that reference.
 
-.. table:: Insertion delay in ps (run T16a, func)
+.. table:: Insertion delay in ps (run T17a, func)
 
    ============================================  ===============  ===============  ===============
    Registers                                     SS               TT               FF
    ============================================  ===============  ===============  ===============
-   ``clk``, reference register                   615.7            461.9            374.5
-   ``clk``, 1,306 port registers                 584.5 to 651.6   437.9 to 483.6   351.9 to 388.8
-   ``hclk``, reference register                  88.8             64.0             50.4
-   ``hclk``, 258 port registers                  87.5 to 89.9     62.8 to 64.9     49.1 to 51.2
-   ``tck``, reference register                   116.5            84.7             66.8
-   ``tck``, 10 port registers                    115.1 to 116.9   81.0 to 85.0     62.4 to 67.4
+   ``clk``, reference register                   666.5            497.6            402.0
+   ``clk``, 1,304 port registers                 644.2 to 706.3   478.1 to 533.3   384.2 to 439.2
+   ``hclk``, reference register                  94.9             69.7             55.6
+   ``hclk``, 258 port registers                  93.6 to 95.6     68.5 to 70.4     54.3 to 56.4
+   ``tck``, reference register                   122.1            88.5             69.7
+   ``tck``, 10 port registers                    121.2 to 122.4   85.1 to 88.8     65.4 to 70.0
    ``clk`` inside ``vcache_bank``, mean behind   285.8            200.2            151.8
    its pin (run B7)
    ============================================  ===============  ===============  ===============
@@ -142,7 +142,7 @@ over all of the clock's registers. You get these figures again with ``make
 port-clock``, which runs ``flow/port_clock.tcl`` in one timing session a corner
 on the routed top and its extracted parasitics. The bank's figures come from
 its sign-off run B7. At SS the farthest ``clk`` port register
-(``u_assembler.u_output.main_q[376]``) gets its clock 35.9 ps after the
+(``u_assembler.u_output.main_q[353]``) gets its clock 39.8 ps after the
 reference. Every clock cell of the top's tree is LVT, so the tree scales
 alike between corners (*Top clock tree* in ``runs/``).
 
@@ -221,16 +221,16 @@ budget*). The drop above the bumps is yours to budget.
    ========================  ===========  ==========================  ==============================
    Bank, sustained run       0.6% a rail  VDD 0.31%, VSS 0.31%        B7, sign-off
    Top, sustained run        1.8% a rail  VDD 1.26%, VSS 1.33%        T14h, fourth whole run
-   Both levels, capture      3.0% a rail  VDD 2.86%, VSS 3.05%        T16a, capture drop
+   Both levels, capture      3.0% a rail  VDD 2.62%, VSS 2.88%        T17a, capture drop
    ========================  ===========  ==========================  ==============================
 
 The sustained-run figures are each level's worst drop at the workload's power
 (130 mW for the top with its banks and 13.9 mW a bank, at SS). A static drop
 scales with current, so at 1.25 times that power the two runs above give about
 1.25 x (0.31% + 1.33%) = 2.1% on VSS for both levels together, within the 3%
-budget. The capture
-case is over its budget (see `Known limits`_). Dynamic drop and
-electromigration were not checked.
+budget. The capture case sums the top's drop (VDD 2.13%, VSS 2.35%) and the
+bank's (0.50%, 0.53%), with 412.6 mW for the top with its macros at SS.
+Dynamic drop and electromigration were not checked.
 
 Test access
 ===========

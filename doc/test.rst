@@ -13,8 +13,8 @@ top, which you start and read through the JTAG TAP.
 The functional ports and the TAP's registers are specified in
 *Kantele-VCache interface*, and the test structures in *Kantele-VCache
 specification*, section *Modes and test*. The figures here are read from the
-final netlists, those of run T16a for the top and run B7 for the partition
-(*Top power grid* and *Bank back end*), unless a run is named.
+final netlists, those of run T17a for the top and run B7 for the partition
+(*Top BIST mend* and *Bank back end*), unless a run is named.
 
 Test ports
 ==========
@@ -69,7 +69,7 @@ between a rising edge and 4 ns after it, and the next rising edge takes it.
 Strobe ``scan_out`` from 6 ns after a rising edge up to the next one.
 Sign-off times shift with these budgets. Every shift item of run T11 passed,
 and the sign-off command's slack check of run T14f met shift at SS and TT
-(*Top clock tree*). The sign-off command has not yet judged T16a, the current
+(*Top clock tree*). The sign-off command has not yet judged T17a, the current
 layout, as a whole.
 
 Chains 15 to 18 also hold the eight flops of the BIST status synchronizer
@@ -77,7 +77,7 @@ Chains 15 to 18 also hold the eight flops of the BIST status synchronizer
 therefore one of the scan clocks, and you drive it with ``clk`` and ``hclk``
 from the same source in shift. The shift constraints time it at 10 ns with the
 other two. Driven at 50 MHz instead, these four chains lose about half of their
-bits (run S21 below).
+bits (run S21 on T16a below).
 
 Hold ``trst_n`` low through scan test. The TAP is not scanned, and in
 Test-Logic-Reset its outputs into the core stay constant, so no BIST start or
@@ -89,9 +89,10 @@ Capture
 For a capture you hold ``test_mode`` high, so every clock gate stays open,
 keep ``rst_n`` and ``hresetn`` high and ``trst_n`` low, and bring ``scan_en``
 low for the capture pulse. Sign-off times capture at speed, with ``clk`` at
-1.1 GHz and ``hclk`` at 533 MHz. The flow's own timing of run T16a is given in
-*Top power grid*. The sign-off command has not yet judged T16a as a whole, so
-an at-speed capture on ``clk`` is not yet signed off.
+1.1 GHz and ``hclk`` at 533 MHz. The flow's own timing of run T17a is given in
+*Top BIST mend*. The flat timing check of T17a passed capture at SS and FF,
+with hold +8.8 ps at FF. The sign-off command has not yet judged T17a as a
+whole, so an at-speed capture on ``clk`` is not yet signed off.
 
 The constraints hold ``scan_en`` constant within each mode, so its change
 between shift and capture is not timed. Change it only while the clocks are
@@ -112,27 +113,27 @@ The power grid and the bumps were sized for capture, where both levels
 together must keep their static drop within 3% of the supply on each rail
 (*Kantele-VCache specification*, section *IR drop budget*). The case assumes
 every clock gate open and every flop toggling with a probability of 0.5 in
-each 0.909 ns cycle. The capture simulation changed 38% to 43% of the flops
-in each pattern (run C8), so random fill stays below that case, but a pattern
+each 0.909 ns cycle. The capture simulation changed 40% to 43% of the flops
+in each pattern (run C10), so random fill stays below that case, but a pattern
 that toggles more than half of the flops goes beyond what the grid was checked
 for.
 
-.. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T16a, ``make capture-ir``)
+.. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T17a, ``make capture-ir``)
 
    ============================  ============  ============  ============
    Level                         Power         VDD drop      VSS drop
    ============================  ============  ============  ============
    Partition, each               34.3 mW       0.497%        0.529%
-   Top, with its eight banks     411.9 mW      2.365%        2.524%
-   Both levels together                        2.862%        **3.052%**
+   Top, with its eight banks     412.6 mW      2.127%        2.349%
+   Both levels together                        2.624%        2.878%
    ============================  ============  ============  ============
 
 The partition's power is 29.8 mW of cells and 4.5 mW of SRAMs, and the top's
-is 137.5 mW of its own cells and 274.4 mW of the banks. VDD is within the 3%
-limit, but VSS is over it, so ``make capture-ir`` fails on T16a and the
-capture case is still open. *Top power grid* gives the worst VSS point.
-Earlier layouts read 3.54% and 4.58% (T11), 3.23% and 3.66% (T13h) and 3.26%
-and 3.93% (T14h).
+is 138.2 mW of its own cells and 274.4 mW of the banks. Both rails are within
+the 3% limit, so ``make capture-ir`` passes on T17a. The grid is T16a's, and
+VSS is within the limit by 0.12% only. *Top BIST mend* gives its worst point.
+Earlier layouts read 3.54% and 4.58% (T11), 3.23% and 3.66% (T13h), 3.26%
+and 3.93% (T14h) and 2.86% and 3.05% (T16a).
 
 Resets in test
 --------------
@@ -196,7 +197,7 @@ and each part into five segments. A segment holds half of its ``clk`` flops,
 then its ``hclk`` and ``tck`` flops, then the rest of its ``clk`` flops.
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, which the flow's repair can resize,
-though it resized none in T16a) is placed wherever a chain passes from one
+though it resized none in T17a) is placed wherever a chain passes from one
 clock tree to another. Each chain has one at the entry of its partition and
 one at the exit. A chain that holds ``hclk`` flops has two more, one into that
 domain and one out of it. Chains 15 to 18 hold the ``tck`` flops right after
@@ -204,7 +205,7 @@ their ``hclk`` flops and have three more: ``clk`` to ``hclk``, ``hclk`` to
 ``tck`` and ``tck`` to ``clk``. The latch is clocked by the launching side and is open while that clock is
 low, so it adds no cycle to the chain.
 
-.. table:: Lockup latches of the top (run T16a)
+.. table:: Lockup latches of the top (run T17a)
 
    ===================================  =====  ========================================
    Trees joined                         Count  Chains
@@ -213,8 +214,8 @@ low, so it adds no cycle to the chain.
                                                ``scan_in``
    partition ``clk`` to ``clk``         40     every chain, at the partition's
                                                ``scan_out``
-   ``clk`` to ``hclk``                  15     10 to 19 and 35 to 39
-   ``hclk`` to ``clk``                  11     10 to 14, 19 and 35 to 39
+   ``clk`` to ``hclk``                  10     10 to 19
+   ``hclk`` to ``clk``                  6      10 to 14 and 19
    ``hclk`` to ``tck``                  4      15 to 18
    ``tck`` to ``clk``                   4      the same
    ===================================  =====  ========================================
@@ -232,7 +233,7 @@ chain's output is its input delayed by the chain's length in cycles, and
 inverted when the length is odd. The bit that ends in the ``k``-th flop from
 ``scan_in`` is stored inverted ``k - 1`` times.
 
-.. table:: Top chains (run T16a)
+.. table:: Top chains (run T17a)
 
    =====  ===================  =========  ===============  ======  =======  ======================  ========
    Chain  Partition chain      Top flops  Partition flops  Length  Lockups  Not on ``clk``          Inverted
@@ -243,47 +244,47 @@ inverted when the length is odd. The bit that ends in the ``k``-th flop from
    3      ``u_bank0`` chain 3  522        1,590            2,112   2                                no
    4      ``u_bank0`` chain 4  522        1,590            2,112   2                                no
    5      ``u_bank1`` chain 0  522        1,591            2,113   2                                yes
-   6      ``u_bank1`` chain 1  521        1,591            2,112   2                                no
-   7      ``u_bank1`` chain 2  522        1,590            2,112   2                                no
-   8      ``u_bank1`` chain 3  521        1,590            2,111   2                                yes
+   6      ``u_bank1`` chain 1  522        1,591            2,113   2                                yes
+   7      ``u_bank1`` chain 2  521        1,590            2,111   2                                yes
+   8      ``u_bank1`` chain 3  522        1,590            2,112   2                                no
    9      ``u_bank1`` chain 4  522        1,590            2,112   2                                no
-   10     ``u_bank2`` chain 0  522        1,591            2,113   4        51 ``hclk``             yes
-   11     ``u_bank2`` chain 1  521        1,591            2,112   4        50 ``hclk``             no
-   12     ``u_bank2`` chain 2  523        1,590            2,113   4        51 ``hclk``             yes
-   13     ``u_bank2`` chain 3  521        1,590            2,111   4        50 ``hclk``             yes
-   14     ``u_bank2`` chain 4  522        1,590            2,112   4        51 ``hclk``             no
-   15     ``u_bank3`` chain 0  521        1,591            2,112   5        1 ``hclk``, 2 ``tck``   no
-   16     ``u_bank3`` chain 1  523        1,591            2,114   5        2 ``hclk``, 2 ``tck``   no
-   17     ``u_bank3`` chain 2  521        1,590            2,111   5        1 ``hclk``, 2 ``tck``   yes
-   18     ``u_bank3`` chain 3  523        1,590            2,113   5        2 ``hclk``, 2 ``tck``   yes
-   19     ``u_bank3`` chain 4  519        1,590            2,109   4        1 ``hclk``              yes
-   20     ``u_bank4`` chain 0  522        1,591            2,113   2                                yes
-   21     ``u_bank4`` chain 1  521        1,591            2,112   2                                no
-   22     ``u_bank4`` chain 2  522        1,590            2,112   2                                no
-   23     ``u_bank4`` chain 3  521        1,590            2,111   2                                yes
-   24     ``u_bank4`` chain 4  522        1,590            2,112   2                                no
+   10     ``u_bank2`` chain 0  522        1,591            2,113   4        36 ``hclk``             yes
+   11     ``u_bank2`` chain 1  522        1,591            2,113   4        36 ``hclk``             yes
+   12     ``u_bank2`` chain 2  521        1,590            2,111   4        35 ``hclk``             yes
+   13     ``u_bank2`` chain 3  522        1,590            2,112   4        36 ``hclk``             no
+   14     ``u_bank2`` chain 4  522        1,590            2,112   4        36 ``hclk``             no
+   15     ``u_bank3`` chain 0  522        1,591            2,113   5        37 ``hclk``, 2 ``tck``  yes
+   16     ``u_bank3`` chain 1  523        1,591            2,114   5        37 ``hclk``, 2 ``tck``  no
+   17     ``u_bank3`` chain 2  522        1,590            2,112   5        37 ``hclk``, 2 ``tck``  no
+   18     ``u_bank3`` chain 3  523        1,590            2,113   5        37 ``hclk``, 2 ``tck``  yes
+   19     ``u_bank3`` chain 4  520        1,590            2,110   4        37 ``hclk``             no
+   20     ``u_bank4`` chain 0  521        1,591            2,112   2                                no
+   21     ``u_bank4`` chain 1  522        1,591            2,113   2                                yes
+   22     ``u_bank4`` chain 2  521        1,590            2,111   2                                yes
+   23     ``u_bank4`` chain 3  522        1,590            2,112   2                                no
+   24     ``u_bank4`` chain 4  521        1,590            2,111   2                                yes
    25     ``u_bank5`` chain 0  522        1,591            2,113   2                                yes
    26     ``u_bank5`` chain 1  522        1,591            2,113   2                                yes
    27     ``u_bank5`` chain 2  521        1,590            2,111   2                                yes
    28     ``u_bank5`` chain 3  522        1,590            2,112   2                                no
    29     ``u_bank5`` chain 4  522        1,590            2,112   2                                no
    30     ``u_bank6`` chain 0  522        1,591            2,113   2                                yes
-   31     ``u_bank6`` chain 1  521        1,591            2,112   2                                no
-   32     ``u_bank6`` chain 2  522        1,590            2,112   2                                no
-   33     ``u_bank6`` chain 3  521        1,590            2,111   2                                yes
+   31     ``u_bank6`` chain 1  522        1,591            2,113   2                                yes
+   32     ``u_bank6`` chain 2  521        1,590            2,111   2                                yes
+   33     ``u_bank6`` chain 3  522        1,590            2,112   2                                no
    34     ``u_bank6`` chain 4  522        1,590            2,112   2                                no
-   35     ``u_bank7`` chain 0  522        1,591            2,113   4        21 ``hclk``             yes
-   36     ``u_bank7`` chain 1  522        1,591            2,113   4        21 ``hclk``             yes
-   37     ``u_bank7`` chain 2  520        1,590            2,110   4        20 ``hclk``             no
-   38     ``u_bank7`` chain 3  522        1,590            2,112   4        21 ``hclk``             no
-   39     ``u_bank7`` chain 4  522        1,590            2,112   4        21 ``hclk``             no
+   35     ``u_bank7`` chain 0  522        1,591            2,113   2                                yes
+   36     ``u_bank7`` chain 1  522        1,591            2,113   2                                yes
+   37     ``u_bank7`` chain 2  521        1,590            2,111   2                                yes
+   38     ``u_bank7`` chain 3  522        1,590            2,112   2                                no
+   39     ``u_bank7`` chain 4  522        1,590            2,112   2                                no
    =====  ===================  =========  ===============  ======  =======  ======================  ========
 
-In all, the chains hold 84,482 flops, of which 20,866 are at the top (20,494
+In all, the chains hold 84,487 flops, of which 20,871 are at the top (20,499
 on ``clk``, 364 on ``hclk`` and 8 on ``tck``) and 7,952 in each partition. The
-chains are 2,109 to 2,114 flops long, against a mean of 2,112.1, so the
+chains are 2,110 to 2,114 flops long, against a mean of 2,112.2, so the
 longest needs 2,114 shift cycles (21.1 us at 100 MHz) for one load. There are
-114 lockup latches.
+104 lockup latches.
 
 Memory BIST through the TAP
 ===========================
@@ -319,14 +320,19 @@ To run a BIST you follow these steps:
    ``CTRL.enable`` is 0 and ``STATUS[0]`` is 1.
 4. Wait for the run. From the falling ``tck`` edge in Update-DR to done, a run
    of both backgrounds takes 5,143 or 5,144 ``clk`` cycles, about 4.7 us at
-   1.1 GHz, and a run of one background 2,583 or 2,584. ``STATUS[2]`` shows
-   the end within 32 ``hclk`` cycles after done.
+   1.1 GHz, and a run of one background 2,583 or 2,584. These counts follow
+   from the RTL: the start synchronizer and the accept take the third
+   ``clk`` edge after the update, the preamble four edges, each background
+   2,560 March operations and the drain 17 edges. ``STATUS[2]`` shows the
+   end within 32 ``hclk`` cycles after done, and the netlist simulation
+   counts 5,149 cycles to that point (*Kantele-VCache verification*,
+   section *Netlist simulation*).
 5. Load ``MBIST_STATUS`` and read its 19 bits. Bit 16 must be 1 and bits 15 to
    0 must be 0. Bit 18 set means that the start was refused. If bit 16 is
    still 0, read again.
 
 Fail bit ``2b`` belongs to bank ``b``'s tag SRAM and bit ``2b + 1`` to its
-data SRAM. On T16a's netlists, a run with every macro good reads 0x10000, and a
+data SRAM. On T17a's netlists, a run with every macro good reads 0x10000, and a
 run with one read bit of bank 5's data SRAM stuck at 1 reads 0x10800, which is
 bit 11.
 
@@ -387,35 +393,38 @@ gets the generated wrapper, cell models and file list, ``chains.json`` and
 Results
 -------
 
-The runs below read T16a's top and the B7 partition in all eight instances,
-with seed 1 (*Test runs*). S18 and S19 used four simulator threads, S20 and
-S21 two. Times are wall-clock on a shared machine.
+S22 and S23 read T17a's routed top and the B7 partition in all eight
+instances, with seed 1 (*Test runs*). The placed top and ``tck`` at 50 MHz
+were not simulated on T17a, so S20 and S21, on T16a's netlists with two
+simulator threads, are the latest runs of those kinds. Times are wall-clock on
+a shared machine.
 
 .. table:: Shift simulation runs on the final netlists
 
    ====  ===========  ===========  ======  =============================  ==========
    Run   Top          ``tck``      Chains  Result                         Simulation
    ====  ===========  ===========  ======  =============================  ==========
-   S18   none (bank)  not used     5       pass, 3,198 cycles             5 s
-   S19   routed       with shift   40      pass, 4,244 cycles             107 s
-   S20   placed       with shift   40      pass, 4,244 cycles             99 s
-   S21   routed       50 MHz       40      **fail**, chains 15 to 18      118 s
+   S22   none (bank)  not used     5       pass, 3,198 cycles             2 s
+   S23   T17a routed  with shift   40      pass, 4,244 cycles             40 s
+   S20   T16a placed  with shift   40      pass, 4,244 cycles             99 s
+   S21   T16a routed  50 MHz       40      **fail**, chains 15 to 18      118 s
                                            differ in 1,002 to 1,055 of
                                            about 2,131 bits, 36 pass
    ====  ===========  ===========  ======  =============================  ==========
 
 S21 drives ``tck`` at its functional 50 MHz, which is not the shift mode, and
-shows what a tester that leaves ``tck`` slow would read. The placed and the
-routed top have the same chains, flop for flop. Runs S14 to S17 on T14h's
-netlists, S10 to S13 on T14f's and S1 to S9 on earlier ones gave the same
-results on their own chains.
+shows what a tester that leaves ``tck`` slow would read. On T17a the capture
+comparison C10 found the same chains, flop for flop, in the placed and the
+routed top. Runs S18 and S19 on T16a's netlists, S14 to S17 on T14h's, S10 to
+S13 on T14f's and S1 to S9 on earlier ones gave the same results on their own
+chains.
 
 ``checks/scan_shift_faults.py`` shows that the check fails on broken
 netlists. It breaks copies of the routed bank, and with ``--top-netlist`` of
 the top, and runs the check on each copy. ``make scan-sim-faults`` breaks the
 routed partition and the routed top.
 
-.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T16a)
+.. table:: Broken netlists (``make scan-sim-faults`` on B7 and T17a)
 
    ================  ==============================================  =====================================
    Fault             Change in the copy                              Reported by the check
@@ -438,8 +447,9 @@ routed partition and the routed top.
                      ``hclk``                                        from ``clk``
    ================  ==============================================  =====================================
 
-All eight faults were caught, in 54 s. The ``clock_gate`` and ``clock_edge``
-faults pass the trace and are caught by the simulation alone.
+All eight faults were caught. The log gives no time for the target on T17a,
+and on T16a it took 54 s. The ``clock_gate`` and ``clock_edge`` faults pass
+the trace and are caught by the simulation alone.
 
 Capture simulation
 ==================
@@ -495,32 +505,34 @@ that the capture changed against a plain shift.
    ====  ==============================  =========  =======  ========  ======  ======
    Run   Routed against placed           Bits       Unknown  Changed   Result  Time
    ====  ==============================  =========  =======  ========  ======  ======
-   C7    B7 partition alone              47,712     2,304    19,156    pass    27 s
-   C8    T16a top with the B7 partition  506,892    18,432   208,017   pass    729 s
+   C9    B7 partition alone              47,712     2,304    19,156    pass    11 s
+   C10   T17a top with the B7 partition  506,922    18,432   211,025   pass    235 s
    ====  ==============================  =========  =======  ========  ======  ======
 
-In C8 the placed side is T16a's placed top with the partition's placed
+In C10 the placed side is T17a's placed top with the partition's placed
 netlist, so neither level's clock tree, repair or ECO is in the reference.
-T16a has a placement of its own, so the reference is new as well. The
-capture changed 41.0% of the unloaded bits. C5 and C6 on T14h's top, C3 and
-C4 on T14f's, and C1 and C2 on T11's passed as well.
+T17a has a placement of its own, so the reference is new as well. The
+capture changed 41.6% of the unloaded bits. C7 and C8 on T16a's top, C5 and
+C6 on T14h's, C3 and C4 on T14f's, and C1 and C2 on T11's passed as well.
 ``make scan-capture-faults`` shows that the comparison fails on bad inputs.
-It runs C8 first and then two more comparisons against C8's placed run.
+Make runs C10 first, as the target's prerequisite, and the target then makes
+two more comparisons against C10's placed run.
 
-.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T16a)
+.. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T17a)
 
    ========  ==============================================  ==========================================
    Input     Change                                          Reported
    ========  ==============================================  ==========================================
    ``flip``  bit 0 of chain 0 in pattern 0 flipped in the    pattern 0, chain 0: 1 of 2,113 bits
              placed run's unload                             differs, bit 0
-                                                             (``u_window.g_entry[4].entry_q[5]``)
-   ``cell``  the inverter before ``u_input.hashed_q[130]``   chain 1 differs in bit 1,821
-             made a buffer (``INVx1`` to ``BUFx2``) in a     (``u_input.hashed_q[130]``) in each of
+                                                             (``u_control.u_event_counters.lookups[29]``)
+   ``cell``  the inverter before ``u_input.hashed_q[131]``   chain 1 differs in bit 1,990
+             made a buffer (``INVx1`` to ``BUFx2``) in a     (``u_input.hashed_q[131]``) in each of
              copy of the routed top                          the six patterns
    ========  ==============================================  ==========================================
 
-Both were caught. The target took 1,212 s, C8 included.
+Both were caught. The flipped bit took 9 s and the changed copy 173 s, by
+the target's own logs. The make call's log gives no total for the target.
 
 What the simulations do not cover
 =================================

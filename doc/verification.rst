@@ -26,54 +26,58 @@ one. You run all twelve with ``tb/run.sh``, or one by name. Set ``BUILD_DIR``
 to build somewhere other than ``build/tb/sim``, and ``SEEDS`` to repeat each
 run once for each seed listed (``SEEDS="2 3"``).
 
-.. table:: Runs (core cycles and times from the bench check of ``signoff run signoff/vcache.toml --only lock,design,bench,mutants -j 2`` on the bench of commit 15c67fe)
+.. table:: Runs (core cycles and times from the bench check of ``signoff run signoff/vcache.toml --only lock,design,bench -j 2`` at commit ef386e2)
 
    ================  ===========================================================  ============  ======  =======
    Run               What it shows                                                Review rows   Cycles  Time
    ================  ===========================================================  ============  ======  =======
-   workload          grid mesh, 0.55 new vertices a triangle; prints              R13, R21      2,950   1.3 s
+   workload          grid mesh, 0.55 new vertices a triangle; prints              R13, R21      2,950   0.8 s
                      ``FIGURE triangles_per_cycle``; outputs against the
                      reference model's case files
-   latency           worst all-hit latency over all 512 bank patterns, equal      R4, R12       9,018   2.4 s
+   latency           worst all-hit latency over all 512 bank patterns, equal      R4, R12       9,017   1.9 s
                      indices in every position; prints
                      ``FIGURE hit_latency_cycles``
-   eviction          victims chosen while other ways are held by triangles in     R14           22,369  8.7 s
+   eviction          victims chosen while other ways are held by triangles in     R14           22,454  6.7 s
                      flight, the count sweep of every set and way, every set of
                      every bank held behind the binner
-   exhaustion        five draws on index 0, a fifth miss into four pending ways   R1, R18, R20  5,727   2.3 s
+   exhaustion        five draws on index 0, a fifth miss into four pending ways   R1, R18, R20  5,675   1.7 s
                      and the misses behind it, all 21 pending entries of every
                      bank taken at once, a result queue full of hits
-   conflicts         two or three vertices in one bank, equal indices             R2            2,616   1.1 s
-   backpressure      every port stalled, exactly 136 triangles taken with the     R5, R6, R18   5,083   1.9 s
+   conflicts         two or three vertices in one bank, equal indices             R2            2,636   0.7 s
+   backpressure      every port stalled, exactly 136 triangles taken with the     R5, R6, R18   4,995   2.0 s
                      binner held, fast write responses, a release storm
-   axi_error         SLVERR and DECERR, ``AXI_ERR`` capture and clear                           914     0.4 s
-   registers         every register, ERROR responses, a ``PB_BASE`` whose         R17           3,979   1.8 s
+   axi_error         SLVERR and DECERR, ``AXI_ERR`` capture and clear                           914     0.3 s
+   registers         every register, ERROR responses, a ``PB_BASE`` whose         R17           3,954   1.0 s
                      addresses carry across every block of the writer's adder,
                      ``NEXT_REF`` under traffic, a fabric reset alone in traffic
-   invalidate        three invalidates under traffic, each vertex missing                       2,870   1.3 s
+   invalidate        three invalidates under traffic, each vertex missing                       2,887   0.6 s
                      exactly once between two clears
-   draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       33,460  17.3 s
+   draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       33,461  8.6 s
                      with one ID told apart by ``tri_in_first``
-   resets            each reset alone in traffic with an access in the first      R7, R8, R16,  4,897   1.8 s
+   resets            each reset alone in traffic with an access in the first      R7, R8, R16,  4,909   1.0 s
                      cycle after it; a core reset with triangles held on the      R19
                      output and misses held on dispatch; three core resets of
                      a single cycle
-   bist              TAP reset with TCK stopped, Pause-IR walks and skipped       R9            14,777  5.9 s
+   bist              TAP reset with TCK stopped, Pause-IR walks and skipped       R9            24,810  6.2 s
                      shifts, a start refused in traffic, a passing March C- run,
-                     one faulty data SRAM reported
+                     one faulty data SRAM reported, starts cut by core resets
+                     of 3 to 10 cycles from 0 to 8 cycles after the update with
+                     ``test_mode`` 0 and 1, test-mode starts during the tag
+                     clear after an invalidate and after core resets
    ================  ===========================================================  ============  ======  =======
 
-The twelve runs take 108,660 core cycles, against 108,862 on the bench of
-commit 2820349. The binner hold adds 8,351 cycles to the eviction run. To pay
-for it, the core clock is stopped during the TAP steps of ``+test=bist`` that
-need no core (4,873 cycles), and the waits after each configuration and around
-BIST are shortened. The times are the simulator's own CPU seconds. They add up
-to 46.3 s in this check, against 39.4 s for the bench of commit 2820349 in the
-same check, because two sign-off runs shared the machine. The draws run took
-11.1 s then and 17.3 s now for the same cycles. By cycles the bench is as fast
-as before, but this check reported it over the 40 s that the sign-off command
-asks for, and the bank's check of the same bench, run beside it, reported
-43.4 s.
+The twelve runs take 118,662 core cycles. The core clock is stopped during the
+TAP steps of ``+test=bist`` that need no core, and ``hclk`` during most of
+its long waits. The times are the simulator's own CPU seconds and add up to
+31.5 s in this check, within the 40 s that the sign-off command asks for.
+The starts cut by core resets and the starts during a tag clear add 10,033
+cycles to the bist run. In the bist run a start during a tag clear is placed
+from the pins: the TAP waits in Pause-DR and updates while ``tri_in_ready`` is
+low for the clear, and the bank's own assertion on ``bist_en`` fails the run
+if a busy bank sees it. On the RTL before the mends of commit b531a37 the
+first start cut by a reset read ``MBIST_STATUS`` 0x40000, and with only the
+start crossing mended the first start during a clear stopped on that
+assertion.
 
 The faulty SRAM is made by the bench's fault package, whose stuck bit the SRAM
 models OR into their read data for the selected bank and macro.
@@ -436,14 +440,15 @@ bench fails it for the stated reason.
 Results
 -------
 
-The netlist figures come from ``make netlist-sim`` on the final top of run T11
-(``6_final.v``, SHA-256 beginning 1e435f354a26) with the routed bank
-(``6_final.v``, 226f81630f53) in all eight instances. The routed top of run T8
-(941c726b064a) gave the same figures. The RTL figures come from
-``DESIGN=rtl tb/run_netlist.sh`` with every run named, at commit 9e4d822. The
-BIST time is counted from the update of ``MBIST_CTRL`` to ``STATUS[2]`` reading
-0 over AHB, and so includes the crossings and the status transfer. A run took
-1 to 30 s of wall time, with other jobs sharing the machine.
+The netlist figures come from ``make netlist-sim`` at commit ef386e2 on the
+final top of run T17a (``6_final.v``, SHA-256 beginning 332af0187b22) with the
+routed bank (``6_final.v``, 226f81630f53) in all eight instances. The routed
+tops of runs T8 (941c726b064a), T11 (1e435f354a26), T14f, T14h and T16a gave
+the same figures. The RTL figures come from ``DESIGN=rtl tb/run_netlist.sh``
+with every run named, at commit ef386e2. The BIST time is counted from the update of ``MBIST_CTRL`` to
+``STATUS[2]`` reading 0 over AHB, and so includes the crossings and the status
+transfer. On T17a a run took 3.1 to 6.2 s of simulator time, in one make call
+with three jobs.
 
 .. table:: Netlist results
 
@@ -461,10 +466,12 @@ BIST time is counted from the update of ``MBIST_CTRL`` to ``STATUS[2]`` reading
    bad-refused       caught                           not run
    ================  ===============================  ===============================
 
-The lockup check was added later and ran on the routed top of run T11
+On T17a all 104 latches reach one scan input each and nothing else, and in
+all nine runs every watched flop had SE at 0 on every edge, from 79,996 edges
+in the reset run to 820,322 in bist-test-mode. The lockup check was added
+later than the other checks and first ran on the routed top of run T11
 (``6_final.v``, SHA-256 beginning 1e435f354a26) with the same routed bank, at
-commit 537ef5b. All 124 latches reach one scan input each and nothing else, and
-in all nine runs every watched flop had SE at 0 on every edge, from 113,969
+commit 537ef5b. There all 124 latches passed in the same way, from 113,969
 edges in the reset run to 957,402 in bist-test-mode. Two bad inputs, in copies
 that were not kept, made it fail:
 

@@ -133,3 +133,25 @@ commit. It passed in 43 min 26 s:
 The bench's steady window moved with the bench of later commits, so the
 recorded throughput reads 0.999 triangles a cycle over 640.8 to 2,551.6 ns
 (1.000 in B7), and the recorded power 13.91 mW.
+
+Run B9
+------
+
+Run B9 is a whole run with ``--record`` on eight jobs at commit ef386e2, on
+B7's layout rebuilt byte for byte (DEF SHA-256 begins de5115404c45). The
+bank's RTL is unchanged, but the bench of that commit has the new BIST cases,
+and the bank's bench, gate-level and mutant checks run it with the bank in
+place. Its last check (mutants) reported 1,183 s after the start:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     lines 100%, branches 100%
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      27 of 30 caught (1 other proved equivalent), 19 of 20 in control logic
+   PASS  slack        72 of 72 items passed      setup +23.4 ps (SS), hold +9.7 ps (FF)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS vcache_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures did not change, so ``runs/signoff.csv`` came out as B8
+left it.

@@ -1,5 +1,5 @@
-Hand-off views of B7 with T11, T14f, T14h and T16a
-==================================================
+Hand-off views of B7 with T11, T14f, T14h, T16a and T17a
+========================================================
 
 ``make handoff`` on commit 623f55e built the views of the bank (B4's layout, as
 B7 signed it off) and of the top (T11) into ``build/handoff/``, on two threads in
@@ -213,3 +213,36 @@ table (``runs/layouts.csv``) as its one uncommitted change. Every view passed:
    vcache  FF      setup  1090   -1.4 to +28.5                      tri_in_index0[3]   tri_out_position1[20]
    vcache  FF      hold   1090   -0.2 to +28.2                      tdi                tri_out_position1[20]
    PASS every view
+
+Views of T17a
+-------------
+
+The views of T17a and B7 were built and checked with
+``make handoff handoff-check`` in the main working tree at commit ef386e2,
+after the check call of *Test runs*. The tree's four uncommitted changes were
+record files that the check call had written again, the chain order file and
+three layout pictures, so the manifest marks both levels as dirty. The log has
+no time stamps, and the manifest dates the bank's views 15:40:36Z and the
+top's 15:42:01Z. Every view passed:
+
+.. code-block:: text
+
+   vcache_bank: layout run B7 (Bank back end), views built 2026-12-22T15:40:36Z
+     from commit ef386e2ab9cef7f4f52d747f90cad0f69260f0d5 (ef386e2-dirty, dirty, 4 tracked files changed)
+   vcache: layout run T17a (Top BIST mend), views built 2026-12-22T15:42:01Z
+   vcache: VDD M9 pins 78, bumps 78, 78 covered
+   vcache: VSS M9 pins 75, bumps 75, 75 covered
+   vcache: final stage setup -0.2 ps, hold +10.4 ps; hand-off netlist, SPEF and constraints setup -0.2 (SS), hold +10.4 (SS and FF)
+   Level   Corner  Check  Ports  Model minus block, without credit  Least at           Most at
+   vcache  SS      setup  1090   -1.6 to +53.5                      tri_in_index2[17]  tri_out_position1[59]
+   vcache  SS      hold   1090   -0.1 to +50.9                      tdi                tri_out_position1[59]
+   vcache  FF      setup  1090   -1.5 to +30.6                      tri_in_index0[4]   tri_out_position1[18]
+   vcache  FF      hold   1090   -0.3 to +30.7                      tdi                tri_out_position1[59]
+   PASS every view
+
+T17a's row was added to the layout table (``runs/layouts.csv``) after the
+views were built, so the manifest was written again from that table by
+``flow/handoff_manifest.py``, and it now names T17a. The hand-off files repeat
+the final stage's setup of -0.2 ps at SS, which comes from the two input port
+misses that *Top BIST mend* records. The bank's check repeats B7's final stage
+figures, setup +19.2 ps and hold +10.0 ps.

@@ -2,43 +2,75 @@ Test runs on the final netlists
 ===============================
 
 The scan, BIST and reset simulations were run on the final netlists, the top
-of run T16a and the partition of run B7, with seed 1, all with the checks and
-runners of commit 5e72760. These differ from those of commit 6e46870, which
-the runs on T14h used, only in the simulation model of the LVT clock gate, a
-cell that T16a does not contain. The runs were separate make calls in two
-sequences side by side, beside a third sequence of layout and timing checks.
-One sequence ran the BIST and reset runs with their bad inputs, then S18 and
-S19. The other ran C7, C8, the bad capture inputs (which run C8 again first),
-the broken netlists and the chain order. S20 and S21 ran one after the other,
-with two simulator threads, while the bad capture inputs' target ran C8 again.
-Every other simulation used the simulator hook's default of four threads. Times are wall-clock on a shared machine
-with 15 cores, whose one-minute load average ranged from about 4 to 22 from
-the end of S19 on. The simulations have no cell delays.
+of run T17a and the partition of run B7, with seed 1, at commit ef386e2. The
+checks and runners there are those of commit 5e72760, which the runs on T16a
+used. Every run was part of one make call with three jobs, together with the
+layout, floorplan, capture drop, flat timing, port clock and chain order
+checks and the pictures, with no other run on the machine:
 
-T16a has a denser top grid, a placement of its own and new scan chains, and
-its top has two clock gates fewer than T14h's, so none of T14h's netlist
-figures carry over to it. The runs on T16a go on from the earlier names as
-S18 to S21, C7 and C8, so that each name stands for one netlist. The runs on
-T14h's netlists (S14 to S17, C5 and C6), on T14f's (S10 to S13, C3 and C4)
-and on T11's (S6 to S9, C1 and C2) are given under each heading.
+.. code-block:: text
+
+   make -j3 check-targets check-floorplan capture-ir flat-timing port-clock netlist-sim scan-sim-bank scan-sim-top scan-capture-bank scan-capture-top scan-capture-faults scan-sim-faults scan-order pictures
+
+The make call passed. The simulations have no cell delays.
+
+T17a has a placement of its own and new scan chains, so none of T16a's netlist
+figures carry over to it. The runs on T17a go on from the earlier names as
+S22, S23, C9 and C10, so that each name stands for one netlist. The placed top
+(``make scan-sim-top-place``, as S20) and ``tck`` at 50 MHz (the run without
+``--tck-with-shift``, as S21) were not simulated on T17a. The runs on T16a's
+netlists (S18 to S21, C7 and C8), on T14h's (S14 to S17, C5 and C6), on
+T14f's (S10 to S13, C3 and C4) and on T11's (S6 to S9, C1 and C2) are given
+under each heading.
 
 .. table:: Netlists
 
    ===========================  ===============================  ================
    Netlist                      File                             SHA-256 begins
    ===========================  ===============================  ================
-   T16a top, final              ``build/vcache/6_final.v``       2603cc9b2291
-   T16a top, placed             ``build/vcache/3_place.v``       225aa4d62a01
+   T17a top, final              ``build/vcache/6_final.v``       332af0187b22
+   T17a top, placed             ``build/vcache/3_place.v``       b4051a8721ab
    B7 partition, final          ``build/vcache_bank/6_final.v``  226f81630f53
    Partition, placed            ``build/vcache_bank/3_place.v``  a2fce0617f7a
    ===========================  ===============================  ================
 
 The final netlists were written with the layouts whose DEF files' SHA-256
-begins f430f4352ec2 (T16a) and de5115404c45 (B7). T14h's final and placed
-netlists began 8defcd515bc3 and a5000ce0e339. The partition's netlists are
-those that the runs on T11, T14f and T14h read.
+begins f21f18a1bd12 (T17a) and de5115404c45 (B7). T16a's final and placed
+netlists began 2603cc9b2291 and 225aa4d62a01 (DEF f430f4352ec2), and T14h's
+8defcd515bc3 and a5000ce0e339. The partition's netlists are those that the
+runs on T11, T14f, T14h and T16a read.
 
-.. table:: Runs
+.. table:: Runs on T17a
+
+   ====  ==================================  ======================================  ======
+   Run   Command                             Result                                  Time
+   ====  ==================================  ======================================  ======
+   S22   ``make scan-sim-bank``              pass, 5 chains, 3,198 cycles            3 s
+   S23   ``make scan-sim-top``               pass, 40 chains, 4,244 cycles           44 s
+   --    ``make scan-sim-faults``            8 of 8 broken copies caught             --
+   C9    ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     11 s
+   C10   ``make scan-capture-top``           pass, 6 patterns, 506,922 bits equal    235 s
+   --    ``make scan-capture-faults``        2 of 2 bad inputs caught                --
+   --    ``make scan-order``                 40 chains and 104 lockup latches        --
+                                             written to the chain order file
+   --    ``make bist-sim``                   pass, 5,149 cycles, 16 macros good      --
+   --    ``make bist-sim-fault``             pass, bank 5's data SRAM named          --
+   --    ``make reset-sim``                  pass, no unknown control output         --
+   --    ``make netlist-sim-faults``         4 of 4 bad inputs caught                --
+   --    ``make capture-ir``                 pass, VSS 2.878% of both levels         --
+                                             against 3%
+   ====  ==================================  ======================================  ======
+
+The times are the totals that the checks print. The rows without a time are
+checks that print none, and the make call's log has no time stamps. The four
+rows from ``make bist-sim`` on ran as ``make netlist-sim``, and the log gives
+the simulator's time of each of its runs (see `BIST and reset`_). Make ran C10
+once, as the prerequisite of ``make scan-capture-faults``, which then read
+C10's unload files. The log shows no synthesis or layout step, so every run
+read the netlists in the table above. ``make scan-order`` wrote the chain
+order file from T17a's netlists, with 328 segment rows against T16a's 348.
+
+.. table:: Runs on T16a
 
    ====  ==================================  ======================================  ======
    Run   Command                             Result                                  Time
@@ -64,8 +96,17 @@ those that the runs on T11, T14f and T14h read.
                                              against 3%
    ====  ==================================  ======================================  ======
 
-The times are the totals that the checks print where they print one, and the
-make call's otherwise. The four rows from ``make bist-sim`` on ran as
+The runs on T16a were separate make calls in two sequences side by side,
+beside a third sequence of layout and timing checks, with the checks and
+runners of commit 5e72760. One sequence ran the BIST and reset runs with their
+bad inputs, then S18 and S19. The other ran C7, C8, the bad capture inputs
+(which run C8 again first), the broken netlists and the chain order. S20 and
+S21 ran one after the other, with two simulator threads, while the bad capture
+inputs' target ran C8 again. Every other simulation used the simulator hook's
+default of four threads. The machine had 15 cores, and its one-minute load
+average ranged from about 4 to 22 from the end of S19 on. The times are the
+totals that the checks print where they print one, and the make call's
+otherwise. The four rows from ``make bist-sim`` on ran as
 ``make netlist-sim``, in 179 s together, and the log gives only the
 simulator's time of each run (see `BIST and reset`_). Before C7, make
 synthesized the partition again (``sum: 1_synth.sum changed``) but did not
@@ -77,15 +118,35 @@ than T16a's netlists, so ``make scan-order`` wrote it again from them, with
 Scan shift
 ----------
 
-The chains of the routed and the placed top are the same, and so are their
-figures: 40 chains of 2,109 to 2,114 flops, 84,482 flops and 114 lockup
-latches. The top's 364 ``hclk`` flops are in chains 10 to 19 and 35 to 39,
-and its eight ``tck`` flops in chains 15 to 18. The new placement put
-``hclk`` flops into chains 35 to 39 as well, which adds ten lockup latches,
-and 15 chains differ in length from T14h's. Driven at 50 MHz, ``tck`` loses
-about half of the bits of the four chains that hold its flops, as on the
-earlier netlists. S21 fails on those four chains, with 1,002 to 1,055 wrong
-bits each, and the other 36 pass.
+S23 traced and shifted 40 chains of 2,110 to 2,114 flops on T17a's routed
+top, 84,487 flops and 104 lockup latches in all. The top's 364 ``hclk`` flops
+are in chains 10 to 19 only, and its eight ``tck`` flops in chains 15 to 18.
+Chains 35 to 39 no longer hold ``hclk`` flops, which removes the ten lockup
+latches that T16a's placement had added. The placed top was not simulated,
+but C10 found the same chains in it, flop for flop.
+
+.. code-block:: text
+
+   top: 40 chains, 2110 to 2114 flops, mean 2112.2, 84487 flops and 104 lockup latches in all
+   top: 364 of its own flops on hclk, in chains 10, 11, 12, 13, 14, 15, 16, 17, 18, 19
+   top: 8 of its own flops on tck, in chains 15, 16, 17, 18
+   scan: simulation took 40 s, 44 s in all                                      (S23)
+   scan: PASS top, 40 chains
+   scan faults: lockup_clock: caught, FAIL chain 0: lockup latch scan_lockup_0_in runs on hclk, launched from clk
+   scan faults: 8 of 8 faults caught
+
+S22 passed on the partition in 3 s, and the broken partition copies report the
+same figures as on T11, T14f, T14h and T16a, since the partition's netlist is
+the same.
+
+On T16a the chains of the routed and the placed top were the same, and so
+were their figures: 40 chains of 2,109 to 2,114 flops, 84,482 flops and 114
+lockup latches. The top's 364 ``hclk`` flops were in chains 10 to 19 and 35
+to 39, and its eight ``tck`` flops in chains 15 to 18, and 15 chains differed
+in length from T14h's. Driven at 50 MHz, ``tck`` loses about half of the bits
+of the four chains that hold its flops, as on the earlier netlists. S21 failed
+on those four chains, with 1,002 to 1,055 wrong bits each, and the other 36
+passed:
 
 .. code-block:: text
 
@@ -104,9 +165,6 @@ bits each, and the other 36 pass.
    scan: FAIL chain 18 failed: unknown 1 wrong 1055 first 2113
    scan faults: lockup_clock: caught, FAIL chain 0: lockup latch scan_lockup_0_in runs on hclk, launched from clk
    scan faults: 8 of 8 faults caught
-
-The broken partition copies report the same figures as on T11, T14f and
-T14h, since the partition's netlist is the same.
 
 Earlier shift runs read the same partition netlist. S1 was the partition
 alone, S2 and S3 a placed top (SHA-256 beginning 653041af) with ``tck`` at
@@ -127,13 +185,47 @@ as S13 and S17 did on chains 15 to 18.
 Scan capture
 ------------
 
-C8 loads six patterns, pulses ``clk`` once with ``scan_en`` low, and unloads,
-on T16a's routed netlists and on its placed ones. It ran twice with the same
-counts: alone as ``make scan-capture-top``, in 729 s (placed side 301 s,
-routed side 407 s), and as the first step of ``make scan-capture-faults``, in
-775 s (345 s and 409 s), while S20 and S21 ran beside it. The unloaded bits
-agree in every pattern, unknown bits included, and the capture changed 38% to
-43% of the bits of each pattern:
+C10 loads six patterns, pulses ``clk`` once with ``scan_en`` low, and unloads,
+on T17a's routed netlists and on its placed ones. It ran once, in 235 s, of
+which the placed side simulated for 90 s and the routed side for 136 s, well
+within the 10 minutes that a project check may take. The unloaded bits agree
+in every pattern, unknown bits included, and the capture changed 40% to 43% of
+the bits of each pattern:
+
+.. code-block:: text
+
+   capture: both netlists have the same 40 chains, 84487 flops in the same order
+   capture: pattern 0: 84487 bits unloaded, 3072 unknown, 35350 changed by the capture, 0 differ from the reference
+   capture: pattern 1: 84487 bits unloaded, 3072 unknown, 36063 changed by the capture, 0 differ from the reference
+   capture: pattern 3: 84487 bits unloaded, 3072 unknown, 34161 changed by the capture, 0 differ from the reference
+   capture: 6 patterns: 506922 bits, 18432 unknown in both runs, 211025 changed by the capture
+   capture: pattern 0: 2048 unknown bits in u_bank*/u_tag_pipeline.u_tag_ram.u_check.read_data$_DFF_P_
+   capture: pattern 0: 1024 unknown bits in u_bank*/u_data_path.u_data_ram.u_check.read_data$_DFF_P_
+   capture: 235 s in all
+   capture: PASS top, 6 patterns, unloaded bits equal to the reference's
+
+The unknown bits are again those of the SRAM black boxes' read data. C9 gave
+the same figures as C1, C3, C5 and C7, 47,712 bits of which 2,304 unknown and
+19,156 changed, in 11 s, since the partition's netlists are the same.
+
+Both bad inputs were caught on T17a, the cell fault in each of the six
+patterns. The target's own logs give 9 s for the flipped bit and 173 s for the
+changed copy:
+
+.. code-block:: text
+
+   capture faults: reading the earlier runs in build/scan/capture_top
+   capture faults: flip: caught, FAIL pattern 0 chain 0: 1 of 2113 unloaded bits differ, first bit 0 (u_control.u_event_counters.lookups[29]$_DFF_P_) is 0, expected 1
+   capture faults: cell: _060304_ (INVx1_ASAP7_75t_R) before u_input.hashed_q[131]$_DFF_P_ (chain 1, bit 1990) made a BUFx2_ASAP7_75t_R
+   capture faults: cell: caught, FAIL pattern 0 chain 1: 1 of 2113 unloaded bits differ, first bit 1990 (u_input.hashed_q[131]$_DFF_P_) is 0, expected 1
+   capture faults: 2 of 2 bad inputs caught
+
+C8 was the same run on T16a's routed and placed netlists. It ran twice with
+the same counts: alone as ``make scan-capture-top``, in 729 s (placed side
+301 s, routed side 407 s), and as the first step of
+``make scan-capture-faults``, in 775 s (345 s and 409 s), while S20 and S21
+ran beside it. The unloaded bits agreed in every pattern, unknown bits
+included, and the capture changed 38% to 43% of the bits of each pattern:
 
 .. code-block:: text
 
@@ -211,11 +303,32 @@ with C2.
 BIST and reset
 --------------
 
-The runs repeat the figures of T8's, T11's, T14f's and T14h's netlists on
-T16a's. Since commit 537ef5b each run also watches the flops that the lockup
-latches feed, 104 on T14f and T14h and 114 on T16a, and fails if one of them
-has its scan enable high at a clock edge. ``lockup_hop_edges`` counts the
-clock edges that it watched, and no flop took its scan input in any run.
+The runs repeat the figures of T8's, T11's, T14f's, T14h's and T16a's
+netlists on T17a's, so the mended BIST control takes as many cycles for a run
+as before. Since commit 537ef5b each run also watches the flops that the
+lockup latches feed, 104 on T14f, T14h and T17a and 114 on T16a, and fails if
+one of them has its scan enable high at a clock edge. ``lockup_hop_edges``
+counts the clock edges that it watched, and no flop took its scan input in any
+run. The times are the simulator's own:
+
+.. code-block:: text
+
+   PASS bist                  6.2 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=383438
+   PASS bist-test-mode        4.5 s  bist_cycles=5149 fail_bits=0000 lockup_hop_edges=820322
+   PASS bist-refused          3.5 s  status=40000 lockup_hop_edges=166199
+   PASS bist-fault            6.0 s  bist_cycles=5149 fail_bits=0800 lockup_hop_edges=383438
+   [7855000] bist: MBIST_STATUS 10800 after 1 reads, cycle 8632
+   [7855000] bist: fail bit 11: u_bank5 data SRAM (u_data_path.u_data_ram.u_ram, fakeram_256x128)
+   [1175000] bist: after Test-Logic-Reset: IDCODE 14b56001
+   PASS reset                 4.9 s  lockup_hop_edges=79996
+   [1729000] reset: data outputs: 644 unknown bits (not judged)
+   [1729000] reset: lockup hops: 104 of 104 flops clocked on 79996 edges, 0 took SI
+   PASS bad-reset             5.7 s  caught: tdo is x at cycle 246 lockup_hop_edges=178667
+
+The other three bad inputs (``bad-expect``, ``bad-reset-values`` and
+``bad-refused``) were caught as well, in 3.1 to 4.8 s each. The MBIST status
+lines are from the runs' own logs in ``build/bist/routed/logs/``. On T16a the
+same runs read:
 
 .. code-block:: text
 
@@ -237,10 +350,20 @@ The other three bad inputs (``bad-expect``, ``bad-reset-values`` and
 Capture-case drop
 -----------------
 
-``make capture-ir`` read the final layouts of T16a and B7 and failed,
-because VSS is over the specification's 3% for both levels together. VDD is
-within it. *Kantele-VCache test*, section *Capture power*, gives the power of
-each level.
+``make capture-ir`` read the final layouts of T17a and B7 and passed. Both
+rails are within the specification's 3% for both levels together, VSS by
+0.12%. *Kantele-VCache test*, section *Capture power*, gives the power of each
+level.
+
+.. code-block:: text
+
+   capture power: bank 34.3 mW, top with its banks 412.6 mW
+   rail     bank %    top %    sum %  limit %
+   VDD       0.497    2.127    2.624     3.00
+   VSS       0.529    2.349    2.878     3.00
+   capture IR: PASS
+
+On T16a the check failed, because VSS was over the limit:
 
 .. code-block:: text
 
@@ -253,17 +376,21 @@ each level.
 Not checked
 -----------
 
-* Timing of any kind. The sign-off command has not yet judged T16a as a
-  whole, and the flow's own timing of T16a is given in *Top power grid*. The
+* Timing of any kind. The sign-off command has not yet judged T17a as a
+  whole, and the flow's own timing of T17a is given in *Top BIST mend*. The
   switch of ``scan_en`` between shift and capture is timed by no mode.
+* The placed top (``make scan-sim-top-place``) and ``tck`` at 50 MHz (the run
+  without ``--tck-with-shift``) on T17a. S20 and S21 read T16a's netlists.
 * A capture on ``hclk`` or ``tck``, launch and capture pulse pairs, and fault
   coverage. The patterns are random.
 * The flops that capture SRAM read data, 3,072 of every pattern at the top,
   which are unknown and masked.
 * The reset run leaves 644 data output bits unknown, which it does not judge.
 * Seeds other than 1.
+* The time of ``make scan-sim-faults``, ``make scan-capture-faults``,
+  ``make scan-order`` and ``make capture-ir`` on T17a, which the log does not
+  give.
 * C8 took 729 s alone and 775 s within ``make scan-capture-faults``, over the
   10 minutes that a project check may take. C6 took 663 s, C4 590 s and C2
-  454 to 572 s. The check runs its two simulations one after the other.
-* The capture-case drop misses on VSS, 3.052% against 3% (see
-  `Capture-case drop`_).
+  454 to 572 s. C10 took 235 s on T17a. The check runs its two simulations one
+  after the other.
