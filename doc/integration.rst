@@ -302,26 +302,26 @@ run, T8).
      - As it stands
      - Run
    * - Top timing
-     - Setup met in the flow's extraction at SS alone, with no endpoint but the
-       scan lockup latches within 15 ps. Flat timing meets setup in every mode
-       and misses hold by 1.0 ps at FF in capture mode at one return buffer
-       register; func and bist hold +4.6 ps at FF.
-     - T16a, *Top power grid*
+     - The flow's final stage at SS alone reads -0.19 ps at the output
+       stage's clock gate from ``tri_out_ready`` and -0.10 ps at a writer
+       port register from ``shaded_position[76]``. Flat timing meets setup
+       in every mode, with hold +8.8 ps at FF.
+     - T17a, *Top BIST mend*
    * - Capture drop
-     - VDD 2.86% and VSS 3.05% against 3%, VSS worst along the hub's bottom
-       rows
-     - T16a, capture drop
+     - VDD 2.62% and VSS 2.88% against 3%. VSS is worst along the hub's
+       bottom rows, and its margin moved with the placement alone.
+     - T17a, capture drop
    * - Sign-off of the top
-     - The fourth whole run, on T14h, passed slack, DRC and LVS and failed one
-       electrical item (``trst_n`` meets logic with no buffer at the port). Its
-       clock, constraint, routing and levels checks had not reported when this
-       was written. T16a has not been run whole.
-     - T14h, fourth whole run; T16a
+     - The whole run of T17a had not reported when this was written. The
+       last whole run that reported, on T14h, failed one electrical item
+       (``trst_n`` meets logic with no buffer at the port). In T17a's netlist
+       ``trst_n`` drives a buffer of its own.
+     - T17a; T14h, fourth whole run
    * - All-hit latency
      - 13 cycles, exactly at its bound.
      - bench check, ``+test=latency``
 
-A fix of the capture drop or of the top's hold needs a new top layout or ECO. The outline,
+A new top layout or ECO can move these figures. The outline,
 the bump grid and the pin order are fixed by the specification, but the pin
 places, the straps and the insertion delays can move, so take this document's
 tables again from the run that you receive.

@@ -236,3 +236,8 @@ Next for the drop is the VSS path from the hub's bottom rows to the bumps at
 y = 37.5 um, either by straps in the gaps above (the grid generator dropped
 them, and the cause is not yet known) or by a VSS bump row nearer the south
 edge, agreed with the chip team.
+
+Run T17a (*Top BIST mend*) lays the top out again on this grid with the
+capture-mode hold repair in the timing ECO. Flat timing passes there, and the
+capture drop reads 2.62% and 2.88% with its worst VSS point still on the hub's
+bottom rows.
