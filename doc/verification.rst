@@ -340,24 +340,23 @@ used.
    ======  ==============  ========================  ======================
    Level   Bench           Lines                     Branches
    ======  ==============  ========================  ======================
-   top     commit dae0afa  1,081 of 1,087 (99.4%)    551 of 564 (97.7%)
-   top     this bench      1,083 of 1,087 (99.6%)    561 of 564 (99.5%)
-   bank    commit dae0afa  327 of 327 (100%)         178 of 178 (100%)
-   bank    this bench      327 of 327 (100%)         178 of 178 (100%)
+   top     commit ef386e2  1,108 of 1,113 (99.6%)    576 of 579 (99.5%)
+   bank    commit ef386e2  342 of 342 (100%)         184 of 184 (100%)
    ======  ==============  ========================  ======================
 
-The figures come from ``signoff run signoff/vcache.toml --only coverage -j 4``
-and ``signoff run signoff/vcache_bank.toml --only coverage -j 4``, on the RTL
-of commit dae0afa. These points of the top are still not reached:
+The top's figures come from ``signoff run signoff/vcache.toml --only coverage
+-j 2`` and the bank's from its whole sign-off run B9, both at commit ef386e2.
+These points of the top are not reached:
 
 .. table:: Points that no run reaches
 
    ==================================  ============================================================
    Place                               What would reach it
    ==================================  ============================================================
-   ``vcache_mbist.sv`` lines 106-108   a BIST start that skips both backgrounds
-   ``vcache_reset_sync.sv`` line 24    ``test_mode`` high, which only the scan simulation drives
-   ``vcache_sequencer.sv`` line 72     an invalidate, or the end of a BIST run, before the first
+   ``vcache_mbist.sv`` lines 118-120   a BIST start that skips both backgrounds
+   ``vcache_mbist.sv`` line 148        a phase code outside the five that the controller uses,
+                                       which no reset or transition gives
+   ``vcache_sequencer.sv`` line 74     an invalidate, or the end of a BIST run, before the first
                                        configuration has landed
    ==================================  ============================================================
 
