@@ -237,6 +237,15 @@ with ``-j 2`` for the top and ``-j 1`` for the bank on the bench of commit
 15c67fe. The draw is the same in both columns, because the RTL is unchanged. Mutants that a proof showed to change no output
 are left out of the counts (one in the bank's draw, four in the top's).
 
+The BIST mends of commit b531a37 changed the top's RTL, so the top's draw
+changed with them. In the top's whole sign-off run of T17a at commit ef386e2
+the bench caught 27 of 30 mutants over all modules and 18 of 20 in control
+logic, with four proved equivalent. The bank's draw in run B9 at the same
+commit caught 27 of 30 and 19 of 20, as before. The survivors are those of the
+table below: in the top's draw bank 0's pending table, bank 2's data path, the
+configuration crossing, bank 3's miss queue and the spine stage of the east
+positions.
+
 Two better tests were added for survivors of the earlier bench in the top's
 draw. The binner hold of the count sweep is meant for the fault in bank 2's
 count of set 39 way 0, which cleared that count whenever another way of the set
@@ -317,6 +326,13 @@ mutant still survives.
                                                 triangle, and a triangle is accepted only once
                                                 ``cfg_valid`` is set, in the cycle that also
                                                 loads the value.
+   top, east position spine stage, its data     Equivalent in the block. The bit only enables
+   enable stuck at 1 (control)                  the clock gate of the stage's data register,
+                                                which then loads every cycle. The banks read
+                                                that data only in a cycle in which their own
+                                                valid flag from the same stage is set, and in
+                                                that cycle the data is the one that the flag
+                                                came with in both designs.
    top, bank 3's miss queue, ``full`` stuck at  Equivalent in the block. The queue sends
    0 (control)                                  whenever it holds a credit, so it grows past
                                                 one miss only with both credits out. Each
