@@ -10,8 +10,8 @@ over it, and bring three clocks, three resets, the functional interfaces and
 the test ports to its edges. How the block works is given in *Kantele-VCache
 specification*, and its ports and registers in *Kantele-VCache interface*.
 
-The block is not signed off yet. Read `Known limits`_ before you rely on a
-figure here. Every figure that depends on the layout names its run, T17a for
+The block is signed off at commit ef386e2, the bank partition as run B9 and
+the top as run T17a. Read `Known limits`_ before you rely on a figure here. Every figure that depends on the layout names its run, T17a for
 the top and B7 for the bank partition. The tables of the outline, the pins and
 the supply straps are generated from the routed top by
 ``flow/integration_tables.py``, and are generated again when the top's layout
@@ -220,14 +220,14 @@ budget*). The drop above the bumps is yours to budget.
    Case                      Budget       Result                      Run
    ========================  ===========  ==========================  ==============================
    Bank, sustained run       0.6% a rail  VDD 0.31%, VSS 0.31%        B7, sign-off
-   Top, sustained run        1.8% a rail  VDD 1.26%, VSS 1.33%        T14h, fourth whole run
+   Top, sustained run        1.8% a rail  VDD 0.88%, VSS 0.92%        T17a, fifth whole run
    Both levels, capture      3.0% a rail  VDD 2.62%, VSS 2.88%        T17a, capture drop
    ========================  ===========  ==========================  ==============================
 
 The sustained-run figures are each level's worst drop at the workload's power
-(130 mW for the top with its banks and 13.9 mW a bank, at SS). A static drop
+(130.8 mW for the top with its banks and 13.9 mW a bank, at SS). A static drop
 scales with current, so at 1.25 times that power the two runs above give about
-1.25 x (0.31% + 1.33%) = 2.1% on VSS for both levels together, within the 3%
+1.25 x (0.31% + 0.92%) = 1.5% on VSS for both levels together, within the 3%
 budget. The capture case sums the top's drop (VDD 2.13%, VSS 2.35%) and the
 bank's (0.50%, 0.53%), with 412.6 mW for the top with its macros at SS.
 Dynamic drop and electromigration were not checked.
@@ -311,12 +311,11 @@ run, T8).
      - VDD 2.62% and VSS 2.88% against 3%. VSS is worst along the hub's
        bottom rows, and its margin moved with the placement alone.
      - T17a, capture drop
-   * - Sign-off of the top
-     - The whole run of T17a had not reported when this was written. The
-       last whole run that reported, on T14h, failed one electrical item
-       (``trst_n`` meets logic with no buffer at the port). In T17a's netlist
-       ``trst_n`` drives a buffer of its own.
-     - T17a; T14h, fourth whole run
+   * - Input port buffers
+     - The flow does not check that each input port drives a buffer of its
+       own. T14h lost the buffer of ``trst_n`` and failed the sign-off
+       command's electrical check. T17a passes it.
+     - T17a, fifth whole run; T14h, fourth whole run
    * - All-hit latency
      - 13 cycles, exactly at its bound.
      - bench check, ``+test=latency``

@@ -69,8 +69,8 @@ between a rising edge and 4 ns after it, and the next rising edge takes it.
 Strobe ``scan_out`` from 6 ns after a rising edge up to the next one.
 Sign-off times shift with these budgets. Every shift item of run T11 passed,
 and the sign-off command's slack check of run T14f met shift at SS and TT
-(*Top clock tree*). The sign-off command has not yet judged T17a, the current
-layout, as a whole.
+(*Top clock tree*). The sign-off command's whole run of T17a, the current
+layout, met shift in every corner (*Top sign-off*).
 
 Chains 15 to 18 also hold the eight flops of the BIST status synchronizer
 (``u_control.u_bist_sync.u_status_sync``), which run on ``tck``. ``tck`` is
@@ -91,8 +91,8 @@ keep ``rst_n`` and ``hresetn`` high and ``trst_n`` low, and bring ``scan_en``
 low for the capture pulse. Sign-off times capture at speed, with ``clk`` at
 1.1 GHz and ``hclk`` at 533 MHz. The flow's own timing of run T17a is given in
 *Top BIST mend*. The flat timing check of T17a passed capture at SS and FF,
-with hold +8.8 ps at FF. The sign-off command has not yet judged T17a as a
-whole, so an at-speed capture on ``clk`` is not yet signed off.
+with hold +8.8 ps at FF, and the sign-off command's whole run of T17a met
+capture at SS, TT and FF, with hold +10.3 ps at FF (*Top sign-off*).
 
 The constraints hold ``scan_en`` constant within each mode, so its change
 between shift and capture is not timed. Change it only while the clocks are

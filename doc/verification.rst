@@ -206,7 +206,9 @@ bench without optimization: 44 runs passed, the runs took 355 s and the whole
 target 5 min 57 s. After the writer's port registers lost their clock gate
 (commit 5e72760), the target passed its 44 runs again, with the runs taking
 425 s and the target 11 min 14 s beside layout and sign-off jobs, and the
-twelve runs on the default seed passed as well. The seeds change the stimulus, for example at
+twelve runs on the default seed passed as well. At commit ef386e2, with the new BIST cases,
+the target passed its 44 runs again, with the runs taking 379 s and the
+target 9 min 23 s. The seeds change the stimulus, for example at
 commit 15c67fe ``+test=conflicts`` took 2,570, 2,579 and 2,618 core cycles on seeds 2, 3 and 4
 against 2,616 on the sign-off command's seed.
 

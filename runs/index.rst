@@ -90,8 +90,8 @@ simulations of the final netlists, and *CI time* the time of each CI step.
                      ECO                                                   global route
    T16c   none       final, after     0.0         0           +11.0        6 edges short at        0      15,360 of cells
                      ECO                                                   global route
-   T17a   ef386e2    final, after     -0.19       -0.0003     +10.4        6 edges short at        0      15,414 of cells
-                     ECO                                                   global route
+   T17a   ef386e2    sign-off PASS    -0.19       -0.0003     +10.4        6 edges short at        0      15,414 of cells
+                                                                           global route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
@@ -112,4 +112,5 @@ stage on T13h's placement; their WNS and TNS are the ECO stage's, which times
 both corners in one session, and *Top clock tree* gives each at SS alone.
 T14h is T14f's settings with one buffer more. T17a, with the flow of commit
 ef386e2, is the top's current layout, and its WNS and TNS are the final
-stage's at SS alone. A WNS of 0.0 is a lockup latch's borrowed time.
+stage's at SS alone; its whole sign-off (*Top sign-off*) met setup and read
+hold +10.3 ps at FF. A WNS of 0.0 is a lockup latch's borrowed time.

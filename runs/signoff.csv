@@ -4,22 +4,22 @@ vcache,bench_dispatches,1312
 vcache,bench_hit_latency_cycles,13
 vcache,bench_hit_triangles_per_cycle,1
 vcache,bench_no_reuse_triangles_per_cycle,0.319
-vcache,bench_steady_end_ns,2814.3
-vcache,bench_steady_start_ns,906.3
-vcache,bench_triangles_per_cycle,1
-vcache,cell_area_um2,16339.4
+vcache,bench_steady_end_ns,2551.6
+vcache,bench_steady_start_ns,640.8
+vcache,bench_triangles_per_cycle,0.999
+vcache,cell_area_um2,15414.3
 vcache,core_area_um2,149113
 vcache,die_area_um2,251942
-vcache,excepted_endpoints,3436
-vcache,exceptions,36
-vcache,hold_slack_ns,-0.050492
+vcache,excepted_endpoints,3284
+vcache,exceptions,38
+vcache,hold_slack_ns,0.0103
 vcache,max_delays_ns,17.758
 vcache,period_ns,0.909
-vcache,power_mw,128.588
-vcache,setup_slack_ns,-0.115343
-vcache,synth_cells,48506
-vcache,timed_endpoints,181620
-vcache,wire_length_um,2.00637e+06
+vcache,power_mw,130.791
+vcache,setup_slack_ns,0
+vcache,synth_cells,48385
+vcache,timed_endpoints,179680
+vcache,wire_length_um,1.75273e+06
 vcache_bank,bench_cycles,2508
 vcache_bank,bench_dispatches,1312
 vcache_bank,bench_hit_latency_cycles,13

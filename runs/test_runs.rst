@@ -376,9 +376,9 @@ On T16a the check failed, because VSS was over the limit:
 Not checked
 -----------
 
-* Timing of any kind. The sign-off command has not yet judged T17a as a
-  whole, and the flow's own timing of T17a is given in *Top BIST mend*. The
-  switch of ``scan_en`` between shift and capture is timed by no mode.
+* Timing of any kind. The simulations have no cell delays. Timing of T17a is
+  in *Top BIST mend* and *Top sign-off*. The switch of ``scan_en`` between
+  shift and capture is timed by no mode.
 * The placed top (``make scan-sim-top-place``) and ``tck`` at 50 MHz (the run
   without ``--tck-with-shift``) on T17a. S20 and S21 read T16a's netlists.
 * A capture on ``hclk`` or ``tck``, launch and capture pulse pairs, and fault

@@ -1,5 +1,5 @@
-Top sign-off: the first whole run
-=================================
+Top sign-off: the whole runs
+============================
 
 The first whole run of ``signoff run signoff/vcache.toml`` on four jobs read
 the routed top of run T8 (rebuilt unchanged at commit baa26b0) with the
@@ -312,3 +312,35 @@ The clock, constraint (sdc, constrained, exceptions), routing and levels
 checks had not reported when this record was written, so the run's verdict is
 not recorded here. With electrical failing, it cannot end better than
 SIGNOFF FAIL.
+
+Fifth whole run (T17a)
+----------------------
+
+The fifth whole run, ``signoff run signoff/vcache.toml --record -j 12``, read
+T17a with the partition of run B7 at commit ef386e2, in the main working tree
+with only record files changed, right after the partition's whole run B9 had
+passed at the same commit. It gave SIGNOFF PASS after 3 h 11 min:
+
+.. code-block:: text
+
+   PASS  bench, equiv, coverage, rtl, gatesim (24 of 24), drc (3 of 3), placement, grid,
+         lvs (7 of 7), macros, crossings (16 of 16), parasitics, corners (17 of 17), power,
+         exceptions (3 of 3), constrained (33 of 33), clocks (44 of 44), sdc (40 of 40), routing
+   PASS  mutants      27 of 30 caught (1 other proved equivalent), 18 of 20 in control logic (3)
+   PASS  electrical   25 of 25 items passed
+         port_buffers: 0 ports meet logic with no buffer or pad between
+   PASS  slack        84 of 84 items passed      setup 0.0 ps (lockup latches), hold +10.3 ps (FF)
+   PASS  ir           VDD 0.88%, VSS 0.92% (at most 1.8%) at 130.8 mW
+   PASS  clocks       port_skew/func/SS/clk 36.6 ps (at most 45.45), 0 of 1304 port registers over
+   PASS  levels       vcache_bank build/signoff/vcache_bank/report.json says PASS
+   PASS  goals        0.999 triangles a cycle, 13 cycles all-hit latency, die 251,942 um2
+   SIGNOFF PASS vcache: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold is +10.3 ps at FF and +36.4 ps at SS in every mode. The two setup misses
+of 0.19 and 0.10 ps at input ports that the flow's own final stage reads
+(*Top BIST mend*) do not appear: the slack check's worst setup endpoints are
+the lockup latches' borrowed time, 0.0 ps. ``trst_n`` now drives a buffer of
+its own, so the electrical item that failed on T14h passes. The workload
+drop of 0.92% is lower than T14h's 1.33% on the denser grid of T16a. The run
+wrote its figures to ``runs/signoff.csv``. Together with B9 at the same
+commit, both levels give SIGNOFF PASS.
