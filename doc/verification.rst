@@ -70,8 +70,9 @@ The twelve runs take 118,662 core cycles. The core clock is stopped during the
 TAP steps of ``+test=bist`` that need no core, and ``hclk`` during most of
 its long waits. The times are the simulator's own CPU seconds and add up to
 31.5 s in this check, within the 40 s that the sign-off command asks for.
-The starts cut by core resets and the starts during a tag clear add 10,033
-cycles to the bist run. In the bist run a start during a tag clear is placed
+The bist run took 14,777 cycles on the bench of commit 15c67fe, before the
+starts cut by core resets and the starts during a tag clear were added, and
+24,810 now. In the bist run a start during a tag clear is placed
 from the pins: the TAP waits in Pause-DR and updates while ``tri_in_ready`` is
 low for the clear, and the bank's own assertion on ``bist_en`` fails the run
 if a busy bank sees it. On the RTL before the mends of commit b531a37 the
