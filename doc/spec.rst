@@ -513,10 +513,10 @@ state, configuration landed, the writer's next reference, the event counters
 and AXI errors).
 
 Both directions use four-phase request and acknowledge handshakes with held
-data. Status is transferred continuously. A configuration transfer starts when
-software writes a register, and when the core asks for one after its own
-reset. Each configuration transfer carries every configuration register as it
-reads at that moment. A fabric reset alone therefore starts no transfer and
+data. Status is transferred continuously. A write to ``CTRL``, ``PB_BASE``,
+``NEXT_REF`` or ``CMD`` starts a configuration transfer, and so does the core
+when it asks for one after its own reset. Each configuration transfer carries
+every configuration register as it reads at that moment. A fabric reset alone therefore starts no transfer and
 leaves the core's values as they were. A register write made while the core
 is in reset waits until the core has left reset, so that its command is not
 lost. These rules keep a reset of either side from corrupting a transfer:

@@ -337,7 +337,7 @@ run with one read bit of bank 5's data SRAM stuck at 1 reads 0x10800, which is
 bit 11.
 
 The fail bits read 0 until done is set, and stay until the next start is
-taken. During a run ``tri_in_ready`` is low, and every tag is cleared at its
+taken or a core reset. During a run ``tri_in_ready`` is low, and every tag is cleared at its
 end. *Kantele-VCache interface*, section *JTAG TAP*, gives the full start
 rule.
 
