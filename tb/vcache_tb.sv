@@ -2897,11 +2897,191 @@ module vcache_tb;
       fail($sformatf("%s: MBIST_STATUS %05x after the run, expected 10000", label, status[MBIST_STATUS_LENGTH-1:0]));
   endtask
 
+  // Read MBIST_STATUS and give the core cycle of its capture
+  task automatic tap_bist_status_timed(output logic [63:0] status, output longint capture_cycle);
+    // Falling TCK edge before the rising edge in Capture-DR within tap_bist_status
+    localparam int CAPTURE_EDGE = TAP_IR_LENGTH + 9;
+    fork
+      tap_bist_status(status);
+      begin
+        repeat (CAPTURE_EDGE) @(negedge tck);
+        @(posedge tck);
+        capture_cycle = cycle;
+      end
+    join
+  endtask
+
+  int held_work_case = 0;
+
+  // Test-mode start over work that the partners hold
+  // One triangle of three new indices misses in three places. Its results are held in the shader, or its
+  // writes are taken and their responses held, and an invalidate can wait behind them for the drain. None
+  // of this can complete once test_mode rises, yet the start must be taken and run to its end. MBIST_STATUS
+  // is polled every POLL_PERIOD cycles, placed so that one capture falls just before the longest run plus
+  // 1,100 cycles. The block is then returned to service by a core reset with test_mode low.
+  task automatic bist_start_over_held_work(input bit hold_responses, input bit invalidate, input bit solid_only);
+    // Falling TCK edge of Update-DR within tap_bist_start
+    localparam int UPDATE_EDGE = TAP_IR_LENGTH + MBIST_CTRL_LENGTH + 11;
+    localparam int POLL_PERIOD = 1000;
+    localparam int GIVE_UP = 13000;
+    string label;
+    logic [31:0] indices[3];
+    logic [7:0] draw;
+    logic [63:0] status;
+    int hold_wait;
+    int start_wait;
+    int limit;
+    int poll_lead;
+    int first_poll;
+    int saved_latency;
+    int saved_delay_min;
+    int saved_delay_max;
+    int dispatches_before;
+    int writes_before;
+    int discarded_before;
+    longint sent_cycle;
+    longint update_cycle;
+    longint capture_cycle;
+    longint polled;
+    longint running_seen;
+    longint done_seen;
+    bit late;
+
+    for (int v = 0; v < 3; v++) indices[v] = 32'h0011_0000 + 32'(held_work_case * 16 + v * 5);
+    draw = 8'hF0 + 8'(held_work_case);
+    held_work_case++;
+    hold_wait = $urandom_range(200, 20);
+    start_wait = $urandom_range(300, 50);
+    limit = (solid_only ? 2584 : 5144) + 1100;
+    if (hold_responses) label = "test-mode start over writes awaiting responses";
+    else label = "test-mode start over misses in the shader";
+    if (invalidate) label = {label, " and an invalidate"};
+    if (solid_only) label = {label, ", one background"};
+    else label = {label, ", both backgrounds"};
+    watchdog_cycles = 100000;
+
+    // Hold the shader's results or the write responses
+    saved_latency = shader_latency;
+    saved_delay_min = b_delay_min;
+    saved_delay_max = b_delay_max;
+    shader_latency = 1;
+    b_delay_min = 1;
+    b_delay_max = 3;
+    if (hold_responses) b_hold = 1'b1;
+    else foreach (indices[v]) shader_hold_index[indices[v]] = 1'b1;
+
+    // Send the triangle and wait for its misses to be held
+    dispatches_before = dispatch_count;
+    writes_before = write_count;
+    send(indices[0], indices[1], indices[2], draw, 1'b1);
+    sent_cycle = cycle;
+    while (!(dispatch_count - dispatches_before >= 3 && (!hold_responses || write_count - writes_before >= 3))
+           && cycle - sent_cycle < 1000) @(negedge clk);
+    if (dispatch_count - dispatches_before != 3 || (hold_responses && write_count - writes_before != 3))
+      fail($sformatf("%s: %0d dispatches and %0d writes after the triangle, expected 3 and %0d", label,
+                     dispatch_count - dispatches_before, write_count - writes_before, hold_responses ? 3 : 0));
+
+    // Invalidate behind the held work
+    if (invalidate) ahb_write(REG_CMD, 32'h1);
+    ahb_poll(REG_STATUS, 32'h3, invalidate ? 32'h1 << STATUS_INVALIDATE : 32'h0, 60, {label, ": STATUS with the work held"});
+
+    // Raise test_mode
+    wait_cycles(hold_wait);
+    stop_core_clocks();
+    test_mode = 1'b1;
+    start_core_clocks();
+    wait_cycles(start_wait);
+
+    // Start through the TAP, with the core clocks stopped until half a TCK period before the update
+    stop_core_clocks();
+    fork
+      tap_bist_start(solid_only);
+      begin
+        repeat (UPDATE_EDGE - 1) @(negedge tck);
+        @(posedge tck);
+        start_core_clocks();
+        @(negedge tck);
+        update_cycle = cycle;
+      end
+    join
+
+    // Poll MBIST_STATUS without the fabric clock
+    // A poll captures at most 13.5 TCK periods after it is called, so each is called that much ahead of its
+    // target. After the limit the polls go on only to show how the run ends.
+    hclk_running = 1'b0;
+    poll_lead = int'($ceil((2 * (TAP_IR_LENGTH + 9) + 1) * TCK_HALF_NS / clk_period_ns));
+    first_poll = limit % POLL_PERIOD;
+    if (first_poll < poll_lead) first_poll += POLL_PERIOD;
+    running_seen = -1;
+    done_seen = -1;
+    late = 1'b0;
+    for (int target = first_poll; target <= GIVE_UP; target += POLL_PERIOD) begin
+      while (cycle - update_cycle < target - poll_lead) @(negedge clk);
+      tap_bist_status_timed(status, capture_cycle);
+      polled = capture_cycle - update_cycle;
+      if (target == first_poll && status[MBIST_STATUS_LENGTH-1:0] != 19'h20000)
+        fail($sformatf("%s: MBIST_STATUS %05x at the first poll, %0d cycles after the update, expected 20000", label,
+                       status[MBIST_STATUS_LENGTH-1:0], polled));
+      if (status[MBIST_STATUS_DONE]) begin
+        done_seen = polled;
+        break;
+      end
+      if (!status[MBIST_STATUS_DONE + 1]) begin
+        fail($sformatf("%s: MBIST_STATUS %05x %0d cycles after the update, neither running nor done", label,
+                       status[MBIST_STATUS_LENGTH-1:0], polled));
+        break;
+      end
+      running_seen = polled;
+      if (target >= limit && !late) begin
+        late = 1'b1;
+        fail($sformatf("%s: MBIST_STATUS %05x %0d cycles after the update, not done within %0d", label,
+                       status[MBIST_STATUS_LENGTH-1:0], polled, limit));
+      end
+    end
+    hclk_running = 1'b1;
+    if (done_seen >= 0) begin
+      note($sformatf("%s: %0d cycles held, %0d in test mode, MBIST_STATUS %05x %0d cycles after the update, running at %0d",
+                     label, hold_wait, start_wait, status[MBIST_STATUS_LENGTH-1:0], done_seen, running_seen));
+      if (status[MBIST_STATUS_LENGTH-1:0] != 19'h10000)
+        fail($sformatf("%s: MBIST_STATUS %05x at done, expected 10000", label, status[MBIST_STATUS_LENGTH-1:0]));
+    end else begin
+      note($sformatf("%s: %0d cycles held, %0d in test mode, MBIST_STATUS %05x %0d cycles after the update", label,
+                     hold_wait, start_wait, status[MBIST_STATUS_LENGTH-1:0], polled));
+    end
+
+    // Leave test mode and reset the core, which drops the held triangle
+    discarded_before = discarded_count;
+    stop_core_clocks();
+    test_mode = 1'b0;
+    start_core_clocks();
+    core_reset_cycles(20);
+    if (discarded_count - discarded_before != 1)
+      fail($sformatf("%s: core reset dropped %0d triangles, expected the held one", label, discarded_count - discarded_before));
+    shader_hold_index.delete();
+    b_hold = 1'b0;
+    shader_latency = saved_latency;
+    b_delay_min = saved_delay_min;
+    b_delay_max = saved_delay_max;
+    wait_cycles(150);
+
+    // Check that the reset cleared MBIST_STATUS
+    stop_core_clocks();
+    tap_bist_status(status);
+    start_core_clocks();
+    if (status[MBIST_STATUS_LENGTH-1:0] != '0)
+      fail($sformatf("%s: MBIST_STATUS %05x after the core reset, expected 00000", label, status[MBIST_STATUS_LENGTH-1:0]));
+    watchdog_cycles = 4000;
+    last_progress_cycle = cycle;
+    epoch_cycle = cycle;
+  endtask
+
   // Run bist: TAP reset with TCK stopped leaves BIST off, a start during traffic is ignored (R9), then a
   // passing run of both backgrounds followed by a sweep of every set that hangs or fails on any tag left
   // behind, and a run of the solid background alone with one faulty data SRAM. Then, in both modes, a
   // start that a short core reset follows must be dropped, and in test mode a start during a tag clear
-  // must be taken and pass.
+  // must be taken and pass. Last, in test mode a start over misses or write responses that the partners
+  // hold, or over an invalidate waiting for them, must run to its end, and traffic must pass after the
+  // core reset that follows.
   task automatic run_bist();
     logic [31:0] pool[$];
     logic [31:0] data;
@@ -3007,6 +3187,27 @@ module vcache_tb;
     bist_start_in_clear(10, 1'b0);
     bist_start_in_clear(20, 1'b0);
     bist_start_in_clear(60, 1'b1);
+
+    // Leave test mode, then reset the core in functional mode
+    stop_core_clocks();
+    test_mode = 1'b0;
+    start_core_clocks();
+    core_reset_cycles(20);
+    wait_cycles(150);
+
+    // Test-mode starts over held misses, held write responses and a waiting invalidate
+    bist_start_over_held_work(1'b0, 1'b0, 1'b0);
+    bist_start_over_held_work(1'b0, 1'b0, 1'b1);
+    bist_start_over_held_work(1'b1, 1'b0, 1'b0);
+    bist_start_over_held_work(1'b1, 1'b0, 1'b1);
+    bist_start_over_held_work(1'b0, 1'b1, 1'b1);
+
+    // Traffic after the last core reset
+    send(pool[0], pool[1], pool[2], 8'hEA, 1'b1);
+    send_random(pool, 20, 8'hEA, 10);
+    wait_quiet("traffic after the starts over held work");
+    note($sformatf("traffic after the starts over held work: %0d triangles out", output_count));
+    check_counters("after the starts over held work");
   endtask
 
   // ---------------------------------------------------------------------------
