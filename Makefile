@@ -129,6 +129,7 @@ check-floorplan-faults: $(BANK)/3_place.odb
 # fill the cores that it leaves idle. Each line of a run is labelled with its step.
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 CI_DIR := $(BUILD)/ci
 CI_STEPS ?= 6
 CI_SIDE_JOBS ?= 4
@@ -538,7 +539,7 @@ bench-seeds:
 	BUILD_DIR=$(BUILD)/tb/seeds SEEDS="$(BENCH_SEEDS)" tb/run.sh $(BENCH_RANDOM_RUNS)
 
 signoff-bank: $(BANK)/6_final.odb $(BANK)/6_final.gds $(BANK_VIEWS)
-	$(SIGNOFF) run signoff/vcache_bank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/vcache_bank
+	$(SIGNOFF) run signoff/vcache_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/vcache_bank
 
 signoff-top: signoff-bank $(TOP)/6_final.odb $(TOP)/6_final.gds signoff/vcache_bumps.toml
-	$(SIGNOFF) run signoff/vcache.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/vcache
+	$(SIGNOFF) run signoff/vcache.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/vcache

@@ -344,10 +344,10 @@ start and bits [2:1] as last written. A start is taken only while
 start at any other time is refused. No run starts, and ``MBIST_STATUS[18]`` is
 set. A start that is taken clears done and refused and sets running. During a
 run ``STATUS[2]`` is 1 and ``tri_in_ready`` is low. At the end of the run done
-is set, the fail bits are captured and every tag is cleared. The fail bits
-read 0 while done is 0. Done and the fail bits stay readable until the next
-start is taken or a core reset. A core reset drops a pending start, as
-`Requests that meet`_ gives.
+is set, the fail bits are captured and every tag is cleared once the block has
+drained. The fail bits read 0 while done is 0. Done and the fail bits stay
+readable until the next start is taken or a core reset. A core reset drops a
+pending start, as `Requests that meet`_ gives.
 
 Requests that meet
 ==================
@@ -424,7 +424,11 @@ resource, or says that the order is free.
        writes`_.
    * - BIST start during traffic
      - Refused, with ``MBIST_STATUS[18]`` set, unless ``test_mode`` is 1.
-       With ``test_mode`` 1 a start is taken whatever the block holds.
+       With ``test_mode`` 1 a start is taken whatever the block holds, and
+       the run begins once no tag clear is under way. Pending misses and
+       writes that wait for a response do not delay it. The run overwrites
+       both SRAMs, so the work that the block holds is lost. Apply a core
+       reset before functional traffic.
    * - ``NEXT_REF`` write or invalidate at a core reset
      - A write made while the core is in reset waits, and its command takes
        effect after the reset. A command already on its way when the reset
@@ -560,7 +564,10 @@ cycle after its pin.
                                       result queue are empty, no entry is in
                                       use, and every result credit is back
    ``bist_en``            in   1      the SRAM ports belong to BIST, raised only
-                                      while the bank is idle
+                                      while ``bank_ready`` is high. Lookups,
+                                      releases and result sends wait while it
+                                      is high, and a tag or position write
+                                      under way as it rises is lost
    ``bist_valid``         in   1      one March operation
    ``bist_write``         in   1      the operation is a write
    ``bist_addr``          in   8      address of the operation

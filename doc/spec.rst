@@ -434,9 +434,9 @@ random. The top sends ``clear_req`` only after draining the block.
 the result queue is empty, no entry is in use and every result credit has come
 back, so that a drained top also has an empty return path.
 
-Assertions in the bank check that ``clear_req`` and a rising ``bist_en`` reach
-an idle bank, and that a merge joins a live entry whose release has not been
-written.
+Assertions in the bank check that ``clear_req`` reaches an idle bank, that
+``bist_en`` rises only while ``bank_ready`` is high, and that a merge joins a
+live entry whose release has not been written.
 
 Memories
 ========
@@ -756,10 +756,17 @@ The start crosses from ``tck`` as a level that the core acknowledges, and the
 TAP drops it once it sees the acknowledge. After a core reset the acknowledge
 stays high until the synchronized start has been seen low once, so that a
 start still pending at the reset is dropped rather than taken. A start that is
-taken waits before its first broadcast until every bank is idle and ready and
-no tag clear is under way. Only a test-mode start can meet such a clear, for
-example after a core reset, an invalidate or an earlier run, because an
-ordinary start needs an idle block.
+taken waits before its first broadcast until no tag clear is under way or due,
+and the sequencer starts no clear from then until the run has ended. A drain
+for an invalidate or a sequence wrap that meets the run ends in the clear after
+it. Only a test-mode start can meet a clear, for example after a core reset, an
+invalidate or an earlier run, because an ordinary start needs an idle block.
+
+A test-mode start does not wait for the banks to go idle, because the shaded
+results and write responses that would free their entries cannot arrive while
+``test_mode`` is high. The run then overwrites both SRAMs under work that the
+block still holds, and the clear after it waits until the block has drained.
+Apply a core reset before functional traffic after such a run.
 
 Floorplan
 =========

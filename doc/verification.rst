@@ -75,8 +75,8 @@ starts cut by core resets and the starts during a tag clear were added, and
 24,810 now. In the bist run a start during a tag clear is placed
 from the pins: the TAP waits in Pause-DR and updates while ``tri_in_ready`` is
 low for the clear, and the bank's own assertion on ``bist_en`` fails the run
-if a busy bank sees it. On the RTL before the mends of commit b531a37 the
-first start cut by a reset read ``MBIST_STATUS`` 0x40000, and with only the
+if a bank that is clearing sees it. On the RTL before the mends of commit
+b531a37 the first start cut by a reset read ``MBIST_STATUS`` 0x40000, and with only the
 start crossing mended the first start during a clear stopped on that
 assertion.
 

@@ -129,6 +129,7 @@ module vcache
   logic [REF_BITS-1:0]   next_ref_value;
   logic [REF_BITS-1:0]   next_ref;
   logic                  invalidate_req;
+  logic                  bist_taken;
   logic                  bist_running;
   logic                  bist_done;
   logic                  bist_en;
@@ -140,7 +141,7 @@ module vcache
   logic                  bist_clear;
   logic [15:0]           bist_fail;
   logic                  core_idle;
-  logic                  banks_quiet;
+  logic                  launch_ready;
   logic                  axi_error_valid;
   logic [1:0]            axi_error_resp;
   logic [REF_BITS-1:0]   axi_error_ref;
@@ -171,7 +172,7 @@ module vcache
     .ahb_hresp         (ahb_hresp),
     .ahb_hrdata        (ahb_hrdata),
     .core_idle         (core_idle),
-    .banks_quiet       (banks_quiet),
+    .launch_ready      (launch_ready),
     .next_ref          (next_ref),
     .axi_error_valid   (axi_error_valid),
     .axi_error_resp    (axi_error_resp),
@@ -189,6 +190,7 @@ module vcache
     .next_ref_load     (next_ref_load),
     .next_ref_value    (next_ref_value),
     .invalidate_req    (invalidate_req),
+    .bist_taken        (bist_taken),
     .bist_running      (bist_running),
     .bist_done         (bist_done),
     .bist_en           (bist_en),
@@ -228,10 +230,11 @@ module vcache
     .cfg_valid         (cfg_valid),
     .cfg_enable        (cfg_enable),
     .invalidate_req    (invalidate_req),
+    .bist_taken        (bist_taken),
     .bist_running      (bist_running),
     .bist_done         (bist_done),
     .core_idle         (core_idle),
-    .banks_quiet       (banks_quiet),
+    .launch_ready      (launch_ready),
     .wrap_request      (wrap_request),
     .input_empty       (input_empty),
     .units_empty       (units_empty),

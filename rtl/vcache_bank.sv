@@ -439,10 +439,10 @@ module vcache_bank
     if (!reset_n && reset_held) reset_seen <= 1'b1;
   end
 
-  // Check that clears and memory tests start on an idle bank
+  // Check that clears start on an idle bank and memory tests outside a clear
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !clear_req || bank_idle)
     else $error("clear_req while the bank is busy");
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !bist_en || bist_en_q || bank_idle)
-    else $error("bist_en raised while the bank is busy");
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_seen) !bist_en || bist_en_q || bank_ready)
+    else $error("bist_en raised during a tag clear");
 
 endmodule

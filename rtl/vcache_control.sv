@@ -33,7 +33,7 @@ module vcache_control #(
 
   // Core status and events
   input  logic         core_idle,
-  input  logic         banks_quiet,
+  input  logic         launch_ready,
   input  logic [23:0]  next_ref,
   input  logic         axi_error_valid,
   input  logic [1:0]   axi_error_resp,
@@ -55,6 +55,7 @@ module vcache_control #(
   output logic         invalidate_req,
 
   // Memory BIST
+  output logic         bist_taken,
   output logic         bist_running,
   output logic         bist_done,
   output logic         bist_en,
@@ -293,7 +294,8 @@ module vcache_control #(
     .test_mode(test_mode),
     .cfg_enable(cfg_enable),
     .core_idle(core_idle),
-    .banks_quiet(banks_quiet),
+    .launch_ready(launch_ready),
+    .taken(bist_taken),
     .bist_en(bist_en),
     .bist_valid(bist_valid),
     .bist_write(bist_write),

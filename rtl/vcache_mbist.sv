@@ -13,7 +13,8 @@ module vcache_mbist #(
   input  logic        test_mode,
   input  logic        cfg_enable,
   input  logic        core_idle,
-  input  logic        banks_quiet,
+  input  logic        launch_ready,
+  output logic        taken,
 
   // Broadcast to the memory wrappers
   output logic        bist_en,
@@ -68,10 +69,11 @@ module vcache_mbist #(
   // Take a start only while disabled and drained, or in test mode
   assign accept = start && phase_q == IDLE && (test_mode || (!cfg_enable && core_idle));
 
-  // Launch only into quiet banks
-  // A test-mode start can arrive during a tag clear, so the broadcast waits in HOLD until every bank
-  // is idle and ready. The end of a run starts a clear one cycle before banks_quiet falls.
-  assign launch = banks_quiet && !done_pulse;
+  // Launch outside a tag clear
+  // A test-mode start can arrive during a clear, so the broadcast waits in HOLD until no clear is under
+  // way or due. The sequencer starts no clear from a taken start to the end of the run.
+  assign launch = launch_ready;
+  assign taken = accept;
 
   // Element table: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 up(r0)
   assign two_ops = element_q != 3'd0 && element_q != LAST_ELEMENT;

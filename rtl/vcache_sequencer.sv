@@ -9,10 +9,11 @@ module vcache_sequencer
   input  logic             cfg_valid,
   input  logic             cfg_enable,
   input  logic             invalidate_req,
+  input  logic             bist_taken,
   input  logic             bist_running,
   input  logic             bist_done,
   output logic             core_idle,
-  output logic             banks_quiet,
+  output logic             launch_ready,
 
   // Units
   input  logic             wrap_request,
@@ -52,7 +53,7 @@ module vcache_sequencer
   logic             drained;
   logic             clear_done_q;
   logic             core_idle_q;
-  logic             banks_quiet_q;
+  logic             launch_ready_q;
   logic             reset_n_q;
 
   // Local copy of the core reset
@@ -77,8 +78,9 @@ module vcache_sequencer
       RUN: begin
         if (invalidate_req || bist_done || wrap_request) state_next = DRAIN;
       end
+      // A drain that meets a BIST run ends in the clear after the run
       DRAIN: begin
-        if (drained) state_next = CLEAR;
+        if (drained && !bist_taken && !bist_running) state_next = CLEAR;
       end
       CLEAR: begin
         state_next = SETTLE;
@@ -97,7 +99,7 @@ module vcache_sequencer
       clear_done_q <= 1'b0;
       bist_drain_q <= 1'b0;
       core_idle_q <= 1'b0;
-      banks_quiet_q <= 1'b0;
+      launch_ready_q <= 1'b0;
     end else begin
       state_q <= state_next;
       if (state_q == CLEAR) cleared_q <= '0;
@@ -106,14 +108,14 @@ module vcache_sequencer
       if (bist_done) bist_drain_q <= 1'b1;
       else if (state_q == CLEAR) bist_drain_q <= 1'b0;
       core_idle_q <= (state_next == START || state_next == RUN) && drained && input_empty && (&bank_ready);
-      banks_quiet_q <= (state_next == START || state_next == RUN) && (&bank_idle) && (&bank_ready);
+      launch_ready_q <= (state_next == START || state_next == RUN || state_next == DRAIN) && (&bank_ready);
     end
   end
 
   assign clear_req = state_q == CLEAR;
   assign clear_done = clear_done_q;
   assign core_idle = core_idle_q;
-  assign banks_quiet = banks_quiet_q;
+  assign launch_ready = launch_ready_q;
 
   // Accept only in the running state with a landed and enabled configuration
   assign accept_enable = state_next == RUN && cfg_valid && cfg_enable && !bist_running;
