@@ -105,6 +105,10 @@ $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/image.tcl
 	IMAGE_DEF=$(TOP)/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_LEFS=$(BANK)/views/vcache_bank.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(TOP)/logs/3_place_image.log 2>&1
 
+# The floorplan stage writes its DEF beside the database
+$(TOP)/2_floorplan.def: $(TOP)/2_floorplan.odb
+	@test -f $@
+
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/3_place.png
 
@@ -308,9 +312,14 @@ FAULT_MACRO ?= data
 NETLIST_RUN = DESIGN=$(NETLIST_DESIGN) NETLIST_SIM=$(NETLIST_SIM) FAULT_BANK=$(FAULT_BANK) \
   FAULT_MACRO=$(FAULT_MACRO) BUILD_DIR=$(BUILD)/bist tb/run_netlist.sh
 
-# The runner checks its own inputs and fails on a missing netlist, so the rules name no files.
-# Use NETLIST_DESIGN=placed for the placed top with the routed bank, or rtl for the RTL.
+# Use NETLIST_DESIGN=placed for the placed top with the routed bank, or rtl for the RTL. The runner
+# also checks its own inputs and fails on a missing netlist.
+NETLIST_FILES_routed := $(TOP)/6_final.v $(BANK)/6_final.v
+NETLIST_FILES_placed := $(TOP)/3_place.odb $(BANK)/6_final.v
+NETLIST_FILES_rtl :=
 .PHONY: bist-sim bist-sim-fault reset-sim reset-sim-rtl netlist-sim-faults netlist-sim
+
+bist-sim bist-sim-fault reset-sim netlist-sim-faults: $(NETLIST_FILES_$(NETLIST_DESIGN))
 
 bist-sim:
 	$(NETLIST_RUN) bist bist-test-mode bist-refused
