@@ -341,7 +341,9 @@ netlist-sim-faults:
 netlist-sim: bist-sim bist-sim-fault reset-sim netlist-sim-faults
 
 # Flat timing of the top and its banks, one session per corner
+# The core ports are timed from the reference register that the port clock report names.
 FLAT := $(BUILD)/flat
+PORT_CLOCK := $(BUILD)/port_clock
 FLAT_CORNERS := SS FF
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
@@ -357,8 +359,9 @@ $(FLAT)/sums/flat_%.sum: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIS
 
 # The figures file is deleted at the start of a run and written at its end, misses included,
 # so the summary below judges every corner again each time.
-$(FLAT)/flat_%.json: $(FLAT)/sums/flat_%.sum
+$(FLAT)/flat_%.json: $(FLAT)/sums/flat_%.sum $(PORT_CLOCK)/func_%.log
 	@mkdir -p $(FLAT)/logs
+	CLK_REFERENCE_PIN="$$(sed -n 's/^port_clock: func $* clk reference pin //p' $(PORT_CLOCK)/func_$*.log)" \
 	BANK_DIR=$(BANK) OUT_DIR=$(FLAT) LIB_CORNER=$* SDC=$(TOP_SDC) BANK_SDC=$(BANK_SDC) SETTINGS=$(TOP_SETTINGS) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(FLAT_BANK_SPEF) \
@@ -371,7 +374,6 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/flat_$(corner).json)
 	  --corners $(FLAT_CORNERS) --out $(FLAT)/flat_timing.rst
 
 # Clock arrival at the top's port registers, one session a corner
-PORT_CLOCK := $(BUILD)/port_clock
 PORT_CLOCK_CORNERS := SS TT FF
 
 $(PORT_CLOCK)/func_%.log: $(TOP)/6_final.def $(TOP)/6_final.spef $(BANK_VIEWS) $(TOP_SDC) $(TOP_SETTINGS) flow/port_clock.tcl

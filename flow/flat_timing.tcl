@@ -238,6 +238,28 @@ if {[llength $sram_derates] != 4} {
 # The top's clock tree exists once it is routed, and its ports are then timed against it
 set ::clock_tree_built [expr {$top_spef ne "none"}]
 
+# Time the core ports from the register that the top's own session takes as its reference
+# Flat, the mean clock arrival would also count the banks' flops, about 60,000 registers that are on no
+# port path, and pull the reference over 100 ps earlier than the top's sign-off takes it.
+set sdc $::env(SDC)
+if {$::clock_tree_built} {
+  if {![info exists ::env(CLK_REFERENCE_PIN)] || $::env(CLK_REFERENCE_PIN) eq ""} {
+    error "flat: CLK_REFERENCE_PIN names no register for the core ports"
+  }
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set fixed "\[list -clock clk -reference_pin \[get_pins {$::env(CLK_REFERENCE_PIN)}\]\]"
+  if {[regsub -all {\[at_mean_arrival clk\]} $text $fixed text] != 1} {
+    error "flat: $sdc does not take the core ports' reference from at_mean_arrival clk exactly once"
+  }
+  set sdc $out_dir/[file rootname [file tail $sdc]]_$corner.sdc
+  set handle [open $sdc w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "flat: core ports are timed from $::env(CLK_REFERENCE_PIN), the top's reference at $corner"
+}
+
 set modes {func shift capture bist}
 if {[info exists ::env(FLAT_MODES)]} {
   set modes $::env(FLAT_MODES)
@@ -252,17 +274,14 @@ foreach mode $modes {
 
   # Read the mode's constraints and time the clocks through both trees
   set ::env(SIGNOFF_MODE) $mode
-  read_constraints $::env(SDC)
+  read_constraints $sdc
   foreach derate $sram_derates {
     if {[regexp {\[(WARNING|ERROR)} [run_captured $derate]]} {
       error "flat: $derate matches nothing"
     }
   }
   set_propagated_clock [all_clocks]
-  set reference [at_mean_arrival clk]
-  if {[llength $reference] == 4} {
-    puts "flat: core ports are timed from [get_full_name [lindex $reference 3]]"
-  } else {
+  if {!$::clock_tree_built} {
     puts "flat: core ports are timed from the ideal clock"
   }
 

@@ -46,6 +46,7 @@ puts "port_clock: $mode $lib_corner: [dict size $port_instances] registers on po
 set ps [sta::time_sta_ui 1e-12]
 foreach clock $clocks {
   set reference [mean_clock_arrival $clock]
+  puts "port_clock: $mode $lib_corner $clock reference pin [get_full_name [lindex [at_mean_arrival $clock] 3]]"
   set edges [lmap time [[lindex [get_clocks $clock] 0] waveform] {sta::time_sta_ui $time}]
   set times {}
   set worst {}
