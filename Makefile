@@ -277,10 +277,10 @@ check-targets-faults: $(BANK)/6_final.def $(BANK)/2_floorplan.odb $(BANK_LEF) $(
 
 # Capture IR drop of both levels
 # The bank is fed at its M6 supply pins and the top from its bumps on M9. The top is judged on
-# its routed layout once there is one, and on the placement before that, as an estimate.
+# its routed layout. TOP_IR_SOURCE=3_place gives an estimate from the placement.
 IR := $(BUILD)/ir
 CAPTURE_IR_COMMON := flow/capture_ir.tcl flow/util.tcl flow/platform.tcl flow/checks.tcl
-TOP_IR_SOURCE ?= $(if $(wildcard $(TOP)/6_final.odb),6_final,3_place)
+TOP_IR_SOURCE ?= 6_final
 
 $(IR)/bank/capture_ir.json: $(BANK)/6_final.odb $(BANK)/6_final.spef $(BANK_SDC) $(BANK_SETTINGS) $(CAPTURE_IR_COMMON)
 	@mkdir -p $(IR)/bank
