@@ -155,3 +155,15 @@ place. Its last check (mutants) reported 1,183 s after the start:
 
 The recorded figures did not change, so ``runs/signoff.csv`` came out as B8
 left it.
+
+Run B10
+-------
+
+Run B10 is the bank's sign-off inside the one ``make -j2 -k signoff`` from a
+clean clone of commit edf9506 (*Top BIST launch mend*), with ``--record`` on
+eleven jobs. The bank's RTL changed only in its assertion on ``bist_en``, and
+the flow rebuilt B7's layout byte for byte (DEF SHA-256 begins
+de5115404c45). It gave SIGNOFF PASS with 27 items passed: setup +23.4 ps at
+SS, hold +9.7 ps at FF, lines and branches 100%, mutants 27 of 30 and 19 of
+20 in control logic. The lock item was not applicable in that clone. The
+recorded bank figures did not change.

@@ -246,3 +246,29 @@ views were built, so the manifest was written again from that table by
 the final stage's setup of -0.2 ps at SS, which comes from the two input port
 misses that *Top BIST mend* records. The bank's check repeats B7's final stage
 figures, setup +19.2 ps and hold +10.0 ps.
+
+The views of T18a and B10 (B7's layout) were built and checked with
+``make handoff-check`` in the clean clone of commit edf9506 in which the one
+``make signoff`` ran, in a second make call with ``make pictures`` and
+``make scan-order``, while the top's sign-off run went on. Those two had
+written three layout pictures and the chain order file again, so the manifest
+marks both levels as dirty. T18a's row was added to the layout table after the
+views were built, and the manifest was written again from it. Every view
+passed:
+
+.. code-block:: text
+
+   vcache_bank: layout run B7 (Bank back end), views built 2026-12-22T23:13:08Z
+   vcache: layout run T18a (Top BIST launch mend), views built 2026-12-22T23:14:38Z
+   vcache: VDD M9 pins 78, bumps 78, 78 covered
+   vcache: VSS M9 pins 75, bumps 75, 75 covered
+   vcache: final stage setup +0.0 ps, hold +10.7 ps; hand-off netlist, SPEF and constraints setup -0.0 (SS), hold +10.7 (SS and FF)
+   Level   Corner  Variant  Check  Ports  Timed           Without credit
+   vcache  SS      model    setup  1090   -1.1 to +31.1   -1.1 to +48.7
+   vcache  SS      model    hold   1090   -1.1 to +30.3   -0.1 to +47.6
+   vcache  FF      model    setup  1090   -1.3 to +17.4   -1.3 to +27.7
+   vcache  FF      model    hold   1090   -1.6 to +16.9   -0.3 to +27.4
+   PASS every view
+
+T18a is not signed off (*Top BIST launch mend*), so these views carry its
+misses: the capture drop and the port skew that the record gives.

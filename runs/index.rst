@@ -1,16 +1,17 @@
 Runs
 ====
 
-One row for each layout run that decided something. Timing is the
-functional mode at SS with 5% derates and 27 ps uncertainty on estimated
-wires up to placement and extracted after routing; hold, overflow and DRC
-are given once routing exists. The records
-beside this table give the paths and the diagnosis: *Bank placement* for
-runs B1 to B3, *Bank back end* for B4 to B9, *Top placement* for runs T1 to T5 and
-*Top back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock
-tree* for T14a to T14h, *Top power grid* for T15a to T16c and *Top BIST
-mend* for T17a. *Test runs* records the scan, BIST and reset
-simulations of the final netlists, and *CI time* the time of each CI step.
+One row for each layout run that decided something. Timing is the functional
+mode at SS with 5% derates and 27 ps uncertainty on estimated wires up to
+placement and extracted after routing; hold, overflow and DRC are given once
+routing exists. The records beside this table give the paths and the
+diagnosis: *Bank placement* for runs B1 to B3, *Bank back end* for B4 to B9
+and *Top BIST launch mend* for B10, *Top placement* for runs T1 to T5 and *Top
+back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock tree*
+for T14a to T14h, *Top power grid* for T15a to T16c, *Top BIST mend* for T17a
+and *Top BIST launch mend* for T18a and T18b. *Test runs* records the scan,
+BIST and reset simulations of the final netlists, and *CI time* the time of
+each CI step.
 
 .. table::
 
@@ -27,6 +28,7 @@ simulations of the final netlists, and *CI time* the time of each CI step.
    B7     cadf8ca    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    B8     ba33c9a    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    B9     ef386e2    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
+   B10    edf9506    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    T1     none       placement        -739.8      -392        --           332% peak, 1% of die    --     not recorded
    T2     none       placement        -639.9      -264        --           406% peak, 1% of die    --     not recorded
    T3     da2b50c    placement        -389.5      -27.4       --           113% peak, none over    --     not recorded
@@ -92,6 +94,10 @@ simulations of the final netlists, and *CI time* the time of each CI step.
                      ECO                                                   global route
    T17a   ef386e2    sign-off PASS    -0.19       -0.0003     +10.4        6 edges short at        0      15,414 of cells
                                                                            global route
+   T18a   edf9506    sign-off FAIL    0.0         0           +10.7        6 edges short at        0      15,338 of cells
+                                                                           global route
+   T18b   none       final, after     -2.8        -0.0055     -0.4         6 edges short at        0      not recorded
+                     ECO                                                   global route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
@@ -111,6 +117,11 @@ multiplexers, which was not kept. T14a to T14h change only the clock tree
 stage on T13h's placement; their WNS and TNS are the ECO stage's, which times
 both corners in one session, and *Top clock tree* gives each at SS alone.
 T14h is T14f's settings with one buffer more. T17a, with the flow of commit
-ef386e2, is the top's current layout, and its WNS and TNS are the final
-stage's at SS alone; its whole sign-off (*Top sign-off*) met setup and read
-hold +10.3 ps at FF. A WNS of 0.0 is a lockup latch's borrowed time.
+ef386e2, was signed off, and its WNS and TNS are the final stage's at SS
+alone; its whole sign-off (*Top sign-off*) met setup and read hold +10.3 ps at
+FF. T18a, with the BIST launch mend, is the top's current layout, built in
+one ``make signoff`` from a clean clone of commit edf9506; its WNS and TNS are
+the final stage's at SS alone. Its whole sign-off failed on port skew alone
+(53.3 ps against 45.45 ps). T18b ran on T18a's placement with the clock gates
+split into copies of 32 registers, which was not kept. A WNS of 0.0 is a
+lockup latch's borrowed time.

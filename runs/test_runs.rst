@@ -1,8 +1,9 @@
 Test runs on the final netlists
 ===============================
 
-The scan, BIST and reset simulations were run on the final netlists, the top
-of run T17a and the partition of run B7, with seed 1, at commit ef386e2. The
+The scan, BIST and reset simulations were run on the final netlists of each
+layout. The runs below were made on the top of run T17a and the partition of
+run B7, with seed 1, at commit ef386e2; `Runs on T18a`_ gives the latest. The
 checks and runners there are those of commit 5e72760, which the runs on T16a
 used. Every run was part of one make call with three jobs, together with the
 layout, floorplan, capture drop, flat timing, port clock and chain order
@@ -69,6 +70,38 @@ once, as the prerequisite of ``make scan-capture-faults``, which then read
 C10's unload files. The log shows no synthesis or layout step, so every run
 read the netlists in the table above. ``make scan-order`` wrote the chain
 order file from T17a's netlists, with 328 segment rows against T16a's 348.
+
+Runs on T18a
+------------
+
+The one ``make -j2 -k signoff`` from a clean clone of commit edf9506 (*Top
+BIST launch mend*) ran the project's checks on the final netlists of T18a
+(SHA-256 begins 99675ff43565) and of B10, which equals B7's (226f81630f53),
+beside the sign-off command's runs. Their names go on as S24, S25, C11 and
+C12.
+
+.. table:: Runs on T18a
+
+   ====  ==================================  ======================================  ======
+   Run   Command                             Result                                  Time
+   ====  ==================================  ======================================  ======
+   S24   ``make scan-sim-bank``              pass, 5 chains, 3,198 cycles            3 s
+   S25   ``make scan-sim-top``               pass, 40 chains, 4,244 cycles           41 s
+   C11   ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     8 s
+   C12   ``make scan-capture-top``           pass, 6 patterns, 506,922 bits equal    213 s
+   --    ``make bist-sim``                   pass, 5,149 cycles, 16 macros good      --
+   --    ``make bist-sim-fault``             pass, bank 5's data SRAM named          --
+   --    ``make reset-sim``                  pass, no unknown control output         --
+   --    ``make netlist-sim-faults``         4 of 4 bad inputs caught                --
+   --    ``make scan-order``                 40 chains and 114 lockup latches        --
+                                             written to the chain order file
+   ====  ==================================  ======================================  ======
+
+``make scan-order`` ran in a second make call in the same clone, once the
+project's checks had ended. The broken
+copies of ``make scan-sim-faults`` and ``make scan-capture-faults``, the placed
+top and ``tck`` at 50 MHz were not simulated on T18a. The capture drop and
+flat timing of this run are in *Top BIST launch mend*.
 
 .. table:: Runs on T16a
 

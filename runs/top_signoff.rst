@@ -344,3 +344,15 @@ its own, so the electrical item that failed on T14h passes. The workload
 drop of 0.92% is lower than T14h's 1.33% on the denser grid of T16a. The run
 wrote its figures to ``runs/signoff.csv``. Together with B9 at the same
 commit, both levels give SIGNOFF PASS.
+
+Sixth whole run (T18a)
+----------------------
+
+The sixth whole run read T18a with the partition of run B10, inside the one
+``make -j2 -k signoff`` from a clean clone of commit edf9506, with
+``--record`` on eleven jobs. It gave SIGNOFF FAIL: 27 items passed and clocks
+failed, on port skew alone (53.3 ps against 45.45 ps at SS, 228 of 1,313
+port registers over). Slack passed 84 of 84 (setup 0.0 ps at the lockup
+latches, hold +10.5 ps at FF), electrical 25 of 25 and ir at 0.92% on the
+worse rail at 130.4 mW. *Top BIST launch mend* gives every item, the cause of
+the port skew and the trial that followed.
