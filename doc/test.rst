@@ -13,8 +13,9 @@ top, which you start and read through the JTAG TAP.
 The functional ports and the TAP's registers are specified in
 *Kantele-VCache interface*, and the test structures in *Kantele-VCache
 specification*, section *Modes and test*. The figures here are read from the
-final netlists, those of run T17a for the top and run B7 for the partition
-(*Top BIST mend* and *Bank back end*), unless a run is named.
+final netlists, those of run T18a for the top and run B10 for the partition,
+which is B7's layout (*Top BIST launch mend* and *Bank back end*), unless a
+run is named.
 
 Test ports
 ==========
@@ -69,7 +70,7 @@ between a rising edge and 4 ns after it, and the next rising edge takes it.
 Strobe ``scan_out`` from 6 ns after a rising edge up to the next one.
 Sign-off times shift with these budgets. Every shift item of run T11 passed,
 and the sign-off command's slack check of run T14f met shift at SS and TT
-(*Top clock tree*). The sign-off command's whole run of T17a, the current
+(*Top clock tree*). The sign-off command's whole run of T18a, the current
 layout, met shift in every corner (*Top sign-off*).
 
 Chains 15 to 18 also hold the eight flops of the BIST status synchronizer
@@ -89,10 +90,10 @@ Capture
 For a capture you hold ``test_mode`` high, so every clock gate stays open,
 keep ``rst_n`` and ``hresetn`` high and ``trst_n`` low, and bring ``scan_en``
 low for the capture pulse. Sign-off times capture at speed, with ``clk`` at
-1.1 GHz and ``hclk`` at 533 MHz. The flow's own timing of run T17a is given in
-*Top BIST mend*. The flat timing check of T17a passed capture at SS and FF,
-with hold +8.8 ps at FF, and the sign-off command's whole run of T17a met
-capture at SS, TT and FF, with hold +10.3 ps at FF (*Top sign-off*).
+1.1 GHz and ``hclk`` at 533 MHz. The flow's own timing of run T18a is given in
+*Top BIST launch mend*. The flat timing check of T18a passed capture at SS and
+FF, with hold +10.0 ps at FF, and the sign-off command's whole run of T18a met
+capture at SS, TT and FF, with hold +10.5 ps at FF (*Top sign-off*).
 
 The constraints hold ``scan_en`` constant within each mode, so its change
 between shift and capture is not timed. Change it only while the clocks are
@@ -118,22 +119,24 @@ in each pattern (run C10), so random fill stays below that case, but a pattern
 that toggles more than half of the flops goes beyond what the grid was checked
 for.
 
-.. table:: Capture-case power and drop at SS, 0.63 V (runs B7 and T17a, ``make capture-ir``)
+.. table:: Capture-case power and drop at SS, 0.63 V (runs B10 and T18a, ``make capture-ir``)
 
    ============================  ============  ============  ============
    Level                         Power         VDD drop      VSS drop
    ============================  ============  ============  ============
    Partition, each               34.3 mW       0.497%        0.529%
-   Top, with its eight banks     412.6 mW      2.127%        2.349%
-   Both levels together                        2.624%        2.878%
+   Top, with its eight banks     412.2 mW      2.317%        2.571%
+   Both levels together                        2.814%        **3.100%**
    ============================  ============  ============  ============
 
 The partition's power is 29.8 mW of cells and 4.5 mW of SRAMs, and the top's
-is 138.2 mW of its own cells and 274.4 mW of the banks. Both rails are within
-the 3% limit, so ``make capture-ir`` passes on T17a. The grid is T16a's, and
-VSS is within the limit by 0.12% only. *Top BIST mend* gives its worst point.
-Earlier layouts read 3.54% and 4.58% (T11), 3.23% and 3.66% (T13h), 3.26%
-and 3.93% (T14h) and 2.86% and 3.05% (T16a).
+is 137.7 mW of its own cells and 274.4 mW of the banks. VSS is over the 3%
+limit, so ``make capture-ir`` fails on T18a, and the miss stands in
+``signoff/pending``. The grid is T16a's. *Top BIST launch mend* gives the
+worst point. Earlier layouts read 3.54% and 4.58% (T11), 3.23% and 3.66%
+(T13h), 3.26% and 3.93% (T14h), 2.86% and 3.05% (T16a) and 2.62% and 2.88%
+(T17a), so a pattern on T18a's layout that toggles half of the flops can
+droop more than the limit allows.
 
 Resets in test
 --------------
@@ -197,7 +200,7 @@ and each part into five segments. A segment holds half of its ``clk`` flops,
 then its ``hclk`` and ``tck`` flops, then the rest of its ``clk`` flops.
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, which the flow's repair can resize,
-though it resized none in T17a) is placed wherever a chain passes from one
+though it resized none in T18a) is placed wherever a chain passes from one
 clock tree to another. Each chain has one at the entry of its partition and
 one at the exit. A chain that holds ``hclk`` flops has two more, one into that
 domain and one out of it. Chains 15 to 18 hold the ``tck`` flops right after
@@ -205,7 +208,7 @@ their ``hclk`` flops and have three more: ``clk`` to ``hclk``, ``hclk`` to
 ``tck`` and ``tck`` to ``clk``. The latch is clocked by the launching side and is open while that clock is
 low, so it adds no cycle to the chain.
 
-.. table:: Lockup latches of the top (run T17a)
+.. table:: Lockup latches of the top (run T18a)
 
    ===================================  =====  ========================================
    Trees joined                         Count  Chains
@@ -214,8 +217,8 @@ low, so it adds no cycle to the chain.
                                                ``scan_in``
    partition ``clk`` to ``clk``         40     every chain, at the partition's
                                                ``scan_out``
-   ``clk`` to ``hclk``                  10     10 to 19
-   ``hclk`` to ``clk``                  6      10 to 14 and 19
+   ``clk`` to ``hclk``                  15     10 to 19 and 35 to 39
+   ``hclk`` to ``clk``                  11     10 to 14, 19 and 35 to 39
    ``hclk`` to ``tck``                  4      15 to 18
    ``tck`` to ``clk``                   4      the same
    ===================================  =====  ========================================
@@ -233,7 +236,7 @@ chain's output is its input delayed by the chain's length in cycles, and
 inverted when the length is odd. The bit that ends in the ``k``-th flop from
 ``scan_in`` is stored inverted ``k - 1`` times.
 
-.. table:: Top chains (run T17a)
+.. table:: Top chains (run T18a)
 
    =====  ===================  =========  ===============  ======  =======  ======================  ========
    Chain  Partition chain      Top flops  Partition flops  Length  Lockups  Not on ``clk``          Inverted
@@ -248,21 +251,21 @@ inverted when the length is odd. The bit that ends in the ``k``-th flop from
    7      ``u_bank1`` chain 2  521        1,590            2,111   2                                yes
    8      ``u_bank1`` chain 3  522        1,590            2,112   2                                no
    9      ``u_bank1`` chain 4  522        1,590            2,112   2                                no
-   10     ``u_bank2`` chain 0  522        1,591            2,113   4        36 ``hclk``             yes
-   11     ``u_bank2`` chain 1  522        1,591            2,113   4        36 ``hclk``             yes
-   12     ``u_bank2`` chain 2  521        1,590            2,111   4        35 ``hclk``             yes
-   13     ``u_bank2`` chain 3  522        1,590            2,112   4        36 ``hclk``             no
-   14     ``u_bank2`` chain 4  522        1,590            2,112   4        36 ``hclk``             no
-   15     ``u_bank3`` chain 0  522        1,591            2,113   5        37 ``hclk``, 2 ``tck``  yes
-   16     ``u_bank3`` chain 1  523        1,591            2,114   5        37 ``hclk``, 2 ``tck``  no
-   17     ``u_bank3`` chain 2  522        1,590            2,112   5        37 ``hclk``, 2 ``tck``  no
-   18     ``u_bank3`` chain 3  523        1,590            2,113   5        37 ``hclk``, 2 ``tck``  yes
-   19     ``u_bank3`` chain 4  520        1,590            2,110   4        37 ``hclk``             no
-   20     ``u_bank4`` chain 0  521        1,591            2,112   2                                no
-   21     ``u_bank4`` chain 1  522        1,591            2,113   2                                yes
-   22     ``u_bank4`` chain 2  521        1,590            2,111   2                                yes
-   23     ``u_bank4`` chain 3  522        1,590            2,112   2                                no
-   24     ``u_bank4`` chain 4  521        1,590            2,111   2                                yes
+   10     ``u_bank2`` chain 0  522        1,591            2,113   4        55 ``hclk``             yes
+   11     ``u_bank2`` chain 1  521        1,591            2,112   4        54 ``hclk``             no
+   12     ``u_bank2`` chain 2  523        1,590            2,113   4        55 ``hclk``             yes
+   13     ``u_bank2`` chain 3  521        1,590            2,111   4        54 ``hclk``             yes
+   14     ``u_bank2`` chain 4  522        1,590            2,112   4        55 ``hclk``             no
+   15     ``u_bank3`` chain 0  522        1,591            2,113   5        3 ``hclk``, 2 ``tck``   yes
+   16     ``u_bank3`` chain 1  523        1,591            2,114   5        4 ``hclk``, 2 ``tck``   no
+   17     ``u_bank3`` chain 2  521        1,590            2,111   5        3 ``hclk``, 2 ``tck``   yes
+   18     ``u_bank3`` chain 3  523        1,590            2,113   5        4 ``hclk``, 2 ``tck``   yes
+   19     ``u_bank3`` chain 4  520        1,590            2,110   4        3 ``hclk``              no
+   20     ``u_bank4`` chain 0  522        1,591            2,113   2                                yes
+   21     ``u_bank4`` chain 1  521        1,591            2,112   2                                no
+   22     ``u_bank4`` chain 2  522        1,590            2,112   2                                no
+   23     ``u_bank4`` chain 3  521        1,590            2,111   2                                yes
+   24     ``u_bank4`` chain 4  522        1,590            2,112   2                                no
    25     ``u_bank5`` chain 0  522        1,591            2,113   2                                yes
    26     ``u_bank5`` chain 1  522        1,591            2,113   2                                yes
    27     ``u_bank5`` chain 2  521        1,590            2,111   2                                yes
@@ -273,18 +276,18 @@ inverted when the length is odd. The bit that ends in the ``k``-th flop from
    32     ``u_bank6`` chain 2  521        1,590            2,111   2                                yes
    33     ``u_bank6`` chain 3  522        1,590            2,112   2                                no
    34     ``u_bank6`` chain 4  522        1,590            2,112   2                                no
-   35     ``u_bank7`` chain 0  522        1,591            2,113   2                                yes
-   36     ``u_bank7`` chain 1  522        1,591            2,113   2                                yes
-   37     ``u_bank7`` chain 2  521        1,590            2,111   2                                yes
-   38     ``u_bank7`` chain 3  522        1,590            2,112   2                                no
-   39     ``u_bank7`` chain 4  522        1,590            2,112   2                                no
+   35     ``u_bank7`` chain 0  522        1,591            2,113   4        15 ``hclk``             yes
+   36     ``u_bank7`` chain 1  522        1,591            2,113   4        15 ``hclk``             yes
+   37     ``u_bank7`` chain 2  521        1,590            2,111   4        14 ``hclk``             yes
+   38     ``u_bank7`` chain 3  522        1,590            2,112   4        15 ``hclk``             no
+   39     ``u_bank7`` chain 4  522        1,590            2,112   4        15 ``hclk``             no
    =====  ===================  =========  ===============  ======  =======  ======================  ========
 
 In all, the chains hold 84,487 flops, of which 20,871 are at the top (20,499
 on ``clk``, 364 on ``hclk`` and 8 on ``tck``) and 7,952 in each partition. The
 chains are 2,110 to 2,114 flops long, against a mean of 2,112.2, so the
 longest needs 2,114 shift cycles (21.1 us at 100 MHz) for one load. There are
-104 lockup latches.
+114 lockup latches.
 
 Memory BIST through the TAP
 ===========================
@@ -332,7 +335,7 @@ To run a BIST you follow these steps:
    still 0, read again.
 
 Fail bit ``2b`` belongs to bank ``b``'s tag SRAM and bit ``2b + 1`` to its
-data SRAM. On T17a's netlists, a run with every macro good reads 0x10000, and a
+data SRAM. On T18a's netlists, a run with every macro good reads 0x10000, and a
 run with one read bit of bank 5's data SRAM stuck at 1 reads 0x10800, which is
 bit 11.
 
@@ -393,10 +396,11 @@ gets the generated wrapper, cell models and file list, ``chains.json`` and
 Results
 -------
 
-S22 and S23 read T17a's routed top and the B7 partition in all eight
-instances, with seed 1 (*Test runs*). The placed top and ``tck`` at 50 MHz
-were not simulated on T17a, so S20 and S21, on T16a's netlists with two
-simulator threads, are the latest runs of those kinds. Times are wall-clock on
+S24 and S25 read T18a's routed top and the B10 partition in all eight
+instances, with seed 1, and S22 and S23 read T17a's (*Test runs*). The placed
+top and ``tck`` at 50 MHz were simulated on neither, so S20 and S21, on
+T16a's netlists with two simulator threads, are the latest runs of those
+kinds. Times are wall-clock on
 a shared machine.
 
 .. table:: Shift simulation runs on the final netlists
@@ -404,6 +408,8 @@ a shared machine.
    ====  ===========  ===========  ======  =============================  ==========
    Run   Top          ``tck``      Chains  Result                         Simulation
    ====  ===========  ===========  ======  =============================  ==========
+   S24   none (bank)  not used     5       pass, 3,198 cycles             2 s
+   S25   T18a routed  with shift   40      pass, 4,244 cycles             36 s
    S22   none (bank)  not used     5       pass, 3,198 cycles             2 s
    S23   T17a routed  with shift   40      pass, 4,244 cycles             40 s
    S20   T16a placed  with shift   40      pass, 4,244 cycles             99 s
@@ -505,14 +511,15 @@ that the capture changed against a plain shift.
    ====  ==============================  =========  =======  ========  ======  ======
    Run   Routed against placed           Bits       Unknown  Changed   Result  Time
    ====  ==============================  =========  =======  ========  ======  ======
+   C11   B10 partition alone             47,712     2,304    19,156    pass    8 s
+   C12   T18a top with B10 partitions    506,922    18,432   209,370   pass    213 s
    C9    B7 partition alone              47,712     2,304    19,156    pass    11 s
    C10   T17a top with the B7 partition  506,922    18,432   211,025   pass    235 s
    ====  ==============================  =========  =======  ========  ======  ======
 
-In C10 the placed side is T17a's placed top with the partition's placed
+In C12 the placed side is T18a's placed top with the partition's placed
 netlist, so neither level's clock tree, repair or ECO is in the reference.
-T17a has a placement of its own, so the reference is new as well. The
-capture changed 41.6% of the unloaded bits. C7 and C8 on T16a's top, C5 and
+The capture changed 41.3% of the unloaded bits (41.6% in C10 on T17a). C7 and C8 on T16a's top, C5 and
 C6 on T14h's, C3 and C4 on T14f's, and C1 and C2 on T11's passed as well.
 ``make scan-capture-faults`` shows that the comparison fails on bad inputs.
 Make runs C10 first, as the target's prerequisite, and the target then makes

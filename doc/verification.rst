@@ -26,59 +26,74 @@ one. You run all twelve with ``tb/run.sh``, or one by name. Set ``BUILD_DIR``
 to build somewhere other than ``build/tb/sim``, and ``SEEDS`` to repeat each
 run once for each seed listed (``SEEDS="2 3"``).
 
-.. table:: Runs (core cycles and times from the bench check of ``signoff run signoff/vcache.toml --only lock,design,bench -j 2`` at commit ef386e2)
+.. table:: Runs (core cycles and times from the bench check of the top's sign-off run in ``make signoff`` at commit edf9506)
 
    ================  ===========================================================  ============  ======  =======
    Run               What it shows                                                Review rows   Cycles  Time
    ================  ===========================================================  ============  ======  =======
-   workload          grid mesh, 0.55 new vertices a triangle; prints              R13, R21      2,950   0.8 s
+   workload          grid mesh, 0.55 new vertices a triangle; prints              R13, R21      2,950   0.7 s
                      ``FIGURE triangles_per_cycle``; outputs against the
                      reference model's case files
-   latency           worst all-hit latency over all 512 bank patterns, equal      R4, R12       9,017   1.9 s
+   latency           worst all-hit latency over all 512 bank patterns, equal      R4, R12       9,017   1.8 s
                      indices in every position; prints
                      ``FIGURE hit_latency_cycles``
-   eviction          victims chosen while other ways are held by triangles in     R14           22,454  6.7 s
+   eviction          victims chosen while other ways are held by triangles in     R14           22,454  5.3 s
                      flight, the count sweep of every set and way, every set of
                      every bank held behind the binner
-   exhaustion        five draws on index 0, a fifth miss into four pending ways   R1, R18, R20  5,675   1.7 s
+   exhaustion        five draws on index 0, a fifth miss into four pending ways   R1, R18, R20  5,675   1.4 s
                      and the misses behind it, all 21 pending entries of every
                      bank taken at once, a result queue full of hits
-   conflicts         two or three vertices in one bank, equal indices             R2            2,636   0.7 s
-   backpressure      every port stalled, exactly 136 triangles taken with the     R5, R6, R18   4,995   2.0 s
+   conflicts         two or three vertices in one bank, equal indices             R2            2,636   0.5 s
+   backpressure      every port stalled, exactly 136 triangles taken with the     R5, R6, R18   4,995   1.0 s
                      binner held, fast write responses, a release storm
-   axi_error         SLVERR and DECERR, ``AXI_ERR`` capture and clear                           914     0.3 s
-   registers         every register, ERROR responses, a ``PB_BASE`` whose         R17           3,954   1.0 s
+   axi_error         SLVERR and DECERR, ``AXI_ERR`` capture and clear                           914     0.2 s
+   registers         every register, ERROR responses, a ``PB_BASE`` whose         R17           3,954   0.9 s
                      addresses carry across every block of the writer's adder,
                      ``NEXT_REF`` under traffic, a fabric reset alone in traffic
    invalidate        three invalidates under traffic, each vertex missing                       2,887   0.6 s
                      exactly once between two clears
-   draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       33,461  8.6 s
+   draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       33,461  8.0 s
                      with one ID told apart by ``tri_in_first``
    resets            each reset alone in traffic with an access in the first      R7, R8, R16,  4,909   1.0 s
                      cycle after it; a core reset with triangles held on the      R19
                      output and misses held on dispatch; three core resets of
                      a single cycle
-   bist              TAP reset with TCK stopped, Pause-IR walks and skipped       R9            24,810  6.2 s
+   bist              TAP reset with TCK stopped, Pause-IR walks and skipped       R9            48,584  12.5 s
                      shifts, a start refused in traffic, a passing March C- run,
                      one faulty data SRAM reported, starts cut by core resets
                      of 3 to 10 cycles from 0 to 8 cycles after the update with
                      ``test_mode`` 0 and 1, test-mode starts during the tag
-                     clear after an invalidate and after core resets
+                     clear after an invalidate and after core resets, and
+                     test-mode starts over held shader results, over held
+                     write responses and over an invalidate waiting behind
+                     them, then traffic after a core reset
    ================  ===========================================================  ============  ======  =======
 
-The twelve runs take 118,662 core cycles. The core clock is stopped during the
+The twelve runs take 142,436 core cycles. The core clock is stopped during the
 TAP steps of ``+test=bist`` that need no core, and ``hclk`` during most of
 its long waits. The times are the simulator's own CPU seconds and add up to
-31.5 s in this check, within the 40 s that the sign-off command asks for.
-The bist run took 14,777 cycles on the bench of commit 15c67fe, before the
-starts cut by core resets and the starts during a tag clear were added, and
-24,810 now. In the bist run a start during a tag clear is placed
-from the pins: the TAP waits in Pause-DR and updates while ``tri_in_ready`` is
-low for the clear, and the bank's own assertion on ``bist_en`` fails the run
-if a bank that is clearing sees it. On the RTL before the mends of commit
-b531a37 the first start cut by a reset read ``MBIST_STATUS`` 0x40000, and with only the
-start crossing mended the first start during a clear stopped on that
-assertion.
+33.9 s in this check, within the 40 s that the sign-off command asks for, on a
+machine that the check shared with the project's other checks. The bist run
+took 14,777 cycles on the bench of commit 15c67fe, before the starts cut by
+core resets and the starts during a tag clear were added, 24,810 at commit
+ef386e2, before the starts over held work were added, and 48,584 now.
+
+In the bist run a start during a tag clear is placed from the pins: the TAP
+waits in Pause-DR and updates while ``tri_in_ready`` is low for the clear, and
+the bank's own assertion on ``bist_en`` fails the run if a bank that is
+clearing sees it. On the RTL before the mends of commit b531a37 the first start
+cut by a reset read ``MBIST_STATUS`` 0x40000, and with only the start crossing
+mended the first start during a clear stopped on that assertion.
+
+A start over held work follows one triangle of three new indices whose
+shader results, or whose write responses, the bench's models hold back. An
+invalidate can wait behind them as well. The bench then raises ``test_mode``,
+starts through the TAP 50 to 300 cycles later and polls ``MBIST_STATUS`` every
+1,000 cycles. It must read 0x20000 at the first poll and 0x10000 within the
+run's length plus 1,100 cycles, and a core reset then returns the block to
+service. The polls bound the run's end only from above, so a run that ended
+up to about 900 cycles early would pass. On the RTL of commit 8d103cd all
+five cases still read 0x20000 after the limit.
 
 The faulty SRAM is made by the bench's fault package, whose stuck bit the SRAM
 models OR into their read data for the selected bank and macro.
@@ -244,10 +259,13 @@ The BIST mends of commit b531a37 changed the top's RTL, so the top's draw
 changed with them. In the top's whole sign-off run of T17a at commit ef386e2
 the bench caught 27 of 30 mutants over all modules and 18 of 20 in control
 logic, with four proved equivalent. The bank's draw in run B9 at the same
-commit caught 27 of 30 and 19 of 20, as before. The survivors are those of the
-table below: in the top's draw bank 0's pending table, bank 2's data path, the
-configuration crossing, bank 3's miss queue and the spine stage of the east
-positions.
+commit caught 27 of 30 and 19 of 20, as before. The BIST launch mend of commit
+c86fce6 changed the top's RTL again. In the top's sign-off run of T18a, in
+the one ``make signoff`` at commit edf9506, the bench caught 27 of 30 and 18
+of 20 in control logic, and the bank's run B10 27 of 30 and 19 of 20. The
+survivors are the same mutants in both runs, those of the table below: in
+the top's draw bank 0's pending table, bank 2's data path, the configuration
+crossing, bank 3's miss queue and the spine stage of the east positions.
 
 Two better tests were added for survivors of the earlier bench in the top's
 draw. The binner hold of the count sweep is meant for the fault in bank 2's
@@ -359,23 +377,23 @@ used.
    ======  ==============  ========================  ======================
    Level   Bench           Lines                     Branches
    ======  ==============  ========================  ======================
-   top     commit ef386e2  1,108 of 1,113 (99.6%)    576 of 579 (99.5%)
-   bank    commit ef386e2  342 of 342 (100%)         184 of 184 (100%)
+   top     commit edf9506  99.55%                    99.48%
+   bank    commit edf9506  100%                      100%
    ======  ==============  ========================  ======================
 
-The top's figures come from ``signoff run signoff/vcache.toml --only coverage
--j 2`` and the bank's from its whole sign-off run B9, both at commit ef386e2.
-These points of the top are not reached:
+Both levels' figures come from their sign-off runs in the one ``make
+signoff`` at commit edf9506 (T18a and B10); that run's summary gives the
+shares, not the counts. These points of the top are not reached:
 
 .. table:: Points that no run reaches
 
    ==================================  ============================================================
    Place                               What would reach it
    ==================================  ============================================================
-   ``vcache_mbist.sv`` lines 118-120   a BIST start that skips both backgrounds
-   ``vcache_mbist.sv`` line 148        a phase code outside the five that the controller uses,
+   ``vcache_mbist.sv`` lines 120-122   a BIST start that skips both backgrounds
+   ``vcache_mbist.sv`` line 150        a phase code outside the five that the controller uses,
                                        which no reset or transition gives
-   ``vcache_sequencer.sv`` line 74     an invalidate, or the end of a BIST run, before the first
+   ``vcache_sequencer.sv`` line 75     an invalidate, or the end of a BIST run, before the first
                                        configuration has landed
    ==================================  ============================================================
 
@@ -466,7 +484,12 @@ the same figures. The RTL figures come from ``DESIGN=rtl tb/run_netlist.sh``
 with every run named, at commit ef386e2. The BIST time is counted from the update of ``MBIST_CTRL`` to
 ``STATUS[2]`` reading 0 over AHB, and so includes the crossings and the status
 transfer. On T17a a run took 3.1 to 6.2 s of simulator time, in one make call
-with three jobs.
+with three jobs. The one ``make signoff`` at commit edf9506 ran the same
+targets on the final top of run T18a (SHA-256 beginning 99675ff43565) with
+the bank of run B10, which equals B7's: bist took 5,149 cycles, and the
+fault, refused, reset and bad-input runs gave the results in the first column
+of the table below. That run's log is not kept, so its lockup-check edge
+counts are not given here.
 
 .. table:: Netlist results
 
