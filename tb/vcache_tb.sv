@@ -2700,6 +2700,17 @@ module vcache_tb;
     hclk_running = 1'b1;
   endtask
 
+  // Falling TCK edge of Update-DR within tap_bist_start
+  localparam int UPDATE_EDGE = TAP_IR_LENGTH + MBIST_CTRL_LENGTH + 11;
+
+  // Start the core clocks half a TCK period before the Update-DR edge of a TAP start, and return at that edge
+  task automatic start_core_clocks_at_update();
+    repeat (UPDATE_EDGE - 1) @(negedge tck);
+    @(posedge tck);
+    start_core_clocks();
+    @(negedge tck);
+  endtask
+
   // Hold rst_n low over the given number of rising clk edges
   // With test_mode high the reset synchronizers pass rst_n straight through, so rst_n is then changed
   // only while clk and hclk are stopped.
@@ -2727,8 +2738,6 @@ module vcache_tb;
   // The reset falls offset rising clk edges after the falling TCK edge that updates MBIST_CTRL, and must
   // rise before the TAP can see the acknowledge through its two flops, 1.5 TCK periods after the update.
   task automatic bist_start_cut_by_reset(input int offset, input int length, input int settle, input bit solid_only);
-    // Falling TCK edge of Update-DR within tap_bist_start
-    localparam int UPDATE_EDGE = TAP_IR_LENGTH + MBIST_CTRL_LENGTH + 11;
     string label;
     logic [31:0] data;
     logic [63:0] status;
@@ -2742,10 +2751,7 @@ module vcache_tb;
     fork
       tap_bist_start(solid_only);
       begin
-        repeat (UPDATE_EDGE - 1) @(negedge tck);
-        @(posedge tck);
-        start_core_clocks();
-        @(negedge tck);
+        start_core_clocks_at_update();
         update_time = $realtime;
         repeat (offset) @(posedge clk);
         core_reset_cycles(length);
@@ -2920,8 +2926,6 @@ module vcache_tb;
   // is polled every POLL_PERIOD cycles, placed so that one capture falls just before the longest run plus
   // 1,100 cycles. The block is then returned to service by a core reset with test_mode low.
   task automatic bist_start_over_held_work(input bit hold_responses, input bit invalidate, input bit solid_only);
-    // Falling TCK edge of Update-DR within tap_bist_start
-    localparam int UPDATE_EDGE = TAP_IR_LENGTH + MBIST_CTRL_LENGTH + 11;
     localparam int POLL_PERIOD = 1000;
     localparam int GIVE_UP = 13000;
     string label;
@@ -2997,10 +3001,7 @@ module vcache_tb;
     fork
       tap_bist_start(solid_only);
       begin
-        repeat (UPDATE_EDGE - 1) @(negedge tck);
-        @(posedge tck);
-        start_core_clocks();
-        @(negedge tck);
+        start_core_clocks_at_update();
         update_cycle = cycle;
       end
     join
