@@ -38,11 +38,29 @@ foreach inst [macro_insts] {
   $pin disconnect
 }
 
+# Give the named clock gates another master of the same footprint, ahead of the split, so that
+# their copies take it too
+set block [ord::get_db_block]
+if {[info exists fast_gate_cells]} {
+  set index 0
+  set master [[ord::get_db] findMaster $fast_gate_master]
+  if {$master eq "NULL"} {
+    error "cts: no master $fast_gate_master"
+  }
+  foreach cell [get_cells $fast_gate_cells] {
+    [$block findInst [get_full_name $cell]] swapMaster $master
+    incr index
+  }
+  if {$index == 0} {
+    error "cts: no cell matches $fast_gate_cells"
+  }
+  puts "cts: $index clock gates given $fast_gate_master"
+}
+
 # Split the clock gates that drive many registers into copies, each over a group of them by place
 # A gate sits above its own tree, so its enable meets an early clock. Above 456 registers that tree
 # was six levels deep, 246 ps, and the output stage's enable from tri_out_ready missed by 28 ps
 # (run T14c). Lockup latches, which must not be touched, stay on the first gate.
-set block [ord::get_db_block]
 if {[info exists cts_gate_sinks]} {
   set copies 0
   foreach gate [$block getInsts] {

@@ -29,6 +29,12 @@ proc time_extracted {out_dir report_dir stage} {
   foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/$stage.spef
   }
+  # Read the constraints again, so that the port budgets count from the reference register of
+  # these parasitics. Read before them, the reference register was one whose clock came 7.4 ps
+  # earlier at SS (run T18e), and the repair left a writer port register's input from
+  # shaded_position 3.5 ps short in the final stage's timing of the slow corner alone.
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
   report_stage_timing $report_dir $stage
   report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_electrical.rpt
   foreach report {wns whs tns ths} {

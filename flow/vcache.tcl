@@ -112,17 +112,22 @@ set strap_m7 {width 0.544 spacing 0.806 pitch 2.7 offset 2.0}
 set strap_m8 {width 2.0 spacing 23.0 pitch 50.0 offset 11.5 starts_with POWER}
 set strap_m9 {width 2.0 spacing 23.0 pitch 50.0 offset 24.0 starts_with POWER}
 
-# Add three straps of each rail between its bump rows and columns, so that M8 and M9 carry a
-# strap every 6.25 um, each rail one every 12.5 um on average. Both layers are about 0.35 ohm a
-# square and at most 2 um wide, and with one strap of each rail between the rows most of the
-# capture-case drop lay in them. The hub's bottom rows now have VSS on M8 about 5 um above.
+# Add five straps of each rail between its bump rows and columns, so that M8 and M9 carry a
+# strap every 4.17 um, each rail one every 8.33 um on average. Both layers are about 0.35 ohm a
+# square and at most 2 um wide, and most of the capture-case drop lies in them. With three (a strap
+# every 6.25 um), VSS read 3.05% for both levels in run T18d, worst under the hub at x = 320 to
+# 340 um. The rails alternate but for one pair of each next to the straps under the bumps.
 set straps_between {
-  M8 {VSS {width 2.0 pitch 50.0 offset 24.0} VDD {width 2.0 pitch 50.0 offset 49.0}
-      VSS {width 2.0 pitch 50.0 offset 5.25} VDD {width 2.0 pitch 50.0 offset 17.75}
-      VDD {width 2.0 pitch 50.0 offset 30.25} VSS {width 2.0 pitch 50.0 offset 42.75}}
-  M9 {VSS {width 2.0 pitch 50.0 offset 11.5} VDD {width 2.0 pitch 50.0 offset 36.5}
-      VDD {width 2.0 pitch 50.0 offset 5.25} VDD {width 2.0 pitch 50.0 offset 17.75}
-      VSS {width 2.0 pitch 50.0 offset 30.25} VSS {width 2.0 pitch 50.0 offset 42.75}}
+  M8 {VSS {width 2.0 pitch 50.0 offset 15.667} VDD {width 2.0 pitch 50.0 offset 19.833}
+      VSS {width 2.0 pitch 50.0 offset 24.0}   VDD {width 2.0 pitch 50.0 offset 28.167}
+      VSS {width 2.0 pitch 50.0 offset 32.333} VDD {width 2.0 pitch 50.0 offset 40.667}
+      VSS {width 2.0 pitch 50.0 offset 44.833} VDD {width 2.0 pitch 50.0 offset 49.0}
+      VSS {width 2.0 pitch 50.0 offset 3.167}  VDD {width 2.0 pitch 50.0 offset 7.333}}
+  M9 {VSS {width 2.0 pitch 50.0 offset 28.167} VDD {width 2.0 pitch 50.0 offset 32.333}
+      VSS {width 2.0 pitch 50.0 offset 36.5}   VDD {width 2.0 pitch 50.0 offset 40.667}
+      VSS {width 2.0 pitch 50.0 offset 44.833} VDD {width 2.0 pitch 50.0 offset 3.167}
+      VSS {width 2.0 pitch 50.0 offset 7.333}  VDD {width 2.0 pitch 50.0 offset 11.5}
+      VSS {width 2.0 pitch 50.0 offset 15.667} VDD {width 2.0 pitch 50.0 offset 19.833}}
 }
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
@@ -177,13 +182,13 @@ set early_clock_pin CLK
 set early_clock_buffer BUFx4_ASAP7_75t_L
 set early_clock_levels 3
 
-# Clock the triangle output stage's main gates one buffer later
-# Their enable from tri_out_ready still missed by 5.4 ps at SS in run T14f, 9.0 ps at sign-off.
-# The buffer moves the gates and their registers later, toward the reference register that the
-# port budgets count from, and the paths into and out of those registers had room for it (run T14h).
-set late_clock_cells {u_assembler.u_output.u_main_gate.u_icg*}
-set late_clock_pin CLK
-set late_clock_buffer BUFx2_ASAP7_75t_L
+# Make the triangle output stage's main gates LVT
+# Their enable from tri_out_ready missed by 5.4 ps at SS in run T14f. A buffer ahead of the gates
+# (run T14h) gave it room but clocked their 456 registers late: in run T18a the farthest was 53.3 ps
+# after the clock's mean at sign-off, against 45.45 ps. In a timing session on T18a's routed top,
+# LVT gates had 20.6 to 23.7 ps more slack at the enable and clocked the registers 10.5 ps earlier.
+set fast_gate_cells {u_assembler.u_output.u_main_gate.u_icg}
+set fast_gate_master ICGx1_ASAP7_75t_L
 
 # Timing repair after the tree, in ps
 set setup_margin 10
