@@ -60,6 +60,81 @@ proc mend_violations {report_dir} {
   reroute_shorts $report_dir/5_3_eco_drc.rpt 2 eco
 }
 
+# Input ports whose net reaches a standard cell other than a buffer
+# Each entry is {port net {load pins}}; clock nets and the partitions' pins are left out.
+proc ports_meeting_logic {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] > 0} {
+      lappend found [list $bterm $net $loads]
+    }
+  }
+  return $found
+}
+
+# Give each input port a buffer ahead of its logic, and keep the repairs off the ports' nets
+# The tree stage buffers every port, but the repairs after it may wire logic straight to a port:
+# in run T18g shaded_valid met an AND gate, and sign-off's electrical check failed on it. Each such
+# port gets a buffer here, halfway to its logic, before the repairs, which then time the paths
+# through it and leave every input port's net as it is.
+set port_fixes [ports_meeting_logic]
+puts "eco: [llength $port_fixes] input ports meet logic with no buffer between"
+if {[llength $port_fixes] > 0} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set index 0
+  foreach fix $port_fixes {
+    lassign $fix bterm net loads
+    set port_box [$bterm getBBox]
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach term $loads {
+      set box [$term getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+      set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      lappend pins [get_pins [string map {[ \\[ ] \\]} $name]]
+    }
+    set x [expr {([$port_box xCenter] + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+    set y [expr {([$port_box yCenter] + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+    odb::dbWire_destroy [$net getWire]
+    insert_buffer -buffer_cell $port_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name port_eco_$index -net_name port_eco_$index
+    puts "eco: [$bterm getName] gets a buffer ahead of [llength $pins] loads at ([format %.1f $x], [format %.1f $y])"
+    incr index
+  }
+  route_changes $report_dir
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  time_extracted $out_dir $report_dir 5_3_eco_ports
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
+
 # Swap each clock gate whose enable misses for the LVT gate
 # An enable meets the gate's own clock, which runs ahead of its registers by the depth of the
 # tree below it. The LVT gate needs about 15 ps less setup at SS than the RVT gate that the
@@ -147,6 +222,10 @@ if {[llength $slow_pins] > 0} {
   }
 }
 mend_violations $report_dir
+set port_fixes [ports_meeting_logic]
+if {[llength $port_fixes] > 0} {
+  error "eco: input ports meet logic with no buffer between: [lmap fix $port_fixes {[lindex $fix 0] getName}]"
+}
 set antennas [check_antennas -report_file $report_dir/5_3_antenna.rpt]
 if {$antennas > 0} {
   error "eco: $antennas antenna violations"

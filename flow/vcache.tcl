@@ -204,6 +204,7 @@ set eco_hold_margin 5
 set eco_gate_master ICGx1_ASAP7_75t_R
 set eco_gate_swap ICGx1_ASAP7_75t_L
 set slew_buffer BUFx6f_ASAP7_75t_R
+set port_buffer BUFx4f_ASAP7_75t_L
 
 # Detailed routing
 set route_bottom_layer M2
