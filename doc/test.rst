@@ -13,7 +13,7 @@ top, which you start and read through the JTAG TAP.
 The functional ports and the TAP's registers are specified in
 *Kantele-VCache interface*, and the test structures in *Kantele-VCache
 specification*, section *Modes and test*. The figures here are read from the
-final netlists, those of run T18a for the top and run B10 for the partition,
+final netlists, those of run T18h for the top and run B12 for the partition,
 which is B7's layout (*Top BIST launch mend* and *Bank back end*), unless a
 run is named.
 
@@ -70,8 +70,8 @@ between a rising edge and 4 ns after it, and the next rising edge takes it.
 Strobe ``scan_out`` from 6 ns after a rising edge up to the next one.
 Sign-off times shift with these budgets. Every shift item of run T11 passed,
 and the sign-off command's slack check of run T14f met shift at SS and TT
-(*Top clock tree*). The sign-off command's whole run of T18a, the current
-layout, met shift in every corner (*Top sign-off*).
+(*Top clock tree*). The sign-off command's whole runs of T18a and T18g met
+shift in every corner (*Top sign-off*).
 
 Chains 15 to 18 also hold the eight flops of the BIST status synchronizer
 (``u_control.u_bist_sync.u_status_sync``), which run on ``tck``. ``tck`` is
@@ -90,10 +90,10 @@ Capture
 For a capture you hold ``test_mode`` high, so every clock gate stays open,
 keep ``rst_n`` and ``hresetn`` high and ``trst_n`` low, and bring ``scan_en``
 low for the capture pulse. Sign-off times capture at speed, with ``clk`` at
-1.1 GHz and ``hclk`` at 533 MHz. The flow's own timing of run T18a is given in
-*Top BIST launch mend*. The flat timing check of T18a passed capture at SS and
-FF, with hold +10.0 ps at FF, and the sign-off command's whole run of T18a met
-capture at SS, TT and FF, with hold +10.5 ps at FF (*Top sign-off*).
+1.1 GHz and ``hclk`` at 533 MHz. The flow's own timing of run T18h is given in
+*Top BIST launch mend*. The flat timing check of T18h passed capture at SS and
+FF, with hold +10.0 ps at FF, and the sign-off command's whole runs of T18a
+and T18g met capture at SS, TT and FF (*Top sign-off*).
 
 The constraints hold ``scan_en`` constant within each mode, so its change
 between shift and capture is not timed. Change it only while the clocks are
@@ -119,24 +119,25 @@ in each pattern (run C10), so random fill stays below that case, but a pattern
 that toggles more than half of the flops goes beyond what the grid was checked
 for.
 
-.. table:: Capture-case power and drop at SS, 0.63 V (runs B10 and T18a, ``make capture-ir``)
+.. table:: Capture-case power and drop at SS, 0.63 V (runs B12 and T18h, ``make capture-ir``)
 
    ============================  ============  ============  ============
    Level                         Power         VDD drop      VSS drop
    ============================  ============  ============  ============
    Partition, each               34.3 mW       0.497%        0.529%
-   Top, with its eight banks     412.2 mW      2.317%        2.571%
-   Both levels together                        2.814%        **3.100%**
+   Top, with its eight banks     412.0 mW      2.016%        2.143%
+   Both levels together                        2.513%        2.671%
    ============================  ============  ============  ============
 
 The partition's power is 29.8 mW of cells and 4.5 mW of SRAMs, and the top's
-is 137.7 mW of its own cells and 274.4 mW of the banks. VSS is over the 3%
-limit, so ``make capture-ir`` fails on T18a, and the miss stands in
-``signoff/pending``. The grid is T16a's. *Top BIST launch mend* gives the
-worst point. Earlier layouts read 3.54% and 4.58% (T11), 3.23% and 3.66%
-(T13h), 3.26% and 3.93% (T14h), 2.86% and 3.05% (T16a) and 2.62% and 2.88%
-(T17a), so a pattern on T18a's layout that toggles half of the flops can
-droop more than the limit allows.
+is 137.6 mW of its own cells and 274.4 mW of the banks. Both rails are within
+the 3% limit, so ``make capture-ir`` passes on T18h. Its M8 and M9 carry five
+straps of each rail between the bump rows and columns (*Top BIST launch
+mend*), and the worst point on both rails lies at the root buffers of the
+return buffers' gated clock trees, under the hub. Earlier layouts read 3.54%
+and 4.58% (T11), 3.23% and 3.66% (T13h), 3.26% and 3.93% (T14h), 2.86% and
+3.05% (T16a), 2.62% and 2.88% (T17a), 2.81% and 3.10% (T18a) and 2.85% and
+3.05% (T18d, the last two on T16a's grid).
 
 Resets in test
 --------------
@@ -200,7 +201,7 @@ and each part into five segments. A segment holds half of its ``clk`` flops,
 then its ``hclk`` and ``tck`` flops, then the rest of its ``clk`` flops.
 
 A lockup latch (``DLLx1_ASAP7_75t_R``, which the flow's repair can resize,
-though it resized none in T18a) is placed wherever a chain passes from one
+though it resized none in T18h) is placed wherever a chain passes from one
 clock tree to another. Each chain has one at the entry of its partition and
 one at the exit. A chain that holds ``hclk`` flops has two more, one into that
 domain and one out of it. Chains 15 to 18 hold the ``tck`` flops right after
@@ -208,7 +209,7 @@ their ``hclk`` flops and have three more: ``clk`` to ``hclk``, ``hclk`` to
 ``tck`` and ``tck`` to ``clk``. The latch is clocked by the launching side and is open while that clock is
 low, so it adds no cycle to the chain.
 
-.. table:: Lockup latches of the top (run T18a)
+.. table:: Lockup latches of the top (run T18h)
 
    ===================================  =====  ========================================
    Trees joined                         Count  Chains
@@ -236,7 +237,7 @@ chain's output is its input delayed by the chain's length in cycles, and
 inverted when the length is odd. The bit that ends in the ``k``-th flop from
 ``scan_in`` is stored inverted ``k - 1`` times.
 
-.. table:: Top chains (run T18a)
+.. table:: Top chains (run T18h)
 
    =====  ===================  =========  ===============  ======  =======  ======================  ========
    Chain  Partition chain      Top flops  Partition flops  Length  Lockups  Not on ``clk``          Inverted
@@ -335,7 +336,7 @@ To run a BIST you follow these steps:
    still 0, read again.
 
 Fail bit ``2b`` belongs to bank ``b``'s tag SRAM and bit ``2b + 1`` to its
-data SRAM. On T18a's netlists, a run with every macro good reads 0x10000, and a
+data SRAM. On T18h's netlists, a run with every macro good reads 0x10000, and a
 run with one read bit of bank 5's data SRAM stuck at 1 reads 0x10800, which is
 bit 11.
 

@@ -167,3 +167,11 @@ de5115404c45). It gave SIGNOFF PASS with 27 items passed: setup +23.4 ps at
 SS, hold +9.7 ps at FF, lines and branches 100%, mutants 27 of 30 and 19 of
 20 in control logic. The lock item was not applicable in that clone. The
 recorded bank figures did not change.
+
+Run B11
+-------
+
+Run B11 is the bank's sign-off in the one ``make -j2 -k signoff`` from a
+clean clone of commit e939321. The flow rebuilt B7's layout byte for byte
+(DEF SHA-256 begins de5115404c45), and ``signoff run`` gave SIGNOFF PASS with
+27 items passed; the lock item was not applicable in that clone.

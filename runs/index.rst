@@ -6,10 +6,10 @@ mode at SS with 5% derates and 27 ps uncertainty on estimated wires up to
 placement and extracted after routing; hold, overflow and DRC are given once
 routing exists. The records beside this table give the paths and the
 diagnosis: *Bank placement* for runs B1 to B3, *Bank back end* for B4 to B9
-and *Top BIST launch mend* for B10, *Top placement* for runs T1 to T5 and *Top
+and *Top BIST launch mend* for B10 and B11, *Top placement* for runs T1 to T5 and *Top
 back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock tree*
 for T14a to T14h, *Top power grid* for T15a to T16c, *Top BIST mend* for T17a
-and *Top BIST launch mend* for T18a and T18b. *Test runs* records the scan,
+and *Top BIST launch mend* for T18a to T18h. *Test runs* records the scan,
 BIST and reset simulations of the final netlists, and *CI time* the time of
 each CI step.
 
@@ -29,6 +29,7 @@ each CI step.
    B8     ba33c9a    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    B9     ef386e2    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    B10    edf9506    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
+   B11    e939321    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    T1     none       placement        -739.8      -392        --           332% peak, 1% of die    --     not recorded
    T2     none       placement        -639.9      -264        --           406% peak, 1% of die    --     not recorded
    T3     da2b50c    placement        -389.5      -27.4       --           113% peak, none over    --     not recorded
@@ -98,6 +99,18 @@ each CI step.
                                                                            global route
    T18b   none       final, after     -2.8        -0.0055     -0.4         6 edges short at        0      not recorded
                      ECO                                                   global route
+   T18c   none       final, after     -80.5       -39.1       +4.1         6 edges short at        0      not recorded
+                     ECO                                                   global route
+   T18d   none       final, after     0.0         0           +11.3        6 edges short at        0      not recorded
+                     ECO                                                   global route
+   T18e   none       final, after     -3.5        -0.020      +10.7        4 edges short at        0      not recorded
+                     ECO                                                   global route
+   T18f   none       final, after     -3.5        -0.020      +10.7        4 edges short at        0      not recorded
+                     ECO                                                   global route
+   T18g   e939321    sign-off FAIL    0.0         0           +11.7        4 edges short at        0      15,427 of cells
+                                                                           global route
+   T18h   6c60e8e    final, GDS       0.0         0           +11.7        4 edges short at        0      15,427 of cells
+                                                                           global route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
 B1, T1, T2 and T4 ran on RTL that was still being written and was never
@@ -119,9 +132,12 @@ both corners in one session, and *Top clock tree* gives each at SS alone.
 T14h is T14f's settings with one buffer more. T17a, with the flow of commit
 ef386e2, was signed off, and its WNS and TNS are the final stage's at SS
 alone; its whole sign-off (*Top sign-off*) met setup and read hold +10.3 ps at
-FF. T18a, with the BIST launch mend, is the top's current layout, built in
+FF. T18a, with the BIST launch mend, was built in
 one ``make signoff`` from a clean clone of commit edf9506; its WNS and TNS are
 the final stage's at SS alone. Its whole sign-off failed on port skew alone
 (53.3 ps against 45.45 ps). T18b ran on T18a's placement with the clock gates
-split into copies of 32 registers, which was not kept. A WNS of 0.0 is a
+split into copies of 32 registers, which was not kept. T18c to T18g change
+the top's flow for port skew and the capture drop (*Top BIST launch mend*);
+T18g's whole sign-off failed on the buffer of one input port. T18h, with the
+flow of commit 6c60e8e, is the top's current layout. A WNS of 0.0 is a
 lockup latch's borrowed time.

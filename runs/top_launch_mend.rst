@@ -1,5 +1,5 @@
-Top BIST launch mend: runs T18a and B10
-=======================================
+Top BIST launch mend: runs T18a to T18h and B10 to B12
+======================================================
 
 Runs B10 and T18a lay out both levels again after the BIST launch mend of
 commit c86fce6, in one ``make -j2 -k signoff`` from a clean clone of commit
@@ -168,11 +168,144 @@ earlier, but ``u_window.g_entry[70].entry_q[5]`` became the farthest, 45.3 ps
 after the port registers' mean in ``make port-clock``, and the final stage missed setup by 2.8 ps
 (TNS 5.5 ps) and hold by 0.4 ps, so the change was not kept.
 
+Port skew and capture drop: runs T18c to T18g
+---------------------------------------------
+
+Runs T18c to T18g keep T18a's RTL, synthesis (48,327 cells) and bank (B10)
+and change the top's flow only. Each ran from the floorplan, or from the
+stage that its change touches, in a trial tree with four threads a stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Final stage at SS (setup, hold; ps)
+     - ``clk`` port registers at SS (``make port-clock``)
+     - Capture drop, VDD and VSS
+   * - T18c
+     - no buffer ahead of the main gates
+     - -80.5, +4.1
+     - 36.6 ps from the reference
+     - not run
+   * - T18d
+     - no buffer, main gates LVT
+     - 0.0, +11.3
+     - 29.0 ps from the reference
+     - 2.85%, **3.05%**
+   * - T18e
+     - T18d with five M8 and M9 straps of each rail between the bump rows
+     - **-3.5**, +10.7
+     - 27.2 ps from the reference
+     - 2.51%, 2.67%
+   * - T18f
+     - T18e with 10 ps of setup kept in the capture hold repair
+     - **-3.5**, +10.7
+     - not run
+     - not run
+   * - T18g
+     - T18e with the constraints read again after each extraction in the ECO
+     - 0.0, +11.7
+     - 27.1 ps from the reference
+     - 2.51%, 2.67%
+
+T18c shows the buffer's cost and the draw's reach. Without it the main
+registers came to 36.6 ps from the reference, but the repair after the tree
+drew differently: at global routing a result wire from ``u_bank4`` to its far
+spine register ran through 18 slew buffers in series (-212.5 ps), and the
+ECO ended at -55.1 ps. Its gates were the synthesis's RVT cells.
+
+T18d keeps the gates on the tree and makes them LVT. In a timing session on
+T18a's routed top, LVT gates had 20.6 to 23.7 ps more slack at the enable
+from ``tri_out_ready`` and clocked ``main_q[263]`` 10.5 ps earlier. On
+T18g's layout the four gates' enables keep 11.8 to 126.2 ps at SS. T18d met
+timing, and its flat timing passed, but the capture drop of both levels read
+VSS 3.052% at the same place as T18a's, the root buffers of the return
+buffers' gated trees at (331.0, 54.0) um. The whole hub from x = 300 to
+340 um and y = 0 to 60 um lay above 15 mV.
+
+T18e gives M8 and M9 five straps of each rail between the bump rows and
+columns instead of three, a 2 um strap every 4.17 um. The drop fell to VDD
+2.513% and VSS 2.671% for both levels (top 2.016% and 2.143%, worst VSS
+13.5 mV at the same gated tree roots). The placement moved with the grid, and
+the final stage read -3.5 ps at writer port registers, on inputs from
+``shaded_position`` behind six hold buffers. The ECO had seen 3.9 ps of
+slack there. It read the constraints before the extracted parasitics, so the
+core ports' reference register was chosen on unloaded wires:
+``u_writer.g_port[0].port_q[47]``, whose clock comes at 648.0 ps late at SS,
+where the slow corner alone on the extracted wires takes a register at
+655.4 ps. T18f kept 10 ps of setup in the capture hold repair and changed
+nothing, since the sixth hold buffer came from the functional repair. T18g
+reads the constraints again after each extraction, and the ECO's slow corner
+then counts from a register within 1 ps of the slow corner's own.
+
+The flow of T18g is commit e939321. On T18g the flat timing met setup at SS
+(0.0 ps at the lockup latches) and hold at FF (+10.0 ps) in every mode, the
+layout targets of the top passed (hold buffers 3.61% of 15,427.1 um2 of
+cells, SLVT 0.03%, channels at most 11.88 um, 40 chains of 2,110 to 2,114
+flops with 114 lockup latches), global routing left 4 edges short of tracks,
+and the router's check found no violation. The ECO inserted 986 hold buffers
+in the functional repair and 247 in the capture repair.
+
+Seventh whole run (T18g)
+------------------------
+
+The one ``make -j2 -k signoff SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record`` from a
+clean clone of commit e939321 built both levels again: the bank's DEF is
+B10's (SHA-256 begins de5115404c45, run B11), and the top's is T18g's
+(9da836eead90), byte for byte. ``signoff run`` gave SIGNOFF PASS on the
+bank, 27 items passed. On the top it had reported these items when the make
+call was stopped, after 2 h 18 min:
+
+.. code-block:: text
+
+   PASS  size, structure, design, equiv, bench (17 of 17), rtl, coverage, placement,
+         gatesim (24 of 24), mutants, crossings (16 of 16), lvs (7 of 7), grid (7 of 7),
+         macros (7 of 7), drc (3 of 3), parasitics (3 of 3), slack (84 of 84), corners (17 of 17)
+   FAIL  electrical   24 of 25 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: shaded_valid
+
+The electrical failure settles the run's verdict as SIGNOFF FAIL, so it was
+stopped while the exception audits ran, and the clocks, ir, power, routing,
+levels and goals items did not report. The project's checks had all passed
+by then: the layout targets of both levels, the capture drop, flat timing,
+the bench's four more seeds (44 of 44), the BIST, reset and bad-input runs on
+the routed netlists, and the scan shift and capture of both levels.
+
+Input port buffer: run T18h
+---------------------------
+
+In T18g's final netlist ``shaded_valid`` drives two hold buffers and an AND
+gate (``remap31799``) directly: a repair after the tree had rebuilt the logic
+behind the port's input buffer and taken the buffer out. The flow had no
+check of its own for this item (T14h lost ``trst_n``'s buffer the same way).
+Commit 6c60e8e gives the ECO a step ahead of its repairs: each input port
+whose net reaches a standard cell other than a buffer gets a buffer
+(``BUFx4f``, LVT) halfway to that logic, every input port's net is marked
+dont_touch for the repairs, and the ECO stops with an error if an input port
+still meets logic at its end. On T18g's routed top the check names
+``shaded_valid``, and on T18a's none.
+
+Run T18h, the flow of commit 6c60e8e from the floorplan on, buffered
+``shaded_valid`` ahead of the AND gate (the ECO's own worst setup slack went
+from -18.8 to -30.2 ps with it, before the repair) and ended with the
+final stage at setup 0.0 ps and hold +11.7 ps at SS. Flat timing met setup
+at SS (0.0 ps) and hold at FF (+10.0 ps) in every mode, the capture drop read
+VDD 2.513% and VSS 2.671%, the ``clk`` port registers lay 583.9 to 629.1 ps
+against the reference's 611.0 ps at SS, and the layout targets passed (hold
+buffers 3.60% of 15,427.4 um2, SLVT 0.03%). The ECO inserted 1,012 and 223
+hold buffers, global routing left 4 edges short of tracks, and the router's
+check found no violation.
+
 Not checked
 -----------
 
 On T18a, the placed top's scan shift, ``tck`` at 50 MHz in shift, and the
 broken copies of the scan and capture checks were not run. The flat timing
 and capture drop figures with commits 1ecf89e and cda9116 were judged on
-T18a's routes after the make call, not in a whole run. No whole
-``make signoff`` has run at a commit that passes both levels since the mend.
+T18a's routes after the make call, not in a whole run. T18c to T18h ran in
+trial trees, and their project checks (port clock, capture drop, flat timing,
+layout targets) were run there by hand. A whole make call at commit 6c60e8e
+was stopped after the bank's SIGNOFF PASS, since the pending list still held
+a port skew row that T18h would leave with nothing under it, which the
+sign-off command fails.

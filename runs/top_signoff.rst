@@ -356,3 +356,14 @@ port registers over). Slack passed 84 of 84 (setup 0.0 ps at the lockup
 latches, hold +10.5 ps at FF), electrical 25 of 25 and ir at 0.92% on the
 worse rail at 130.4 mW. *Top BIST launch mend* gives every item, the cause of
 the port skew and the trial that followed.
+
+Seventh whole run (T18g)
+------------------------
+
+The seventh whole run read T18g with the partition of run B11, inside the
+one ``make -j2 -k signoff`` from a clean clone of commit e939321. By 2 h 18
+min it had passed 18 items, slack 84 of 84 among them, and failed
+electrical on ``port_buffers`` (``shaded_valid`` meets an AND gate with no
+buffer between). The make call was then stopped, so the exception audits,
+clocks, ir, power, routing, levels and goals did not report. *Top BIST launch
+mend* gives the items and the mend (run T18h).
