@@ -397,18 +397,19 @@ gets the generated wrapper, cell models and file list, ``chains.json`` and
 Results
 -------
 
-S24 and S25 read T18a's routed top and the B10 partition in all eight
-instances, with seed 1, and S22 and S23 read T17a's (*Test runs*). The placed
-top and ``tck`` at 50 MHz were simulated on neither, so S20 and S21, on
-T16a's netlists with two simulator threads, are the latest runs of those
-kinds. Times are wall-clock on
-a shared machine.
+S26 and S27 read T18h's routed top and the B12 partition in all eight
+instances, with seed 1, S24 and S25 read T18a's, and S22 and S23 T17a's
+(*Test runs*). The placed top and ``tck`` at 50 MHz were simulated on none of
+them, so S20 and S21, on T16a's netlists with two simulator threads, are the
+latest runs of those kinds. Times are wall-clock on a shared machine.
 
 .. table:: Shift simulation runs on the final netlists
 
    ====  ===========  ===========  ======  =============================  ==========
    Run   Top          ``tck``      Chains  Result                         Simulation
    ====  ===========  ===========  ======  =============================  ==========
+   S26   none (bank)  not used     5       pass, 3,198 cycles             2 s
+   S27   T18h routed  with shift   40      pass, 4,244 cycles             34 s
    S24   none (bank)  not used     5       pass, 3,198 cycles             2 s
    S25   T18a routed  with shift   40      pass, 4,244 cycles             36 s
    S22   none (bank)  not used     5       pass, 3,198 cycles             2 s
@@ -512,19 +513,22 @@ that the capture changed against a plain shift.
    ====  ==============================  =========  =======  ========  ======  ======
    Run   Routed against placed           Bits       Unknown  Changed   Result  Time
    ====  ==============================  =========  =======  ========  ======  ======
+   C13   B12 partition alone             47,712     2,304    19,156    pass    11 s
+   C14   T18h top with B12 partitions    506,922    18,432   209,463   pass    221 s
    C11   B10 partition alone             47,712     2,304    19,156    pass    8 s
    C12   T18a top with B10 partitions    506,922    18,432   209,370   pass    213 s
    C9    B7 partition alone              47,712     2,304    19,156    pass    11 s
    C10   T17a top with the B7 partition  506,922    18,432   211,025   pass    235 s
    ====  ==============================  =========  =======  ========  ======  ======
 
-In C12 the placed side is T18a's placed top with the partition's placed
-netlist, so neither level's clock tree, repair or ECO is in the reference.
-The capture changed 41.3% of the unloaded bits (41.6% in C10 on T17a). C7 and C8 on T16a's top, C5 and
-C6 on T14h's, C3 and C4 on T14f's, and C1 and C2 on T11's passed as well.
-``make scan-capture-faults`` shows that the comparison fails on bad inputs.
-Make runs C10 first, as the target's prerequisite, and the target then makes
-two more comparisons against C10's placed run.
+In C14 the placed side is T18h's placed top with the partition's placed
+netlist, so neither level's clock tree, repair or ECO is in the reference. The
+capture changed 41.3% of the unloaded bits (41.3% in C12 on T18a and 41.6% in
+C10 on T17a). C7 and C8 on T16a's top, C5 and C6 on T14h's, C3 and C4 on
+T14f's, and C1 and C2 on T11's passed as well. ``make scan-capture-faults``
+shows that the comparison fails on bad inputs. Make runs C10 first, as the
+target's prerequisite, and the target then makes two more comparisons against
+C10's placed run.
 
 .. table:: Bad inputs of the capture comparison (``make scan-capture-faults`` on T17a)
 

@@ -489,7 +489,11 @@ targets on the final top of run T18a (SHA-256 beginning 99675ff43565) with
 the bank of run B10, which equals B7's: bist took 5,149 cycles, and the
 fault, refused, reset and bad-input runs gave the results in the first column
 of the table below. That run's log is not kept, so its lockup-check edge
-counts are not given here.
+counts are not given here. The one ``make signoff`` at commit 90e0445 ran
+them again on the final top of run T18h (SHA-256 beginning 0387c35c0d5d) with
+the bank of run B12: bist took 5,149 cycles, and every run gave the result in
+the first column of the table below, the lockup check included, which
+counted from 52,347 edges in the reset run to 884,417 in bist-test-mode.
 
 .. table:: Netlist results
 

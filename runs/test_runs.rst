@@ -3,7 +3,8 @@ Test runs on the final netlists
 
 The scan, BIST and reset simulations were run on the final netlists of each
 layout. The runs below were made on the top of run T17a and the partition of
-run B7, with seed 1, at commit ef386e2; `Runs on T18a`_ gives the latest. The
+run B7, with seed 1, at commit ef386e2; `Runs on T18h`_ gives the latest, and
+`Runs on T18a`_ the one before. The
 checks and runners there are those of commit 5e72760, which the runs on T16a
 used. Every run was part of one make call with three jobs, together with the
 layout, floorplan, capture drop, flat timing, port clock and chain order
@@ -70,6 +71,37 @@ once, as the prerequisite of ``make scan-capture-faults``, which then read
 C10's unload files. The log shows no synthesis or layout step, so every run
 read the netlists in the table above. ``make scan-order`` wrote the chain
 order file from T17a's netlists, with 328 segment rows against T16a's 348.
+
+Runs on T18h
+------------
+
+The one ``make -j2 -k signoff`` from a clean clone of commit 90e0445 (*Top
+BIST launch mend*) ran the project's checks on the final netlists of T18h
+(SHA-256 begins 0387c35c0d5d) and of B12, which equals B7's (226f81630f53),
+beside the sign-off command's runs. Their names go on as S26, S27, C13 and
+C14. The chain order file and the layout tables were written from T18h's
+netlist and DEF in the trial tree of that run, whose DEF the clean clone
+repeated byte for byte (SHA-256 begins d132ea9522ad).
+
+.. table:: Runs on T18h
+
+   ====  ==================================  ======================================  ======
+   Run   Command                             Result                                  Time
+   ====  ==================================  ======================================  ======
+   S26   ``make scan-sim-bank``              pass, 5 chains, 3,198 cycles            4 s
+   S27   ``make scan-sim-top``               pass, 40 chains, 4,244 cycles           39 s
+   C13   ``make scan-capture-bank``          pass, 6 patterns, 47,712 bits equal     11 s
+   C14   ``make scan-capture-top``           pass, 6 patterns, 506,922 bits equal    221 s
+   --    ``make bist-sim``                   pass, 5,149 cycles, 16 macros good      --
+   --    ``make bist-sim-fault``             pass, bank 5's data SRAM named          --
+   --    ``make reset-sim``                  pass, no unknown control output         --
+   --    ``make netlist-sim-faults``         4 of 4 bad inputs caught                --
+   ====  ==================================  ======================================  ======
+
+C14 changed 209,463 of the unloaded bits, and 18,432 were unknown in both
+runs. The broken copies of ``make scan-sim-faults`` and ``make
+scan-capture-faults``, the placed top and ``tck`` at 50 MHz were not
+simulated on T18h.
 
 Runs on T18a
 ------------
