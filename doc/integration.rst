@@ -10,10 +10,9 @@ over it, and bring three clocks, three resets, the functional interfaces and
 the test ports to its edges. How the block works is given in *Kantele-VCache
 specification*, and its ports and registers in *Kantele-VCache interface*.
 
-The block is not signed off. The last whole ``make signoff`` run, at commit
-e939321, gave SIGNOFF PASS for the bank partition (run B11) and failed the
-top (run T18g) on the buffer of one input port, which commit 6c60e8e mends;
-its layout T18h has not yet been judged by a whole run. Read `Known limits`_
+The block is signed off at commit 90e0445: one ``make signoff`` from a
+clean checkout gave SIGNOFF PASS for the bank partition (run B12) and the top
+(run T18h), with the project's own checks passing. Read `Known limits`_
 before you rely on a figure here. Every figure that depends on the layout
 names its run, T18h for the top and B7 for the bank partition, whose layout
 runs B10 to B12 repeat. The tables of the outline, the pins and
@@ -225,14 +224,14 @@ budget*). The drop above the bumps is yours to budget.
    Case                      Budget       Result                      Run
    ========================  ===========  ==========================  ==============================
    Bank, sustained run       0.6% a rail  VDD 0.31%, VSS 0.31%        B7, sign-off
-   Top, sustained run        1.8% a rail  worst rail 0.92%            T18a, sixth whole run
+   Top, sustained run        1.8% a rail  VDD 0.68%, VSS 0.73%        T18h, eighth whole run
    Both levels, capture      3.0% a rail  VDD 2.51%, VSS 2.67%        T18h, capture drop
    ========================  ===========  ==========================  ==============================
 
 The sustained-run figures are each level's worst drop at the workload's power
-(130.4 mW for the top with its banks and 13.9 mW a bank, at SS). A static drop
+(130.1 mW for the top with its banks and 13.9 mW a bank, at SS). A static drop
 scales with current, so at 1.25 times that power the two runs above give about
-1.25 x (0.31% + 0.92%) = 1.5% on the worse rail for both levels together, within the 3%
+1.25 x (0.31% + 0.73%) = 1.3% on the worse rail for both levels together, within the 3%
 budget. The capture case sums the top's drop (VDD 2.02%, VSS 2.14%) and the
 bank's (0.50%, 0.53%), with 412.0 mW for the top with its macros at SS.
 Dynamic drop and electromigration were not checked.

@@ -175,3 +175,11 @@ Run B11 is the bank's sign-off in the one ``make -j2 -k signoff`` from a
 clean clone of commit e939321. The flow rebuilt B7's layout byte for byte
 (DEF SHA-256 begins de5115404c45), and ``signoff run`` gave SIGNOFF PASS with
 27 items passed; the lock item was not applicable in that clone.
+
+Run B12
+-------
+
+Run B12 is the bank's sign-off in the one ``make -j2 -k signoff`` from a
+clean clone of commit 90e0445. The flow rebuilt B7's layout byte for byte
+(DEF SHA-256 begins de5115404c45), and ``signoff run`` gave SIGNOFF PASS with
+27 items passed; the lock item was not applicable in that clone.

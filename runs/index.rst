@@ -6,7 +6,7 @@ mode at SS with 5% derates and 27 ps uncertainty on estimated wires up to
 placement and extracted after routing; hold, overflow and DRC are given once
 routing exists. The records beside this table give the paths and the
 diagnosis: *Bank placement* for runs B1 to B3, *Bank back end* for B4 to B9
-and *Top BIST launch mend* for B10 and B11, *Top placement* for runs T1 to T5 and *Top
+and *Top BIST launch mend* for B10 to B12, *Top placement* for runs T1 to T5 and *Top
 back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock tree*
 for T14a to T14h, *Top power grid* for T15a to T16c, *Top BIST mend* for T17a
 and *Top BIST launch mend* for T18a to T18h. *Test runs* records the scan,
@@ -30,6 +30,7 @@ each CI step.
    B9     ef386e2    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    B10    edf9506    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    B11    e939321    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
+   B12    90e0445    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    T1     none       placement        -739.8      -392        --           332% peak, 1% of die    --     not recorded
    T2     none       placement        -639.9      -264        --           406% peak, 1% of die    --     not recorded
    T3     da2b50c    placement        -389.5      -27.4       --           113% peak, none over    --     not recorded
@@ -109,7 +110,7 @@ each CI step.
                      ECO                                                   global route
    T18g   e939321    sign-off FAIL    0.0         0           +11.7        4 edges short at        0      15,427 of cells
                                                                            global route
-   T18h   6c60e8e    final, GDS       0.0         0           +11.7        4 edges short at        0      15,427 of cells
+   T18h   90e0445    sign-off PASS    0.0         0           +11.7        4 edges short at        0      15,427 of cells
                                                                            global route
    =====  =========  ===============  ==========  ==========  ===========  ======================  =====  ================
 
@@ -139,5 +140,6 @@ the final stage's at SS alone. Its whole sign-off failed on port skew alone
 split into copies of 32 registers, which was not kept. T18c to T18g change
 the top's flow for port skew and the capture drop (*Top BIST launch mend*);
 T18g's whole sign-off failed on the buffer of one input port. T18h, with the
-flow of commit 6c60e8e, is the top's current layout. A WNS of 0.0 is a
+flow of commit 6c60e8e, is the top's current layout, signed off with B12 in
+one ``make signoff`` at commit 90e0445. A WNS of 0.0 is a
 lockup latch's borrowed time.

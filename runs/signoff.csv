@@ -7,19 +7,19 @@ vcache,bench_no_reuse_triangles_per_cycle,0.319
 vcache,bench_steady_end_ns,2551.6
 vcache,bench_steady_start_ns,640.8
 vcache,bench_triangles_per_cycle,0.999
-vcache,cell_area_um2,15337.8
+vcache,cell_area_um2,15427.4
 vcache,core_area_um2,149113
 vcache,die_area_um2,251942
 vcache,excepted_endpoints,3344
 vcache,exceptions,38
-vcache,hold_slack_ns,0.010523
+vcache,hold_slack_ns,0.011465
 vcache,max_delays_ns,17.758
 vcache,period_ns,0.909
-vcache,power_mw,130.428
+vcache,power_mw,130.132
 vcache,setup_slack_ns,0
 vcache,synth_cells,48327
 vcache,timed_endpoints,179720
-vcache,wire_length_um,1.76094e+06
+vcache,wire_length_um,1.76483e+06
 vcache_bank,bench_cycles,2508
 vcache_bank,bench_dispatches,1312
 vcache_bank,bench_hit_latency_cycles,13

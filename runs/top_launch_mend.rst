@@ -297,6 +297,37 @@ buffers 3.60% of 15,427.4 um2, SLVT 0.03%). The ECO inserted 1,012 and 223
 hold buffers, global routing left 4 edges short of tracks, and the router's
 check found no violation.
 
+Eighth whole run (T18h)
+------------------------
+
+The one ``make -j2 -k signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` from a
+clean clone of commit 90e0445 built both levels from an empty build folder:
+the bank's DEF is B7's (SHA-256 begins de5115404c45, run B12) and the top's
+is T18h's (d132ea9522ad), byte for byte. The make call ended with status 0
+after 4 h 0 min, and the sign-off command gave SIGNOFF PASS on both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS vcache_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        84 of 84 items passed      (recorded: setup 0.0 ps, hold +11.5 ps)
+   PASS  ir           drop/VDD 0.67587 %, drop/VSS 0.73302 % (at most 1.8) at 130.1 mW
+   PASS  clocks       44 of 44; port_skew/func/SS/clk 0.025984 ns (at most 0.04545),
+                      u_window.g_entry[3].entry_q[6] at 0.583 ns, mean 0.609; 0 of 1312 port registers over
+   PASS  exceptions 3 of 3, constrained 33 of 33, sdc 40 of 40, routing 6 of 6, drc 3 of 3,
+         lvs 7 of 7, grid 7 of 7, crossings 16 of 16, gatesim 24 of 24, bench 17 of 17, mutants,
+         coverage, levels, goals 3 of 3
+   SIGNOFF PASS vcache: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The project's checks passed in the same make call: the layout targets of both
+levels, the capture drop (2.51% and 2.67%), flat timing, the bench's four
+more seeds (44 of 44), BIST, reset and bad inputs on the routed netlists,
+and scan shift and capture of both levels (*Test runs*, S26, S27, C13, C14).
+The exception check notes that the multicycle or false paths inside one
+clock at ``constraints/vcache.sdc`` line 265 need the project's proof or
+assertion, as in earlier runs. The lock item was not applicable in that
+clone. The run wrote its figures to ``runs/signoff.csv``.
+
 Not checked
 -----------
 
@@ -307,5 +338,5 @@ T18a's routes after the make call, not in a whole run. T18c to T18h ran in
 trial trees, and their project checks (port clock, capture drop, flat timing,
 layout targets) were run there by hand. A whole make call at commit 6c60e8e
 was stopped after the bank's SIGNOFF PASS, since the pending list still held
-a port skew row that T18h would leave with nothing under it, which the
-sign-off command fails.
+the port skew and capture-drop rows, and the sign-off command fails a row
+under which nothing fails; commit 90e0445 emptied the list.

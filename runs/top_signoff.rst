@@ -367,3 +367,12 @@ electrical on ``port_buffers`` (``shaded_valid`` meets an AND gate with no
 buffer between). The make call was then stopped, so the exception audits,
 clocks, ir, power, routing, levels and goals did not report. *Top BIST launch
 mend* gives the items and the mend (run T18h).
+
+Eighth whole run (T18h)
+-----------------------
+
+The eighth whole run read T18h with the partition of run B12, inside the one
+``make -j2 -k signoff`` from a clean clone of commit 90e0445. It gave SIGNOFF
+PASS, 28 items passed: slack 84 of 84 (hold +11.5 ps recorded), electrical 25
+of 25, ir 0.68% on VDD and 0.73% on VSS at 130.1 mW, and port skew 26.0 ps
+at SS against 45.45 ps. *Top BIST launch mend* gives the items.
