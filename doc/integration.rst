@@ -231,8 +231,8 @@ budget*). The drop above the bumps is yours to budget.
 The sustained-run figures are each level's worst drop at the workload's power
 (130.1 mW for the top with its banks and 13.9 mW a bank, at SS). A static drop
 scales with current, so at 1.25 times that power the two runs above give about
-1.25 x (0.31% + 0.73%) = 1.3% on the worse rail for both levels together, within the 3%
-budget. The capture case sums the top's drop (VDD 2.02%, VSS 2.14%) and the
+1.25 x (0.31% + 0.73%) = 1.3% on the worse rail for both levels together,
+within the 3% budget. The capture case sums the top's drop (VDD 2.02%, VSS 2.14%) and the
 bank's (0.50%, 0.53%), with 412.0 mW for the top with its macros at SS.
 Dynamic drop and electromigration were not checked.
 

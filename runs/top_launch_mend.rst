@@ -304,28 +304,41 @@ The one ``make -j2 -k signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` from a
 clean clone of commit 90e0445 built both levels from an empty build folder:
 the bank's DEF is B7's (SHA-256 begins de5115404c45, run B12) and the top's
 is T18h's (d132ea9522ad), byte for byte. The make call ended with status 0
-after 4 h 0 min, and the sign-off command gave SIGNOFF PASS on both levels:
+after 3 h 20 min, and the sign-off command gave SIGNOFF PASS on both levels.
+The top's lines of the log, and the items of its report that give figures:
 
 .. code-block:: text
 
-   SIGNOFF PASS vcache_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   PASS  electrical   25 of 25 items passed
-   PASS  slack        84 of 84 items passed      (recorded: setup 0.0 ps, hold +11.5 ps)
-   PASS  ir           drop/VDD 0.67587 %, drop/VSS 0.73302 % (at most 1.8) at 130.1 mW
-   PASS  clocks       44 of 44; port_skew/func/SS/clk 0.025984 ns (at most 0.04545),
-                      u_window.g_entry[3].entry_q[6] at 0.583 ns, mean 0.609; 0 of 1312 port registers over
-   PASS  exceptions 3 of 3, constrained 33 of 33, sdc 40 of 40, routing 6 of 6, drc 3 of 3,
-         lvs 7 of 7, grid 7 of 7, crossings 16 of 16, gatesim 24 of 24, bench 17 of 17, mutants,
-         coverage, levels, goals 3 of 3
+   PASS  bench        17 of 17 items passed, 273 s
+   PASS  drc          3 of 3 items passed, 2380 s
+   PASS  lvs          7 of 7 items passed, 4284 s
+   PASS  electrical   25 of 25 items passed, 5944 s
+   PASS  slack        84 of 84 items passed, 5949 s
+   PASS  ir           2 of 2 items passed, 6157 s
+   PASS  exceptions   3 of 3 items passed, 9974 s
+   PASS  clocks       44 of 44 items passed, 9974 s
+   PASS  routing      6 of 6 items passed, 10414 s
    SIGNOFF PASS vcache: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
+   report.json, clocks: port_skew/func/SS/clk  0.025984 ns (at most 0.04545),
+     u_window.g_entry[3].entry_q[6]$_DFF_P_/CLK at 0.583, mean 0.609; 0 of 1312 port registers over
+   report.json, ir: drop/VDD  0.67587 % (at most 1.8), 4.26 mV at u_bank3 (655.884, 58.044)
+   report.json, ir: drop/VSS  0.73302 % (at most 1.8), 4.62 mV at u_bank2 (519.372, 57.66)
+   runs/signoff.csv: hold_slack_ns 0.011465, setup_slack_ns 0, power_mw 130.132
+
+The bank's last line was ``SIGNOFF PASS vcache_bank: 27 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record``.
+
 The project's checks passed in the same make call: the layout targets of both
-levels, the capture drop (2.51% and 2.67%), flat timing, the bench's four
-more seeds (44 of 44), BIST, reset and bad inputs on the routed netlists,
-and scan shift and capture of both levels (*Test runs*, S26, S27, C13, C14).
-The exception check notes that the multicycle or false paths inside one
-clock at ``constraints/vcache.sdc`` line 265 need the project's proof or
-assertion, as in earlier runs. The lock item was not applicable in that
+levels, the capture drop (2.513% and 2.671%), flat timing (setup 0.0 ps at
+SS, hold +10.0 ps at FF in func), the bench's four more seeds (44 of 44),
+BIST, reset and bad inputs on the routed netlists, and scan shift and capture
+of both levels (*Test runs*, S26, S27, C13, C14). The exception check notes
+that the multicycle or false paths inside one clock at
+``constraints/vcache.sdc`` line 265 need the project's proof or assertion;
+this run does not add one. The bank's bench check notes that its runs took
+43 s against the 40 s above which gatesim and mutants slow down, on a machine
+shared with the top's layout. The lock item was not applicable in that
 clone. The run wrote its figures to ``runs/signoff.csv``.
 
 Not checked
