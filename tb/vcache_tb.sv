@@ -2223,6 +2223,26 @@ module vcache_tb;
       fail($sformatf("AXI_ERR %08x after a second error, expected reference %06x response %0d", data,
                      axi_error_ref_expected, axi_error_resp_expected));
     check_counters("after AXI errors");
+
+    // A fabric reset alone clears the capture, with an error held in it
+    allowed_base.push_back(32'h0);
+    allowed_cache.push_back(CTRL_RESET[7:4]);
+    allowed_prot.push_back(3'b000);
+    fabric_reset_request = 1'b1;
+    repeat (20) @(posedge hclk);
+    fabric_reset_request = 1'b0;
+    axi_error_expected = 1'b0;
+    repeat (8) @(posedge hclk);
+    ahb_expect(REG_AXI_ERR, 32'h0, "AXI_ERR after a fabric reset over a held error");
+    ahb_read(REG_STATUS, data);
+    if (data[STATUS_AXI_ERROR] !== 1'b0)
+      fail($sformatf("STATUS %08x after a fabric reset over a held error, expected the AXI error bit clear", data));
+    ahb_write(REG_PB_BASE, pb_base);
+    ahb_write(REG_CTRL, ctrl_value);
+    settle_configuration();
+    send_random(pool, 40, 8'hA3, 10);
+    wait_quiet("after the fabric reset");
+    ahb_expect(REG_AXI_ERR, 32'h0, "AXI_ERR after traffic with no error, after the fabric reset");
   endtask
 
   // Run registers: every register and its reset value, ERROR for byte, halfword and doubleword
