@@ -26,39 +26,40 @@ one. You run all twelve with ``tb/run.sh``, or one by name. Set ``BUILD_DIR``
 to build somewhere other than ``build/tb/sim``, and ``SEEDS`` to repeat each
 run once for each seed listed (``SEEDS="2 3"``).
 
-.. table:: Runs (core cycles and times from the bench check of the top's sign-off run in ``make signoff`` at commit edf9506)
+.. table:: Runs (core cycles and times from the bench check of ``make ci`` at commit 586a8eb)
 
    ================  ===========================================================  ============  ======  =======
    Run               What it shows                                                Review rows   Cycles  Time
    ================  ===========================================================  ============  ======  =======
-   workload          grid mesh, 0.55 new vertices a triangle; prints              R13, R21      2,950   0.7 s
+   workload          grid mesh, 0.55 new vertices a triangle; prints              R13, R21      2,950   1.1 s
                      ``FIGURE triangles_per_cycle``; outputs against the
                      reference model's case files
-   latency           worst all-hit latency over all 512 bank patterns, equal      R4, R12       9,017   1.8 s
+   latency           worst all-hit latency over all 512 bank patterns, equal      R4, R12       9,017   2.4 s
                      indices in every position; prints
                      ``FIGURE hit_latency_cycles``
-   eviction          victims chosen while other ways are held by triangles in     R14           22,454  5.3 s
+   eviction          victims chosen while other ways are held by triangles in     R14           22,454  5.5 s
                      flight, the count sweep of every set and way, every set of
                      every bank held behind the binner
-   exhaustion        five draws on index 0, a fifth miss into four pending ways   R1, R18, R20  5,675   1.4 s
+   exhaustion        five draws on index 0, a fifth miss into four pending ways   R1, R18, R20  5,675   2.2 s
                      and the misses behind it, all 21 pending entries of every
                      bank taken at once, a result queue full of hits
-   conflicts         two or three vertices in one bank, equal indices             R2            2,636   0.5 s
-   backpressure      every port stalled, exactly 136 triangles taken with the     R5, R6, R18   4,995   1.0 s
+   conflicts         two or three vertices in one bank, equal indices             R2            2,636   0.9 s
+   backpressure      every port stalled, exactly 136 triangles taken with the     R5, R6, R18   4,995   1.8 s
                      binner held, fast write responses, a release storm
-   axi_error         SLVERR and DECERR, ``AXI_ERR`` capture and clear                           914     0.2 s
-   registers         every register, ERROR responses, a ``PB_BASE`` whose         R17           3,954   0.9 s
+   axi_error         SLVERR and DECERR, ``AXI_ERR`` capture and clear, a fabric                 1,254   0.5 s
+                     reset alone over a held error
+   registers         every register, ERROR responses, a ``PB_BASE`` whose         R17           3,954   1.5 s
                      addresses carry across every block of the writer's adder,
                      ``NEXT_REF`` under traffic, a fabric reset alone in traffic
-   invalidate        three invalidates under traffic, each vertex missing                       2,887   0.6 s
+   invalidate        three invalidates under traffic, each vertex missing                       2,887   1.2 s
                      exactly once between two clears
-   draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       33,461  8.0 s
+   draws             32,776 draws across the sequence's wrap, successive draws    R3, R15       33,461  10.5 s
                      with one ID told apart by ``tri_in_first``
-   resets            each reset alone in traffic with an access in the first      R7, R8, R16,  4,909   1.0 s
+   resets            each reset alone in traffic with an access in the first      R7, R8, R16,  4,909   1.9 s
                      cycle after it; a core reset with triangles held on the      R19
                      output and misses held on dispatch; three core resets of
                      a single cycle
-   bist              TAP reset with TCK stopped, Pause-IR walks and skipped       R9            48,584  12.5 s
+   bist              TAP reset with TCK stopped, Pause-IR walks and skipped       R9            48,584  14.7 s
                      shifts, a start refused in traffic, a passing March C- run,
                      one faulty data SRAM reported, starts cut by core resets
                      of 3 to 10 cycles from 0 to 8 cycles after the update with
@@ -69,11 +70,14 @@ run once for each seed listed (``SEEDS="2 3"``).
                      them, then traffic after a core reset
    ================  ===========================================================  ============  ======  =======
 
-The twelve runs take 142,436 core cycles. The core clock is stopped during the
+The twelve runs take 142,776 core cycles. The core clock is stopped during the
 TAP steps of ``+test=bist`` that need no core, and ``hclk`` during most of
 its long waits. The times are the simulator's own CPU seconds and add up to
-33.9 s in this check, within the 40 s that the sign-off command asks for, on a
-machine that the check shared with the project's other checks. The bist run
+44.2 s in this check, over the 40 s that the sign-off command asks for, on a
+machine that the check shared with the other steps of ``make ci`` and with
+``make bench-seeds``. The bench item passed with a note on it. In the bench
+check of the top's sign-off run at commit edf9506, before the fabric reset of
+``+test=axi_error`` was added, the runs took 33.9 s. The bist run
 took 14,777 cycles on the bench of commit 15c67fe, before the starts cut by
 core resets and the starts during a tag clear were added, 24,810 at commit
 ef386e2, before the starts over held work were added, and 48,584 now.
@@ -160,8 +164,10 @@ Each of the six count mutants that the bench of commit dae0afa let through, in
 the bank's counts of set 59 way 2, set 34 ways 1 and 2, set 49 way 2, set 9 way
 3 and set 27 way 3, planted in a copy of the RTL, makes ``+test=eviction``
 fail. So do a ``PAUSE_IR`` state that leaves for
-``SHIFT_IR`` on ``+test=bist``, and a writer address that drops the carry
-between blocks on ``+test=registers``.
+``SHIFT_IR`` on ``+test=bist``, a writer address that drops the carry
+between blocks on ``+test=registers``, and a register block whose reset leaves
+the error bit of ``AXI_ERR`` set on ``+test=axi_error``, where ``AXI_ERR``
+reads 0x0000_0001 after the fabric reset.
 
 The new checks were run against copies of the RTL with faults planted in
 every bank, built and run with ``tb/run.sh`` without assertions. A count of
@@ -224,7 +230,9 @@ target 5 min 57 s. After the writer's port registers lost their clock gate
 425 s and the target 11 min 14 s beside layout and sign-off jobs, and the
 twelve runs on the default seed passed as well. At commit ef386e2, with the new BIST cases,
 the target passed its 44 runs again, with the runs taking 379 s and the
-target 9 min 23 s. The seeds change the stimulus, for example at
+target 9 min 23 s. At commit 586a8eb, with the fabric reset in
+``+test=axi_error``, it passed its 44 runs with the runs taking 518 s and the
+target 11 min 42 s beside ``make ci``. The seeds change the stimulus, for example at
 commit 15c67fe ``+test=conflicts`` took 2,570, 2,579 and 2,618 core cycles on seeds 2, 3 and 4
 against 2,616 on the sign-off command's seed.
 
@@ -594,10 +602,11 @@ Not verified
   fail on a bad input, and a fault that slows reissue passes it.
 * A lost reset of ``res_valid`` in a single bank passes the short core resets
   unless that bank sends a result in the cycle before its reset.
-* The twelve runs took 46.3 s and 43.4 s in the two checks of this
-  bench, over the 40 s that the sign-off command asks for, on a machine that
-  the two checks shared with other work. By core cycles the bench is no slower
-  than the earlier one, which took 39.4 s in a check on a lighter load.
+* The twelve runs took 44.2 s in the bench check of ``make ci`` at commit
+  586a8eb, over the 40 s that the sign-off command asks for, on a machine that
+  the check shared with other work. The same runs took 33.9 s at commit
+  edf9506 on a lighter load, and the fabric reset added since then costs 340
+  core cycles.
 * Gate-level simulation of the bench's own runs comes with the routed design.
   The scan shift and capture simulations are described in *Kantele-VCache
   test*.
