@@ -10,12 +10,12 @@ over it, and bring three clocks, three resets, the functional interfaces and
 the test ports to its edges. How the block works is given in *Kantele-VCache
 specification*, and its ports and registers in *Kantele-VCache interface*.
 
-The block is signed off at commit 90e0445: one ``make signoff`` from a
-clean checkout gave SIGNOFF PASS for the bank partition (run B12) and the top
+The block is signed off at commit 5e6e261: one ``make signoff`` from a
+clean checkout gave SIGNOFF PASS for the bank partition (run B13) and the top
 (run T18h), with the project's own checks passing. Read `Known limits`_
 before you rely on a figure here. Every figure that depends on the layout
 names its run, T18h for the top and B7 for the bank partition, whose layout
-runs B10 to B12 repeat. The tables of the outline, the pins and
+runs B10 to B13 repeat. The tables of the outline, the pins and
 the supply straps are generated from the routed top by
 ``flow/integration_tables.py``, and are generated again when the top's layout
 changes.

@@ -501,7 +501,9 @@ counts are not given here. The one ``make signoff`` at commit 90e0445 ran
 them again on the final top of run T18h (SHA-256 beginning 0387c35c0d5d) with
 the bank of run B12: bist took 5,149 cycles, and every run gave the result in
 the first column of the table below, the lockup check included, which
-counted from 52,347 edges in the reset run to 884,417 in bist-test-mode.
+counted from 52,347 edges in the reset run to 884,417 in bist-test-mode. The
+one ``make signoff`` at commit 5e6e261 rebuilt the same netlists and gave the
+same results and edge counts.
 
 .. table:: Netlist results
 

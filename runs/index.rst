@@ -6,7 +6,7 @@ mode at SS with 5% derates and 27 ps uncertainty on estimated wires up to
 placement and extracted after routing; hold, overflow and DRC are given once
 routing exists. The records beside this table give the paths and the
 diagnosis: *Bank placement* for runs B1 to B3, *Bank back end* for B4 to B9
-and *Top BIST launch mend* for B10 to B12, *Top placement* for runs T1 to T5 and *Top
+and *Top BIST launch mend* for B10 to B13, *Top placement* for runs T1 to T5 and *Top
 back end* for T6 to T12, *Top floorplan* for T13a to T13h and *Top clock tree*
 for T14a to T14h, *Top power grid* for T15a to T16c, *Top BIST mend* for T17a
 and *Top BIST launch mend* for T18a to T18h. *Test runs* records the scan,
@@ -31,6 +31,7 @@ each CI step.
    B10    edf9506    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    B11    e939321    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    B12    90e0445    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
+   B13    5e6e261    sign-off PASS    +23.4       0           +9.7         none                    0      5,176 of cells
    T1     none       placement        -739.8      -392        --           332% peak, 1% of die    --     not recorded
    T2     none       placement        -639.9      -264        --           406% peak, 1% of die    --     not recorded
    T3     da2b50c    placement        -389.5      -27.4       --           113% peak, none over    --     not recorded
@@ -141,5 +142,6 @@ split into copies of 32 registers, which was not kept. T18c to T18g change
 the top's flow for port skew and the capture drop (*Top BIST launch mend*);
 T18g's whole sign-off failed on the buffer of one input port. T18h, with the
 flow of commit 6c60e8e, is the top's current layout, signed off with B12 in
-one ``make signoff`` at commit 90e0445. A WNS of 0.0 is a
+one ``make signoff`` at commit 90e0445, and again with B13 at commit 5e6e261,
+where the same make call rebuilt its DEF byte for byte. A WNS of 0.0 is a
 lockup latch's borrowed time.

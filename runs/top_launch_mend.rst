@@ -341,6 +341,57 @@ this run does not add one. The bank's bench check notes that its runs took
 shared with the top's layout. The lock item was not applicable in that
 clone. The run wrote its figures to ``runs/signoff.csv``.
 
+Ninth whole run (T18h rebuilt)
+------------------------------
+
+Commit 586a8eb adds a fabric reset over a held error to the bench's
+``+test=axi_error``. It changes no RTL, constraint or flow file. The one
+``make -j2 -k signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` from a clean
+clone of commit 5e6e261 built both levels again from an empty build folder.
+The bank's DEF is B7's (SHA-256 begins de5115404c45, run B13) and the top's
+is T18h's (d132ea9522ad), byte for byte, with the top's netlist 0387c35c0d5d.
+The make call ended with status 0 after 3 h 24 min, and the sign-off command
+gave SIGNOFF PASS on both levels. The top's lines of the log and the items of
+its report that give figures:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 297 s
+           note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 760 s
+   PASS  mutants      2 of 2 items passed, 1318 s
+   PASS  drc          3 of 3 items passed, 2758 s
+   PASS  lvs          7 of 7 items passed, 4579 s
+   PASS  electrical   25 of 25 items passed, 6198 s
+   PASS  slack        84 of 84 items passed, 6203 s
+   PASS  ir           2 of 2 items passed, 9269 s
+   PASS  clocks       44 of 44 items passed, 10155 s
+   PASS  exceptions   3 of 3 items passed, 10156 s
+   PASS  routing      6 of 6 items passed, 10724 s
+   SIGNOFF PASS vcache: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+   report.json, clocks: port_skew/func/SS/clk  0.025984 ns (at most 0.04545),
+     u_window.g_entry[3].entry_q[6]$_DFF_P_/CLK at 0.583, mean 0.609; 0 of 1312 port registers over
+   report.json, ir: drop/VDD  0.67587 % (at most 1.8), 4.26 mV at u_bank3 (655.884, 58.044)
+   report.json, ir: drop/VSS  0.73302 % (at most 1.8), 4.62 mV at u_bank2 (519.372, 57.66)
+   report.json, figures: hold_slack_ns 0.011465, setup_slack_ns 0, power_mw 130.132
+
+The bank's last line was ``SIGNOFF PASS vcache_bank: 27 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The
+figures equal the eighth run's, so ``runs/signoff.csv`` did not change.
+
+The project's checks passed in the same make call with the eighth run's
+figures: the layout targets of both levels, the capture drop (2.513% and
+2.671%), flat timing (setup 0.0 ps at SS, hold +10.0 ps at FF), the bench's
+four more seeds (44 of 44, the runs taking 492 s), BIST in 5,149 cycles with
+bank 5's data SRAM named in the fault run, the reset and bad-input runs, and
+scan shift and capture of both levels (*Test runs*). The exception check's
+note on the multicycle or false paths at ``constraints/vcache.sdc`` line 265
+stands as in the eighth run. The top's bench check notes 47 s against the
+40 s above which gatesim and mutants slow down, on a machine shared with the
+bank's sign-off and the layout. The lock item was not applicable in that
+clone.
+
 Not checked
 -----------
 

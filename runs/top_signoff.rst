@@ -376,3 +376,12 @@ The eighth whole run read T18h with the partition of run B12, inside the one
 PASS, 28 items passed: slack 84 of 84 (hold +11.5 ps recorded), electrical 25
 of 25, ir 0.68% on VDD and 0.73% on VSS at 130.1 mW, and port skew 26.0 ps
 at SS against 45.45 ps. *Top BIST launch mend* gives the items.
+
+Ninth whole run (T18h rebuilt)
+------------------------------
+
+The ninth whole run read T18h, rebuilt byte for byte, with the partition of
+run B13, inside the one ``make -j2 -k signoff`` from a clean clone of commit
+5e6e261, whose bench adds a fabric reset to ``+test=axi_error``. It gave
+SIGNOFF PASS, 28 items passed, with the eighth run's figures. *Top BIST
+launch mend* gives the items.
