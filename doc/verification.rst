@@ -503,7 +503,8 @@ the bank of run B12: bist took 5,149 cycles, and every run gave the result in
 the first column of the table below, the lockup check included, which
 counted from 52,347 edges in the reset run to 884,417 in bist-test-mode. The
 one ``make signoff`` at commit 5e6e261 rebuilt the same netlists and gave the
-same results and edge counts.
+same results, with the lockup check again counting from 52,347 to 884,417
+edges.
 
 .. table:: Netlist results
 

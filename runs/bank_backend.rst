@@ -192,4 +192,4 @@ clean clone of commit 5e6e261, whose bench adds a fabric reset to
 ``+test=axi_error``. The flow rebuilt B7's layout byte for byte (DEF SHA-256
 begins de5115404c45), and ``signoff run`` gave SIGNOFF PASS with 27 items
 passed; the lock item was not applicable in that clone. The bank's bench
-check, run beside the top's layout, noted no time over 40 s in this run.
+check gave no note of a time over 40 s in this run.

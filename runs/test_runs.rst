@@ -105,9 +105,9 @@ simulated on T18h.
 
 The one ``make -j2 -k signoff`` from a clean clone of commit 5e6e261 (*Top
 BIST launch mend*, ninth whole run) rebuilt the same netlists (0387c35c0d5d
-and 226f81630f53) and ran these checks again with the same results. Bank
-shift took 3 s, top shift 43 s, bank capture 10 s and top capture 234 s, again
-with 209,463 changed bits, and BIST took 5,149 cycles.
+and 226f81630f53) and ran these checks again with the same results. In all,
+bank shift took 3 s, top shift 43 s, bank capture 10 s and top capture 234 s,
+top capture again changed 209,463 bits, and BIST took 5,149 cycles.
 
 Runs on T18a
 ------------

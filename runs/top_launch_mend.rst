@@ -389,7 +389,7 @@ scan shift and capture of both levels (*Test runs*). The exception check's
 note on the multicycle or false paths at ``constraints/vcache.sdc`` line 265
 stands as in the eighth run. The top's bench check notes 47 s against the
 40 s above which gatesim and mutants slow down, on a machine shared with the
-bank's sign-off and the layout. The lock item was not applicable in that
+other jobs of the same make call. The lock item was not applicable in that
 clone.
 
 Not checked
